@@ -1,0 +1,287 @@
+Lunette-LL microarchitecture
+============================
+
+This document gives the units of ``lunette_ll``, their pipeline stages and
+the signals between them. The types are in ``rtl/lunette_pkg.sv``. Every
+unit runs on ``link_clk`` with the synchronous reset ``rst`` (active high,
+from the reset synchronizer) unless stated.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Receive
+     - Transmit
+   * - 1
+     - ``lunette_rx_lanes``: ``phy_rx_*`` input register
+     - ``lunette_tx_credit``: ``pl_tx_*`` input register
+   * - 2
+     - ``lunette_rx_lanes``: lane map
+     - ``lunette_tx_credit``: credit check
+   * - 3
+     - ``lunette_rx_lanes``: gearbox, register ``rx_group_t``
+     - ``lunette_tx_assemble``: slot assembly, sequence numbers, retry
+       staging write
+   * - 4
+     - ``lunette_rx_check``: CRC compute
+     - ``lunette_tx_crc``: replay select at its input, CRC contributions
+   * - 5
+     - ``lunette_rx_check``: CRC compare, sequence, decode, register
+       ``rx_deliver_t``
+     - ``lunette_tx_crc``: CRC finish with a look-ahead into stage 4
+   * - 6
+     - ``lunette_rx_steer``: storage write or bypass, output selection
+     - ``lunette_tx_lanes``: gearbox and lane map into the ``phy_tx_*``
+       register
+   * - 7
+     - ``lunette_rx_steer``: ``pl_rx_*`` output register
+     -
+   * - 8
+     - ``lunette_rx_check``: first flit of a straddling pair held one cycle
+     -
+
+Units and files
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``lunette_ll``
+     - top level, instances only
+   * - ``lunette_pkg``
+     - types, CRC and parity functions
+   * - ``lunette_rx_lanes``
+     - stages 1 to 3 of receive
+   * - ``lunette_rx_check``
+     - stages 4, 5 and 8 of receive, receive sequence and discard state,
+       retry timer
+   * - ``lunette_rx_steer``
+     - stages 6 and 7 of receive with submodules for the VNA pool, staging
+       store, VN0/VN1 queues and output selection; five
+       ``lunette_pool_ram``
+   * - ``lunette_tx_credit``
+     - stages 1 and 2 of transmit, ``pl_tx_credit``
+   * - ``lunette_tx_assemble``
+     - stage 3 of transmit, owed increments and running totals, control
+       flit choice
+   * - ``lunette_retry_buffer``
+     - retry staging, five ``lunette_retry_ram``, replay reads, ``ack_ptr``
+   * - ``lunette_tx_crc``
+     - stages 4 and 5 of transmit
+   * - ``lunette_tx_lanes``
+     - stage 6 of transmit
+   * - ``lunette_link_ctrl``
+     - link init state machine, state-kept flag, state reset, BIST start
+   * - ``lunette_bist``
+     - March C- over the ten wrappers
+   * - ``lunette_ahb_regs``
+     - AHB-Lite register file on ``fab_clk``
+   * - ``lunette_status``
+     - link-domain counters and the status bundle
+   * - ``lunette_handshake``
+     - four-phase bundle transfer between the clocks
+   * - ``lunette_sync``
+     - two-flop synchronizer
+   * - ``lunette_reset_sync``
+     - reset synchronizer with ``scan_mode`` bypass
+   * - ``lunette_clock_gate``
+     - wrapper around an ``ICGx*`` cell, test enable on ``scan_en``
+   * - ``lunette_pool_ram``
+     - wrapper of one ``fakeregfile_128x64``, read data register, BIST port
+   * - ``lunette_retry_ram``
+     - wrapper of one ``fakeram_256x64``, read data register, BIST port
+
+Signals between units
+---------------------
+
+Receive
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Type
+     - From
+     - To
+     - Meaning
+   * - ``rx_group``
+     - ``rx_group_t``
+     - rx_lanes
+     - rx_check
+     - stage 3 register; ``valid`` is the delayed ``phy_rx_valid``,
+       ``slot_valid`` is ``width_slots(width)`` when valid
+   * - ``rx_deliver``
+     - ``rx_deliver_t``
+     - rx_check
+     - rx_steer
+     - stage 5 register: good protocol flits in wire order, possibly with
+       gaps
+   * - ``rx_remote``
+     - ``rx_remote_t``
+     - rx_check
+     - tx_credit, retry_buffer
+     - stage 5 register: increments and cumulative values applied this
+       cycle. ``ack_value`` and ``vna_value`` already include the
+       increments of later slots in the same cycle; when a set bit is
+       high the target takes the value and ignores the increment.
+       ``retry_req`` is a valid ``RETRY_REQ`` (validity is judged by
+       retry_buffer)
+   * - ``rx_acks_owed``
+     - ``logic [2:0]``
+     - rx_check
+     - tx_assemble
+     - protocol flits accepted this cycle
+   * - ``rx_exp``
+     - ``logic [11:0]``
+     - rx_check
+     - tx_assemble
+     - current expected sequence number
+   * - ``retry_req_needed``
+     - ``logic``
+     - rx_check
+     - tx_assemble
+     - level: send ``RETRY_REQ(rx_exp)``; falls the cycle after
+       ``retry_req_sent``
+   * - ``retry_req_sent``
+     - ``logic``
+     - tx_assemble
+     - rx_check
+     - pulse: a ``RETRY_REQ`` left slot assembly; the retry timer starts
+   * - ``init_rx_valid``, ``init_rx``
+     - ``logic``, ``init_fields_t``
+     - rx_check
+     - link_ctrl
+     - a good ``INIT`` was received
+   * - ``rx_lost``
+     - ``logic``
+     - rx_check
+     - link_ctrl
+     - ``phy_rx_valid`` low for 8 cycles while up
+   * - ``vna_release``
+     - ``logic [2:0]``
+     - rx_steer
+     - tx_assemble
+     - VNA flits delivered this cycle
+   * - ``vn_release``
+     - ``logic [1:0][5:0][2:0]``
+     - rx_steer
+     - tx_assemble
+     - VN0 and VN1 flits of each class delivered this cycle
+
+Transmit
+~~~~~~~~
+
+Internal to the transmit units, with their names chosen by their author,
+are the group from the credit check to slot assembly, the assembled group
+with per-slot kind (protocol, null, control) into stage 4, the replay
+read path from retry_buffer into stage 4, and the finished 80-bit flits
+into tx_lanes. ``pl_tx_ready`` is driven by tx_credit from a register,
+with inputs ``link_up``, ``replay_busy`` and ``retry_room`` from
+retry_buffer.
+
+Control
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Type
+     - From
+     - To
+     - Meaning
+   * - ``link_config``
+     - ``link_config_t``
+     - handshake
+     - link_ctrl, rx_lanes, tx_lanes, rx_check, tx units
+     - applied configuration (register)
+   * - ``config_apply``
+     - ``logic``
+     - handshake
+     - link_ctrl
+     - pulse: a commit arrived
+   * - ``link_state``
+     - ``logic [1:0]``
+     - link_ctrl
+     - all link units
+     - down, init or up
+   * - ``state_reset``
+     - ``logic``
+     - link_ctrl
+     - rx_check, rx_steer, tx units
+     - pulse: return all link state to its initial values (lost state at
+       link up); storage is emptied
+   * - ``enter_up``
+     - ``logic``
+     - link_ctrl
+     - rx_check
+     - pulse: set the discard flag and ask for ``RETRY_REQ(rx_exp)``
+   * - ``init_tx``
+     - ``init_fields_t``
+     - link_ctrl
+     - tx_assemble
+     - fields of the ``INIT`` flits sent in link init
+   * - ``init_answer``
+     - ``logic``
+     - link_ctrl
+     - tx_assemble
+     - pulse while up: send one ``INIT`` with ``seen`` set
+   * - ``init_seen_sent``
+     - ``logic``
+     - tx_assemble
+     - link_ctrl
+     - pulse: an ``INIT`` with ``seen`` set left slot assembly
+   * - ``bist_pool``, ``bist_retry``
+     - ``bist_req_t``
+     - bist
+     - rx_steer, retry_buffer
+     - one request to all five wrappers of each kind
+   * - ``bist_pool_rdata``, ``bist_retry_rdata``
+     - ``logic [4:0][63:0]``
+     - rx_steer, retry_buffer
+     - bist
+     - wrapper read data, two cycles after the read request
+   * - ``events``
+     - ``link_events_t``
+     - rx_check, tx units, rx_steer, link_ctrl
+     - status
+     - one-cycle pulses, OR-ed per field at the top level
+
+A BIST request takes the wrapper's port from the functional logic while
+``enable`` is high. BIST runs only while the link is down.
+
+Port conventions
+----------------
+
+Every unit has the ports ``clk`` (``link_clk``) and ``rst`` (the
+synchronized link reset, active high), and takes the signals above under
+the names given, with ``link_config`` for the applied configuration.
+Units with clock gates also take ``scan_en``. Outputs to other units come
+from registers where the tables say so.
+
+.. list-table:: Wrappers
+   :header-rows: 1
+
+   * - Module
+     - Ports
+   * - ``lunette_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``lunette_sync``
+     - ``clk``, ``d``, ``q`` (two flip-flops, no reset)
+   * - ``lunette_reset_sync``
+     - ``clk``, ``rst_n_async``, ``scan_mode``, ``rst`` (active high)
+   * - ``lunette_pool_ram``
+     - ``clk``, ``read_enable``, ``read_addr[6:0]``, ``read_data[63:0]``
+       (registered, two cycles after the request), ``write_enable``,
+       ``write_addr[6:0]``, ``write_data[63:0]``, ``write_mask[63:0]``,
+       ``bist`` (``bist_req_t``), ``bist_rdata[63:0]``
+   * - ``lunette_retry_ram``
+     - ``clk``, ``enable``, ``write``, ``addr[7:0]``, ``write_data[63:0]``,
+       ``read_data[63:0]`` (registered, two cycles after the request),
+       ``bist`` (``bist_req_t``), ``bist_rdata[63:0]``
