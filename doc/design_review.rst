@@ -244,3 +244,17 @@ Found during design
        received cycle can hold four flits of one VN class.
      - The VN0/VN1 queues take four writes per cycle.
      - bench ``mixed``
+   * - D5
+     - A reset end came up on a stale ``INIT`` with ``seen`` set that its
+       partner had sent earlier, while the partner stayed up with its old
+       sequence numbers (Murphi counterexample, 23 steps).
+     - An end that goes down stays quiet for 128 link cycles before link
+       init, so the partner sees the loss of signal.
+     - bench ``reset_link``; Murphi link model
+   * - D6
+     - The retry timer sent a second ``RETRY_REQ`` with the same number,
+       and the second replay was taken as new flits (Murphi
+       counterexample, 23 steps).
+     - A ``RETRY_ACK`` outside the discard window that does not equal
+       ``rx_exp`` is a receive error.
+     - bench ``replay8``; Murphi link model

@@ -171,7 +171,8 @@ PHY
 
 ``phy_rx_valid`` low means that the cycle carries nothing. Such a cycle is
 skipped, also within a straddling pair. While the link is up,
-``phy_rx_valid`` low for 8 cycles running starts link init again.
+``phy_rx_valid`` low for 8 cycles running takes the link down, and link
+init starts again after 128 quiet cycles.
 
 ``phy_tx_valid`` is low in reset and while the link is down, and high in
 link init and while the link is up.

@@ -250,7 +250,11 @@ control flits of types ``INIT``, ``RETRY_REQ`` and ``RETRY_ACK``. In the
 window it checks every flit with ``ctl`` set as a control flit, whatever
 its position. A good
 ``RETRY_ACK`` whose sequence number equals ``rx_exp`` ends the window. A
-``RETRY_ACK`` with another number is ignored. In the 16-bit mode the pair
+``RETRY_ACK`` with another number is ignored inside the window. Outside
+the window a good ``RETRY_ACK`` equal to ``rx_exp`` is accepted, and one
+with another number is a receive error, because the replay behind it
+would repeat flits already taken. This happens when the retry timer sent
+a second request with the same number. In the 16-bit mode the pair
 count restarts after the ``RETRY_ACK``.
 
 If no matching ``RETRY_ACK`` has arrived 128 link cycles after the
@@ -413,6 +417,14 @@ with ``seen`` set, so that a lost one is replaced. An end that is up and
 receives an ``INIT`` with ``seen`` clear has lost its partner and starts
 link init again. So does an end whose ``phy_rx_valid`` stays low for 8
 cycles while it is up.
+
+Whenever an end leaves the up state, and whenever it goes down by reset,
+commit or memory BIST, it keeps ``phy_tx_valid`` low and ignores its
+receive lanes for 128 link cycles before it starts link init. The other
+end then always sees the loss of signal and starts link init again, and
+every ``INIT`` sent before is drained. Without the quiet time a reset end
+could come up on a stale ``INIT`` while its partner stayed up with its old
+sequence numbers.
 
 An ``INIT`` whose CRC mode or width differs from the receiver's own is a
 configuration mismatch. The receiver stays in link init and raises
