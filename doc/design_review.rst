@@ -258,3 +258,29 @@ Found during design
      - A ``RETRY_ACK`` outside the discard window that does not equal
        ``rx_exp`` is a receive error.
      - bench ``replay8``; Murphi link model
+   * - D7
+     - An answer ``INIT`` sent after a state-lost link init carried
+       ``kept`` set, and the partner kept its old state (Murphi
+       counterexample, about 40 steps).
+     - ``kept`` in every ``INIT`` is the flag as it was at the start of the
+       last link init.
+     - bench ``reset_link``; Murphi link model
+   * - D8
+     - Two ends that were up answered each other's ``INIT`` answers for
+       ever (Murphi liveness failure).
+     - An ``answer`` bit in ``INIT``; answers are not answered.
+     - bench ``workload`` (no ``INIT`` after link-up); Murphi link model
+   * - D9
+     - A corrupted ``ACK_VNA`` was never sent again when nothing more was
+       owed, and the link deadlocked (Murphi deadlock, 30 steps).
+     - After each replay an ``ACK_VNA`` and both ``CREDIT_VN`` flits are
+       sent even if nothing is owed.
+     - bench ``replay8``; Murphi link model
+   * - D10
+     - A replay that ended at the ``tx_seq`` of the request's arrival lost
+       the groups still draining out of slot assembly (Murphi pipeline
+       model, 3 cycles).
+     - ``tx_seq`` for the replay end is taken when the ``RETRY_ACK`` leaves
+       slot assembly.
+     - bench ``replay8``; Murphi pipeline model
+

@@ -75,7 +75,7 @@ never stored in the retry buffer and never replayed.
      - Fields in bits 47:0
    * - 0
      - ``INIT``
-     - 47 ``seen``, 46 ``kept``, 45 ``crc16``, 44:43 ``width``
+     - 47 ``seen``, 46 ``kept``, 45 ``crc16``, 44:43 ``width``, 42 ``answer``
    * - 1
      - ``RETRY_REQ``
      - 11:0 sequence number to replay from
@@ -235,6 +235,34 @@ window each good flit is handled in wire order.
 * A null flit is dropped.
 * A control flit acts as given under Control flit actions.
 
+Control flit actions
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Outside the discard window
+     - Inside the discard window
+   * - ``INIT``
+     - passed to link init (see Link init)
+     - passed to link init
+   * - ``RETRY_REQ``
+     - starts a replay if valid (see Replay)
+     - starts a replay if valid
+   * - ``RETRY_ACK``
+     - accepted if equal to ``rx_exp``, else a receive error
+     - ends the window if equal to ``rx_exp``, else ignored
+   * - ``ACK_VNA``
+     - applied if ``rx_exp`` equals ``position``
+     - ignored
+   * - ``CREDIT_VN0``, ``CREDIT_VN1``
+     - applied
+     - ignored
+
+Receive errors inside the discard window are not counted, since every
+flit there is dropped anyway.
+
 Errors and the discard window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -269,8 +297,9 @@ A good ``RETRY_REQ(s)`` is valid when ``s - ack_ptr`` is at most
 its sender still owes may yet travel as increments. The transmit side stops
 accepting new protocol flits, lets the groups already accepted leave slot
 assembly, and sends ``RETRY_ACK(s)`` followed by the entries from ``s`` to
-the ``tx_seq - 1`` of that moment, in order, with their stored header
-bits. The rest of the last replay group is filled with null flits, and
+``tx_seq - 1``, in order, with their stored header bits. ``tx_seq`` is
+taken when the ``RETRY_ACK`` leaves slot assembly, after the groups
+accepted before the request have been given their numbers. The rest of the last replay group is filled with null flits, and
 new flits follow. A request with ``s`` equal to ``tx_seq`` is valid and
 gives an empty replay, with the ``RETRY_ACK`` alone. An invalid request is
 ignored and counted.
@@ -321,7 +350,11 @@ pair may start and never during a replay: ``INIT`` during link init,
 ``CREDIT_VN0`` and ``CREDIT_VN1`` in turn. A control flit goes into a slot
 that would otherwise hold a null. An ``ACK_VNA`` is due when anything is
 owed, and a ``CREDIT_VN`` flit when its totals changed since it was last
-sent. The transmit pipeline never stalls, so a control flit that finds no
+sent. After the replay that answers a valid ``RETRY_REQ``, an ``ACK_VNA``, a
+``CREDIT_VN0`` and a ``CREDIT_VN1`` are due even if nothing is owed. A
+lost control flit always causes a receive error and a ``RETRY_REQ`` at
+the other end, so its values are always sent again. The transmit pipeline
+never stalls, so a control flit that finds no
 null slot makes room by lowering ``pl_tx_ready`` for one cycle. This
 happens at once for a ``RETRY_REQ``, and after 32 cycles of waiting for
 the others.
@@ -412,8 +445,10 @@ end has received a good ``INIT`` from the other end.
 
 An end moves to up when it has received a good ``INIT`` with ``seen`` set
 and has itself sent at least one ``INIT`` with ``seen`` set. An end that is
-up and receives an ``INIT`` with ``seen`` set answers with one ``INIT``
-with ``seen`` set, so that a lost one is replaced. An end that is up and
+up and receives an ``INIT`` with ``seen`` set and ``answer`` clear answers
+with one ``INIT`` with ``seen`` and ``answer`` set, so that a lost one is
+replaced. Answers are never answered, or two ends that are up would
+answer each other for ever. An end that is up and
 receives an ``INIT`` with ``seen`` clear has lost its partner and starts
 link init again. So does an end whose ``phy_rx_valid`` stays low for 8
 cycles while it is up.
@@ -434,7 +469,10 @@ The state-kept flag
 ~~~~~~~~~~~~~~~~~~~
 
 The state-kept flag is clear after a link-domain reset and after memory
-BIST, and it is set when the link comes up. When both ends sent ``kept``
+BIST, and it is set when the link comes up. The ``kept`` bit of every
+``INIT`` that an end sends, answers included, is its state-kept flag as it
+was when the end started its last link init. An answer sent after a
+state-lost link init must not tell the other end that state was kept. When both ends sent ``kept``
 set, link init keeps the retry buffer, sequence numbers, credits and
 receive storage, so a failover loses no flit.
 

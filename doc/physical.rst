@@ -1,0 +1,335 @@
+Lunette-LL physical design
+==========================
+
+Lunette-LL is built as one flat ASAP7 block by OpenROAD-flow-scripts, driven
+from the top-level ``Makefile`` with the settings in ``flow/config.mk`` and
+the block's own Tcl files in ``flow/lunette_ll/``. The data flow sets the
+floorplan. Received phits enter at the PHY edge in the south, climb through
+the lane map, the CRC check and the VNA pool to the protocol layer in the
+north, and transmitted flits come down the east part the other way. Every
+figure below comes from the scripts, which find objects by query, so that
+you can rebuild the floorplan from a changed netlist without editing them.
+
+Running the flow
+----------------
+
+You run the flow from the repository root. Each stage writes its database
+under ``build/orfs/results/asap7/lunette_ll/base/``, and make restarts from
+the first stage whose inputs changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth``
+     - ``1_2_yosys.v``, the synthesized netlist with clock gates
+   * - ``make floorplan``
+     - ``2_floorplan.odb``: die, scan flops, pins, macros, taps and grid
+   * - ``make global-place``
+     - ``3_3_place_gp.odb``: global placement with the chains stitched
+   * - ``make place``
+     - ``3_place.odb``: repaired and legal placement
+   * - ``make redo-synth``, ``redo-floorplan``, ``redo-place``
+     - the stage and all later ones again
+   * - ``make early``
+     - the sign-off command's early checks on ``3_3_place_gp.odb``
+   * - ``make check-floorplan``
+     - the floorplan and scan check on ``3_3_place_gp.odb``
+   * - ``make ci``
+     - the landing checks
+
+The flow runs with ``NUM_CORES=8``. The clock tree, routing and the final
+views are the stock stages for now (``make cts``, ``route``, ``finish``).
+
+Synthesis
+---------
+
+``flow/synth.tcl`` maps the design in LVT only, with the stock ABC speed
+script after an empty adder map. Repair later swaps cells to SLVT where
+slack needs it, and the requirement allows at most 25% SLVT instances.
+Before the flops are mapped, Yosys gates the clock of every group of at
+least 8 registers that share an enable, with ``ICGx1_ASAP7_75t_L``. Yosys
+can only tie the test enable of a new gate, so the script moves it onto
+``scan_en``, as the RTL's own ``lunette_clock_gate`` wrapper does. Flops map
+to ``DFFHQNx*``, because ``DFFHQx4`` has no scan twin and is barred on the
+make command line.
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The die is sized at the floorplan step from the synthesized netlist. Every
+``DFFHQN`` is counted at the area of the ``SDFH`` that replaces it right
+after, so that placement starts at the planned utilization. With cell area
+*A*\ :sub:`c`, macro area *A*\ :sub:`m` and the target *u* = 0.54, the core
+area is (*A*\ :sub:`c` + *A*\ :sub:`m`) / *u*. The core is *h* by 2\ *h* + 2\
+*m* for a margin *m* of 2.16 um, so that the die is exactly 2:1. The height
+is rounded down to two rows (0.54 um) and the width to a site.
+
+.. list-table:: First floorplan of the full RTL
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells, flops at scan size
+     - 16,338 um\ :sup:`2` (16,627 flops)
+   * - Macros
+     - 4,916 um\ :sup:`2`
+   * - Core
+     - 281.88 x 138.78 um
+   * - Die
+     - 286.20 x 143.10 um
+   * - Starting utilization
+     - 54.3%
+
+Bands and macro rows
+~~~~~~~~~~~~~~~~~~~~
+
+Both macro rows sit in the middle band, centred on the core's height, with
+their M4 pins facing a pin channel. Signals cross the macros on M5 to M7.
+Each channel is 5.4 um wide, which holds the hold buffers that the SRAM
+inputs need (about five ``BUFx2`` of 0.087 um\ :sup:`2` for each of the 144
+inputs of a pool macro take 35% of its 5.4 x 33.6 um channel, and the 148
+inputs of a retry pair take 29% of 5.4 x 42 um). During global placement
+each channel carries a density cap of 30%, to keep room for them.
+
+The retry row stands against the east edge, with one macro alone and two
+mirrored pairs that share a channel: from west to east a channel, R0, MY, a
+channel, R0, MY, a channel and R0. It is 5 x 16.72 + 3 x 5.4 = 99.8 um wide.
+The receive part lies west of the retry row's first channel and takes the
+rest of the width, 182.0 um or 65% of the core. The five pool macros stand
+in R0, each with its own channel to its west, 5 x (8.36 + 5.4) = 68.8 um
+in all, centred in the receive part.
+
+.. list-table:: Macro placement (um, lower left)
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x
+     - y
+   * - VNA pool 0 to 4
+     - R0
+     - 64.152 + 13.76 *k*
+     - 54.576
+   * - Retry 0, 1
+     - R0, MY
+     - 189.594, 206.314
+     - 50.496
+   * - Retry 2, 3
+     - R0, MY
+     - 228.434, 245.154
+     - 50.496
+   * - Retry 4
+     - R0
+     - 267.274
+     - 50.496
+
+The lane maps fill the band above the PHY pins. Each one moves 320 bits
+across half the die's width, and M4 and M6 give 20.8 and 15.6 horizontal
+tracks per um, about 34.5 after the M6 straps. At half of those tracks the
+320 bits need 18.6 um, so the band is 18.9 um (70 rows) high and its cell
+density is capped at 50% during global placement.
+
+The density caps are partial placement blockages. The detailed placer reads
+them as hard blockages and then finds no room for the cells and taps under
+them, so they are removed after global placement, when they have done
+their work (``place_legalize.tcl``).
+
+Pins
+~~~~
+
+Pins are placed by ``pins.tcl`` in bit order, evenly over their stretch
+of the edge and on the layer's track grid, on M5 on the south and north
+edges and on M4 on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch
+   * - ``link_clk``, ``link_rst_n``
+     - south
+     - the first 1 um of the core, at the southwest corner
+   * - ``phy_rx_data``, ``phy_rx_valid``
+     - south
+     - from 2 um into the core to 1 um short of the die's centre
+   * - ``phy_tx_data``, ``phy_tx_valid``
+     - south
+     - from 1 um past the centre to 1 um short of the core's east end
+   * - ``pl_rx_valid``, ``pl_rx_ready``, ``pl_rx_flit``
+     - north
+     - over the receive part
+   * - ``pl_tx_valid``, ``pl_tx_ready``, ``pl_tx_credit``, ``pl_tx_flit``
+     - north
+     - over the transmit part
+   * - ``fab_*``, ``ahb_*``
+     - east
+     - above the retry row, top down
+   * - ``scan_*``
+     - east
+     - between the lane-map band and the retry row
+
+The east pins keep clear of the retry row because the macro against the
+east edge blocks M4 over its height.
+
+Power grid
+----------
+
+The grid is a mesh on M8 and M9 fed from the package bumps, with lower
+straps carrying the current down to the M1 and M2 rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Pitch
+   * - M1, M2
+     - rails on every row, 0.018 um
+     - 0.54 um
+   * - M5
+     - pairs of 0.12 um, 0.072 um apart; over each SRAM a second set at 2.7 um pitch that crosses its M4 supply pins
+     - 5.4 um
+   * - M6
+     - pairs of 0.288 um, 0.096 um apart
+     - 5.4 um
+   * - M7
+     - 0.544 um under each M9 strap, only to land the vias from M6
+     - 12.5 um pairs
+   * - M8, M9
+     - pairs of 1.6 um, VDD then VSS, 2.0 um apart
+     - 12.5 um
+
+The bumps form a checkerboard at 50 um pitch centred on the die, with pads
+of 16 um, and a bump is VDD where its column and row numbers add up to an
+even number. This block's die holds six columns and three rows, the first
+bump at (18.1, 21.55) um. One M8 pair runs under every bump row and one M9
+pair under every bump column, so that an M9 strap of each rail passes under
+every pad. Sign-off feeds each bump at five points 3 um apart on the M9
+strap of its rail under the pad. The flow writes these points to
+``power_sources.toml`` beside its results, and the floorplan check compares
+the list in the sign-off configuration with the layout.
+
+The M6 to M7 cuts are at a 0.078 um pitch and the M8 to M9 cuts at 0.114
+um, since the default arrays break the via spacing rules. The platform gives
+M8 and M9 no resistance, so the grid check sets them to the extraction
+rules' 8.4 and 8.9 mohm per square. Static drop may be 3% per rail at 1.25
+times the workload's power, which is 2.4% at the workload's own power.
+
+Scan
+----
+
+The floorplan step swaps every ``DFFHQN`` for the ``SDFH`` of the same
+drive (``scan_swap.tcl``), with SE on ``scan_en``. After global placement
+``scan_stitch.tcl`` sorts the scan flops by the clock port behind their
+clock, orders each domain in serpentine bands of 20 rows and cuts the order
+into chains of equal length. The 32 chains are shared between the domains
+by flop count. A synchronizer's first stage, a flop that takes D from the
+other domain or from ``link_rst_n`` or ``fab_rst_n`` and feeds one flop of
+its own domain, is followed in its chain by that second stage, and no chain
+ends on it. ``SDFH`` has only QN, so the data inverts at every stage of a
+chain. The chains are listed in ``scan_chains.tsv`` beside the results.
+
+Constraints
+-----------
+
+``flow/constraints/lunette_ll.sdc`` serves the flow and both sign-off
+modes. Sign-off sets ``SIGNOFF_MODE`` to ``func`` or ``shift``. The flow
+leaves it unset and times the functional clocks with ``scan_en`` and
+``scan_mode`` free, so that shift paths get hold repair too. Times are in
+ps and capacitances in fF. The file stops on any name that matches no port.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - ``link_clk``
+     - 941 ps
+     - 10,000 ps
+   * - ``fab_clk``
+     - 2,000 ps
+     - 10,000 ps
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps. Cells and nets carry
+a 5% derate early and late, and both SRAMs 10% on their cell arcs, because
+they have a typical view only. Every input is driven by ``BUFx4_ASAP7_75t_L``.
+
+.. list-table:: Port budgets (func; shift takes 30% of 10 ns everywhere)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay in and out
+     - Load
+   * - ``phy_*``
+     - ``link_clk``
+     - 380 ps
+     - 4 fF
+   * - ``pl_*``
+     - ``link_clk``
+     - 470 ps
+     - 6 fF
+   * - ``ahb_*``, ``fab_rst_n``, ``fab_irq``
+     - ``fab_clk``
+     - 900 ps
+     - 10 fF
+   * - ``link_rst_n``
+     - ``link_clk``
+     - 40% of the period
+     -
+   * - ``scan_*``
+     - both clocks
+     - 40% of each period
+     - 10 fF
+
+Budgets count from the mean clock arrival at the registers, through
+``at_mean_arrival`` of the sign-off command's ``sdc.tcl``. Before the clock
+tree this is the ideal clock edge.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``scan_mode`` (func)
+     - scan shift is off and the reset synchronizers are in use
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode`` (shift)
+     - every scan flop takes SI, every clock gate is open and the reset synchronizers are bypassed
+   * - ``set_max_delay`` of one link period with ``-ignore_clock_latency``, and ``set_false_path -hold``, from ``fab_clk`` to ``link_clk`` and back
+     - configuration and status cross as bundles held stable under a four-phase request and acknowledge, which pass 2-flop synchronizers in ``lunette_sync``. One link cycle bounds the skew within a bundle, well inside the two destination cycles that the synchronized request needs.
+   * - ``set_max_delay`` of one period of its domain, and ``set_false_path -hold``, from ``link_rst_n`` and ``fab_rst_n``
+     - both resets are asynchronous inputs, each taken by the 2-flop reset synchronizer of its own domain
+
+Checks in the flow
+------------------
+
+The flow stops when the design breaks one of these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Check
+   * - Floorplan
+     - every constraint names a port that exists
+   * - Macro placement
+     - all ten macros inside the core, on the manufacturing grid and clear of each other
+   * - Power grid
+     - every supply pin on its net, and both rails reach every macro and tap (``check_power_grid``)
+   * - Global placement
+     - no unconstrained endpoint, unclocked register or port without a delay, and every supply pin on its net
+   * - Detailed placement
+     - the same, and both rails reach every placed cell
+
+``scripts/check_floorplan.py`` then holds the placed database to the
+floorplan: the 2:1 die and the starting utilization, macro rows, orientation
+and channels, the keep-outs, the edge of every interface's pins, the routing
+and supply layers, the bump feed points, every scan chain from
+``scan_in`` to ``scan_out`` within one clock domain, and the SLVT share.
