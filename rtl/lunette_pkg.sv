@@ -42,6 +42,7 @@ package lunette_pkg;
     logic       kept;
     logic       crc16;
     logic [1:0] width;
+    logic       answer;
   } init_fields_t;
 
   // configuration carried by a commit

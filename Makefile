@@ -1,0 +1,112 @@
+# Lunette-LL build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK_HOME ?= $(CURDIR)/build/orfs
+RESULTS := $(WORK_HOME)/results/asap7/lunette_ll/base
+LOGS := $(WORK_HOME)/logs/asap7/lunette_ll/base
+REPORTS := $(WORK_HOME)/reports/asap7/lunette_ll/base
+OBJECTS := $(WORK_HOME)/objects/asap7/lunette_ll/base
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can extend it.
+# DFFHQx4 has no scan twin. Synthesis bars SDF* itself, so that repair may resize scan flops.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	$(ORFS_ARGS)
+
+SIGNOFF_CONFIG := signoff/lunette_ll.toml
+EARLY_DB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_ARGS ?= --starting
+
+.PHONY: synth floorplan global-place place cts route finish
+.PHONY: clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
+.PHONY: redo-synth redo-floorplan redo-place
+.PHONY: bench model signoff early check-floorplan ci clean
+
+# Flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# Restart from a stage
+clean-finish:
+	$(ORFS) clean_finish
+
+clean-route: clean-finish
+	$(ORFS) clean_route
+
+clean-cts: clean-route
+	$(ORFS) clean_cts
+
+clean-place: clean-cts
+	$(ORFS) clean_place
+
+clean-floorplan: clean-place
+	$(ORFS) clean_floorplan
+
+clean-synth: clean-floorplan
+	$(ORFS) clean_synth
+
+redo-synth: clean-synth
+	$(MAKE) --no-print-directory place
+
+redo-floorplan: clean-floorplan
+	$(MAKE) --no-print-directory place
+
+redo-place: clean-place
+	$(MAKE) --no-print-directory place
+
+# Verification
+bench:
+	scripts/run_bench.sh
+
+model:
+	model/murphi/run_models.sh
+
+# Sign-off
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG)
+
+early:
+	test -f $(EARLY_DB) || { echo "early: $(EARLY_DB) is missing, run make global-place first"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB)
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --db $(CHECK_DB) --config flow/config.mk $(CHECK_ARGS)
+
+# Landing checks
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory global-place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+
+clean:
+	rm -rf $(WORK_HOME)

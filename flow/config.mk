@@ -1,0 +1,68 @@
+# Lunette-LL flow settings
+
+export DESIGN_NAME = lunette_ll
+export DESIGN_NICKNAME = lunette_ll
+export PLATFORM = asap7
+
+LUNETTE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LUNETTE_ROOT := $(abspath $(LUNETTE_FLOW)/..)
+export LUNETTE_FLOW
+export LUNETTE_ROOT
+
+# Design sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(LUNETTE_ROOT)/rtl/*.sv))
+export SDC_FILE = $(LUNETTE_FLOW)/constraints/lunette_ll.sdc
+export LUNETTE_SDC = $(SDC_FILE)
+
+# SRAM views
+LUNETTE_MACROS = fakeregfile_128x64 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(LUNETTE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(LUNETTE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(LUNETTE_FLOW)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export LUNETTE_CLOCK_GATE = ICGx1_ASAP7_75t_L
+export LUNETTE_CLOCK_GATE_MIN_FLOPS = 8
+export LUNETTE_ASYNC_INPUTS = link_rst_n fab_rst_n
+
+# Floorplan
+export LUNETTE_UTILIZATION = 0.54
+export PRE_FLOORPLAN_TCL = $(LUNETTE_FLOW)/lunette_ll/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LUNETTE_FLOW)/lunette_ll/scan_swap.tcl
+export IO_CONSTRAINTS = $(LUNETTE_FLOW)/lunette_ll/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LUNETTE_FLOW)/lunette_ll/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(LUNETTE_FLOW)/lunette_ll/pdn.tcl
+export POST_MACRO_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/keepouts.tcl
+export POST_PDN_TCL = $(LUNETTE_FLOW)/lunette_ll/pdn_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.64
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/scan_stitch.tcl
+export POST_RESIZE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_check.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5

@@ -1,0 +1,42 @@
+# Lunette-LL die size
+
+source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
+
+# Sum cell and macro area
+# Flops count at the size of their scan twin, which the swap after this step
+# puts in their place, so that placement starts at the planned utilization.
+eliminate_dead_logic
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [[lunette_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { [regexp {^DFFHQNx([0-9])_(ASAP7_75t_.*)$} $name -> drive flavour] } {
+    set master [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+    incr flops
+  }
+  set area [expr { [lunette_um [$master getWidth]] * [lunette_um [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+
+# Size the core for the target utilization inside a 2:1 die
+# The core is h by 2h + 2m for a margin m, so that the die is 2:1.
+set core_area [expr { ($cell_area + $macro_area) / $::env(LUNETTE_UTILIZATION) }]
+set margin $::lunette_margin
+set height [expr { (sqrt(4.0 * $margin * $margin + 8.0 * $core_area) - 2.0 * $margin) / 4.0 }]
+set core_height [lunette_snap $height [expr { 2 * $::lunette_row }]]
+set core_width [lunette_snap [expr { 2.0 * $core_height + 2.0 * $margin }] $::lunette_site]
+set die_width [expr { $core_width + 2.0 * $margin }]
+set die_height [expr { $core_height + 2.0 * $margin }]
+puts [format "Cells %.0f um2 (%d flops at scan size), macros %.0f um2" $cell_area $flops $macro_area]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height \
+  [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin [expr { $die_width - $margin }] [expr { $die_height - $margin }]]

@@ -1,0 +1,443 @@
+// Retry buffer and replay reads
+
+module lunette_retry_buffer
+  import lunette_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  link_config_t           link_config,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [1:0]             link_state,
+  input  logic                   state_reset,
+
+  // assembled group from stage 3
+  input  logic [SLOTS-1:0][71:0] assembled_flit,
+
+  // groups still on their way to stage 3
+  input  logic                   credit_busy,
+
+  // acknowledges and retry requests from the receive side
+  // verilator lint_off UNUSEDSIGNAL
+  input  rx_remote_t             rx_remote,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // to the credit check
+  output logic                   replay_busy,
+  output logic                   retry_room,
+
+  // to slot assembly
+  output logic                   replay_next,
+  output logic                   replay_next_position,
+
+  // replay group into stage 4
+  output logic                   replay_valid,
+  output logic [SLOTS-1:0][71:0] replay_flit,
+
+  // memory BIST
+  input  bist_req_t              bist_retry,
+  output logic [4:0][63:0]       bist_retry_rdata,
+
+  // events
+  output logic                   replay_event,
+  output logic                   bad_retry_event,
+  output logic                   parity_error_event
+);
+
+  localparam logic [71:0] NULL_FLIT = {3'b000, VN_NULL, 67'b0};
+
+  // a row is four entries of 72 payload bits and 8 parity bits
+  localparam int ENTRY_BITS = 80;
+
+  logic             link_up;
+  logic [2:0]       slots_per_cycle;
+
+  assign link_up = link_state == LINK_UP;
+
+  always_comb begin
+    case (link_config.width)
+      WIDTH_HALF: slots_per_cycle = 3'd2;
+      WIDTH_QUARTER: slots_per_cycle = 3'd1;
+      default: slots_per_cycle = 3'd4;
+    endcase
+  end
+
+  // rank the sequenced flits of stage 3
+
+  logic [SLOTS-1:0]      assembled_protocol;
+  logic [SLOTS-1:0][1:0] assembled_rank;
+  logic [2:0]            assembled_count;
+
+  always_comb begin
+    assembled_count = 3'd0;
+    for (int i = 0; i < SLOTS; i++) begin
+      assembled_protocol[i] = !assembled_flit[i][71] && assembled_flit[i][68:67] != VN_NULL;
+      assembled_rank[i] = assembled_count[1:0];
+      assembled_count = assembled_count + 3'(assembled_protocol[i]);
+    end
+  end
+
+  // stage two rows of four entries
+
+  // Both rows share one data path per entry position, because one group
+  // never writes the same position in both rows.
+  logic [11:0]            write_seq;
+  logic [7:0]             staging_load;
+  logic [3:0][71:0]       position_payload;
+  logic [3:0][7:0]        position_parity;
+  logic [ENTRY_BITS-1:0]  staging_entry [8];
+  logic                   row_complete;
+  logic [7:0]             row_complete_row;
+  logic                   row_complete_half;
+
+  always_comb begin
+    logic [9:0] seq;
+    staging_load = '0;
+    position_payload = '0;
+    row_complete = 1'b0;
+    row_complete_row = '0;
+    row_complete_half = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      seq = write_seq[9:0] + 10'(assembled_rank[i]);
+      if (assembled_protocol[i]) begin
+        staging_load[seq[2:0]] = 1'b1;
+        position_payload[seq[1:0]] = assembled_flit[i];
+        if (seq[1:0] == 2'd3) begin
+          row_complete = 1'b1;
+          row_complete_row = seq[9:2];
+          row_complete_half = seq[2];
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      position_parity[k] = parity8(position_payload[k]);
+    end
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_staging
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry;
+
+    lunette_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (staging_load[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {position_parity[e % 4], position_payload[e % 4]};
+    end
+
+    assign staging_entry[e] = entry;
+  end
+
+  // track ack_ptr and the free entries
+
+  logic [11:0] ack_ptr;
+  logic [11:0] outstanding;
+
+  assign outstanding = write_seq - ack_ptr;
+
+  always_ff @(posedge clk) begin
+    if (rst || state_reset) begin
+      write_seq <= '0;
+      ack_ptr <= '0;
+      retry_room <= 1'b1;
+    end else begin
+      write_seq <= write_seq + 12'(assembled_count);
+      if (rx_remote.ack_set) begin
+        ack_ptr <= rx_remote.ack_value;
+      end else begin
+        ack_ptr <= ack_ptr + 12'(rx_remote.ack_inc);
+      end
+      retry_room <= outstanding <= 12'd976;
+    end
+  end
+
+  // control the replay
+
+  typedef enum logic [1:0] {
+    REPLAY_IDLE,
+    REPLAY_DRAIN,
+    REPLAY_READ
+  } replay_state_t;
+
+  replay_state_t replay_state;
+  logic [11:0]   replay_start;
+  logic          request_valid;
+  logic          drained;
+  logic          row_write_pending;
+  logic [7:0]    row_write_row;
+  logic          row_write_half;
+
+  // RETRY_REQ(s) is valid for s from ack_ptr up to the next new sequence number
+  assign request_valid = (rx_remote.retry_seq - ack_ptr) <= outstanding;
+  assign drained = !credit_busy && assembled_count == 3'd0 && !row_write_pending;
+
+  // issue state, two cycles ahead of stage 4
+  logic [11:0] issue_base;
+  logic [10:0] issue_remaining;
+  logic        issue_first;
+  logic        issue_position;
+  logic        row_loaded;
+  logic [7:0]  row_last_read;
+
+  logic [9:0]  issue_last;
+  logic [7:0]  issue_row;
+  logic        issue_has_entry;
+  logic        issue_prime;
+  logic        issue_read;
+  logic        issue_group;
+  logic        issue_done;
+  logic        issue_end_position;
+  logic        flush;
+
+  // Each group needs the row of its last entry in the wrappers and the row
+  // before it in previous_row. Rows are read in order, each once, and a
+  // first group that spans two rows reads the first of them a cycle early.
+  // The pair position after a group is 1 at full and half width, since the
+  // RETRY_ACK restarts the count, and alternates at quarter width. A partly
+  // filled staging row is flushed to the RAM before the reads, and written
+  // again in full once it fills.
+  always_comb begin
+    issue_last = issue_base[9:0] + 10'(slots_per_cycle) - 10'd1;
+    issue_row = 8'(issue_last >> 2);
+    issue_has_entry = issue_first ? (slots_per_cycle != 3'd1 && issue_remaining > 11'd1)
+                                  : issue_remaining != 11'd0;
+    issue_prime = issue_first && issue_has_entry && !row_loaded && replay_start[9:2] != issue_row;
+    issue_read = replay_state == REPLAY_READ && issue_has_entry
+              && (!row_loaded || row_last_read != issue_row);
+    issue_group = replay_state == REPLAY_READ && !issue_prime;
+    issue_done = issue_group && issue_remaining <= 11'(slots_per_cycle);
+    issue_end_position = slots_per_cycle != 3'd1 || (!issue_first && !issue_position);
+    flush = replay_state == REPLAY_DRAIN && drained && write_seq[1:0] != 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state_reset || !link_up) begin
+      replay_state <= REPLAY_IDLE;
+      replay_busy <= 1'b0;
+      row_loaded <= 1'b0;
+    end else begin
+      if (rx_remote.retry_req && request_valid) begin
+        replay_state <= REPLAY_DRAIN;
+        replay_busy <= 1'b1;
+      end else if (replay_state == REPLAY_DRAIN && drained) begin
+        replay_state <= REPLAY_READ;
+      end else if (issue_done) begin
+        replay_state <= REPLAY_IDLE;
+        replay_busy <= 1'b0;
+      end
+      if (replay_state == REPLAY_DRAIN) begin
+        row_loaded <= 1'b0;
+      end else if (issue_read) begin
+        row_loaded <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_remote.retry_req && request_valid) begin
+      replay_start <= rx_remote.retry_seq;
+    end
+    if (replay_state == REPLAY_DRAIN) begin
+      issue_base <= replay_start - 12'd1;
+      issue_remaining <= 11'(write_seq - replay_start) + 11'd1;
+      issue_first <= 1'b1;
+    end else if (issue_group) begin
+      issue_base <= issue_base + 12'(slots_per_cycle);
+      issue_remaining <= issue_remaining - 11'(slots_per_cycle);
+      issue_first <= 1'b0;
+    end
+    if (issue_read) begin
+      row_last_read <= issue_prime ? replay_start[9:2] : issue_row;
+    end
+    if (issue_group) begin
+      issue_position <= issue_end_position;
+    end
+  end
+
+  // pick the source of each slot of the issued group
+  logic [SLOTS-1:0]      issue_entry;
+  logic [SLOTS-1:0]      issue_from_previous;
+  logic [SLOTS-1:0][1:0] issue_offset;
+
+  always_comb begin
+    logic [2:0] position;
+    logic       spans;
+    spans = 3'(issue_base[1:0]) + slots_per_cycle > 3'd4;
+    for (int i = 0; i < SLOTS; i++) begin
+      position = 3'(issue_base[1:0]) + 3'(i);
+      issue_entry[i] = i < 32'(slots_per_cycle) && 11'(i) < issue_remaining
+                    && !(issue_first && i == 0);
+      issue_from_previous[i] = spans && position < 3'd4;
+      issue_offset[i] = position[1:0];
+    end
+  end
+
+  // write a row, flush the staging or read for a replay
+
+  logic           ram_enable;
+  logic           ram_write;
+  logic [7:0]     ram_addr;
+  logic [319:0]   ram_write_data;
+  logic [319:0]   ram_read_data;
+  logic           ram_write_half;
+
+  always_comb begin
+    ram_enable = 1'b0;
+    ram_write = 1'b0;
+    ram_addr = row_write_row;
+    ram_write_half = row_write_half;
+    if (row_write_pending) begin
+      ram_enable = 1'b1;
+      ram_write = 1'b1;
+    end else if (flush) begin
+      ram_enable = 1'b1;
+      ram_write = 1'b1;
+      ram_addr = write_seq[9:2];
+      ram_write_half = write_seq[2];
+    end else if (issue_read) begin
+      ram_enable = 1'b1;
+      ram_addr = issue_prime ? replay_start[9:2] : issue_row;
+    end
+    for (int k = 0; k < 4; k++) begin
+      ram_write_data[ENTRY_BITS*k +: ENTRY_BITS] = staging_entry[{ram_write_half, 2'(k)}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_write_pending <= 1'b0;
+    end else begin
+      row_write_pending <= row_complete;
+    end
+    row_write_row <= row_complete_row;
+    row_write_half <= row_complete_half;
+  end
+
+  for (genvar m = 0; m < 5; m++) begin : g_ram
+    lunette_retry_ram u_ram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (ram_enable),
+      .write      (ram_write),
+      .addr       (ram_addr),
+      .write_data (ram_write_data[64*m +: 64]),
+      .read_data  (ram_read_data[64*m +: 64]),
+      .bist       (bist_retry),
+      .bist_rdata (bist_retry_rdata[m])
+    );
+  end
+
+  // carry each group along its read
+
+  logic                  read_valid;
+  logic                  read_group;
+  logic                  read_first;
+  logic                  read_position;
+  logic [11:0]           read_start;
+  logic [SLOTS-1:0]      read_entry;
+  logic [SLOTS-1:0]      read_from_previous;
+  logic [SLOTS-1:0][1:0] read_offset;
+
+  logic                  form_group;
+  logic                  form_first;
+  logic [11:0]           form_start;
+  logic [SLOTS-1:0]      form_entry;
+  logic [SLOTS-1:0]      form_from_previous;
+  logic [SLOTS-1:0][1:0] form_offset;
+
+  always_ff @(posedge clk) begin
+    if (rst || state_reset || !link_up) begin
+      read_valid <= 1'b0;
+      read_group <= 1'b0;
+      form_group <= 1'b0;
+    end else begin
+      read_valid <= issue_read;
+      read_group <= issue_group;
+      form_group <= read_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_first <= issue_first;
+    read_position <= issue_end_position;
+    read_start <= replay_start;
+    read_entry <= issue_entry;
+    read_from_previous <= issue_from_previous;
+    read_offset <= issue_offset;
+    form_first <= read_first;
+    form_start <= read_start;
+    form_entry <= read_entry;
+    form_from_previous <= read_from_previous;
+    form_offset <= read_offset;
+  end
+
+  assign replay_next = read_group && link_up;
+  assign replay_next_position = read_position;
+
+  // keep the tail of the row before the one in the wrappers
+  logic [3:1][ENTRY_BITS-1:0] previous_row;
+  logic                       previous_clk;
+
+  lunette_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_row <= ram_read_data[319:ENTRY_BITS];
+  end
+
+  // form the replay group
+
+  logic [SLOTS-1:0][ENTRY_BITS-1:0] form_source;
+  logic [SLOTS-1:0]                 form_parity_error;
+
+  always_comb begin
+    logic [3:0][ENTRY_BITS-1:0] current_row;
+    current_row = ram_read_data;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (form_from_previous[i] && form_offset[i] != 2'd0) begin
+        form_source[i] = previous_row[form_offset[i]];
+      end else begin
+        form_source[i] = current_row[form_offset[i]];
+      end
+      form_parity_error[i] = form_entry[i]
+                          && parity8(form_source[i][71:0]) != form_source[i][79:72];
+      if (form_first && i == 0) begin
+        replay_flit[i] = control_payload(CTL_RETRY_ACK, {36'b0, form_start});
+      end else if (form_entry[i]) begin
+        replay_flit[i] = form_source[i][71:0];
+      end else begin
+        replay_flit[i] = NULL_FLIT;
+      end
+    end
+  end
+
+  assign replay_valid = form_group;
+
+  // pulse the events
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_event <= 1'b0;
+      bad_retry_event <= 1'b0;
+      parity_error_event <= 1'b0;
+    end else begin
+      replay_event <= issue_group && issue_first;
+      bad_retry_event <= link_up && rx_remote.retry_req && !request_valid;
+      parity_error_event <= form_group && |form_parity_error;
+    end
+  end
+
+  // check that nothing is staged while a replay reads the RAM
+  assert property (@(posedge clk) disable iff (rst)
+    replay_state != REPLAY_READ || (assembled_count == 3'd0 && !row_write_pending));
+
+endmodule

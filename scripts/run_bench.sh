@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Build and run the Lunette-LL testbench
+set -u
+
+root="$(cd "$(dirname "$0")/.." && pwd)"
+cd "$root"
+out="build/tb"
+mkdir -p "$out"
+
+runs=(
+  "+test=workload"
+  "+test=half"
+  "+test=quarter"
+  "+test=replay8"
+  "+test=replay16"
+  "+test=credit"
+  "+test=reset_link"
+  "+test=reset_fab"
+  "+test=failover"
+  "+test=ahb"
+  "+test=bist"
+  "+test=mixed"
+)
+
+# pick runs by name, all by default
+if [ "$#" -gt 0 ]; then
+  runs=()
+  for name in "$@"; do
+    runs+=("+test=$name")
+  done
+fi
+
+# sources: the package first, then the rest of the RTL, the SRAM and cell models, the bench
+rtl=(rtl/lunette_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/lunette_pkg.sv ] || rtl+=("$file")
+done
+models=(tb/macros/*.sv)
+if compgen -G "tb/cells/*.sv" > /dev/null; then
+  models+=(tb/cells/*.sv)
+fi
+bench=(tb/lunette_tb_pkg.sv tb/lunette_tb_scoreboard.sv tb/lunette_tb_lanes.sv tb/lunette_tb_far_end.sv
+       tb/lunette_tb_tx_source.sv tb/lunette_tb_rx_sink.sv tb/lunette_tb_ahb.sv tb/lunette_tb.sv)
+for file in "${rtl[@]}" "${models[@]}" "${bench[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "run_bench: missing $file"
+    exit 1
+  fi
+done
+
+echo "run_bench: building with Verilator"
+if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+     --top-module lunette_tb --Mdir "$out/obj_dir" -o lunette_tb \
+     "${rtl[@]}" "${models[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
+  tail -n 30 "$out/build.log"
+  echo "run_bench: build failed, see $out/build.log"
+  exit 1
+fi
+
+passed=0
+failed=0
+start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  name="${run#+test=}"
+  log="$out/$name.log"
+  run_start=$(date +%s.%N)
+  timeout 300 "$out/obj_dir/lunette_tb" $run +period_ns=0.941 > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
+  last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error|Assertion failed" "$log"; then
+    passed=$((passed + 1))
+    printf "run_bench: %-11s pass  %6.2f s\n" "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf "run_bench: %-11s FAIL  %6.2f s  (exit %d) %s\n" "$name" "$seconds" "$status" "${last:-no verdict}"
+    grep -m 5 "^ERROR" "$log"
+  fi
+  grep "^FIGURE" "$log" | sed 's/^/    /'
+done
+total=$(echo "$(date +%s.%N) - $start" | bc)
+printf "run_bench: %.1f s of simulation in all\n" "$total"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,1682 @@
+// Lunette-LL top-level testbench
+
+module lunette_tb;
+  import lunette_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // clocks and resets
+  logic        link_clk = 1'b0;
+  logic        fab_clk = 1'b0;
+  logic        link_rst_n = 1'b0;
+  logic        fab_rst_n = 1'b0;
+  logic        far_rst_n = 1'b0;
+  logic [31:0] link_cycle = '0;
+
+  // block ports
+  logic [319:0] phy_rx_data;
+  logic         phy_rx_valid;
+  logic [319:0] phy_tx_data;
+  logic         phy_tx_valid;
+  logic [3:0]   pl_rx_valid;
+  logic [287:0] pl_rx_flit;
+  logic [5:0]   pl_rx_ready;
+  logic [3:0]   pl_tx_valid;
+  logic [287:0] pl_tx_flit;
+  logic         pl_tx_ready;
+  logic [12:0]  pl_tx_credit;
+  logic         fab_irq;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  scan_out;
+
+  // far end and scoreboards
+  logic [319:0] far_rx_data;
+  logic         far_rx_valid;
+  logic [319:0] far_tx_data;
+  logic         far_tx_valid;
+  logic [3:0]   far_sent_valid;
+  logic [287:0] far_sent_flit;
+  logic [31:0]  far_sent_cycle;
+  logic [3:0]   far_taken_valid;
+  logic [287:0] far_taken_flit;
+  logic [127:0] far_taken_cycle;
+  logic [7:0]   far_taken_slot;
+  logic [3:0]   source_push_valid;
+  logic [287:0] source_push_flit;
+  logic [127:0] source_push_cycle;
+  logic [7:0]   source_push_slot;
+  logic [3:0]   sink_pop_valid;
+  logic [287:0] sink_pop_flit;
+  logic [127:0] sink_pop_cycle;
+  logic [7:0]   sink_pop_slot;
+  logic [31:0]  sink_vna_delivered;
+  logic [59:0]  sink_vn_delivered;
+
+  lunette_ll dut (
+    .link_clk      (link_clk),
+    .link_rst_n    (link_rst_n),
+    .phy_rx_data   (phy_rx_data),
+    .phy_rx_valid  (phy_rx_valid),
+    .phy_tx_data   (phy_tx_data),
+    .phy_tx_valid  (phy_tx_valid),
+    .pl_rx_valid   (pl_rx_valid),
+    .pl_rx_flit    (pl_rx_flit),
+    .pl_rx_ready   (pl_rx_ready),
+    .pl_tx_valid   (pl_tx_valid),
+    .pl_tx_flit    (pl_tx_flit),
+    .pl_tx_ready   (pl_tx_ready),
+    .pl_tx_credit  (pl_tx_credit),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .fab_irq       (fab_irq),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (32'h0),
+    .scan_out      (scan_out)
+  );
+
+  lunette_tb_lanes u_lanes (
+    .near_tx_data  (phy_tx_data),
+    .near_tx_valid (phy_tx_valid),
+    .near_rx_data  (phy_rx_data),
+    .near_rx_valid (phy_rx_valid),
+    .far_tx_data   (far_tx_data),
+    .far_tx_valid  (far_tx_valid),
+    .far_rx_data   (far_rx_data),
+    .far_rx_valid  (far_rx_valid)
+  );
+
+  lunette_tb_far_end u_far (
+    .link_clk           (link_clk),
+    .rst_n              (far_rst_n),
+    .cycle              (link_cycle),
+    .rx_data            (far_rx_data),
+    .rx_valid           (far_rx_valid),
+    .tx_data            (far_tx_data),
+    .tx_valid           (far_tx_valid),
+    .sent_valid         (far_sent_valid),
+    .sent_flit          (far_sent_flit),
+    .sent_cycle         (far_sent_cycle),
+    .taken_valid        (far_taken_valid),
+    .taken_flit         (far_taken_flit),
+    .taken_cycle        (far_taken_cycle),
+    .taken_slot         (far_taken_slot),
+    .peer_vna_delivered (sink_vna_delivered),
+    .peer_vn_delivered  (sink_vn_delivered)
+  );
+
+  lunette_tb_tx_source u_source (
+    .link_clk     (link_clk),
+    .cycle        (link_cycle),
+    .pl_tx_valid  (pl_tx_valid),
+    .pl_tx_flit   (pl_tx_flit),
+    .pl_tx_ready  (pl_tx_ready),
+    .pl_tx_credit (pl_tx_credit),
+    .push_valid   (source_push_valid),
+    .push_flit    (source_push_flit),
+    .push_cycle   (source_push_cycle),
+    .push_slot    (source_push_slot)
+  );
+
+  lunette_tb_rx_sink u_sink (
+    .link_clk      (link_clk),
+    .cycle         (link_cycle),
+    .pl_rx_valid   (pl_rx_valid),
+    .pl_rx_flit    (pl_rx_flit),
+    .pl_rx_ready   (pl_rx_ready),
+    .pop_valid     (sink_pop_valid),
+    .pop_flit      (sink_pop_flit),
+    .pop_cycle     (sink_pop_cycle),
+    .pop_slot      (sink_pop_slot),
+    .vna_delivered (sink_vna_delivered),
+    .vn_delivered  (sink_vn_delivered)
+  );
+
+  lunette_tb_ahb u_ahb (
+    .fab_clk       (fab_clk),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  // far end to block
+  lunette_tb_scoreboard #(.NAME("receive")) u_rx_board (
+    .link_clk   (link_clk),
+    .push_valid (far_sent_valid),
+    .push_flit  (far_sent_flit),
+    .push_cycle ({4{far_sent_cycle}}),
+    .push_slot  (8'h0),
+    .pop_valid  (sink_pop_valid),
+    .pop_flit   (sink_pop_flit),
+    .pop_cycle  (sink_pop_cycle),
+    .pop_slot   (sink_pop_slot)
+  );
+
+  // block to far end
+  lunette_tb_scoreboard #(.NAME("transmit")) u_tx_board (
+    .link_clk   (link_clk),
+    .push_valid (source_push_valid),
+    .push_flit  (source_push_flit),
+    .push_cycle (source_push_cycle),
+    .push_slot  (source_push_slot),
+    .pop_valid  (far_taken_valid),
+    .pop_flit   (far_taken_flit),
+    .pop_cycle  (far_taken_cycle),
+    .pop_slot   (far_taken_slot)
+  );
+
+  // clocks
+  initial begin
+    real period;
+    real high;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 0.941;
+    end
+    high = real'(int'(period * 500.0)) / 1000.0;
+    forever begin
+      #(high) link_clk = 1'b1;
+      #(period - high) link_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #1.0 fab_clk = 1'b1;
+      #1.0 fab_clk = 1'b0;
+    end
+  end
+
+  always @(posedge link_clk) begin
+    link_cycle <= link_cycle + 1;
+  end
+
+  // run state
+  string test_name;
+  int    watchdog = 20000;
+  bit    checks_on = 1'b0;
+  bit    finishing = 1'b0;
+  int    dut_rx_map [20];
+  int    dut_tx_map [20];
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    $display("summary: receive %0d sent, %0d delivered, %0d lost; transmit %0d accepted, %0d delivered, %0d lost",
+             u_rx_board.pushed, u_rx_board.popped, u_rx_board.lost,
+             u_tx_board.pushed, u_tx_board.popped, u_tx_board.lost);
+    $display("summary: far end %0d receive errors, %0d replays sent, %0d link drops, %0d state losses",
+             u_far.rx_errors, u_far.replays_sent, u_far.link_drops, u_far.state_losses);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // stop at the error limit or the watchdog
+  always @(posedge link_clk) begin
+    if (!finishing && error_count >= error_limit) begin
+      finishing = 1'b1;
+      $display("BENCH FAIL %0d errors in %s", error_count, test_name);
+      $finish;
+    end
+    if (!finishing && int'(link_cycle) > watchdog) begin
+      tb_error($sformatf("watchdog: %s still running after %0d link cycles", test_name, watchdog));
+      finishing = 1'b1;
+      $display("BENCH FAIL watchdog in %s", test_name);
+      $finish;
+    end
+  end
+
+  // outputs in and after a link-domain reset
+  int link_low_run = 0;
+  int link_high_run = 0;
+  int link_last_low = 0;
+
+  always @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      link_low_run++;
+      link_high_run = 0;
+    end else begin
+      if (link_high_run == 0) begin
+        link_last_low = link_low_run;
+      end
+      link_high_run++;
+      link_low_run = 0;
+    end
+    if (link_low_run >= 4 || (link_last_low >= 4 && link_high_run >= 1 && link_high_run <= 8)) begin
+      if (pl_tx_ready !== 1'b0) begin
+        tb_error("pl_tx_ready high in or right after a link reset");
+      end
+      if (pl_rx_valid !== 4'b0) begin
+        tb_error("pl_rx_valid high in or right after a link reset");
+      end
+    end
+    if (link_low_run >= 4 && phy_tx_valid !== 1'b0) begin
+      tb_error("phy_tx_valid high in a link reset");
+    end
+    if (checks_on && link_low_run == 0) begin
+      if ($isunknown({pl_tx_ready, pl_tx_credit, pl_rx_valid, phy_tx_valid})) begin
+        tb_error("unknown value on a link-domain control output");
+      end
+    end
+  end
+
+  // hreadyout in and right after a fabric reset
+  int fab_low_run = 0;
+  int fab_high_run = 0;
+  int fab_last_low = 0;
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      fab_low_run++;
+      fab_high_run = 0;
+    end else begin
+      if (fab_high_run == 0) begin
+        fab_last_low = fab_low_run;
+      end
+      fab_high_run++;
+      fab_low_run = 0;
+    end
+    if ((fab_low_run >= 4 || (fab_last_low >= 4 && fab_high_run >= 1 && fab_high_run <= 2)) && ahb_hreadyout !== 1'b0) begin
+      tb_error("ahb_hreadyout high in or right after a fabric reset");
+    end
+    if (checks_on && fab_low_run == 0 && $isunknown({ahb_hreadyout, ahb_hresp, fab_irq})) begin
+      tb_error("unknown value on a fabric-domain control output");
+    end
+  end
+
+  // waits
+  task automatic link_wait(input int cycles);
+    repeat (cycles) @(posedge link_clk);
+    #0.05;
+  endtask
+
+  task automatic fab_wait(input int cycles);
+    repeat (cycles) @(posedge fab_clk);
+    #0.05;
+  endtask
+
+  // registers
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    u_ahb.write(addr, data);
+    #0.05;
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    u_ahb.read(addr, data);
+    #0.05;
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      tb_error($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, expected, mask));
+    end
+  endtask
+
+  // status copies are at most about 30 fabric cycles old
+  task automatic settle_status();
+    fab_wait(40);
+  endtask
+
+  function automatic logic [31:0] map_word(input int map [20], input int index);
+    logic [31:0] word;
+    word = '0;
+    for (int j = 0; j < 6; j++) begin
+      if (6 * index + j < 20) begin
+        word[5*j +: 5] = 5'(map[6 * index + j]);
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic logic [31:0] identity_word(input int index);
+    logic [31:0] word;
+    word = '0;
+    for (int j = 0; j < 6; j++) begin
+      if (6 * index + j < 20) begin
+        word[5*j +: 5] = 5'(6 * index + j);
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic logic [31:0] map_mask(input int index);
+    return index == 3 ? 32'h0000_03FF : 32'h3FFF_FFFF;
+  endfunction
+
+  // block maps that match the far end's maps through the lane wiring
+  function automatic void derive_maps();
+    for (int l = 0; l < 20; l++) begin
+      dut_rx_map[l] = u_lanes.to_near[u_far.cfg_tx_map[l]];
+      dut_tx_map[l] = u_lanes.near_lane_to(int'(u_far.cfg_rx_map[l]));
+    end
+  endfunction
+
+  // far end maps: logical lanes 0 up on physical lanes from first, the rest after them
+  function automatic void far_maps(input int first);
+    for (int l = 0; l < 20; l++) begin
+      u_far.cfg_rx_map[l] = 5'((first + l) % 20);
+      u_far.cfg_tx_map[l] = 5'((first + l) % 20);
+    end
+  endfunction
+
+  task automatic write_config(input logic enable, input logic crc16, input logic [1:0] width, input logic bist);
+    derive_maps();
+    reg_write(REG_CONTROL, {27'b0, bist, width, crc16, enable});
+    for (int i = 0; i < 4; i++) begin
+      reg_write(REG_RX_MAP0 + 12'(4 * i), map_word(dut_rx_map, i));
+      reg_write(REG_TX_MAP0 + 12'(4 * i), map_word(dut_tx_map, i));
+    end
+  endtask
+
+  task automatic commit_dut();
+    reg_write(REG_COMMIT, 32'h1);
+  endtask
+
+  task automatic wait_commit_done(input string what);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      tries++;
+    end while (status[2] && tries < 60);
+    if (status[2]) begin
+      tb_error($sformatf("%s: commit_busy never cleared", what));
+    end
+  endtask
+
+  task automatic far_config(input logic enable, input logic crc16, input logic [1:0] width);
+    u_far.cfg_enable = enable;
+    u_far.cfg_crc16 = crc16;
+    u_far.cfg_width = width;
+  endtask
+
+  task automatic set_width(input logic [1:0] width);
+    u_source.slots = width_slots(width);
+    u_sink.slots = width_slots(width);
+  endtask
+
+  // the far end is up and its own retry request has been answered
+  task automatic wait_up(input string what, input int limit);
+    int t;
+    logic [31:0] status;
+    t = 0;
+    while (!(u_far.state == 2 && !u_far.discard) && t < limit) begin
+      link_wait(1);
+      t++;
+    end
+    if (t >= limit) begin
+      tb_error($sformatf("%s: link not up after %0d cycles (far end state %0d)", what, limit, u_far.state));
+      return;
+    end
+    link_wait(30);
+    settle_status();
+    reg_read(REG_STATUS, status);
+    if (status[1:0] != 2'(LINK_UP)) begin
+      tb_error($sformatf("%s: STATUS %h does not show the link up", what, status));
+    end
+  endtask
+
+  task automatic bring_up(input logic [1:0] width, input logic crc16);
+    far_config(1'b1, crc16, width);
+    u_far.commit();
+    write_config(1'b1, crc16, width, 1'b0);
+    set_width(width);
+    commit_dut();
+    wait_up("bring-up", 1500);
+  endtask
+
+  task automatic reset_all();
+    link_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    far_rst_n = 1'b0;
+    link_wait(12);
+    fab_wait(2);
+    link_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    far_rst_n = 1'b1;
+    fab_wait(4);
+    checks_on = 1'b1;
+    u_ahb.check_resp = 1'b1;
+    u_ahb.check_waits = 1'b1;
+    u_sink.check = 1'b1;
+  endtask
+
+  // traffic
+  task automatic far_traffic(input int percent, input int vn0, input int vn1, input int vna);
+    u_far.gen_percent = percent;
+    u_far.gen_weight = '{vn0, vn1, vna};
+  endtask
+
+  task automatic source_traffic(input int percent, input int vn0, input int vn1, input int vna);
+    u_source.rate = percent;
+    u_source.weight = '{vn0, vn1, vna};
+  endtask
+
+  task automatic stop_traffic();
+    u_far.gen_percent = 0;
+    u_source.rate = 0;
+  endtask
+
+  // wait until every flit sent both ways has arrived
+  task automatic drain(input string what, input int limit);
+    int t;
+    stop_traffic();
+    u_sink.hold = '0;
+    u_sink.ready_percent = 100;
+    u_far.hold_vna = 1'b0;
+    u_far.hold_vn = '{6'h0, 6'h0};
+    t = 0;
+    while ((u_rx_board.pending() != 0 || u_tx_board.pending() != 0 || u_far.script.size() != 0
+            || u_far.replay_busy() || u_far.discard) && t < limit) begin
+      link_wait(1);
+      t++;
+    end
+    if (t >= limit) begin
+      tb_error($sformatf("%s: %0d receive and %0d transmit flits still missing after %0d cycles",
+                         what, u_rx_board.pending(), u_tx_board.pending(), limit));
+      u_rx_board.report_pending();
+      u_tx_board.report_pending();
+    end
+    link_wait(20);
+    $display("%s: drained at cycle %0d", what, link_cycle);
+  endtask
+
+  task automatic expect_register(input logic [11:0] addr, input int expected, input string what);
+    reg_expect(addr, 32'(expected), 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic expect_irq(input bit level, input string what);
+    fab_wait(4);
+    if (fab_irq !== level) begin
+      tb_error($sformatf("%s: fab_irq is %b, expected %b", what, fab_irq, level));
+    end
+  endtask
+
+  task automatic source_error(input int kind, input int credit_kind, input string what);
+    int t;
+    u_source.inject_type = credit_kind;
+    u_source.inject = kind;
+    t = 0;
+    while (u_source.inject != 0 && t < 300) begin
+      link_wait(1);
+      t++;
+    end
+    if (u_source.inject != 0) begin
+      tb_error($sformatf("%s: the protocol error was never accepted", what));
+      u_source.inject = 0;
+    end
+  endtask
+
+  task automatic wait_injected(input string what);
+    int t;
+    t = 0;
+    while ((u_far.tx_inject != 0 || u_far.rx_inject != 0 || u_far.request_retry) && t < 400) begin
+      link_wait(1);
+      t++;
+    end
+    if (t >= 400) begin
+      tb_error($sformatf("%s: injection found no target", what));
+      u_far.tx_inject = 0;
+      u_far.rx_inject = 0;
+    end
+  endtask
+
+  // close the loss window once the far end came up with its state reset
+  task automatic wait_state_loss(input int losses, input string what);
+    int t;
+    t = 0;
+    while ((u_far.state_losses == losses || u_far.state != 2 || u_far.discard) && t < 2000) begin
+      link_wait(1);
+      t++;
+    end
+    if (t >= 2000) begin
+      tb_error($sformatf("%s: no state-lost link init", what));
+    end
+    u_rx_board.close_loss_window();
+    u_tx_board.close_loss_window();
+  endtask
+
+  task automatic open_loss();
+    u_rx_board.open_loss_window();
+    u_tx_board.open_loss_window();
+  endtask
+
+  function automatic string rate_text(input int count, input int cycles);
+    return $sformatf("%0d.%03d", count / cycles, (1000 * (count % cycles)) / cycles);
+  endfunction
+
+  // latency of flits with empty queues
+  task automatic latency_window(input int cycles, input int rx_limit, input string rx_figure, input string tx_figure);
+    u_rx_board.start_measure(rx_limit, -1, 1'b0);
+    u_tx_board.start_measure(8, 6, 1'b1);
+    link_wait(cycles);
+    u_rx_board.stop_measure();
+    u_tx_board.stop_measure();
+    link_wait(12);
+    if (u_rx_board.latency_count == 0 || u_tx_board.latency_count == 0) begin
+      tb_error("latency window measured no flits");
+    end
+    if (rx_figure != "") begin
+      $display("FIGURE %s %0d", rx_figure, u_rx_board.latency_max);
+    end
+    if (tx_figure != "") begin
+      $display("FIGURE %s %0d", tx_figure, u_tx_board.latency_max);
+    end
+    $display("latency: receive %0d to %0d over %0d flits, transmit %0d to %0d over %0d flits",
+             u_rx_board.latency_min, u_rx_board.latency_max, u_rx_board.latency_count,
+             u_tx_board.latency_min, u_tx_board.latency_max, u_tx_board.latency_count);
+  endtask
+
+  // flits per cycle both ways over a window
+  task automatic throughput_window(input int cycles, input string prefix, input bit power);
+    int rx_start;
+    int tx_start;
+    realtime start_time;
+    rx_start = u_sink.delivered;
+    tx_start = u_source.accepted;
+    start_time = $realtime;
+    link_wait(cycles);
+    $display("FIGURE %s_rx_flits_per_cycle %s", prefix, rate_text(u_sink.delivered - rx_start, cycles));
+    $display("FIGURE %s_tx_flits_per_cycle %s", prefix, rate_text(u_source.accepted - tx_start, cycles));
+    if (power) begin
+      $display("FIGURE power_start_ns %0d", int'(start_time));
+      $display("FIGURE power_end_ns %0d", int'($realtime));
+    end
+  endtask
+
+  // commit a new width or map on both ends with the link cut, as a retrain
+  task automatic retrain(input logic [1:0] width, input logic crc16, input bit reversed, input int far_first,
+                         input logic [19:0] dead);
+    int drops;
+    drops = u_far.link_drops;
+    u_lanes.cut_to_far = 1'b1;
+    u_lanes.cut_to_near = 1'b1;
+    u_far.expect_errors = 1'b1;
+    link_wait(12);
+    if (u_far.link_drops == drops) begin
+      tb_error("retrain: far end did not see the link drop");
+    end
+    if (reversed) begin
+      u_lanes.reversed();
+    end else begin
+      u_lanes.straight();
+    end
+    u_lanes.dead = dead;
+    far_maps(far_first);
+    far_config(1'b1, crc16, width);
+    u_far.commit();
+    u_source.slots = width_slots(width);
+    write_config(1'b1, crc16, width, 1'b0);
+    commit_dut();
+    wait_commit_done("retrain");
+    u_lanes.cut_to_far = 1'b0;
+    u_lanes.cut_to_near = 1'b0;
+    wait_up("retrain", 1500);
+    u_sink.slots = width_slots(width);
+    u_far.expect_errors = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload: latency with empty queues, then four flits per cycle both ways
+
+  task automatic test_workload();
+    int backlog;
+    bring_up(2'd0, 1'b0);
+    u_far.check_totals = 1'b1;
+
+    // latency window at light load
+    far_traffic(35, 0, 0, 100);
+    source_traffic(35, 0, 0, 100);
+    link_wait(60);
+    latency_window(300, 7, "rx_latency_cycles", "tx_latency_cycles");
+
+    // build a pool backlog, then run at full rate
+    u_sink.hold = 6'h3F;
+    far_traffic(100, 0, 0, 100);
+    source_traffic(100, 0, 0, 100);
+    link_wait(100);
+    u_sink.hold = '0;
+    link_wait(40);
+    backlog = POOL_FLITS - u_far.vna_available();
+    throughput_window(400, "full", 1'b1);
+    $display("workload: pool backlog %0d flits at the start of the window, %0d at its end",
+             backlog, POOL_FLITS - u_far.vna_available());
+    if (backlog < 200 || POOL_FLITS - u_far.vna_available() < 200) begin
+      tb_error("workload: the pool backlog did not hold through the window");
+    end
+    drain("workload", 2000);
+  endtask
+
+  // half and quarter width
+  task automatic test_narrow(input logic [1:0] width, input string prefix);
+    bring_up(width, 1'b0);
+    u_far.check_totals = 1'b1;
+    far_traffic(40, 15, 15, 70);
+    source_traffic(40, 15, 15, 70);
+    link_wait(60);
+    latency_window(250, 7, "", {prefix, "_tx_latency_cycles"});
+    far_traffic(100, 0, 0, 100);
+    source_traffic(100, 0, 0, 100);
+    link_wait(40);
+    throughput_window(300, prefix, 1'b0);
+    drain(prefix, 2000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // replays
+
+  // errors that the block must detect, each alone with time for its replay
+  task automatic dut_error(input int kind, input string what, inout int expected);
+    u_far.tx_inject = kind;
+    wait_injected(what);
+    expected++;
+    link_wait(150);
+  endtask
+
+  task automatic check_replay_counters(input int crc_errors, input string what);
+    settle_status();
+    expect_register(REG_CRC_ERRORS, crc_errors, {what, " CRC_ERRORS"});
+    expect_register(REG_REPLAYS, u_far.peer_acks + u_far.acks_lost, {what, " REPLAYS"});
+    expect_register(REG_PROTO_ERRORS, 0, {what, " PROTO_ERRORS"});
+    expect_register(REG_PARITY_ERRORS, 0, {what, " PARITY_ERRORS"});
+  endtask
+
+  // ack debt: errors both ways at full rate
+  task automatic repeated_errors(input int count);
+    far_traffic(100, 10, 10, 80);
+    source_traffic(100, 10, 10, 80);
+    u_far.expect_errors = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      u_far.tx_inject = 1;
+      link_wait(20);
+      u_far.rx_inject = 1;
+      link_wait(20);
+    end
+    u_far.tx_inject = 0;
+    u_far.rx_inject = 0;
+    link_wait(150);
+    u_far.expect_errors = 1'b0;
+  endtask
+
+  task automatic test_replay8();
+    int crc_errors;
+    int requests;
+    bring_up(2'd0, 1'b0);
+    u_far.check_totals = 1'b1;
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    crc_errors = 0;
+    far_traffic(50, 20, 20, 60);
+    source_traffic(50, 20, 20, 60);
+    link_wait(50);
+
+    // errors on flits the block receives
+    dut_error(1, "corrupted protocol flit", crc_errors);
+    dut_error(2, "corrupted null", crc_errors);
+    dut_error(3, "reserved class", crc_errors);
+    dut_error(4, "flipped ctl bit", crc_errors);
+    dut_error(5, "reserved control type", crc_errors);
+    dut_error(6, "nonzero control header bits", crc_errors);
+    dut_error(11, "corrupted control flit", crc_errors);
+    expect_irq(1'b1, "crc cause");
+
+    // errors on flits the far end receives, answered by the block's replay
+    for (int i = 0; i < 3; i++) begin
+      u_far.rx_inject = 1 + i % 2;
+      wait_injected("far end receive error");
+      link_wait(150);
+    end
+
+    // the block's retry request lost, its timer repeats it
+    $display("replay8: lost RETRY_REQ of the block");
+    u_far.rx_inject = 3;
+    dut_error(1, "error before a lost request", crc_errors);
+    link_wait(250);
+    if (u_far.requests_lost != 1) begin
+      tb_error("replay8: the block's retry request was not lost as planned");
+    end
+
+    // the far end's RETRY_ACK lost, the block's timer repeats its request
+    $display("replay8: lost RETRY_ACK of the far end");
+    u_far.tx_inject = 1;
+    wait_injected("error before a lost acknowledge");
+    crc_errors++;
+    u_far.tx_inject = 9;
+    wait_injected("lost acknowledge");
+    link_wait(300);
+
+    // the far end's request lost, its own timer repeats it
+    $display("replay8: lost RETRY_REQ of the far end");
+    u_far.rx_inject = 1;
+    wait_injected("far end error");
+    u_far.tx_inject = 8;
+    wait_injected("lost far end request");
+    link_wait(300);
+
+    // the block's RETRY_ACK lost
+    $display("replay8: lost RETRY_ACK of the block");
+    u_far.rx_inject = 4;
+    u_far.request_retry = 1'b1;
+    wait_injected("lost block acknowledge");
+    link_wait(300);
+    if (u_far.acks_lost != 1) begin
+      tb_error("replay8: the block's retry acknowledge was not lost as planned");
+    end
+
+    // an invalid retry request is ignored
+    u_far.tx_inject = 10;
+    wait_injected("invalid request");
+    link_wait(100);
+    check_replay_counters(crc_errors, "replay8");
+    reg_expect(REG_IRQ_STATUS, 32'h82, 32'h86, "replay8 causes");
+
+    // empty replays with one-way traffic
+    $display("replay8: empty replays");
+    far_traffic(0, 0, 0, 100);
+    link_wait(120);
+    requests = u_far.peer_requests;
+    dut_error(2, "corrupted null with one-way traffic", crc_errors);
+    if (u_far.peer_requests != requests + 1) begin
+      tb_error($sformatf("replay8: %0d retry requests for one corrupted null", u_far.peer_requests - requests));
+    end
+    far_traffic(50, 20, 20, 60);
+    source_traffic(0, 0, 0, 100);
+    link_wait(120);
+    u_far.rx_inject = 2;
+    wait_injected("corrupted null from the block");
+    link_wait(60);
+    if (u_far.discard) begin
+      tb_error("replay8: the empty replay of the block did not end the window");
+    end
+    source_traffic(50, 20, 20, 60);
+    link_wait(100);
+    check_replay_counters(crc_errors, "replay8 empty replays");
+
+    // repeated errors both ways
+    $display("replay8: repeated errors");
+    repeated_errors(12);
+    drain("replay8", 3000);
+  endtask
+
+  task automatic test_replay16();
+    int crc_errors;
+    int requests;
+    bring_up(2'd0, 1'b1);
+    u_far.check_totals = 1'b1;
+    crc_errors = 0;
+    far_traffic(60, 20, 20, 60);
+    source_traffic(60, 20, 20, 60);
+    link_wait(50);
+
+    // a replay from the far end that starts in slot 1, then straddling pairs at full rate
+    far_traffic(100, 0, 0, 100);
+    source_traffic(100, 0, 0, 100);
+    u_far.tx_inject = 1;
+    wait_injected("replay16 odd replay");
+    crc_errors++;
+    link_wait(40);
+    latency_window(150, 8, "", "");
+    link_wait(20);
+
+    // a skipped cycle inside a straddling pair
+    requests = u_far.peer_requests;
+    u_far.idle_cycles = 1;
+    link_wait(30);
+    u_far.idle_cycles = 3;
+    link_wait(60);
+    if (u_far.peer_requests != requests) begin
+      tb_error("replay16: an idle cycle inside a pair caused a retry request");
+    end
+
+    // replays of the block, checked by the far end's pair CRC
+    far_traffic(60, 20, 20, 60);
+    source_traffic(60, 20, 20, 60);
+    for (int i = 0; i < 3; i++) begin
+      u_far.rx_inject = 1 + i % 2;
+      wait_injected("far end receive error");
+      link_wait(150);
+    end
+
+    // RETRY_ACK in other slots, so replays start in slots 2 and 3
+    for (int slot = 1; slot < 4; slot++) begin
+      u_far.retry_ack_slot = slot;
+      dut_error(1, "replay start slot", crc_errors);
+    end
+    u_far.retry_ack_slot = 0;
+
+    // control flits where they may not stand
+    dut_error(4, "flipped ctl bit", crc_errors);
+    dut_error(7, "control flit as the second of a pair", crc_errors);
+    dut_error(5, "reserved control type", crc_errors);
+    dut_error(11, "corrupted control flit", crc_errors);
+
+    // lost acknowledges both ways
+    u_far.tx_inject = 1;
+    wait_injected("error before a lost acknowledge");
+    crc_errors++;
+    u_far.tx_inject = 9;
+    wait_injected("lost acknowledge");
+    link_wait(300);
+    u_far.rx_inject = 4;
+    u_far.request_retry = 1'b1;
+    wait_injected("lost block acknowledge");
+    link_wait(300);
+    check_replay_counters(crc_errors, "replay16");
+
+    repeated_errors(10);
+    drain("replay16", 3000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // credits and receive storage
+
+  task automatic test_credit();
+    int vna;
+    int escape;
+    int expected_proto;
+    int delivered;
+    logic [1:0] vn [];
+    logic [2:0] cls [];
+
+    bring_up(2'd0, 1'b0);
+    u_far.check_totals = 1'b1;
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+
+    // VNA credit runs out while escape flits pass
+    $display("credit: VNA credit exhaustion");
+    source_traffic(90, 20, 20, 60);
+    u_far.hold_vna = 1'b1;
+    link_wait(300);
+    vna = u_source.vna_accepted;
+    escape = u_source.escape_accepted;
+    link_wait(150);
+    if (u_far.vna_stored < POOL_FLITS - 16) begin
+      tb_error($sformatf("credit: only %0d of %0d VNA credits used before the flag fell", u_far.vna_stored, POOL_FLITS));
+    end
+    if (u_source.vna_accepted != vna) begin
+      tb_error("credit: VNA flits accepted with the VNA flag low");
+    end
+    if (u_source.escape_accepted - escape < 50) begin
+      tb_error($sformatf("credit: only %0d escape flits passed the blocked VNA stream", u_source.escape_accepted - escape));
+    end
+
+    // protocol errors
+    expected_proto = 0;
+    source_error(1, 0, "VNA flit against a low flag");
+    u_far.hold_vna = 1'b0;
+    u_far.hold_vn[0][2] = 1'b1;
+    link_wait(200);
+    if (u_far.vn_stored[0][2] < VN_QUEUE_DEPTH - 3) begin
+      tb_error($sformatf("credit: only %0d VN0 class 2 credits used", u_far.vn_stored[0][2]));
+    end
+    source_error(1, 3, "VN0 flit against a low flag");
+    u_far.hold_vn[0][2] = 1'b0;
+    source_error(2, 8, "second VN1 flit of one class");
+    source_error(4, -1, "null virtual network");
+    expected_proto = u_source.errors_accepted;
+    settle_status();
+    expect_register(REG_PROTO_ERRORS, expected_proto, "credit PROTO_ERRORS");
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "credit proto cause");
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    expect_irq(1'b1, "proto cause enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    expect_irq(1'b0, "proto cause disabled");
+    drain("credit transmit", 2000);
+
+    // R1: HOM held off while the DRS it waits for sits in the pool behind it
+    $display("credit: class held off with its answer in the pool");
+    u_sink.hold = 6'b000001;
+    for (int i = 0; i < 24; i++) begin
+      vn = '{VNA};
+      cls = '{3'd0};
+      u_far.add_group(vn, cls);
+    end
+    vn = '{VNA};
+    cls = '{3'd3};
+    u_far.add_group(vn, cls);
+    delivered = u_sink.class_delivered[3];
+    link_wait(80);
+    if (u_sink.class_delivered[3] != delivered + 1) begin
+      tb_error("credit: the DRS flit behind held HOM flits was not delivered");
+    end
+    u_sink.hold = '0;
+    link_wait(40);
+
+    // R3: single stored flits at light load
+    $display("credit: single stored flits");
+    for (int c = 0; c < 6; c++) begin
+      u_sink.hold = 6'(1 << c);
+      vn = '{VNA};
+      cls = '{3'(c)};
+      u_far.add_group(vn, cls);
+      link_wait(30);
+      delivered = u_sink.class_delivered[c];
+      u_sink.hold = '0;
+      link_wait(20);
+      if (u_sink.class_delivered[c] != delivered + 1) begin
+        tb_error($sformatf("credit: single stored flit of class %0d not delivered", c));
+      end
+    end
+
+    // R4: mixed-network groups with empty queues leave whole
+    $display("credit: mixed-network groups");
+    link_wait(20);
+    u_rx_board.start_measure(7, -1, 1'b0);
+    vn = '{VNA, VN0, VN0, VN1};
+    cls = '{3'd0, 3'd1, 3'd2, 3'd3};
+    u_far.add_group(vn, cls);
+    link_wait(30);
+    vn = '{VN1, VNA, VN0, VNA};
+    cls = '{3'd5, 3'd4, 3'd4, 3'd1};
+    u_far.add_group(vn, cls);
+    link_wait(30);
+    u_rx_board.stop_measure();
+    if (u_rx_board.latency_count != 8 || u_rx_board.latency_min != u_rx_board.latency_max) begin
+      tb_error($sformatf("credit: mixed groups left over %0d to %0d cycles (%0d flits)",
+                         u_rx_board.latency_min, u_rx_board.latency_max, u_rx_board.latency_count));
+    end
+
+    // S1: staging worst case with every class held off
+    $display("credit: staging worst case");
+    u_sink.hold = 6'h3F;
+    vn = '{VNA, VNA, VNA, VNA};
+    cls = '{3'd0, 3'd0, 3'd0, 3'd1};
+    u_far.add_group(vn, cls);
+    cls = '{3'd1, 3'd1, 3'd2, 3'd2};
+    u_far.add_group(vn, cls);
+    cls = '{3'd2, 3'd3, 3'd3, 3'd3};
+    u_far.add_group(vn, cls);
+    vn = '{VNA, VNA, VNA};
+    cls = '{3'd4, 3'd4, 3'd4};
+    u_far.add_group(vn, cls);
+    vn = '{VNA, VNA, VNA, VNA};
+    cls = '{3'd0, 3'd1, 3'd2, 3'd3};
+    u_far.add_group(vn, cls);
+    cls = '{3'd1, 3'd2, 3'd3, 3'd4};
+    u_far.add_group(vn, cls);
+    cls = '{3'd2, 3'd3, 3'd4, 3'd4};
+    u_far.add_group(vn, cls);
+    cls = '{3'd3, 3'd3, 3'd4, 3'd4};
+    u_far.add_group(vn, cls);
+
+    // more groups like it, held off, then random ready
+    for (int g = 0; g < 40; g++) begin
+      vn = '{VNA, VNA, VNA, VNA};
+      cls = '{3'($urandom_range(5)), 3'($urandom_range(5)), 3'($urandom_range(5)), 3'($urandom_range(5))};
+      u_far.add_group(vn, cls);
+    end
+    link_wait(80);
+    u_sink.hold = '0;
+    u_sink.ready_percent = 50;
+    link_wait(100);
+    drain("credit receive", 2000);
+
+    // a valid bit beyond the width at half width
+    $display("credit: slot beyond the width");
+    retrain(2'd1, 1'b0, 1'b0, 0, '0);
+    source_traffic(60, 20, 20, 60);
+    source_error(3, -1, "slot beyond the width");
+    drain("credit half width", 2000);
+    settle_status();
+    expect_register(REG_PROTO_ERRORS, u_source.errors_accepted, "credit PROTO_ERRORS at half width");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // link-domain reset
+
+  task automatic link_reset_pulse(input int cycles);
+    link_rst_n = 1'b0;
+    link_wait(cycles);
+    link_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_link();
+    int losses;
+    int drops;
+    logic [31:0] status;
+
+    bring_up(2'd0, 1'b0);
+    u_far.expect_peer_kept = 1;
+    reg_write(REG_IRQ_ENABLE, 32'h11);
+    far_traffic(60, 20, 20, 60);
+    source_traffic(60, 20, 20, 60);
+    u_sink.ready_percent = 80;
+    link_wait(200);
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    expect_irq(1'b0, "causes cleared");
+
+    // the block's link reset alone, at its minimum length, in mid-traffic
+    $display("reset_link: link_rst_n for 4 cycles");
+    losses = u_far.state_losses;
+    drops = u_far.link_drops;
+    u_far.expect_peer_kept = 0;
+    open_loss();
+    link_reset_pulse(4);
+    reg_read(REG_STATUS, status);
+    wait_state_loss(losses, "block link reset");
+    if (u_far.link_drops == drops) begin
+      tb_error("reset_link: the far end never saw the link drop");
+    end
+    u_far.expect_peer_kept = 1;
+    settle_status();
+    reg_expect(REG_IRQ_STATUS, 32'h01, 32'h01, "state_lost cause");
+    expect_irq(1'b1, "state_lost cause enabled");
+    reg_expect(REG_STATUS, 32'h4A, 32'h4F, "STATUS after the link reset");
+    expect_register(REG_CRC_ERRORS, 0, "CRC_ERRORS after the link reset");
+
+    // S4: the far end sends a whole pool of flits into the emptied storage
+    $display("reset_link: 512 flits into the emptied pool");
+    stop_traffic();
+    link_wait(60);
+    u_sink.hold = 6'h3F;
+    far_traffic(100, 0, 0, 100);
+    link_wait(220);
+    if (u_far.vna_available() != 0) begin
+      tb_error($sformatf("reset_link: far end holds %0d unused VNA credits", u_far.vna_available()));
+    end
+    drain("reset_link pool", 2000);
+
+    // the far end's own reset while the block holds undelivered flits
+    $display("reset_link: far end reset with flits stored");
+    u_sink.hold = 6'h3F;
+    far_traffic(80, 10, 10, 80);
+    source_traffic(40, 20, 20, 60);
+    link_wait(80);
+    losses = u_far.state_losses;
+    open_loss();
+    far_rst_n = 1'b0;
+    link_wait(4);
+    far_rst_n = 1'b1;
+    wait_state_loss(losses, "far end reset");
+    link_wait(20);
+    u_rx_board.forget_droppable();
+    u_sink.hold = '0;
+    link_wait(100);
+
+    // resets at random moments of random traffic, from whatever state they meet
+    for (int i = 0; i < 3; i++) begin
+      $display("reset_link: random reset %0d", i);
+      far_traffic(70, 20, 20, 60);
+      source_traffic(70, 20, 20, 60);
+      u_sink.ready_percent = 60;
+      link_wait(50 + $urandom_range(150));
+      losses = u_far.state_losses;
+      u_far.expect_peer_kept = 0;
+      open_loss();
+      link_reset_pulse(4 + $urandom_range(3));
+      wait_state_loss(losses, "random link reset");
+      u_far.expect_peer_kept = 1;
+    end
+    drain("reset_link", 2000);
+    u_rx_board.forget_droppable();
+    u_tx_board.forget_droppable();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fabric-domain reset
+
+  task automatic fab_reset_pulse(input int cycles);
+    fab_rst_n = 1'b0;
+    fab_wait(cycles);
+    fab_rst_n = 1'b1;
+  endtask
+
+  // an access in the first cycle after the reset, with hready from another subordinate
+  task automatic first_access(input bit is_write);
+    int other;
+    int access;
+    logic [31:0] data;
+    u_ahb.check_waits = 1'b0;
+    fab_rst_n = 1'b0;
+    fab_wait(3);
+    u_ahb.issue(AHB_OTHER, 12'h100, 32'h0, other);
+    if (is_write) begin
+      u_ahb.issue(AHB_WRITE, REG_IRQ_ENABLE, 32'h5A, access);
+    end else begin
+      u_ahb.issue(AHB_READ, REG_ID, 32'h0, access);
+    end
+    @(posedge fab_clk);
+    @(posedge fab_clk);
+    #0.1;
+    fab_rst_n = 1'b1;
+    u_ahb.wait_for(access);
+    #0.05;
+    if (is_write) begin
+      reg_expect(REG_IRQ_ENABLE, 32'h5A, 32'hFF, "write in the first cycle after fab_rst_n");
+    end else begin
+      data = u_ahb.result(access);
+      if (data !== ID_VALUE) begin
+        tb_error($sformatf("read in the first cycle after fab_rst_n returned %h", data));
+      end
+    end
+    u_ahb.check_waits = 1'b1;
+  endtask
+
+  task automatic test_reset_fab();
+    int drops;
+    int losses;
+    int crc_errors;
+    logic [31:0] status;
+
+    bring_up(2'd0, 1'b0);
+    u_far.expect_peer_kept = 1;
+    far_traffic(60, 20, 20, 60);
+    source_traffic(60, 20, 20, 60);
+    link_wait(100);
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
+
+    // the fabric reset alone in mid-traffic; the link keeps running
+    $display("reset_fab: fab_rst_n for 4 cycles");
+    drops = u_far.link_drops;
+    u_ahb.check_waits = 1'b0;
+    fab_reset_pulse(4);
+    fab_wait(4);
+    u_ahb.check_waits = 1'b1;
+    reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after fab_rst_n");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after fab_rst_n");
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(REG_RX_MAP0 + 12'(4 * i), identity_word(i), map_mask(i), "RX_MAP after fab_rst_n");
+    end
+    settle_status();
+    reg_expect(REG_STATUS, 32'h4A, 32'h4F, "STATUS after fab_rst_n");
+    link_wait(100);
+    if (u_far.link_drops != drops) begin
+      tb_error("reset_fab: the link dropped in a fabric reset");
+    end
+
+    // S6: first-cycle accesses
+    first_access(1'b1);
+    first_access(1'b0);
+    if (u_far.link_drops != drops) begin
+      tb_error("reset_fab: the link dropped in a fabric reset");
+    end
+
+    // counters survive a fabric reset at any phase of the status copy
+    $display("reset_fab: resets across the status copy");
+    crc_errors = 0;
+    for (int i = 0; i < 2; i++) begin
+      u_far.tx_inject = 1;
+      wait_injected("error for the counter");
+      crc_errors++;
+      link_wait(120);
+    end
+    for (int offset = 0; offset < 16; offset++) begin
+      fab_wait(offset);
+      u_ahb.check_waits = 1'b0;
+      fab_reset_pulse(4);
+      fab_wait(3);
+      u_ahb.check_waits = 1'b1;
+      settle_status();
+      expect_register(REG_CRC_ERRORS, crc_errors, $sformatf("CRC_ERRORS after fab_rst_n at offset %0d", offset));
+    end
+
+    // resets in each cycle of a commit in flight
+    $display("reset_fab: resets across a commit");
+    source_traffic(20, 20, 20, 60);
+    far_traffic(20, 20, 20, 60);
+    for (int offset = 0; offset < 14; offset++) begin
+      write_config(1'b1, 1'b0, 2'd0, 1'b0);
+      commit_dut();
+      fab_wait(offset);
+      u_ahb.check_waits = 1'b0;
+      fab_reset_pulse(4);
+      fab_wait(3);
+      u_ahb.check_waits = 1'b1;
+      write_config(1'b1, 1'b0, 2'd0, 1'b0);
+      commit_dut();
+      wait_commit_done($sformatf("fabric reset at commit offset %0d", offset));
+      wait_up($sformatf("fabric reset at commit offset %0d", offset), 1500);
+    end
+    for (int offset = 0; offset < 14; offset++) begin
+      losses = u_far.state_losses;
+      u_far.expect_peer_kept = -1;
+      open_loss();
+      commit_dut();
+      fab_wait(offset);
+      link_reset_pulse(4);
+      wait_state_loss(losses, $sformatf("link reset at commit offset %0d", offset));
+      wait_commit_done($sformatf("link reset at commit offset %0d", offset));
+      reg_read(REG_STATUS, status);
+      if (!status[3]) begin
+        tb_error($sformatf("link reset at commit offset %0d: config_applied clear", offset));
+      end
+    end
+    u_far.expect_peer_kept = 1;
+    drain("reset_fab commit", 2000);
+
+    // both resets together at their minimum length
+    $display("reset_fab: both resets together");
+    far_traffic(40, 20, 20, 60);
+    source_traffic(40, 20, 20, 60);
+    link_wait(100);
+    losses = u_far.state_losses;
+    open_loss();
+    u_ahb.check_waits = 1'b0;
+    link_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    link_wait(4);
+    link_rst_n = 1'b1;
+    fab_wait(3);
+    fab_rst_n = 1'b1;
+    fab_wait(3);
+    u_ahb.check_waits = 1'b1;
+    link_wait(300);
+    if (u_far.state == 2) begin
+      tb_error("reset_fab: the link came up after both resets without a commit");
+    end
+    settle_status();
+    reg_expect(REG_STATUS, 32'h0, 32'h0F, "STATUS after both resets");
+    reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after both resets");
+    u_far.expect_peer_kept = 0;
+    write_config(1'b1, 1'b0, 2'd0, 1'b0);
+    commit_dut();
+    wait_state_loss(losses, "commit after both resets");
+    u_far.expect_peer_kept = 1;
+    link_wait(100);
+    drain("reset_fab", 2000);
+    u_rx_board.forget_droppable();
+    u_tx_board.forget_droppable();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // failover with kept state
+
+  task automatic test_failover();
+    int drops;
+    int losses;
+    bring_up(2'd0, 1'b0);
+    u_far.expect_peer_kept = 1;
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    far_traffic(60, 20, 20, 60);
+    source_traffic(60, 20, 20, 60);
+    u_sink.ready_percent = 85;
+    link_wait(150);
+    losses = u_far.state_losses;
+
+    $display("failover: lanes reversed at full width");
+    retrain(2'd0, 1'b0, 1'b1, 0, '0);
+    link_wait(150);
+    $display("failover: half width around dead lanes");
+    retrain(2'd1, 1'b0, 1'b1, 10, 20'h0_0088);
+    link_wait(150);
+    $display("failover: quarter width");
+    retrain(2'd2, 1'b0, 1'b1, 15, 20'h0_0088);
+    link_wait(200);
+    $display("failover: back to full width");
+    retrain(2'd0, 1'b0, 1'b0, 0, '0);
+    link_wait(150);
+
+    // a commit in mid-traffic and another during a replay
+    $display("failover: commit in mid-traffic");
+    commit_dut();
+    wait_commit_done("commit in mid-traffic");
+    wait_up("commit in mid-traffic", 1500);
+    link_wait(100);
+    u_far.request_retry = 1'b1;
+    link_wait(8);
+    commit_dut();
+    wait_commit_done("commit during a replay");
+    wait_up("commit during a replay", 1500);
+    link_wait(100);
+
+    // receive valid low for 7 cycles keeps the link, 8 restart link init
+    $display("failover: receive valid low for 7 and 8 cycles");
+    drops = u_far.link_drops;
+    u_far.idle_cycles = 7;
+    link_wait(60);
+    if (u_far.link_drops != drops) begin
+      tb_error("failover: 7 idle cycles restarted link init");
+    end
+    u_far.idle_cycles = 8;
+    link_wait(60);
+    if (u_far.link_drops != drops + 1) begin
+      tb_error("failover: 8 idle cycles did not restart link init");
+    end
+    wait_up("after 8 idle cycles", 1500);
+    link_wait(100);
+
+    if (u_far.state_losses != losses) begin
+      tb_error("failover: a re-init lost its state");
+    end
+    settle_status();
+    reg_expect(REG_IRQ_STATUS, 32'h10, 32'h11, "failover causes");
+    reg_expect(REG_STATUS, 32'h4A, 32'h4F, "STATUS after failover");
+    drain("failover", 3000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // register file
+
+  task automatic test_ahb();
+    int ids [$];
+    int id;
+    logic [31:0] data;
+    logic [31:0] last;
+
+    // reset values
+    $display("ahb: reset values");
+    settle_status();
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, 0, "CONTROL reset");
+    expect_register(REG_STATUS, 0, "STATUS reset");
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(REG_RX_MAP0 + 12'(4 * i), identity_word(i), map_mask(i), "RX_MAP reset");
+      reg_expect(REG_TX_MAP0 + 12'(4 * i), identity_word(i), map_mask(i), "TX_MAP reset");
+    end
+    expect_register(REG_IRQ_STATUS, 0, "IRQ_STATUS reset");
+    expect_register(REG_IRQ_ENABLE, 0, "IRQ_ENABLE reset");
+    expect_register(REG_CRC_ERRORS, 0, "CRC_ERRORS reset");
+    expect_register(REG_REPLAYS, 0, "REPLAYS reset");
+    expect_register(REG_PROTO_ERRORS, 0, "PROTO_ERRORS reset");
+    expect_register(REG_PARITY_ERRORS, 0, "PARITY_ERRORS reset");
+    expect_register(REG_BIST_RESULT, 0, "BIST_RESULT reset");
+    if (fab_irq !== 1'b0) begin
+      tb_error("fab_irq high after reset");
+    end
+
+    // unmapped and read-only addresses
+    reg_write(12'h054, 32'hFFFF_FFFF);
+    reg_write(12'hFFC, 32'hFFFF_FFFF);
+    expect_register(12'h054, 0, "unmapped 0x054");
+    expect_register(12'hFFC, 0, "unmapped 0xFFC");
+    reg_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_CRC_ERRORS, 32'h1234);
+    expect_register(REG_CRC_ERRORS, 0, "CRC_ERRORS after a write");
+    reg_write(REG_COMMIT, 32'h0);
+    fab_wait(2);
+    expect_register(REG_STATUS, 0, "STATUS after writing 0 to COMMIT");
+
+    // back-to-back transfers with idle and busy cycles between them
+    $display("ahb: back-to-back transfers");
+    for (int i = 0; i < 8; i++) begin
+      logic [11:0] addr;
+      logic [31:0] value;
+      int kind;
+      addr = i % 2 == 0 ? REG_IRQ_ENABLE : REG_RX_MAP0 + 12'(4 * (i % 3));
+      value = $urandom() & (addr == REG_IRQ_ENABLE ? 32'hFF : 32'h3FFF_FFFF);
+      u_ahb.issue(AHB_WRITE, addr, value, id);
+      u_ahb.issue(AHB_READ, addr, 32'h0, id);
+      ids.push_back(id);
+      kind = $urandom_range(2);
+      if (kind == 1) begin
+        u_ahb.issue(AHB_IDLE, 12'($urandom()), 32'h0, id);
+      end else if (kind == 2) begin
+        u_ahb.issue(AHB_BUSY, 12'($urandom()), 32'h0, id);
+      end
+      u_ahb.issue(AHB_READ, REG_ID, 32'h0, id);
+      ids.push_back(id);
+      u_ahb.wait_for(id);
+      data = u_ahb.result(ids[0]);
+      if (data !== value) begin
+        tb_error($sformatf("ahb: read after write at %h returned %h, expected %h", addr, data, value));
+      end
+      data = u_ahb.result(ids[1]);
+      if (data !== ID_VALUE) begin
+        tb_error($sformatf("ahb: back-to-back read of ID returned %h", data));
+      end
+      ids.delete();
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_write(REG_RX_MAP0 + 12'(4 * i), identity_word(i));
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // a commit carries the CONTROL of its own moment; a commit while busy is ignored
+    $display("ahb: commit while busy");
+    far_config(1'b1, 1'b0, 2'd0);
+    u_far.commit();
+    set_width(2'd0);
+    reg_write(REG_CONTROL, 32'h1);
+    u_ahb.issue(AHB_WRITE, REG_COMMIT, 32'h1, id);
+    u_ahb.issue(AHB_WRITE, REG_CONTROL, 32'h5, id);
+    u_ahb.issue(AHB_WRITE, REG_COMMIT, 32'h1, id);
+    u_ahb.wait_for(id);
+    wait_commit_done("commit while busy");
+    wait_up("commit while busy", 1500);
+    if (u_far.peer_init_width != 0) begin
+      tb_error($sformatf("ahb: the link came up at width code %0d, not with the first commit", u_far.peer_init_width));
+    end
+    expect_register(REG_CONTROL, 5, "CONTROL written during the commit");
+    reg_write(REG_CONTROL, 32'h1);
+
+    // interrupt causes, enables and write-one-to-clear
+    $display("ahb: interrupts");
+    settle_status();
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'hFF, "state_lost after the first link init");
+    expect_irq(1'b0, "cause set, not enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    expect_irq(1'b1, "cause enabled");
+    reg_write(REG_IRQ_ENABLE, 32'hFE);
+    expect_irq(1'b0, "other causes enabled");
+    reg_write(REG_IRQ_STATUS, 32'hFE);
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'hFF, "write of ones to clear causes that are not set");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF, "state_lost cleared");
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
+    expect_irq(1'b0, "no cause set");
+
+    // counters while the status copy updates: never a mix, never backwards
+    $display("ahb: counters");
+    far_traffic(50, 20, 20, 60);
+    source_traffic(50, 20, 20, 60);
+    last = 0;
+    for (int i = 0; i < 3; i++) begin
+      u_far.tx_inject = 1;
+      for (int r = 0; r < 25; r++) begin
+        reg_read(REG_CRC_ERRORS, data);
+        if (data < last || data > 32'(i + 1)) begin
+          tb_error($sformatf("ahb: CRC_ERRORS read %0d after %0d with %0d errors made", data, last, i + 1));
+        end
+        last = data;
+      end
+    end
+    settle_status();
+    expect_register(REG_CRC_ERRORS, 3, "CRC_ERRORS after three errors");
+    expect_register(REG_REPLAYS, u_far.peer_acks + u_far.acks_lost, "REPLAYS");
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'hFF, "crc cause alone");
+    expect_irq(1'b1, "crc cause");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    expect_irq(1'b0, "crc cause cleared");
+
+    // a configuration mismatch keeps the link in init
+    $display("ahb: configuration mismatch");
+    drain("ahb traffic", 2000);
+    u_far.strict = 1'b0;
+    u_far.expect_errors = 1'b1;
+    far_config(1'b1, 1'b0, 2'd1);
+    u_far.commit();
+    link_wait(100);
+    settle_status();
+    reg_expect(REG_IRQ_STATUS, 32'h50, 32'h50, "mismatch and link_down causes");
+    reg_expect(REG_STATUS, 32'h1, 32'h3, "STATUS in link init");
+    far_config(1'b1, 1'b0, 2'd0);
+    u_far.commit();
+    wait_up("after the mismatch", 1500);
+    u_far.strict = 1'b1;
+    u_far.expect_errors = 1'b0;
+    far_traffic(40, 20, 20, 60);
+    source_traffic(40, 20, 20, 60);
+    link_wait(100);
+    drain("ahb", 2000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // memory BIST
+
+  task automatic test_bist();
+    logic [31:0] status;
+    int losses;
+    int t;
+    bring_up(2'd0, 1'b0);
+    far_traffic(60, 20, 20, 60);
+    source_traffic(60, 20, 20, 60);
+    link_wait(150);
+    drain("bist traffic", 2000);
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    settle_status();
+    reg_expect(REG_STATUS, 32'h40, 32'h40, "state_kept before BIST");
+
+    $display("bist: BIST on all macros");
+    write_config(1'b0, 1'b0, 2'd0, 1'b1);
+    commit_dut();
+    wait_commit_done("BIST commit");
+    t = 0;
+    do begin
+      fab_wait(200);
+      reg_read(REG_STATUS, status);
+      t++;
+    end while (!status[5] && t < 100);
+    if (!status[5]) begin
+      tb_error($sformatf("bist: BIST not done, STATUS %h", status));
+    end
+    $display("bist: done after about %0d fabric cycles", 200 * t);
+    settle_status();
+    reg_expect(REG_STATUS, 32'h20, 32'h77, "STATUS after BIST");
+    expect_register(REG_BIST_RESULT, 0, "BIST_RESULT");
+    reg_expect(REG_IRQ_STATUS, 32'h20, 32'h20, "bist_done cause");
+    if (u_far.state == 2) begin
+      tb_error("bist: the far end still sees the link up");
+    end
+
+    // BIST cleared the kept flag, so the next link init resets state on both ends
+    losses = u_far.state_losses;
+    u_far.expect_peer_kept = 0;
+    open_loss();
+    write_config(1'b1, 1'b0, 2'd0, 1'b0);
+    commit_dut();
+    wait_state_loss(losses, "link init after BIST");
+    u_far.expect_peer_kept = 1;
+    settle_status();
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "state_lost after BIST");
+    far_traffic(60, 20, 20, 60);
+    source_traffic(60, 20, 20, 60);
+    link_wait(200);
+    drain("bist", 2000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random soak
+
+  task automatic soak_phase(input int cycles);
+    for (int t = 0; t < cycles; t += 50) begin
+      far_traffic($urandom_range(20, 100), $urandom_range(30), $urandom_range(30), $urandom_range(20, 80));
+      source_traffic($urandom_range(20, 100), $urandom_range(30), $urandom_range(30), $urandom_range(20, 80));
+      u_sink.ready_percent = $urandom_range(40, 100);
+      case ($urandom_range(5))
+        0: u_far.tx_inject = 1 + $urandom_range(1);
+        1: u_far.rx_inject = 1 + $urandom_range(1);
+        2: u_far.idle_cycles = $urandom_range(1, 3);
+        default: ;
+      endcase
+      link_wait(50);
+    end
+    u_far.tx_inject = 0;
+    u_far.rx_inject = 0;
+  endtask
+
+  task automatic test_mixed();
+    bring_up(2'd0, 1'b0);
+    u_far.expect_peer_kept = 1;
+    u_far.check_totals = 1'b1;
+    soak_phase(1500);
+    $display("mixed: 16-bit CRC");
+    retrain(2'd0, 1'b1, 1'b0, 0, '0);
+    soak_phase(1500);
+    $display("mixed: half width, 16-bit CRC");
+    retrain(2'd1, 1'b1, 1'b1, 3, '0);
+    soak_phase(800);
+    drain("mixed", 4000);
+    settle_status();
+    expect_register(REG_PARITY_ERRORS, 0, "PARITY_ERRORS after the soak");
+    expect_register(REG_PROTO_ERRORS, 0, "PROTO_ERRORS after the soak");
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if ($value$plusargs("errors=%d", error_limit)) begin
+      $display("error limit %0d", error_limit);
+    end
+    if (crc_self_test() != 0) begin
+      tb_error("the bench's CRC functions fail the specification's check values");
+    end
+    case (test_name)
+      "workload": watchdog = 6000;
+      "half", "quarter": watchdog = 5000;
+      "replay8", "replay16": watchdog = 12000;
+      "credit": watchdog = 12000;
+      "reset_link": watchdog = 12000;
+      "reset_fab": watchdog = 30000;
+      "failover": watchdog = 12000;
+      "ahb": watchdog = 8000;
+      "bist": watchdog = 60000;
+      "mixed": watchdog = 12000;
+      default: begin
+        tb_error($sformatf("unknown test %s", test_name));
+        watchdog = 0;
+      end
+    endcase
+    $display("run %s, watchdog %0d link cycles", test_name, watchdog);
+
+    reset_all();
+    case (test_name)
+      "workload": test_workload();
+      "half": test_narrow(2'd1, "half");
+      "quarter": test_narrow(2'd2, "quarter");
+      "replay8": test_replay8();
+      "replay16": test_replay16();
+      "credit": test_credit();
+      "reset_link": test_reset_link();
+      "reset_fab": test_reset_fab();
+      "failover": test_failover();
+      "ahb": test_ahb();
+      "bist": test_bist();
+      "mixed": test_mixed();
+      default: ;
+    endcase
+    finish_run();
+  end
+
+endmodule
