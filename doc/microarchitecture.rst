@@ -282,6 +282,6 @@ from registers where the tables say so.
        ``write_addr[6:0]``, ``write_data[63:0]``, ``write_mask[63:0]``,
        ``bist`` (``bist_req_t``), ``bist_rdata[63:0]``
    * - ``lunette_retry_ram``
-     - ``clk``, ``enable``, ``write``, ``addr[7:0]``, ``write_data[63:0]``,
+     - ``clk``, ``scan_en``, ``enable``, ``write``, ``addr[7:0]``, ``write_data[63:0]``,
        ``read_data[63:0]`` (registered, two cycles after the request),
        ``bist`` (``bist_req_t``), ``bist_rdata[63:0]``

@@ -357,7 +357,10 @@ the other end, so its values are always sent again. The transmit pipeline
 never stalls, so a control flit that finds no
 null slot makes room by lowering ``pl_tx_ready`` for one cycle. This
 happens at once for a ``RETRY_REQ``, and after 32 cycles of waiting for
-the others.
+the others, except for an ``ACK_VNA`` that owes fewer than 8 of each kind.
+A ``CREDIT_VN`` flit that has waited 32 cycles goes ahead of the next
+``ACK_VNA``, since acknowledges also travel in protocol flits and credit
+totals do not.
 
 In sustained two-way VNA traffic at full rate each end returns four
 acknowledges and four credits per cycle in its flits, which is what the
@@ -429,7 +432,8 @@ flits all find their classes empty and ready leaves whole in one cycle.
 
 Each flit is stored with 8 even parity bits, one for each 9 payload bits.
 A parity error on a pool read is counted and raises ``fab_irq``. The flit
-is delivered as read.
+is delivered as read. Retry-buffer entries carry the same parity, checked
+on replay reads and counted in the same counter.
 
 A VNA credit is released when a VNA flit is delivered on ``pl_rx_*``. A
 VN0 or VN1 credit is released when a flit of that class is delivered.

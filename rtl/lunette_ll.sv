@@ -330,6 +330,7 @@ module lunette_ll
     .replay_busy (replay_busy),
     .replay_next (replay_next),
     .replay_next_position (replay_next_position),
+    .replay_started (replay_event),
     .control_stall (control_stall),
     .assembled_valid (assembled_valid),
     .assembled_flit (assembled_flit)

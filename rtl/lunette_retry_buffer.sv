@@ -50,6 +50,9 @@ module lunette_retry_buffer
   // a row is four entries of 72 payload bits and 8 parity bits
   localparam int ENTRY_BITS = 80;
 
+  // free entries below which pl_tx_ready falls
+  localparam int RETRY_MARGIN = 48;
+
   logic             link_up;
   logic [2:0]       slots_per_cycle;
 
@@ -152,7 +155,7 @@ module lunette_retry_buffer
       end else begin
         ack_ptr <= ack_ptr + 12'(rx_remote.ack_inc);
       end
-      retry_room <= outstanding <= 12'd976;
+      retry_room <= outstanding <= 12'(1024 - RETRY_MARGIN);
     end
   end
 

@@ -47,10 +47,10 @@ module lunette_rx_output
 
   // Streams are numbered network times six plus class: VN0 0 to 5, VN1 6
   // to 11 and VNA 12 to 17. Streams below 12 are the flip-flop queues.
-  logic [17:0][4:0]  stream_count;
+  logic [4:0]        stream_count [18];
   logic [17:0]       stream_empty;
   logic [17:0]       stream_request;
-  logic [5:0][7:0]   class_wait;
+  logic [7:0]        class_wait [6];
   logic [5:0]        class_stale;
 
   // stored stream, chosen a cycle ahead
@@ -59,8 +59,8 @@ module lunette_rx_output
   logic [17:0]       choice_request;
   logic [17:0]       choice;
   logic [17:0]       stored_grant;
-  logic [17:0][4:0]  stream_left;
-  logic [17:0][2:0]  left_avail;
+  logic [4:0]        stream_left [18];
+  logic [2:0]        left_avail [18];
   logic [2:0]        choice_count;
   logic [2:0]        planned_count;
 
@@ -69,27 +69,38 @@ module lunette_rx_output
   logic [2:0]        room;
   logic [3:0]        room_above;
   logic [3:0]        eligible;
-  logic [3:0][1:0]   ahead;
+  logic [1:0]        ahead [4];
   logic [3:0]        packed_valid;
-  logic [3:0][68:0]  packed_flit;
+  logic [68:0]       packed_flit [4];
   logic [3:0][63:0]  queue_bank;
   logic [1:0]        queue_bank_first;
   logic              grant_vna;
   logic [4:0]        grant_header;
-  logic [3:0][68:0]  stored_flit;
-  logic [3:0][68:0]  mixed_flit;
+  logic [68:0]       stored_flit [4];
+  logic [68:0]       mixed_flit [4];
   logic [3:0]        mixed_valid;
 
   // pool cycle
-  logic [3:0][79:0]  pool_flit;
+  logic [79:0]       pool_flit [4];
   logic [3:0]        pool_valid;
   logic [3:0]        parity_mismatch;
 
   // next output
   logic [3:0]        next_valid;
-  logic [3:0][68:0]  next_flit;
-  logic [17:0][2:0]  release_count;
+  logic [68:0]       next_flit [4];
+  logic [2:0]        release_count [18];
   logic [2:0]        next_vna_release;
+  logic [35:0]       next_vn_release;
+  logic [71:0]       arrival_word [4];
+  logic [17:0]       arrival_hit [4];
+
+  // copy the arrivals into plain arrays
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      arrival_word[j] = arrival_flit[j];
+      arrival_hit[j] = arrival_stream[j];
+    end
+  end
 
   // describe each stream
   always_comb begin
@@ -111,15 +122,11 @@ module lunette_rx_output
   // cycles. A class that waits this long gets few flits, so it will rarely
   // fill a row and vanish before the cycle given up for it arrives.
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      class_wait <= '0;
-    end else begin
-      for (int c = 0; c < 6; c++) begin
-        if (!stream_request[12 + c]) begin
-          class_wait[c] <= '0;
-        end else if (!class_wait[c][7]) begin
-          class_wait[c] <= class_wait[c] + 8'(width_count);
-        end
+    for (int c = 0; c < 6; c++) begin
+      if (rst || clear || !stream_request[12 + c]) begin
+        class_wait[c] <= '0;
+      end else if (!class_wait[c][7]) begin
+        class_wait[c] <= class_wait[c] + 8'(width_count);
       end
     end
   end
@@ -134,8 +141,8 @@ module lunette_rx_output
   // value that the output stage will use then, and fix how many of its
   // flits go. The count left after this cycle's read is a lower bound for
   // the next cycle, since flits only arrive in between. Queues and stale
-  // classes go first, because they cannot empty before their cycle, which a
-  // pool cycle given up for them relies on.
+  // classes go first, because a pool cycle is given up only for them: a
+  // queue cannot empty before that cycle, and a stale class rarely does.
   always_comb begin
     for (int s = 0; s < 18; s++) begin
       stream_left[s] = stream_count[s] - (stored_grant[s] ? 5'(stored_count) : 5'd0);
@@ -240,7 +247,7 @@ module lunette_rx_output
       for (int j = 0; j < 4; j++) begin
         if (eligible[j] && (ahead[j] == 2'(p))) begin
           packed_valid[p] = 1'b1;
-          packed_flit[p] = packed_flit[p] | arrival_flit[j][68:0];
+          packed_flit[p] = packed_flit[p] | arrival_word[j][68:0];
         end
       end
     end
@@ -278,15 +285,18 @@ module lunette_rx_output
     for (int s = 0; s < 18; s++) begin
       release_count[s] = stored_grant[s] ? stored_count : 3'd0;
       for (int j = 0; j < 4; j++) begin
-        release_count[s] = release_count[s] + {2'b00, bypass[j] && arrival_stream[j][s]};
+        release_count[s] = release_count[s] + {2'b00, bypass[j] && arrival_hit[j][s]};
       end
     end
     next_vna_release = grant_vna ? stored_count : 3'd0;
     for (int j = 0; j < 4; j++) begin
-      next_vna_release = next_vna_release + {2'b00, bypass[j] && arrival_flit[j][68]};
+      next_vna_release = next_vna_release + {2'b00, bypass[j] && arrival_word[j][68]};
     end
     if (row_valid) begin
       next_vna_release = row_count;
+    end
+    for (int q = 0; q < 12; q++) begin
+      next_vn_release[3*q +: 3] = row_valid ? 3'd0 : release_count[q];
     end
   end
 
@@ -301,11 +311,7 @@ module lunette_rx_output
     end else begin
       pl_rx_valid <= next_valid;
       vna_release <= next_vna_release;
-      for (int v = 0; v < 2; v++) begin
-        for (int c = 0; c < 6; c++) begin
-          vn_release[v][c] <= row_valid ? 3'd0 : release_count[6*v + c];
-        end
-      end
+      vn_release <= next_vn_release;
       parity_error <= row_valid && (|parity_mismatch);
       stream_waiting <= (|stream_request[11:0]) || (|class_stale);
     end

@@ -18,7 +18,7 @@ module lunette_rx_pool
   output logic             free_any,
   output logic [5:0]       class_busy,
 
-  // row shown in the next cycle
+  // rows shown in the next two cycles
   output logic             row_next,
   output logic             row_valid,
   output logic [1:0]       row_offset,
@@ -56,8 +56,8 @@ module lunette_rx_pool
   logic [1:0]             read_offset;
   logic [2:0]             remaining;
   logic [2:0]             read_count;
-  logic                   read_last;
   logic [5:0]             pop;
+  logic                   read_last;
   logic [6:0]             pop_next;
 
   // read pipeline
@@ -146,7 +146,6 @@ module lunette_rx_pool
   assign read_go = |grant;
   assign remaining = 3'd4 - {1'b0, read_offset};
   assign read_count = (width_count < remaining) ? width_count : remaining;
-  assign read_last = (width_count >= remaining);
 
   // tell ahead of the grant which classes finish their head row
   always_comb begin
@@ -156,6 +155,7 @@ module lunette_rx_pool
   end
 
   assign pop = grant & last_part;
+  assign read_last = |pop;
   assign pop_next = next_row[read_row];
 
   // count pool rows taken while other sources wait
@@ -242,7 +242,7 @@ module lunette_rx_pool
       if (write_request) begin
         free_rows[alloc_row] <= 1'b0;
       end
-      if (read_go && read_last) begin
+      if (read_last) begin
         free_rows[read_row] <= 1'b1;
       end
     end
@@ -255,8 +255,8 @@ module lunette_rx_pool
       free_count <= 8'd128;
       free_any_q <= 1'b1;
     end else begin
-      free_count <= free_count + 8'(read_go && read_last) - 8'(write_request);
-      free_any_q <= (read_go && read_last) || (free_count >= 8'd2) || ((free_count == 8'd1) && !write_request);
+      free_count <= free_count + 8'(read_last) - 8'(write_request);
+      free_any_q <= read_last || (free_count >= 8'd2) || ((free_count == 8'd1) && !write_request);
     end
   end
 
@@ -344,6 +344,7 @@ module lunette_rx_pool
     );
   end
 
+  // split the row into its four flits
   assign read_bits = read_data;
 
   always_comb begin

@@ -34,14 +34,14 @@ module lunette_rx_staging
   // order. Its rank within the class is the tag less the class head tag, so
   // no entry changes when flits ahead of it leave.
   logic [ENTRIES-1:0]        valid;
-  logic [ENTRIES-1:0][2:0]   entry_class;
-  logic [ENTRIES-1:0][4:0]   entry_tag;
-  logic [ENTRIES-1:0][63:0]  entry_body;
+  logic [2:0]                entry_class [ENTRIES];
+  logic [4:0]                entry_tag [ENTRIES];
+  logic [63:0]               entry_body [ENTRIES];
   logic [5:0][4:0]           head_tag;
   logic [5:0][4:0]           tail_tag;
 
-  logic [ENTRIES-1:0][4:0]   rank;
-  logic [ENTRIES-1:0][5:0]   class_hit;
+  logic [4:0]                rank [ENTRIES];
+  logic [5:0]                class_hit [ENTRIES];
   logic [5:0]                full_row;
   logic [5:0]                winner;
   logic [ENTRIES-1:0]        write_hit;
@@ -49,32 +49,32 @@ module lunette_rx_staging
   logic [ENTRIES-1:0]        read_remove;
 
   // arrivals by their order among VNA arrivals
-  logic [3:0][1:0]           arrival_rank;
-  logic [3:0][3:0]           rank_hit;
+  logic [1:0]                arrival_rank [4];
+  logic [3:0]                rank_hit [4];
   logic [3:0]                rank_valid;
   logic [3:0]                rank_stored;
-  logic [3:0][2:0]           rank_class;
-  logic [3:0][4:0]           rank_tag;
-  logic [3:0][63:0]          rank_body;
+  logic [2:0]                rank_class [4];
+  logic [4:0]                rank_tag [4];
+  logic [63:0]               rank_body [4];
 
   // free entries in index order
-  logic [ENTRIES-1:0][3:0]   free_prefix;
-  logic [ENTRIES-1:0][3:0]   free_before;
+  logic [3:0]                free_prefix [ENTRIES];
+  logic [3:0]                free_before [ENTRIES];
   logic [ENTRIES-1:0]        free_target;
-  logic [ENTRIES-1:0][1:0]   free_order;
+  logic [1:0]                free_order [ENTRIES];
 
   // entry loads
   logic [ENTRIES-1:0]        target;
-  logic [ENTRIES-1:0][1:0]   slot;
+  logic [1:0]                slot [ENTRIES];
   logic [ENTRIES-1:0]        load;
   logic [ENTRIES-1:0]        load_stored;
   logic [ENTRIES-1:0]        entry_clock;
 
   // per-class bookkeeping
-  logic [5:0][2:0]           arrivals;
-  logic [5:0][2:0]           stored;
-  logic [5:0][2:0]           bypassed;
-  logic [5:0][2:0]           removed;
+  logic [2:0]                arrivals [6];
+  logic [2:0]                stored [6];
+  logic [2:0]                bypassed [6];
+  logic [2:0]                removed [6];
   logic [5:0]                read_fits;
   logic [5:0]                exclusive;
 

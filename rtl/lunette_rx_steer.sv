@@ -21,9 +21,10 @@ module lunette_rx_steer
   output logic                 parity_error
 );
 
-  // Ready is delayed so that it is three cycles old when a pool read is
-  // issued and four cycles old when the output register is loaded. Both
-  // then use the value from four cycles before the flit is shown.
+  // For a flit shown in cycle t, the pool read is issued in t-3 with
+  // ready_early, the stored stream is chosen in t-2 with ready_middle and
+  // the output register is loaded in t-1 with ready_late. All three hold
+  // the ready value of cycle t-4.
   logic [5:0]             ready_early;
   logic [5:0]             ready_middle;
   logic [5:0]             ready_late;
@@ -37,6 +38,10 @@ module lunette_rx_steer
   logic [3:0][63:0]       arrival_body;
   logic [3:0]             arrival_stored;
   logic [3:0]             arrival_known;
+  logic [3:0]             delivered_valid;
+  logic [3:0][71:0]       delivered_flit;
+  logic [71:0]            delivered [4];
+  logic [17:0]            stream_hit [4];
 
   // between the submodules
   logic [17:0]            stored_choice;
@@ -85,21 +90,28 @@ module lunette_rx_steer
   assign unused_config = ^{link_config.link_enable, link_config.crc16, link_config.bist_run, link_config.rx_map, link_config.tx_map};
 
   // decode the stream of each arrival and its order within the stream
+  assign delivered_valid = rx_deliver.valid;
+  assign delivered_flit = rx_deliver.flit;
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
+      delivered[j] = delivered_flit[j];
+    end
+    for (int j = 0; j < 4; j++) begin
       for (int s = 0; s < 18; s++) begin
-        arrival_stream[j][s] = rx_deliver.valid[j] && (rx_deliver.flit[j][68:67] == 2'(s / 6)) && (rx_deliver.flit[j][66:64] == 3'(s % 6));
+        stream_hit[j][s] = delivered_valid[j] && (delivered[j][68:67] == 2'(s / 6)) && (delivered[j][66:64] == 3'(s % 6));
       end
-      arrival_vna[j] = rx_deliver.valid[j] && (rx_deliver.flit[j][68:67] == VN_VNA);
-      arrival_class[j] = rx_deliver.flit[j][66:64];
-      arrival_body[j] = rx_deliver.flit[j][63:0];
+      arrival_stream[j] = stream_hit[j];
+      arrival_vna[j] = delivered_valid[j] && (delivered[j][68:67] == VN_VNA);
+      arrival_class[j] = delivered[j][66:64];
+      arrival_body[j] = delivered[j][63:0];
     end
     for (int j = 0; j < 4; j++) begin
       arrival_index[j] = '0;
       for (int i = 0; i < j; i++) begin
-        arrival_index[j] = arrival_index[j] + {1'b0, |(arrival_stream[i] & arrival_stream[j])};
+        arrival_index[j] = arrival_index[j] + {1'b0, |(stream_hit[i] & stream_hit[j])};
       end
-      arrival_stored[j] = rx_deliver.valid[j] && !bypass[j];
+      arrival_stored[j] = delivered_valid[j] && !bypass[j];
     end
   end
 
@@ -206,7 +218,7 @@ module lunette_rx_steer
   // the receive check passes only protocol flits of defined classes
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      arrival_known[j] = |arrival_stream[j];
+      arrival_known[j] = |stream_hit[j];
     end
   end
 

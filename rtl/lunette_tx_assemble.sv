@@ -47,6 +47,12 @@ module lunette_tx_assemble
   // cycles that a control flit other than RETRY_REQ waits before it stalls
   localparam int CONTROL_WAIT = 32;
 
+  // A smaller debt of acknowledges or VNA credits rides on later protocol
+  // flits or the next free slot, and never stalls the port. Otherwise every
+  // stall for a credit flit at quarter width, which leaves one acknowledge
+  // behind, would be followed by a second stall for an ACK_VNA.
+  localparam int ACK_VNA_URGENT = 8;
+
   // cycles between two stalls; an odd period alternates the pair position
   // that the bubble meets at quarter width
   localparam logic [2:0] STALL_HOLDOFF = 3'd4;
@@ -105,8 +111,8 @@ module lunette_tx_assemble
   logic             due_answer;
   logic             due_request;
   logic             due_ack_vna;
+  logic             urgent_ack_vna;
   logic             due_credit;
-  logic             due_any;
   logic [SLOTS-1:0] candidate;
   logic             candidate_found;
   logic [1:0]       control_slot;
@@ -116,9 +122,9 @@ module lunette_tx_assemble
   assign hold_control = !link_up || replay_busy || replay_next;
   assign due_answer = answer_pending;
   assign due_request = retry_req_needed && !request_guard;
-  assign due_ack_vna = ack_forced || ack_owed > 11'(protocol_count) || vna_owed > 10'(protocol_count);
+  assign urgent_ack_vna = ack_forced || ack_owed >= 11'(ACK_VNA_URGENT) || vna_owed >= 10'(ACK_VNA_URGENT);
+  assign due_ack_vna = urgent_ack_vna || ack_owed > 11'(protocol_count) || vna_owed > 10'(protocol_count);
   assign due_credit = |vn_changed;
-  assign due_any = due_answer || due_request || due_ack_vna || due_credit;
 
   // find the first free slot where a pair may start
   always_comb begin
@@ -141,16 +147,23 @@ module lunette_tx_assemble
       choice = CHOICE_INIT;
     end else if (due_request) begin
       choice = CHOICE_RETRY_REQ;
-    end else if (due_ack_vna && !(due_credit && credit_turn)) begin
+    end else if (urgent_ack_vna && !(due_credit && credit_turn)) begin
       choice = CHOICE_ACK_VNA;
     end else if (vn_changed[0] && (!vn_changed[1] || !vn_turn)) begin
       choice = CHOICE_CREDIT_VN0;
     end else if (vn_changed[1]) begin
       choice = CHOICE_CREDIT_VN1;
+    end else if (due_ack_vna) begin
+      choice = CHOICE_ACK_VNA;
     end
   end
 
   assign place = !hold_control && candidate_found && choice != CHOICE_NONE;
+
+  // only a flit that may stall the port counts its waiting
+  logic waiting;
+
+  assign waiting = due_answer || urgent_ack_vna || due_credit;
 
   // build the control flits
 
@@ -286,7 +299,7 @@ module lunette_tx_assemble
   logic control_blocked;
   logic stall_wanted;
 
-  assign control_blocked = !hold_control && due_any && !candidate_found;
+  assign control_blocked = !hold_control && (due_request || waiting) && !candidate_found;
   assign stall_wanted = control_blocked && stall_holdoff == 3'd0
                      && (due_request || control_wait == 6'(CONTROL_WAIT));
 
@@ -321,7 +334,7 @@ module lunette_tx_assemble
       end else if (!retry_req_needed) begin
         request_guard <= 1'b0;
       end
-      if (place || !due_any || hold_control) begin
+      if (place || !waiting || hold_control) begin
         control_wait <= '0;
       end else if (control_wait != 6'(CONTROL_WAIT)) begin
         control_wait <= control_wait + 6'd1;

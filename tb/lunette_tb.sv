@@ -314,6 +314,24 @@ module lunette_tb;
     end
   end
 
+  // no interrupt while every cause is disabled
+  logic [7:0] irq_enable_shadow = '0;
+  int         irq_settle = 0;
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      irq_enable_shadow = '0;
+      irq_settle = 4;
+    end else if (irq_settle > 0) begin
+      irq_settle--;
+    end else if (checks_on && irq_enable_shadow == 0 && fab_irq !== 1'b0) begin
+      tb_error("fab_irq high with every cause disabled");
+    end
+    if (checks_on && scan_out !== 32'h0) begin
+      tb_error($sformatf("scan_out is %h in functional mode", scan_out));
+    end
+  end
+
   // waits
   task automatic link_wait(input int cycles);
     repeat (cycles) @(posedge link_clk);
@@ -327,8 +345,16 @@ module lunette_tb;
 
   // registers
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    if (addr == REG_IRQ_ENABLE) begin
+      irq_enable_shadow = 8'hFF;
+      irq_settle = 1000000;
+    end
     u_ahb.write(addr, data);
     #0.05;
+    if (addr == REG_IRQ_ENABLE) begin
+      irq_enable_shadow = data[7:0];
+      irq_settle = 4;
+    end
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
@@ -513,6 +539,30 @@ module lunette_tb;
     end
     link_wait(20);
     $display("%s: drained at cycle %0d", what, link_cycle);
+    if (u_far.state == 2 && u_far.strict) begin
+      check_returns(what);
+    end
+  endtask
+
+  // with the link idle every credit and acknowledge is back on both sides
+  task automatic check_returns(input string what);
+    u_far.send_totals = 1'b1;
+    link_wait(80);
+    if (u_far.outstanding() != 0 || u_far.vna_available() != POOL_FLITS) begin
+      tb_error($sformatf("%s: the block left %0d flits unacknowledged and %0d VNA credits unreturned",
+                         what, u_far.outstanding(), POOL_FLITS - u_far.vna_available()));
+    end
+    for (int v = 0; v < 2; v++) begin
+      for (int c = 0; c < 6; c++) begin
+        if (u_far.vn_available(v, c) != VN_QUEUE_DEPTH) begin
+          tb_error($sformatf("%s: the block left %0d VN%0d class %0d credits unreturned",
+                             what, VN_QUEUE_DEPTH - u_far.vn_available(v, c), v, c));
+        end
+      end
+    end
+    if (pl_tx_credit !== 13'h1FFF) begin
+      tb_error($sformatf("%s: pl_tx_credit is %b with every credit returned", what, pl_tx_credit));
+    end
   endtask
 
   task automatic expect_register(input logic [11:0] addr, input int expected, input string what);
@@ -640,6 +690,9 @@ module lunette_tb;
     far_config(1'b1, crc16, width);
     u_far.commit();
     u_source.slots = width_slots(width);
+    if (width_slots(width) > u_sink.slots) begin
+      u_sink.slots = width_slots(width);
+    end
     write_config(1'b1, crc16, width, 1'b0);
     commit_dut();
     wait_commit_done("retrain");
@@ -691,7 +744,7 @@ module lunette_tb;
     latency_window(250, 7, "", {prefix, "_tx_latency_cycles"});
     far_traffic(100, 0, 0, 100);
     source_traffic(100, 0, 0, 100);
-    link_wait(40);
+    link_wait(100);
     throughput_window(300, prefix, 1'b0);
     drain(prefix, 2000);
   endtask
@@ -1165,6 +1218,7 @@ module lunette_tb;
     fab_wait(3);
     u_ahb.issue(AHB_OTHER, 12'h100, 32'h0, other);
     if (is_write) begin
+      irq_enable_shadow = 8'h5A;
       u_ahb.issue(AHB_WRITE, REG_IRQ_ENABLE, 32'h5A, access);
     end else begin
       u_ahb.issue(AHB_READ, REG_ID, 32'h0, access);

@@ -92,6 +92,7 @@ module lunette_tb_far_end
   bit         check_totals = 1'b0;
   int         expect_peer_kept = -1;
   bit         request_retry = 1'b0;
+  bit         send_totals = 1'b0;
 
   // applied configuration
   logic       crc16;
@@ -975,8 +976,13 @@ module lunette_tb_far_end
       end else if (fresh_type >= 0) begin
         make_fresh(payload, 2'(fresh_type / 8), 3'(fresh_type % 8));
         pair_slot(group[k], payload, 1'b1);
-      end else if (boundary && (owed_ack > 0 || owed_vcr > 0)) begin
+      end else if (boundary && (owed_ack > 0 || owed_vcr > 0 || send_totals)) begin
         ack_vna_slot(group[k]);
+        if (send_totals) begin
+          send_totals = 1'b0;
+          vn_changed_at[0] = int'(cycle) - 32;
+          vn_changed_at[1] = int'(cycle) - 32;
+        end
       end else if (boundary && vn_changed(0)) begin
         credit_vn_slot(group[k], 0);
       end else if (boundary && vn_changed(1)) begin

@@ -51,9 +51,14 @@ if { $lunette_mode eq "func" } {
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [lunette_ports {phy_tx_*}]
-set_load 6 [lunette_ports {pl_rx_valid* pl_rx_flit* pl_tx_ready pl_tx_credit*}]
-set_load 10 [lunette_ports {ahb_hrdata* ahb_hreadyout ahb_hresp fab_irq scan_out*}]
+# The tester loads every output alike in shift mode.
+if { $lunette_mode eq "shift" } {
+  set_load 10 [all_outputs]
+} else {
+  set_load 4 [lunette_ports {phy_tx_*}]
+  set_load 6 [lunette_ports {pl_rx_valid* pl_rx_flit* pl_tx_ready pl_tx_credit*}]
+  set_load 10 [lunette_ports {ahb_hrdata* ahb_hreadyout ahb_hresp fab_irq scan_out*}]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
