@@ -161,8 +161,8 @@ the order is free.
 
 The receive latency is counted from the cycle in which the last phit of
 a flit, or of its CRC pair, is on ``phy_rx_data`` to the cycle in which the
-flit is on ``pl_rx_flit``, for a flit whose class was allowed and which
-has nothing of its network and class stored ahead of it. It is 7 cycles,
+flit is on ``pl_rx_flit``, for a flit whose class was allowed, with the
+receive storage empty. It is 7 cycles,
 and at most 8 where pairs straddle cycles, as after a replay in the 16-bit
 mode.
 

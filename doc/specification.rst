@@ -412,26 +412,35 @@ Received protocol flits are stored by virtual network and class.
   five two-port 128 x 64 SRAMs. A row holds flits of one class. Each class
   has its own list of rows, and free rows are on one free list, so each
   class drains on its own.
-* A shared write staging store of 22 flits collects VNA flits in order per
-  class. Whenever a class has four staged flits, one row of that class is
-  written, the class with the most staged flits first. One row is written
-  and one row read per cycle. After each cycle at most 18 flits remain
-  staged, so 22 places always suffice.
+* A write staging store collects VNA flits in order per class, up to 12
+  flits of each class. Whenever a class has four staged flits, one row of
+  that class is written, the class with the most staged flits first. One
+  row is written and one row read per cycle. An exhaustive search over
+  arrival sequences of up to four flits per cycle shows that no class then
+  holds more than 12 flits. Seven per class, as first planned, overflow
+  for arrivals A,B,C,D / B,C,D,E / C,D,E,E / D,D,E,E with all ready bits
+  low.
 * The output stage reads a class's staged flits directly when no row of
   that class is ahead of them, so a single flit of a stalled class never
   waits for three more.
 * VN0 and VN1 have one queue per class in flip-flops, twelve queues of
   ``VN_QUEUE_DEPTH`` flits. ``VN_QUEUE_DEPTH`` is 8, 12 or 16.
 
-Each cycle the output stage fills up to W slots from any mix of one pool
-row, the staged flits, the queue heads and the flits just received, in
-order within each virtual network and class, and only for classes that
-``pl_rx_ready`` allows. A received flit goes straight to the output when
+Each output cycle is either a pool cycle or a mixed cycle. A pool cycle
+shows W flits of one pool row, chosen three cycles ahead among the classes
+with rows and ready, round robin. A mixed cycle shows up to W flits of one
+stored stream (a queue, or the staged flits of a VNA class with no row
+ahead), followed by the flits just received that may bypass. Pool rows
+have priority, but after 32 pool cycles in a row one cycle goes to a
+waiting queue or to a staged class that has waited long. Order is kept
+within each virtual network and class, and only classes that
+``pl_rx_ready`` allows are shown. At half and quarter width a row is read
+W flits at a time and freed after its last part. A received flit goes straight to the output when
 nothing of its own network and class is ahead of it, so a group whose
 flits all find their classes empty and ready leaves whole in one cycle.
 
 Each flit is stored with 8 even parity bits, one for each 9 payload bits.
-A parity error on a pool read is counted and raises ``fab_irq``. The flit
+A parity error on a pool read is counted, once per cycle, and raises ``fab_irq``. The flit
 is delivered as read. Retry-buffer entries carry the same parity, checked
 on replay reads and counted in the same counter.
 

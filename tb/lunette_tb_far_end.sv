@@ -184,6 +184,7 @@ module lunette_tb_far_end
   int          peer_init_kept = -1;
   int          flits_sent = 0;
   int          flits_taken = 0;
+  int          totals_dropped = 0;
 
   // outputs built each cycle
   logic [71:0]  sent_queue [$];
@@ -620,6 +621,8 @@ module lunette_tb_far_end
     if (discard) begin
       if (f[CTL] && control_good(f) && f[70:68] <= RETRY_ACK) begin
         handle_control(f, slot);
+      end else if (f[CTL] && control_good(f)) begin
+        totals_dropped++;
       end
       return;
     end

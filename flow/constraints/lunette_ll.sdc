@@ -16,9 +16,13 @@ if { $lunette_mode ni {flow func shift} } {
 
 # Fail on any name that matches nothing
 proc lunette_ports { patterns } {
-  set found [get_ports -quiet $patterns]
-  if { [llength $found] == 0 } {
-    error "no port matches $patterns"
+  set found {}
+  foreach pattern $patterns {
+    set ports [get_ports -quiet $pattern]
+    if { [llength $ports] == 0 } {
+      error "no port matches $pattern"
+    }
+    lappend found {*}$ports
   }
   return $found
 }

@@ -208,7 +208,11 @@ foreach chain $chains in_port $scan_in out_port $scan_out {
     set si [$inst findITerm SI]
     if { [$si getNet] ne "NULL" } { $si disconnect }
     $si connect $previous
-    set previous [[$inst findITerm QN] getNet]
+    set qn [$inst findITerm QN]
+    if { [$qn getNet] eq "NULL" } {
+      $qn connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    }
+    set previous [$qn getNet]
   }
   set out_term [$block findBTerm $out_port]
   set out_net [$out_term getNet]

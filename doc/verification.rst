@@ -1,0 +1,241 @@
+Lunette-LL verification
+=======================
+
+The top-level testbench ``lunette_tb`` drives one ``lunette_ll`` as ``dut``
+and checks it against the specification and the interface document. The
+other end of the link is a behavioural model, the far end, which implements
+the link protocol as the specification describes it: CRC-8 and the rolling
+CRC-16 with pairs that straddle cycles, control flits, link init with the
+state-kept flag, the discard window, the retry timer, replay, owed
+increments and running totals, and the credits of a 512-flit pool and of
+VN0 and VN1 queues of 8 flits. A lane model sits between the two ends, a
+transmit source and a receive sink stand in for the protocol layer, and an
+AHB-Lite manager drives the register file. Nothing in the testbench reads a
+signal inside ``dut``.
+
+Running the testbench
+---------------------
+
+You build and run every run with::
+
+    scripts/run_bench.sh
+
+or some runs by name, for example ``scripts/run_bench.sh replay8 bist``.
+The script builds with Verilator (``--binary --timing``) into
+``build/tb``, with the SRAM models of ``tb/macros`` and the cell models of
+``tb/cells``, runs each run with ``+period_ns=0.941`` and writes one log per
+run. It prints the verdict and the figures of each run, and ends with
+``N passed, N failed``. It exits with a non-zero status when a run fails or
+the build fails.
+
+A run is chosen with ``+test=NAME``. ``+seed=N`` reseeds the random
+stimulus and ``+errors=N`` sets how many errors are printed before a run
+stops (5 by default). Each run ends with the line ``BENCH PASS``, or with
+``BENCH FAIL`` and the errors that caused it. A watchdog stops a run that
+exceeds its budget of link cycles.
+
+``fab_clk`` runs at 2.0 ns and ``link_clk`` at the period given by
+``+period_ns``. Both resets are held at the start for 12 link cycles.
+No check judges an output before that reset has acted.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``workload``
+     - Full width, all VNA traffic with random classes and payload both
+       ways. A 300-cycle window at light load measures receive and
+       transmit latency per flit. ``pl_rx_ready`` is then held low for 100
+       cycles to build a pool backlog of about 400 flits, and a 400-cycle
+       window at four flits per cycle each way measures throughput. The run
+       fails if the backlog does not hold through that window.
+     - throughput and latency targets, R4 (latency), R11, m3
+   * - ``half``
+     - Half width on both ends, mixed traffic in the latency window, then
+       VNA traffic at two flits per cycle.
+     - R10, half-width throughput
+   * - ``quarter``
+     - The same at quarter width.
+     - R10, quarter-width throughput
+   * - ``replay8``
+     - 8-bit CRC mode with one error at a time: corrupted protocol, null and
+       control flits, a reserved class, a flipped ``ctl`` bit, a reserved
+       control type, non-zero control header bits, errors on the block's
+       own flits, the block's ``RETRY_REQ`` lost (its timer must repeat it
+       after 128 cycles), the far end's ``RETRY_ACK`` lost, the far end's
+       own request lost, the block's ``RETRY_ACK`` lost and an invalid
+       ``RETRY_REQ``. Empty replays in both directions with one-way
+       traffic. Then 24 errors both ways at full rate. The counters are
+       compared exactly.
+     - R9, S3, replay and discard-window rules, ``bad_retry``
+   * - ``replay16``
+     - 16-bit rolling mode. A far-end replay starting in slot 1, then
+       straddling pairs at full rate with a receive latency bound of 8,
+       idle cycles inside straddling pairs, replays of the block checked by
+       the far end's pair CRC, ``RETRY_ACK`` in slots 1 to 3, a flipped
+       ``ctl`` bit whose CRC-8 matches, a control flit where a pair's
+       second flit is due, lost acknowledges both ways and repeated errors.
+     - R5, R6, S5, m10
+   * - ``credit``
+     - VNA credit exhaustion at ``pl_tx`` while VN0 and VN1 escape flits
+       keep passing, then VN0 class credit exhaustion. Protocol errors: a
+       flit against a low flag, two flits of one VN1 class in a group, a
+       null virtual network and, at half width, a valid bit beyond the
+       width, counted in ``PROTO_ERRORS`` and raising ``fab_irq``. On the
+       receive side: HOM held off while the DRS it waits for sits in the
+       pool behind it, a single stored flit of each class at light load,
+       mixed-network groups that must leave whole in one cycle, and the
+       staging worst case with every class held off followed by 40 random
+       groups.
+     - R1, R2, R3, R4, S1, credit rule
+   * - ``reset_link``
+     - ``link_rst_n`` alone for 4 cycles in mid-traffic: the far end must
+       see the link drop, both ends come up with state reset, the
+       ``state_lost`` cause is set and the counters are cleared. The far
+       end then sends 512 VNA flits into the emptied pool. The far end's
+       own reset while the block holds undelivered flits, which must be
+       dropped. Three more resets at random moments of random traffic.
+     - R8, S4, link reset rules
+   * - ``reset_fab``
+     - ``fab_rst_n`` alone for 4 cycles in mid-traffic, with the link kept
+       up and the register file back at its reset values. A write and a
+       read in the first cycle after ``fab_rst_n`` rises, with
+       ``ahb_hready`` high from another subordinate. Fabric resets at 16
+       offsets across the status copy, fabric and link resets at 14
+       offsets across a commit in flight, and both resets together at
+       their minimum length, after which the link must stay down until a
+       commit.
+     - S6, m4, reset and handshake rules
+   * - ``failover``
+     - Re-initialization with kept state in mid-traffic: lanes reversed by
+       the lane model and compensated by the lane maps, full to half width
+       around two dead lanes, quarter width and back to full width, a
+       commit in mid-traffic and one during a replay, and
+       ``phy_rx_valid`` low for 7 cycles (link stays up) and 8 cycles
+       (link init restarts). No flit may be lost or repeated.
+     - R7, m5, lane-map and width rules
+   * - ``ahb``
+     - Register reset values, unmapped and read-only addresses, IDLE and
+       BUSY transfers with zero wait states, reads with one wait state,
+       back-to-back writes and reads including a read right after a write
+       to the same address, a ``COMMIT`` followed at once by a ``CONTROL``
+       write and a second ``COMMIT`` (ignored while busy), the interrupt
+       causes with their enables and write-one-to-clear, counters read
+       while they change, and a configuration mismatch.
+     - R14, m4, register map
+   * - ``bist``
+     - A commit with ``link_enable`` clear and ``bist_run`` set runs memory
+       BIST on all ten macros. ``BIST_RESULT`` must be 0, ``bist_done``
+       set, the state-kept flag clear, and the next link init must reset
+       state on both ends.
+     - m6, BIST rules
+   * - ``mixed``
+     - Random soak over VN0, VN1 and VNA and all classes with random rates,
+       random ``pl_rx_ready``, random errors both ways and idle cycles, in
+       the 8-bit mode, then the 16-bit mode, then half width.
+     - all delivery rules under random stress
+
+Checks
+------
+
+Every run applies these checks all the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Checker
+     - Rule
+   * - scoreboards
+     - Exactly-once, in-order delivery per virtual network and class in
+       both directions, with payload bits 68 to 0 compared. Only a state
+       loss may drop flits, and only those sent before it. A flit that a
+       state-lost link init should have dropped may not appear later.
+   * - receive sink
+     - A class ``c`` flit is shown only if ``pl_rx_ready[c]`` was high four
+       cycles earlier. Valid slots are contiguous from slot 0 and below the
+       width. Bits 71 to 69 of a delivered flit are 0.
+   * - far end
+     - Every flit from the block passes its CRC and format checks unless
+       the testbench corrupted it. Nulls are all zero, unused control
+       field bits are 0, unused physical lanes carry 0, ``INIT`` fields
+       match the configuration and the expected ``kept`` bit. Returned
+       acknowledges and credits never exceed what was sent. No flit
+       arrives without credit for the 512-flit pool or the 8-flit queues.
+       ``RETRY_REQ`` numbers are valid. A repeated ``RETRY_REQ`` after a
+       loss arrives 124 to 152 cycles after the first. After a
+       ``RETRY_ACK`` no protocol flit follows a null in the same group.
+   * - returns
+     - At the end of each drain every acknowledge and credit is back on
+       both sides and ``pl_tx_credit`` shows all 13 types available.
+   * - latency
+     - In measured windows, receive latency at most 7 cycles (8 with
+       straddling pairs), transmit latency exactly 6 cycles in the same
+       slot.
+   * - resets
+     - ``pl_tx_ready``, ``pl_rx_valid`` and ``phy_tx_valid`` are low from
+       the fourth cycle of ``link_rst_n`` on, and the first two are low
+       for 8 cycles after it. ``ahb_hreadyout`` is low from the fourth
+       cycle of ``fab_rst_n`` until two cycles after it.
+   * - AHB manager
+     - ``ahb_hresp`` is always 0. A read has exactly one wait state; a
+       write, IDLE or BUSY has none.
+   * - outputs
+     - ``fab_irq`` stays low while every cause is disabled, ``scan_out`` is
+       0, and no control output is unknown after reset.
+
+Figures
+-------
+
+Runs print ``FIGURE`` lines, which sign-off takes as ``bench_`` figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``rx_latency_cycles``
+     - ``workload``
+     - largest receive latency in the latency window
+   * - ``tx_latency_cycles``
+     - ``workload``
+     - largest transmit latency in the latency window
+   * - ``full_rx_flits_per_cycle``, ``full_tx_flits_per_cycle``
+     - ``workload``
+     - flits delivered on ``pl_rx`` and accepted at ``pl_tx`` per cycle
+   * - ``power_start_ns``, ``power_end_ns``
+     - ``workload``
+     - simulation time bounding the full-rate window, for power
+   * - ``half_tx_latency_cycles``, ``half_rx_flits_per_cycle``,
+       ``half_tx_flits_per_cycle``
+     - ``half``
+     - the same at half width
+   * - ``quarter_tx_latency_cycles``, ``quarter_rx_flits_per_cycle``,
+       ``quarter_tx_flits_per_cycle``
+     - ``quarter``
+     - the same at quarter width
+
+What is not covered
+-------------------
+
+- Pool parity errors cannot be made from outside the block, so only
+  ``PARITY_ERRORS`` staying at 0 is checked.
+- BIST is run only on good memories. A BIST that always passes would not
+  be caught.
+- The 16-bit counters are not driven to saturation.
+- Verilator has no unknown values, so the check for unknown control
+  outputs only acts in a four-state simulator.
+- "A random start state" is the state that mid-traffic resets meet. The
+  register state at power-up is randomized only in gate-level simulation.
+- The AHB write to ``IRQ_STATUS`` in the same cycle as the link sets that
+  cause, and a counter read during the status copy, are exercised but not
+  forced into the same cycle.
+- Where the specification left a rule open, the far end follows the
+  reading given in the testbench's questions on the specification.
