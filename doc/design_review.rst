@@ -283,4 +283,11 @@ Found during design
      - ``tx_seq`` for the replay end is taken when the ``RETRY_ACK`` leaves
        slot assembly.
      - bench ``replay8``; Murphi pipeline model
+   * - D11
+     - Per-class staging rings of 12 flits, tried to save area, overflowed
+       when all 128 pool rows were held, partly read at quarter width, and
+       18 returned credits went to one class (directed steering run).
+     - The shared 22-flit store stays; the specification states the
+       full-pool case.
+     - steering unit test ``full_pool_quarter``
 

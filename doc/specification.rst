@@ -412,14 +412,15 @@ Received protocol flits are stored by virtual network and class.
   five two-port 128 x 64 SRAMs. A row holds flits of one class. Each class
   has its own list of rows, and free rows are on one free list, so each
   class drains on its own.
-* A write staging store collects VNA flits in order per class, up to 12
-  flits of each class. Whenever a class has four staged flits, one row of
-  that class is written, the class with the most staged flits first. One
-  row is written and one row read per cycle. An exhaustive search over
-  arrival sequences of up to four flits per cycle shows that no class then
-  holds more than 12 flits. Seven per class, as first planned, overflow
-  for arrivals A,B,C,D / B,C,D,E / C,D,E,E / D,D,E,E with all ready bits
-  low.
+* A shared write staging store of 22 flits collects VNA flits in order per
+  class. Whenever a class has four staged flits and a pool row is free, one
+  row of that class is written, the class with the most staged flits
+  first. One row is written and one row read per cycle. Per-class staging
+  of seven flits, as first planned, overflows for arrivals A,B,C,D /
+  B,C,D,E / C,D,E,E / D,D,E,E with all ready bits low. A shared store is
+  needed because one class can stage 18 flits: at quarter width all 128
+  rows can be held with three flits of each head row delivered, which
+  returns 18 credits while no row is free.
 * The output stage reads a class's staged flits directly when no row of
   that class is ahead of them, so a single flit of a stalled class never
   waits for three more.

@@ -6,9 +6,10 @@ and checks it against the specification and the interface document. The
 other end of the link is a behavioural model, the far end, which implements
 the link protocol as the specification describes it: CRC-8 and the rolling
 CRC-16 with pairs that straddle cycles, control flits, link init with the
-state-kept flag, the discard window, the retry timer, replay, owed
-increments and running totals, and the credits of a 512-flit pool and of
-VN0 and VN1 queues of 8 flits. A lane model sits between the two ends, a
+state-kept flag, INIT answers and the quiet time before link init, the
+discard window, the retry timer, replay, owed increments and running
+totals, and the credits of a 512-flit pool and of VN0 and VN1 queues of 8
+flits. A lane model sits between the two ends, a
 transmit source and a receive sink stand in for the protocol layer, and an
 AHB-Lite manager drives the register file. Nothing in the testbench reads a
 signal inside ``dut``.
@@ -168,9 +169,12 @@ Every run applies these checks all the time.
        match the configuration and the expected ``kept`` bit. Returned
        acknowledges and credits never exceed what was sent. No flit
        arrives without credit for the 512-flit pool or the 8-flit queues.
-       ``RETRY_REQ`` numbers are valid. A repeated ``RETRY_REQ`` after a
+       ``RETRY_REQ`` numbers are valid, and a ``RETRY_ACK`` outside the
+       discard window carries ``rx_exp``. A repeated ``RETRY_REQ`` after a
        loss arrives 124 to 152 cycles after the first. After a
        ``RETRY_ACK`` no protocol flit follows a null in the same group.
+       Every gap in ``phy_tx_valid`` lasts at least 128 cycles, and the
+       block never answers an ``INIT`` answer.
    * - returns
      - At the end of each drain every acknowledge and credit is back on
        both sides and ``pl_tx_credit`` shows all 13 types available.

@@ -546,7 +546,6 @@ module lunette_tb;
 
   // with the link idle every credit and acknowledge is back on both sides
   task automatic check_returns(input string what);
-    u_far.send_totals = 1'b1;
     link_wait(80);
     if (u_far.outstanding() != 0 || u_far.vna_available() != POOL_FLITS) begin
       tb_error($sformatf("%s: the block left %0d flits unacknowledged and %0d VNA credits unreturned",
@@ -555,18 +554,12 @@ module lunette_tb;
     for (int v = 0; v < 2; v++) begin
       for (int c = 0; c < 6; c++) begin
         if (u_far.vn_available(v, c) != VN_QUEUE_DEPTH) begin
-          // a CREDIT_VN dropped in a discard window is resent only when its totals change again
-          if (u_far.totals_dropped > 0) begin
-            $display("NOTE %s: the block left %0d VN%0d class %0d credits unreturned after %0d running-total flits fell in a discard window",
-                     what, VN_QUEUE_DEPTH - u_far.vn_available(v, c), v, c, u_far.totals_dropped);
-          end else begin
-            tb_error($sformatf("%s: the block left %0d VN%0d class %0d credits unreturned",
-                               what, VN_QUEUE_DEPTH - u_far.vn_available(v, c), v, c));
-          end
+          tb_error($sformatf("%s: the block left %0d VN%0d class %0d credits unreturned",
+                             what, VN_QUEUE_DEPTH - u_far.vn_available(v, c), v, c));
         end
       end
     end
-    if (u_far.totals_dropped == 0 && pl_tx_credit !== 13'h1FFF) begin
+    if (pl_tx_credit !== 13'h1FFF) begin
       tb_error($sformatf("%s: pl_tx_credit is %b with every credit returned", what, pl_tx_credit));
     end
   endtask
@@ -752,7 +745,13 @@ module lunette_tb;
     source_traffic(100, 0, 0, 100);
     link_wait(100);
     throughput_window(300, prefix, 1'b0);
+
+    // a valid bit at slot W is a protocol error, never a flit
+    source_traffic(60, 0, 0, 100);
+    source_error(3, -1, "slot beyond the width");
     drain(prefix, 2000);
+    settle_status();
+    expect_register(REG_PROTO_ERRORS, 1, {prefix, " PROTO_ERRORS"});
   endtask
 
   // --------------------------------------------------------------------------
@@ -956,6 +955,15 @@ module lunette_tb;
     link_wait(300);
     check_replay_counters(crc_errors, "replay16");
 
+    // a long replay: the far end's request is lost and repeated by its timer
+    $display("replay16: long replay");
+    far_traffic(100, 10, 10, 80);
+    source_traffic(100, 10, 10, 80);
+    u_far.rx_inject = 1;
+    u_far.tx_inject = 8;
+    wait_injected("long replay");
+    link_wait(400);
+
     repeated_errors(10);
     drain("replay16", 3000);
   endtask
@@ -1103,6 +1111,31 @@ module lunette_tb;
     u_sink.ready_percent = 50;
     link_wait(100);
     drain("credit receive", 2000);
+
+    // queues and staged classes get their turn behind a stream of pool rows
+    $display("credit: waiting streams behind pool rows");
+    u_far.gen_classes = 6'h1F;
+    u_sink.hold = 6'h1F;
+    far_traffic(100, 0, 0, 100);
+    link_wait(100);
+    u_sink.hold = '0;
+    u_far.sprinkle_types = '{5, 13, 21};
+    u_far.sprinkle_period = 12;
+    u_rx_board.measure_streams = (32'h1 << 5) | (32'h1 << 13) | (32'h1 << 21);
+    u_rx_board.start_measure(120, -1, 1'b0);
+    link_wait(150);
+    u_far.sprinkle_period = 0;
+    far_traffic(0, 0, 0, 100);
+    link_wait(150);
+    u_rx_board.stop_measure();
+    u_rx_board.measure_streams = '1;
+    u_far.gen_classes = 6'h3F;
+    $display("credit: waiting streams took %0d to %0d cycles over %0d flits",
+             u_rx_board.latency_min, u_rx_board.latency_max, u_rx_board.latency_count);
+    if (u_rx_board.latency_count < 6) begin
+      tb_error($sformatf("credit: only %0d waiting flits passed the pool rows", u_rx_board.latency_count));
+    end
+    drain("credit waiting streams", 2000);
 
     // a valid bit beyond the width at half width
     $display("credit: slot beyond the width");
@@ -1396,8 +1429,12 @@ module lunette_tb;
     $display("failover: quarter width");
     retrain(2'd2, 1'b0, 1'b1, 15, 20'h0_0088);
     link_wait(200);
-    $display("failover: back to full width");
+    $display("failover: back to full width, coming up on answers");
+    u_far.lose_seen_init = 1'b1;
+    u_far.answer_slot = 1;
     retrain(2'd0, 1'b0, 1'b0, 0, '0);
+    u_far.lose_seen_init = 1'b0;
+    u_far.answer_slot = 0;
     link_wait(150);
 
     // a commit in mid-traffic and another during a replay
@@ -1550,6 +1587,35 @@ module lunette_tb;
     reg_write(REG_IRQ_ENABLE, 32'hFF);
     expect_irq(1'b0, "no cause set");
 
+    // a second commit at each offset of the first takes effect only once commit_busy is clear
+    $display("ahb: commits across a commit in flight");
+    for (int offset = 0; offset < 12; offset++) begin
+      int drops;
+      int first_read;
+      int second_read;
+      logic [31:0] busy_before;
+      logic [31:0] busy_after;
+      drops = u_far.link_drops;
+      reg_write(REG_COMMIT, 32'h1);
+      fab_wait(offset);
+      u_ahb.issue(AHB_READ, REG_STATUS, 32'h0, first_read);
+      u_ahb.issue(AHB_WRITE, REG_COMMIT, 32'h1, id);
+      u_ahb.issue(AHB_READ, REG_STATUS, 32'h0, second_read);
+      u_ahb.wait_for(second_read);
+      #0.05;
+      busy_before = u_ahb.result(first_read);
+      busy_after = u_ahb.result(second_read);
+      wait_commit_done($sformatf("second commit at offset %0d", offset));
+      wait_up($sformatf("second commit at offset %0d", offset), 1500);
+      if (busy_before[2] && busy_after[2] && u_far.link_drops != drops + 1) begin
+        tb_error($sformatf("ahb: a commit while commit_busy was set took effect (offset %0d, %0d link drops)",
+                           offset, u_far.link_drops - drops));
+      end
+    end
+
+    settle_status();
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+
     // counters while the status copy updates: never a mix, never backwards
     $display("ahb: counters");
     far_traffic(50, 20, 20, 60);
@@ -1580,7 +1646,7 @@ module lunette_tb;
     u_far.expect_errors = 1'b1;
     far_config(1'b1, 1'b0, 2'd1);
     u_far.commit();
-    link_wait(100);
+    link_wait(250);
     settle_status();
     reg_expect(REG_IRQ_STATUS, 32'h50, 32'h50, "mismatch and link_down causes");
     reg_expect(REG_STATUS, 32'h1, 32'h3, "STATUS in link init");
@@ -1657,16 +1723,24 @@ module lunette_tb;
       far_traffic($urandom_range(20, 100), $urandom_range(30), $urandom_range(30), $urandom_range(20, 80));
       source_traffic($urandom_range(20, 100), $urandom_range(30), $urandom_range(30), $urandom_range(20, 80));
       u_sink.ready_percent = $urandom_range(40, 100);
-      case ($urandom_range(5))
+      case ($urandom_range(6))
         0: u_far.tx_inject = 1 + $urandom_range(1);
         1: u_far.rx_inject = 1 + $urandom_range(1);
         2: u_far.idle_cycles = $urandom_range(1, 3);
+        3: begin
+          u_far.rx_inject = 1;
+          u_far.tx_inject = 8;
+        end
         default: ;
       endcase
       link_wait(50);
     end
     u_far.tx_inject = 0;
     u_far.rx_inject = 0;
+    far_traffic(50, 20, 20, 60);
+    source_traffic(50, 20, 20, 60);
+    u_sink.ready_percent = 100;
+    link_wait(300);
   endtask
 
   task automatic test_mixed();
@@ -1710,7 +1784,7 @@ module lunette_tb;
       "reset_link": watchdog = 12000;
       "reset_fab": watchdog = 30000;
       "failover": watchdog = 12000;
-      "ahb": watchdog = 8000;
+      "ahb": watchdog = 20000;
       "bist": watchdog = 60000;
       "mixed": watchdog = 12000;
       default: begin

@@ -92,7 +92,10 @@ module lunette_tb_far_end
   bit         check_totals = 1'b0;
   int         expect_peer_kept = -1;
   bit         request_retry = 1'b0;
-  bit         send_totals = 1'b0;
+  int         answer_slot = 0;
+  bit         lose_seen_init = 1'b0;
+  int         sprinkle_period = 0;
+  int         sprinkle_types [$];
 
   // applied configuration
   logic       crc16;
@@ -111,8 +114,11 @@ module lunette_tb_far_end
   logic       peer_kept;
   bit         first_init;
   int         idle_run;
+  int         quiet_left;
   bit         init_answer_pending;
-  int         init_rx_run;
+  int         plain_init_sent_at;
+  int         peer_low_run;
+  bit         peer_seen_valid;
 
   // transmit state
   logic [11:0] tx_seq;
@@ -138,6 +144,9 @@ module lunette_tb_far_end
   logic [4:0]  vn_released [2][6];
   logic [4:0]  vn_sent_total [2][6];
   int          vn_changed_at [2];
+  bit          totals_due;
+  int          ack_waiting_since;
+  int          sprinkled_at = -1;
 
   // receive state
   logic [11:0] rx_exp;
@@ -184,7 +193,6 @@ module lunette_tb_far_end
   int          peer_init_kept = -1;
   int          flits_sent = 0;
   int          flits_taken = 0;
-  int          totals_dropped = 0;
 
   // outputs built each cycle
   logic [71:0]  sent_queue [$];
@@ -263,6 +271,8 @@ module lunette_tb_far_end
       end
       vn_changed_at[v] = -1;
     end
+    totals_due = 1'b0;
+    ack_waiting_since = -1;
     replay_pending = 1'b0;
     replay_active = 1'b0;
     bad_req_pending = 1'b0;
@@ -308,7 +318,6 @@ module lunette_tb_far_end
     peer_kept = 1'b1;
     first_init = 1'b1;
     init_kept = kept_flag;
-    init_rx_run = 0;
     replay_pending = 1'b0;
     replay_active = 1'b0;
     retry_req_pending = 1'b0;
@@ -321,6 +330,20 @@ module lunette_tb_far_end
     idle_run = 0;
   endfunction
 
+  // down, with the lanes quiet before link init
+  function automatic void go_quiet();
+    flush_pipeline();
+    state = S_DOWN;
+    quiet_left = QUIET_CYCLES;
+    replay_pending = 1'b0;
+    replay_active = 1'b0;
+    retry_req_pending = 1'b0;
+    req_in_flight = 1'b0;
+    discard = 1'b0;
+    rx_pair_open = 1'b0;
+    idle_run = 0;
+  endfunction
+
   function automatic void link_lost(input string reason);
     link_drops++;
     $display("far end: link lost (%s) @%0t", reason, $time);
@@ -329,7 +352,7 @@ module lunette_tb_far_end
       apply_config();
       cfg_on_drop = 1'b0;
     end
-    enter_init();
+    go_quiet();
   endfunction
 
   function automatic void come_up();
@@ -435,7 +458,7 @@ module lunette_tb_far_end
     logic [47:0] x;
     x = f[47:0];
     case (f[70:68])
-      INIT: if (x[42:0] != 0) tb_error($sformatf("far end: INIT with unused bits set, %s", flit_text(f)));
+      INIT: if (x[41:0] != 0) tb_error($sformatf("far end: INIT with unused bits set, %s", flit_text(f)));
       RETRY_REQ, RETRY_ACK: if (x[47:12] != 0) tb_error($sformatf("far end: retry flit with unused bits set, %s", flit_text(f)));
       ACK_VNA: if (x[23:10] != 0) tb_error($sformatf("far end: ACK_VNA with unused bits set, %s", flit_text(f)));
       default: if (x[47:30] != 0) tb_error($sformatf("far end: CREDIT_VN with unused bits set, %s", flit_text(f)));
@@ -448,14 +471,14 @@ module lunette_tb_far_end
     peer_init_kept = int'(f[46]);
 
     if (state == S_UP) begin
-      if (f[47]) begin
-        // answer only an end that still sends INIT in every slot, so two ends that are up never echo each other
-        if (init_rx_run >= 2 * slots) begin
-          init_answer_pending = 1'b1;
-        end
-        return;
+      if (f[47] && !f[42]) begin
+        init_answer_pending = 1'b1;
+      end else if (f[47] && strict && int'(cycle) - plain_init_sent_at > 48) begin
+        tb_error("far end: the other end answered an INIT that was itself an answer");
+      end else if (!f[47]) begin
+        link_lost("INIT with seen clear");
       end
-      link_lost("INIT with seen clear");
+      return;
     end
 
     if (f[45] != crc16 || f[44:43] != width) begin
@@ -465,7 +488,7 @@ module lunette_tb_far_end
       end
       return;
     end
-    if (first_init && expect_peer_kept >= 0 && int'(f[46]) != expect_peer_kept) begin
+    if (expect_peer_kept >= 0 && int'(f[46]) != expect_peer_kept) begin
       tb_error($sformatf("far end: INIT with kept %0d, expected %0d", f[46], expect_peer_kept));
     end
     first_init = 1'b0;
@@ -507,7 +530,9 @@ module lunette_tb_far_end
       end
       RETRY_ACK: begin
         peer_acks++;
-        if (x[11:0] == rx_exp) begin
+        if (x[11:0] != rx_exp && !discard) begin
+          rx_error("RETRY_ACK with another number outside the discard window", f);
+        end else if (x[11:0] == rx_exp) begin
           discard = 1'b0;
           req_in_flight = 1'b0;
           rx_pair_open = 1'b0;
@@ -600,13 +625,6 @@ module lunette_tb_far_end
       rx_injection(f);
     end
 
-    // consecutive INIT flits with seen set
-    if (f[CTL] && f[70:68] == INIT && f[47] && control_good(f)) begin
-      init_rx_run++;
-    end else begin
-      init_rx_run = 0;
-    end
-
     if (state == S_INIT) begin
       if (f[CTL] && f[70:68] == INIT && control_good(f)) begin
         if (strict) begin
@@ -621,8 +639,6 @@ module lunette_tb_far_end
     if (discard) begin
       if (f[CTL] && control_good(f) && f[70:68] <= RETRY_ACK) begin
         handle_control(f, slot);
-      end else if (f[CTL] && control_good(f)) begin
-        totals_dropped++;
       end
       return;
     end
@@ -677,6 +693,20 @@ module lunette_tb_far_end
   function automatic void receive_cycle();
     logic [319:0] logical;
     logic [19:0] used;
+
+    // every gap in the other end's output is a quiet time of at least 128 cycles
+    if (!rx_valid) begin
+      peer_low_run++;
+    end else begin
+      if (strict && peer_seen_valid && peer_low_run > 0 && peer_low_run < QUIET_CYCLES) begin
+        tb_error($sformatf("far end: the other end's valid was low for only %0d cycles", peer_low_run));
+      end
+      peer_low_run = 0;
+      peer_seen_valid = 1'b1;
+    end
+    if (state == S_DOWN) begin
+      return;
+    end
     if (!rx_valid) begin
       if (state == S_UP) begin
         idle_run++;
@@ -760,6 +790,7 @@ module lunette_tb_far_end
     x[9:0] = vna_released;
     owed_ack = 0;
     owed_vcr = 0;
+    ack_waiting_since = -1;
     s = control_slot(control_payload(ACK_VNA, x));
   endfunction
 
@@ -818,6 +849,19 @@ module lunette_tb_far_end
     do begin
       flit_class = 3'($urandom_range(5));
     end while (!gen_classes[flit_class]);
+
+    // now and then one flit of a listed type among the random ones
+    if (sprinkle_period > 0 && sprinkle_types.size() > 0 && int'(cycle) % sprinkle_period == 0
+        && int'(cycle) != sprinkled_at) begin
+      int pick_type;
+      int index;
+      sprinkled_at = int'(cycle);
+      index = int'(cycle) / sprinkle_period;
+      index = index % sprinkle_types.size();
+      pick_type = sprinkle_types[index];
+      vn = 2'(pick_type / 8);
+      flit_class = 3'(pick_type % 8);
+    end
     if (has_credit(vn, flit_class)) begin
       choice = 8 * int'(vn) + int'(flit_class);
     end
@@ -862,6 +906,11 @@ module lunette_tb_far_end
     placed = 1'b1;
   endfunction
 
+  // an ACK_VNA takes a slot after 32 cycles of waiting, unless it owes fewer than 8 of each kind
+  function automatic bit ack_forced();
+    return ack_waiting_since >= 0 && int'(cycle) - ack_waiting_since >= 32 && (owed_ack >= 8 || owed_vcr >= 8);
+  endfunction
+
   function automatic bit credit_due(input int v);
     return vn_changed_at[v] >= 0 && int'(cycle) - vn_changed_at[v] >= 32;
   endfunction
@@ -876,11 +925,12 @@ module lunette_tb_far_end
 
     if (state == S_INIT) begin
       for (int i = 0; i < slots; i++) begin
-        group[i] = control_slot(control_payload(INIT, init_fields(own_seen, init_kept, crc16, width)));
+        group[i] = control_slot(control_payload(INIT, init_fields(own_seen, init_kept, crc16, width, 1'b0)));
       end
       if (own_seen) begin
         sent_seen = 1'b1;
       end
+      plain_init_sent_at = int'(cycle);
       return;
     end
 
@@ -909,6 +959,7 @@ module lunette_tb_far_end
       end
       if (replay_next == replay_end) begin
         replay_active = 1'b0;
+        totals_due = 1'b1;
       end
       while (k < slots) begin
         pair_slot(group[k], NULL_PAYLOAD, 1'b0);
@@ -938,13 +989,18 @@ module lunette_tb_far_end
       int fresh_type;
       boundary = !crc16 || !tx_pair_open;
       fresh_type = -1;
+      if ((owed_ack > 0 || owed_vcr > 0) && ack_waiting_since < 0) begin
+        ack_waiting_since = int'(cycle);
+      end
       if (script.size() == 0 && retry_room() && !(boundary && (init_answer_pending || retry_req_pending
           || bad_req_pending || tx_inject == TX_RESERVED_TYPE || tx_inject == TX_NONZERO_HEADER
-          || owed_ack >= 64 || owed_vcr >= 64 || credit_due(0) || credit_due(1)))) begin
+          || ack_forced() || credit_due(0) || credit_due(1)))) begin
         pick_random(fresh_type);
       end
-      if (boundary && init_answer_pending) begin
-        group[k] = control_slot(control_payload(INIT, init_fields(1'b1, init_kept, crc16, width)));
+      if (boundary && init_answer_pending && k < answer_slot && k < slots - 1) begin
+        pair_slot(group[k], NULL_PAYLOAD, 1'b0);
+      end else if (boundary && init_answer_pending) begin
+        group[k] = control_slot(control_payload(INIT, init_fields(1'b1, init_kept, crc16, width, 1'b1)));
         init_answer_pending = 1'b0;
       end else if (boundary && retry_req_pending) begin
         group[k] = control_slot(control_payload(RETRY_REQ, {36'b0, rx_exp}));
@@ -970,19 +1026,19 @@ module lunette_tb_far_end
         $display("far end: sent a control flit of a reserved form (kind %0d) @%0t", tx_inject, $time);
         tx_inject = 0;
         tx_injected++;
-      end else if (boundary && (owed_ack >= 64 || owed_vcr >= 64)) begin
-        ack_vna_slot(group[k]);
       end else if (boundary && credit_due(0)) begin
         credit_vn_slot(group[k], 0);
       end else if (boundary && credit_due(1)) begin
         credit_vn_slot(group[k], 1);
+      end else if (boundary && ack_forced()) begin
+        ack_vna_slot(group[k]);
       end else if (fresh_type >= 0) begin
         make_fresh(payload, 2'(fresh_type / 8), 3'(fresh_type % 8));
         pair_slot(group[k], payload, 1'b1);
-      end else if (boundary && (owed_ack > 0 || owed_vcr > 0 || send_totals)) begin
+      end else if (boundary && (owed_ack > 0 || owed_vcr > 0 || totals_due)) begin
         ack_vna_slot(group[k]);
-        if (send_totals) begin
-          send_totals = 1'b0;
+        if (totals_due) begin
+          totals_due = 1'b0;
           vn_changed_at[0] = int'(cycle) - 32;
           vn_changed_at[1] = int'(cycle) - 32;
         end
@@ -1017,6 +1073,13 @@ module lunette_tb_far_end
 
   // transmit injections on the group about to leave
   function automatic void tx_injection();
+    if (lose_seen_init) begin
+      for (int k = 0; k < slots; k++) begin
+        if (cur_group[k].flit[CTL] && cur_group[k].flit[70:68] == INIT && cur_group[k].flit[47] && !cur_group[k].flit[42]) begin
+          cur_group[k].flit[30] = ~cur_group[k].flit[30];
+        end
+      end
+    end
     for (int k = 0; k < slots && tx_inject != 0; k++) begin
       logic [79:0] f;
       bit hit;
@@ -1164,6 +1227,10 @@ module lunette_tb_far_end
       idle_run = 0;
       init_answer_pending = 1'b0;
       peer_timer_armed = 1'b0;
+      quiet_left = QUIET_CYCLES;
+      peer_low_run = 0;
+      peer_seen_valid = 1'b0;
+      plain_init_sent_at = -1000;
       last_rx_inject_cycle = -100;
       ack_cycle = -1;
       commit_done = commit_requests;
@@ -1175,12 +1242,10 @@ module lunette_tb_far_end
         commit_done = commit_requests;
         flush_pipeline();
         apply_config();
-        state = S_DOWN;
-        if (cfg_enable) begin
-          enter_init();
-        end
+        go_quiet();
+      end else if (state == S_DOWN && quiet_left > 0) begin
+        quiet_left--;
       end else if (state == S_DOWN && cfg_enable) begin
-        apply_config();
         enter_init();
       end
 

@@ -27,6 +27,7 @@ package lunette_tb_pkg;
   localparam int RETRY_ENTRIES = 1024;
   localparam int RETRY_MARGIN = 48;
   localparam int RETRY_TIMEOUT = 128;
+  localparam int QUIET_CYCLES = 128;
 
   // link states as reported in STATUS
   localparam int LINK_DOWN = 0;
@@ -130,14 +131,15 @@ package lunette_tb_pkg;
         && flit[79:72] == crc8(flit[71:0]) && flit[63:48] == crc16_control(flit[71:0]);
   endfunction
 
-  function automatic logic [47:0] init_fields(input logic seen, input logic kept,
-                                             input logic crc16, input logic [1:0] width);
+  function automatic logic [47:0] init_fields(input logic seen, input logic kept, input logic crc16,
+                                             input logic [1:0] width, input logic answer);
     logic [47:0] f;
     f = '0;
     f[47] = seen;
     f[46] = kept;
     f[45] = crc16;
     f[44:43] = width;
+    f[42] = answer;
     return f;
   endfunction
 

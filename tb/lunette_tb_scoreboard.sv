@@ -38,6 +38,7 @@ module lunette_tb_scoreboard
   int latency_limit = 1000000;
   int latency_exact = -1;
   bit check_slot = 1'b0;
+  logic [31:0] measure_streams = '1;
 
   // results
   int pushed = 0;
@@ -122,7 +123,7 @@ module lunette_tb_scoreboard
         e.stamp = int'(push_cycle[32*k +: 32]);
         e.slot = int'(push_slot[2*k +: 2]);
         e.droppable = loss_window;
-        e.measured = measure;
+        e.measured = measure && measure_streams[stream_of(push_flit[72*k +: 72])];
         queues[stream_of(push_flit[72*k +: 72])].push_back(e);
         payload_origin[e.payload] = NAME;
         pushed++;

@@ -2,6 +2,27 @@
 
 source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
 
+# Remove clock gates that never gate
+# Synthesis can leave a gate whose enable folded to a constant 1. It passes
+# the clock unchanged, and OpenSTA then clocks none of its registers.
+set block [lunette_block]
+set removed 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } { continue }
+  set enable [lunette_driver [[$inst findITerm ENA] getNet]]
+  if { $enable eq "NULL" || ![string match TIEHI* [[[$enable getInst] getMaster] getName]] } { continue }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  odb::dbInst_destroy $inst
+  foreach term [$gated_net getITerms] {
+    $term disconnect
+    $term connect $clock_net
+  }
+  odb::dbNet_destroy $gated_net
+  incr removed
+}
+puts "Clock gates with a constant enable removed: $removed"
+
 # Sum cell and macro area
 # Flops count at the size of their scan twin, which the swap after this step
 # puts in their place, so that placement starts at the planned utilization.

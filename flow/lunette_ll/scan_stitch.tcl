@@ -2,25 +2,6 @@
 
 source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
 
-proc lunette_driver {net} {
-  foreach term [$net getITerms] {
-    if { [$term isOutputSignal] } {
-      return $term
-    }
-  }
-  return NULL
-}
-
-proc lunette_inputs {inst} {
-  set inputs {}
-  foreach term [$inst getITerms] {
-    if { [$term isInputSignal] } {
-      lappend inputs $term
-    }
-  }
-  return $inputs
-}
-
 # Clock port behind a clock net, through clock gates, buffers and inverters
 proc lunette_clock_root {net} {
   if { [info exists ::lunette_roots($net)] } {

@@ -43,6 +43,26 @@ proc lunette_bus {name} {
   return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
 }
 
+# Driver and inputs of a net or an instance
+proc lunette_driver {net} {
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      return $term
+    }
+  }
+  return NULL
+}
+
+proc lunette_inputs {inst} {
+  set inputs {}
+  foreach term [$inst getITerms] {
+    if { [$term isInputSignal] } {
+      lappend inputs $term
+    }
+  }
+  return $inputs
+}
+
 # Macros of one master, in name order
 proc lunette_macros {master} {
   set found {}

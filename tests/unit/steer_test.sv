@@ -464,6 +464,60 @@ module steer_test;
     end
   endtask
 
+  // one class piles up staged flits while no pool row is free
+  int class0_peak;
+  always @(posedge clk) begin
+    if (!rst && (int'(dut.u_staging.class_count[0]) > class0_peak)) begin
+      class0_peak = int'(dut.u_staging.class_count[0]);
+    end
+  end
+
+  task automatic test_full_pool_quarter();
+    int rows [6];
+    int left [6];
+    int sent;
+    begin_test("full_pool_quarter");
+    set_width(WIDTH_QUARTER);
+    ready_fixed = '0;
+    wait_cycles(6);
+    rows = '{21, 21, 21, 21, 22, 22};
+    for (int c = 0; c < 6; c++) left[c] = 4 * rows[c];
+    sent = 0;
+    while (sent < 512) begin
+      for (int c = 0; c < 6; c++) begin
+        if (left[c] > 0) begin
+          queue_group(12 + c, -1, -1, -1);
+          left[c]--;
+          sent++;
+        end
+      end
+    end
+    stop_traffic();
+    wait_cycles(20);
+    $display("  pool free rows %0d, free_any %0d, staged %0d, credit %0d", dut.u_pool.free_count, dut.u_pool.free_any, staged_total, vna_credit);
+    for (int c = 0; c < 6; c++) begin
+      ready_fixed = 6'(1 << c);
+      wait_cycles(3);
+      ready_fixed = '0;
+      wait_cycles(10);
+    end
+    wait_cycles(10);
+    $display("  head offsets %p, credit %0d, free_any %0d", dut.u_pool.offset, vna_credit, dut.u_pool.free_any);
+    class0_peak = 0;
+    sent = vna_credit;
+    for (int i = 0; i < sent; i++) begin
+      queue_group(12, -1, -1, -1);
+    end
+    stop_traffic();
+    wait_cycles(10);
+    $display("  class 0 staged peak %0d after %0d arrivals, free_any %0d, staged %p", class0_peak, sent, dut.u_pool.free_any, dut.u_staging.class_count);
+    if (class0_peak < 18) begin
+      fail($sformatf("full-pool corner reached only %0d staged flits of one class", class0_peak));
+    end
+    drain("full_pool_quarter");
+    end_test("full_pool_quarter");
+  endtask
+
   // R4: a group whose classes are all empty and ready leaves whole
   task automatic test_bypass_group();
     int groups_before;
@@ -828,6 +882,7 @@ module steer_test;
     test_random(WIDTH_HALF, 10000, 30, 20, 10);
     test_random(WIDTH_QUARTER, 10000, 30, 20, 10);
     test_bist();
+    test_full_pool_quarter();
 
     $display("steer_test: %0d flits checked, %0d errors", shown_flits, errors);
     $display("%0d passed, %0d failed", passed, failed);
