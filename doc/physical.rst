@@ -55,6 +55,11 @@ can only tie the test enable of a new gate, so the script moves it onto
 to ``DFFHQNx*``, because ``DFFHQx4`` has no scan twin and is barred on the
 make command line.
 
+The floorplan step removes any clock gate whose enable synthesis folded to
+a constant 1. Such a gate passes the clock unchanged, and OpenSTA clocks
+none of its registers, because it passes no edge through an ICG whose
+enable is held high.
+
 Floorplan
 ---------
 
@@ -225,14 +230,16 @@ Scan
 ----
 
 The floorplan step swaps every ``DFFHQN`` for the ``SDFH`` of the same
-drive (``scan_swap.tcl``), with SE on ``scan_en``. After global placement
-``scan_stitch.tcl`` sorts the scan flops by the clock port behind their
+drive (``scan_swap.tcl``) and leaves SE and SI open. After global placement
+``scan_stitch.tcl`` puts every SE on ``scan_en`` and sorts the scan flops by the clock port behind their
 clock, orders each domain in serpentine bands of 20 rows and cuts the order
 into chains of equal length. The 32 chains are shared between the domains
 by flop count. A synchronizer's first stage, a flop that takes D from the
 other domain or from ``link_rst_n`` or ``fab_rst_n`` and feeds one flop of
 its own domain, is followed in its chain by that second stage, and no chain
-ends on it. ``SDFH`` has only QN, so the data inverts at every stage of a
+ends on it. SE waits for the stitch because a ``scan_en`` net with one
+load per flop stalls the timing-driven placer, which rebuilds the net's
+parasitics at every buffer that it tries. ``SDFH`` has only QN, so the data inverts at every stage of a
 chain. The chains are listed in ``scan_chains.tsv`` beside the results.
 
 Constraints
@@ -257,7 +264,8 @@ ps and capacitances in fF. The file stops on any name that matches no port.
      - 2,000 ps
      - 10,000 ps
 
-Setup uncertainty is 28 ps and hold uncertainty 8 ps. Cells and nets carry
+In shift mode every output carries the tester's 10 fF. Setup uncertainty
+is 28 ps and hold uncertainty 8 ps. Cells and nets carry
 a 5% derate early and late, and both SRAMs 10% on their cell arcs, because
 they have a typical view only. Every input is driven by ``BUFx4_ASAP7_75t_L``.
 
@@ -284,9 +292,17 @@ they have a typical view only. Every input is driven by ``BUFx4_ASAP7_75t_L``.
      - ``link_clk``
      - 40% of the period
      -
-   * - ``scan_*``
+   * - ``scan_en``, ``scan_mode``
      - both clocks
      - 40% of each period
+     -
+   * - ``scan_in[31]``, ``scan_out[31]``
+     - ``fab_clk``
+     - 40% of the period
+     - 10 fF
+   * - other ``scan_in``, ``scan_out``
+     - ``link_clk``
+     - 40% of the period
      - 10 fF
 
 Budgets count from the mean clock arrival at the registers, through
@@ -306,6 +322,8 @@ tree this is the ideal clock edge.
      - configuration and status cross as bundles held stable under a four-phase request and acknowledge, which pass 2-flop synchronizers in ``lunette_sync``. One link cycle bounds the skew within a bundle, well inside the two destination cycles that the synchronized request needs.
    * - ``set_max_delay`` of one period of its domain, and ``set_false_path -hold``, from ``link_rst_n`` and ``fab_rst_n``
      - both resets are asynchronous inputs, each taken by the 2-flop reset synchronizer of its own domain
+   * - ``set_false_path -setup`` from ``scan_en`` and ``scan_mode``, in the flow alone
+     - both are constant in functional mode, and at the 10 ns shift period their trees have nine tenths of the period to spare. The flow leaves them free only so that shift paths get hold repair, and sign-off times both modes with them held.
 
 Checks in the flow
 ------------------

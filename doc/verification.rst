@@ -59,11 +59,16 @@ Runs
      - throughput and latency targets, R4 (latency), R11, m3
    * - ``half``
      - Half width on both ends, mixed traffic in the latency window, then
-       VNA traffic at two flits per cycle.
+       VNA traffic at two flits per cycle. Replays both ways at this width,
+       one of them long after a lost request, and a valid bit at slot 2,
+       which must be counted as a protocol error.
      - R10, half-width throughput
    * - ``quarter``
-     - The same at quarter width.
-     - R10, quarter-width throughput
+     - The same at quarter width, with the protocol error at slot 1. Then
+       the pool is filled with every class held off, three flits of each
+       class are let out, and 18 flits of one class are sent while no pool
+       row is free. All must arrive in order.
+     - R10, quarter-width throughput, shared staging store
    * - ``replay8``
      - 8-bit CRC mode with one error at a time: corrupted protocol, null and
        control flits, a reserved class, a flipped ``ctl`` bit, a reserved
@@ -81,7 +86,8 @@ Runs
        idle cycles inside straddling pairs, replays of the block checked by
        the far end's pair CRC, ``RETRY_ACK`` in slots 1 to 3, a flipped
        ``ctl`` bit whose CRC-8 matches, a control flit where a pair's
-       second flit is due, lost acknowledges both ways and repeated errors.
+       second flit is due, lost acknowledges both ways, a long replay after
+       a lost request and repeated errors.
      - R5, R6, S5, m10
    * - ``credit``
      - VNA credit exhaustion at ``pl_tx`` while VN0 and VN1 escape flits
@@ -91,9 +97,11 @@ Runs
        width, counted in ``PROTO_ERRORS`` and raising ``fab_irq``. On the
        receive side: HOM held off while the DRS it waits for sits in the
        pool behind it, a single stored flit of each class at light load,
-       mixed-network groups that must leave whole in one cycle, and the
+       mixed-network groups that must leave whole in one cycle, the
        staging worst case with every class held off followed by 40 random
-       groups.
+       groups, every VN0 and VN1 queue filled to its depth three times, and
+       single VN0, VN1 and staged VNA flits that must get through a
+       sustained stream of pool rows within 240 cycles.
      - R1, R2, R3, R4, S1, credit rule
    * - ``reset_link``
      - ``link_rst_n`` alone for 4 cycles in mid-traffic: the far end must
@@ -116,8 +124,10 @@ Runs
    * - ``failover``
      - Re-initialization with kept state in mid-traffic: lanes reversed by
        the lane model and compensated by the lane maps, full to half width
-       around two dead lanes, quarter width and back to full width, a
-       commit in mid-traffic and one during a replay, and
+       around two dead lanes, quarter width in the 16-bit mode and back to
+       full width with the far end's own ``INIT`` flits lost, so that the
+       block comes up on answers in slot 1, a commit in mid-traffic and one
+       during a replay, and
        ``phy_rx_valid`` low for 7 cycles (link stays up) and 8 cycles
        (link init restarts). No flit may be lost or repeated.
      - R7, m5, lane-map and width rules
@@ -126,7 +136,8 @@ Runs
        BUSY transfers with zero wait states, reads with one wait state,
        back-to-back writes and reads including a read right after a write
        to the same address, a ``COMMIT`` followed at once by a ``CONTROL``
-       write and a second ``COMMIT`` (ignored while busy), the interrupt
+       write and a second ``COMMIT`` (ignored while busy), a second
+       ``COMMIT`` at 12 offsets of one in flight, the interrupt
        causes with their enables and write-one-to-clear, counters read
        while they change, and a configuration mismatch.
      - R14, m4, register map

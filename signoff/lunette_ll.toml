@@ -43,7 +43,7 @@ reason = "the floorplan step swaps in scan flops with SE on scan_en, and placeme
 # in its results, and the floorplan check compares them with the layout.
 [power]
 mode = "func"
-from_ns = "power_window_start_ns"
-to_ns = "power_window_end_ns"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 sources.VDD = [["M9", 19.100, 15.550], ["M9", 19.100, 18.550], ["M9", 19.100, 21.550], ["M9", 19.100, 24.550], ["M9", 19.100, 27.550], ["M9", 19.100, 115.550], ["M9", 19.100, 118.550], ["M9", 19.100, 121.550], ["M9", 19.100, 124.550], ["M9", 19.100, 127.550], ["M9", 69.100, 65.550], ["M9", 69.100, 68.550], ["M9", 69.100, 71.550], ["M9", 69.100, 74.550], ["M9", 69.100, 77.550], ["M9", 119.100, 15.550], ["M9", 119.100, 18.550], ["M9", 119.100, 21.550], ["M9", 119.100, 24.550], ["M9", 119.100, 27.550], ["M9", 119.100, 115.550], ["M9", 119.100, 118.550], ["M9", 119.100, 121.550], ["M9", 119.100, 124.550], ["M9", 119.100, 127.550], ["M9", 169.100, 65.550], ["M9", 169.100, 68.550], ["M9", 169.100, 71.550], ["M9", 169.100, 74.550], ["M9", 169.100, 77.550], ["M9", 219.100, 15.550], ["M9", 219.100, 18.550], ["M9", 219.100, 21.550], ["M9", 219.100, 24.550], ["M9", 219.100, 27.550], ["M9", 219.100, 115.550], ["M9", 219.100, 118.550], ["M9", 219.100, 121.550], ["M9", 219.100, 124.550], ["M9", 219.100, 127.550], ["M9", 269.100, 65.550], ["M9", 269.100, 68.550], ["M9", 269.100, 71.550], ["M9", 269.100, 74.550], ["M9", 269.100, 77.550]]
 sources.VSS = [["M9", 15.500, 65.550], ["M9", 15.500, 68.550], ["M9", 15.500, 71.550], ["M9", 15.500, 74.550], ["M9", 15.500, 77.550], ["M9", 65.500, 15.550], ["M9", 65.500, 18.550], ["M9", 65.500, 21.550], ["M9", 65.500, 24.550], ["M9", 65.500, 27.550], ["M9", 65.500, 115.550], ["M9", 65.500, 118.550], ["M9", 65.500, 121.550], ["M9", 65.500, 124.550], ["M9", 65.500, 127.550], ["M9", 115.500, 65.550], ["M9", 115.500, 68.550], ["M9", 115.500, 71.550], ["M9", 115.500, 74.550], ["M9", 115.500, 77.550], ["M9", 165.500, 15.550], ["M9", 165.500, 18.550], ["M9", 165.500, 21.550], ["M9", 165.500, 24.550], ["M9", 165.500, 27.550], ["M9", 165.500, 115.550], ["M9", 165.500, 118.550], ["M9", 165.500, 121.550], ["M9", 165.500, 124.550], ["M9", 165.500, 127.550], ["M9", 215.500, 65.550], ["M9", 215.500, 68.550], ["M9", 215.500, 71.550], ["M9", 215.500, 74.550], ["M9", 215.500, 77.550], ["M9", 265.500, 15.550], ["M9", 265.500, 18.550], ["M9", 265.500, 21.550], ["M9", 265.500, 24.550], ["M9", 265.500, 27.550], ["M9", 265.500, 115.550], ["M9", 265.500, 118.550], ["M9", 265.500, 121.550], ["M9", 265.500, 124.550], ["M9", 265.500, 127.550]]

@@ -499,6 +499,7 @@ module lunette_tb;
     u_ahb.check_resp = 1'b1;
     u_ahb.check_waits = 1'b1;
     u_sink.check = 1'b1;
+    u_source.active = 1'b1;
   endtask
 
   // traffic
@@ -562,6 +563,29 @@ module lunette_tb;
     if (pl_tx_credit !== 13'h1FFF) begin
       tb_error($sformatf("%s: pl_tx_credit is %b with every credit returned", what, pl_tx_credit));
     end
+  endtask
+
+  // with releases held the block must use nearly every credit it was given
+  task automatic audit_credits(input string what);
+    int t;
+    $display("%s: credit audit", what);
+    u_far.hold_vna = 1'b1;
+    u_far.hold_vn = '{6'h3F, 6'h3F};
+    source_traffic(100, 25, 25, 50);
+    link_wait(300);
+    stop_traffic();
+    link_wait(30);
+    if (u_far.vna_stored < POOL_FLITS - 16) begin
+      tb_error($sformatf("%s: the block used only %0d of %0d VNA credits", what, u_far.vna_stored, POOL_FLITS));
+    end
+    for (int v = 0; v < 2; v++) begin
+      for (int c = 0; c < 6; c++) begin
+        if (u_far.vn_stored[v][c] < VN_QUEUE_DEPTH - 3) begin
+          tb_error($sformatf("%s: the block used only %0d VN%0d class %0d credits", what, u_far.vn_stored[v][c], v, c));
+        end
+      end
+    end
+    drain({what, " audit"}, 2000);
   endtask
 
   task automatic expect_register(input logic [11:0] addr, input int expected, input string what);
@@ -661,6 +685,10 @@ module lunette_tb;
     link_wait(cycles);
     $display("FIGURE %s_rx_flits_per_cycle %s", prefix, rate_text(u_sink.delivered - rx_start, cycles));
     $display("FIGURE %s_tx_flits_per_cycle %s", prefix, rate_text(u_source.accepted - tx_start, cycles));
+    if (u_sink.delivered - rx_start != u_sink.slots * cycles || u_source.accepted - tx_start != u_source.slots * cycles) begin
+      tb_error($sformatf("%s: %0d flits delivered and %0d accepted in %0d cycles, below %0d per cycle", prefix,
+                         u_sink.delivered - rx_start, u_source.accepted - tx_start, cycles, u_sink.slots));
+    end
     if (power) begin
       $display("FIGURE power_start_ns %0d", int'(start_time));
       $display("FIGURE power_end_ns %0d", int'($realtime));
@@ -702,7 +730,6 @@ module lunette_tb;
     u_far.expect_errors = 1'b0;
   endtask
 
-  // --------------------------------------------------------------------------
   // workload: latency with empty queues, then four flits per cycle both ways
 
   task automatic test_workload();
@@ -710,7 +737,7 @@ module lunette_tb;
     bring_up(2'd0, 1'b0);
     u_far.check_totals = 1'b1;
 
-    // latency window at light load
+    // measure latency at light load
     far_traffic(35, 0, 0, 100);
     source_traffic(35, 0, 0, 100);
     link_wait(60);
@@ -735,6 +762,8 @@ module lunette_tb;
 
   // half and quarter width
   task automatic test_narrow(input logic [1:0] width, input string prefix);
+    int delivered;
+    int sent;
     bring_up(width, 1'b0);
     u_far.check_totals = 1'b1;
     far_traffic(40, 15, 15, 70);
@@ -746,6 +775,55 @@ module lunette_tb;
     link_wait(100);
     throughput_window(300, prefix, 1'b0);
 
+    // replay at this width, once at length
+    far_traffic(60, 20, 20, 60);
+    source_traffic(60, 20, 20, 60);
+    for (int i = 0; i < 2; i++) begin
+      u_far.tx_inject = 1 + i;
+      wait_injected("narrow replay of the far end");
+      link_wait(100);
+      u_far.rx_inject = 1 + i;
+      wait_injected("narrow replay of the block");
+      link_wait(100);
+    end
+    u_far.rx_inject = 1;
+    u_far.tx_inject = 8;
+    wait_injected("narrow long replay");
+    link_wait(300);
+
+    // at quarter width, stage 18 flits of one class while every pool row is held
+    if (width == 2'd2) begin
+      $display("%s: full pool with partly delivered head rows", prefix);
+      drain({prefix, " before the full pool"}, 2000);
+      u_sink.hold = 6'h3F;
+      far_traffic(100, 0, 0, 100);
+      link_wait(600);
+      if (u_far.vna_available() != 0) begin
+        tb_error($sformatf("%s: the far end kept %0d VNA credits with the pool held", prefix, u_far.vna_available()));
+      end
+      far_traffic(0, 0, 0, 100);
+      delivered = u_sink.delivered;
+      for (int c = 0; c < 6; c++) begin
+        u_sink.hold = 6'h3F & ~(6'h1 << c);
+        link_wait(3);
+        u_sink.hold = 6'h3F;
+        link_wait(8);
+      end
+      sent = u_rx_board.pushed;
+      u_far.gen_classes = 6'h04;
+      far_traffic(100, 0, 0, 100);
+      link_wait(120);
+      $display("%s: %0d flits let out of the full pool, then %0d flits of class 2 sent", prefix,
+               u_sink.delivered - delivered, u_rx_board.pushed - sent);
+      if (u_rx_board.pushed - sent < 12) begin
+        tb_error($sformatf("%s: only %0d flits sent into the full pool", prefix, u_rx_board.pushed - sent));
+      end
+      far_traffic(0, 0, 0, 100);
+      u_far.gen_classes = 6'h3F;
+      u_sink.hold = '0;
+      drain({prefix, " full pool"}, 3000);
+    end
+
     // a valid bit at slot W is a protocol error, never a flit
     source_traffic(60, 0, 0, 100);
     source_error(3, -1, "slot beyond the width");
@@ -754,7 +832,6 @@ module lunette_tb;
     expect_register(REG_PROTO_ERRORS, 1, {prefix, " PROTO_ERRORS"});
   endtask
 
-  // --------------------------------------------------------------------------
   // replays
 
   // errors that the block must detect, each alone with time for its replay
@@ -793,6 +870,8 @@ module lunette_tb;
   task automatic test_replay8();
     int crc_errors;
     int requests;
+    int drops;
+    int short_lengths [4] = '{1, 2, 3, 5};
     bring_up(2'd0, 1'b0);
     u_far.check_totals = 1'b1;
     reg_write(REG_IRQ_ENABLE, 32'hFF);
@@ -802,7 +881,7 @@ module lunette_tb;
     source_traffic(50, 20, 20, 60);
     link_wait(50);
 
-    // errors on flits the block receives
+    // corrupt flits that the block receives
     dut_error(1, "corrupted protocol flit", crc_errors);
     dut_error(2, "corrupted null", crc_errors);
     dut_error(3, "reserved class", crc_errors);
@@ -812,14 +891,14 @@ module lunette_tb;
     dut_error(11, "corrupted control flit", crc_errors);
     expect_irq(1'b1, "crc cause");
 
-    // errors on flits the far end receives, answered by the block's replay
+    // corrupt flits that the far end receives
     for (int i = 0; i < 3; i++) begin
-      u_far.rx_inject = 1 + i % 2;
+      u_far.rx_inject = i == 2 ? 5 : 1 + i;
       wait_injected("far end receive error");
       link_wait(150);
     end
 
-    // the block's retry request lost, its timer repeats it
+    // lose the block's retry request
     $display("replay8: lost RETRY_REQ of the block");
     u_far.rx_inject = 3;
     dut_error(1, "error before a lost request", crc_errors);
@@ -828,7 +907,7 @@ module lunette_tb;
       tb_error("replay8: the block's retry request was not lost as planned");
     end
 
-    // the far end's RETRY_ACK lost, the block's timer repeats its request
+    // lose the far end's RETRY_ACK
     $display("replay8: lost RETRY_ACK of the far end");
     u_far.tx_inject = 1;
     wait_injected("error before a lost acknowledge");
@@ -837,7 +916,7 @@ module lunette_tb;
     wait_injected("lost acknowledge");
     link_wait(300);
 
-    // the far end's request lost, its own timer repeats it
+    // lose the far end's retry request
     $display("replay8: lost RETRY_REQ of the far end");
     u_far.rx_inject = 1;
     wait_injected("far end error");
@@ -845,7 +924,7 @@ module lunette_tb;
     wait_injected("lost far end request");
     link_wait(300);
 
-    // the block's RETRY_ACK lost
+    // lose the block's RETRY_ACK
     $display("replay8: lost RETRY_ACK of the block");
     u_far.rx_inject = 4;
     u_far.request_retry = 1'b1;
@@ -855,14 +934,43 @@ module lunette_tb;
       tb_error("replay8: the block's retry acknowledge was not lost as planned");
     end
 
-    // an invalid retry request is ignored
+    // replay exactly 1, 2, 3 and 5 entries
+    far_traffic(0, 0, 0, 100);
+    source_traffic(0, 0, 0, 100);
+    link_wait(60);
+    foreach (short_lengths[i]) begin
+      u_far.rx_inject = 1;
+      u_source.single_group = short_lengths[i] > 4 ? 4 : short_lengths[i];
+      link_wait(2);
+      if (short_lengths[i] > 4) begin
+        link_wait(1);
+        u_source.single_group = short_lengths[i] - 4;
+      end
+      wait_injected("short replay");
+      link_wait(80);
+    end
+    far_traffic(50, 20, 20, 60);
+    source_traffic(50, 20, 20, 60);
+
+    // a corrupted INIT in each slot is a receive error and leaves the link up
+    drops = u_far.link_drops;
+    for (int slot = 0; slot < 4; slot++) begin
+      u_far.inject_slot = slot;
+      dut_error(12, "corrupted INIT", crc_errors);
+    end
+    u_far.inject_slot = 0;
+    if (u_far.link_drops != drops) begin
+      tb_error("replay8: a corrupted INIT took the link down");
+    end
+
+    // send an invalid retry request
     u_far.tx_inject = 10;
     wait_injected("invalid request");
     link_wait(100);
     check_replay_counters(crc_errors, "replay8");
     reg_expect(REG_IRQ_STATUS, 32'h82, 32'h86, "replay8 causes");
 
-    // empty replays with one-way traffic
+    // replay nothing, with one-way traffic
     $display("replay8: empty replays");
     far_traffic(0, 0, 0, 100);
     link_wait(120);
@@ -884,10 +992,11 @@ module lunette_tb;
     link_wait(100);
     check_replay_counters(crc_errors, "replay8 empty replays");
 
-    // repeated errors both ways
+    // repeat errors both ways
     $display("replay8: repeated errors");
     repeated_errors(12);
     drain("replay8", 3000);
+    audit_credits("replay8");
   endtask
 
   task automatic test_replay16();
@@ -910,7 +1019,7 @@ module lunette_tb;
     latency_window(150, 8, "", "");
     link_wait(20);
 
-    // a skipped cycle inside a straddling pair
+    // skip cycles inside straddling pairs
     requests = u_far.peer_requests;
     u_far.idle_cycles = 1;
     link_wait(30);
@@ -920,7 +1029,7 @@ module lunette_tb;
       tb_error("replay16: an idle cycle inside a pair caused a retry request");
     end
 
-    // replays of the block, checked by the far end's pair CRC
+    // replay from the block
     far_traffic(60, 20, 20, 60);
     source_traffic(60, 20, 20, 60);
     for (int i = 0; i < 3; i++) begin
@@ -929,20 +1038,20 @@ module lunette_tb;
       link_wait(150);
     end
 
-    // RETRY_ACK in other slots, so replays start in slots 2 and 3
+    // start replays in slots 2 and 3
     for (int slot = 1; slot < 4; slot++) begin
       u_far.retry_ack_slot = slot;
       dut_error(1, "replay start slot", crc_errors);
     end
     u_far.retry_ack_slot = 0;
 
-    // control flits where they may not stand
+    // send control flits where they may not stand
     dut_error(4, "flipped ctl bit", crc_errors);
     dut_error(7, "control flit as the second of a pair", crc_errors);
     dut_error(5, "reserved control type", crc_errors);
     dut_error(11, "corrupted control flit", crc_errors);
 
-    // lost acknowledges both ways
+    // lose acknowledges both ways
     u_far.tx_inject = 1;
     wait_injected("error before a lost acknowledge");
     crc_errors++;
@@ -955,7 +1064,7 @@ module lunette_tb;
     link_wait(300);
     check_replay_counters(crc_errors, "replay16");
 
-    // a long replay: the far end's request is lost and repeated by its timer
+    // replay at length after a lost request
     $display("replay16: long replay");
     far_traffic(100, 10, 10, 80);
     source_traffic(100, 10, 10, 80);
@@ -966,9 +1075,9 @@ module lunette_tb;
 
     repeated_errors(10);
     drain("replay16", 3000);
+    audit_credits("replay16");
   endtask
 
-  // --------------------------------------------------------------------------
   // credits and receive storage
 
   task automatic test_credit();
@@ -983,7 +1092,7 @@ module lunette_tb;
     u_far.check_totals = 1'b1;
     reg_write(REG_IRQ_STATUS, 32'hFF);
 
-    // VNA credit runs out while escape flits pass
+    // run out of VNA credit while escape flits pass
     $display("credit: VNA credit exhaustion");
     source_traffic(90, 20, 20, 60);
     u_far.hold_vna = 1'b1;
@@ -1001,7 +1110,7 @@ module lunette_tb;
       tb_error($sformatf("credit: only %0d escape flits passed the blocked VNA stream", u_source.escape_accepted - escape));
     end
 
-    // protocol errors
+    // present protocol errors
     expected_proto = 0;
     source_error(1, 0, "VNA flit against a low flag");
     u_far.hold_vna = 1'b0;
@@ -1024,7 +1133,7 @@ module lunette_tb;
     expect_irq(1'b0, "proto cause disabled");
     drain("credit transmit", 2000);
 
-    // R1: HOM held off while the DRS it waits for sits in the pool behind it
+    // hold HOM off while the DRS it waits for sits in the pool behind it
     $display("credit: class held off with its answer in the pool");
     u_sink.hold = 6'b000001;
     for (int i = 0; i < 24; i++) begin
@@ -1043,7 +1152,7 @@ module lunette_tb;
     u_sink.hold = '0;
     link_wait(40);
 
-    // R3: single stored flits at light load
+    // store single flits at light load
     $display("credit: single stored flits");
     for (int c = 0; c < 6; c++) begin
       u_sink.hold = 6'(1 << c);
@@ -1059,7 +1168,7 @@ module lunette_tb;
       end
     end
 
-    // R4: mixed-network groups with empty queues leave whole
+    // send mixed-network groups into empty queues
     $display("credit: mixed-network groups");
     link_wait(20);
     u_rx_board.start_measure(7, -1, 1'b0);
@@ -1077,7 +1186,7 @@ module lunette_tb;
                          u_rx_board.latency_min, u_rx_board.latency_max, u_rx_board.latency_count));
     end
 
-    // S1: staging worst case with every class held off
+    // fill the staging store with every class held off
     $display("credit: staging worst case");
     u_sink.hold = 6'h3F;
     vn = '{VNA, VNA, VNA, VNA};
@@ -1100,7 +1209,7 @@ module lunette_tb;
     cls = '{3'd3, 3'd3, 3'd4, 3'd4};
     u_far.add_group(vn, cls);
 
-    // more groups like it, held off, then random ready
+    // add random groups, then release with random ready
     for (int g = 0; g < 40; g++) begin
       vn = '{VNA, VNA, VNA, VNA};
       cls = '{3'($urandom_range(5)), 3'($urandom_range(5)), 3'($urandom_range(5)), 3'($urandom_range(5))};
@@ -1112,32 +1221,57 @@ module lunette_tb;
     link_wait(100);
     drain("credit receive", 2000);
 
-    // queues and staged classes get their turn behind a stream of pool rows
-    $display("credit: waiting streams behind pool rows");
-    u_far.gen_classes = 6'h1F;
-    u_sink.hold = 6'h1F;
-    far_traffic(100, 0, 0, 100);
-    link_wait(100);
-    u_sink.hold = '0;
-    u_far.sprinkle_types = '{5, 13, 21};
-    u_far.sprinkle_period = 12;
-    u_rx_board.measure_streams = (32'h1 << 5) | (32'h1 << 13) | (32'h1 << 21);
-    u_rx_board.start_measure(120, -1, 1'b0);
-    link_wait(150);
-    u_far.sprinkle_period = 0;
-    far_traffic(0, 0, 0, 100);
-    link_wait(150);
-    u_rx_board.stop_measure();
-    u_rx_board.measure_streams = '1;
-    u_far.gen_classes = 6'h3F;
-    $display("credit: waiting streams took %0d to %0d cycles over %0d flits",
-             u_rx_board.latency_min, u_rx_board.latency_max, u_rx_board.latency_count);
-    if (u_rx_board.latency_count < 6) begin
-      tb_error($sformatf("credit: only %0d waiting flits passed the pool rows", u_rx_board.latency_count));
+    // fill every VN0 and VN1 queue to its depth three times, so each wraps
+    $display("credit: VN queues filled");
+    for (int round = 0; round < 3; round++) begin
+      u_sink.hold = 6'h3F;
+      far_traffic(100, 50, 50, 0);
+      link_wait(80);
+      for (int v = 0; v < 2; v++) begin
+        for (int c = 0; c < 6; c++) begin
+          if (u_far.vn_available(v, c) != 0) begin
+            tb_error($sformatf("credit: VN%0d class %0d took only %0d flits", v, c, VN_QUEUE_DEPTH - u_far.vn_available(v, c)));
+          end
+        end
+      end
+      far_traffic(0, 50, 50, 0);
+      u_sink.hold = '0;
+      u_sink.ready_percent = 30 + 30 * round;
+      link_wait(80);
+      u_sink.ready_percent = 100;
+    end
+    drain("credit VN queues", 2000);
+
+    // pass waiting streams through a stream of pool rows
+    for (int round = 0; round < 2; round++) begin
+      int waiting;
+      waiting = round == 0 ? 5 : 0;
+      $display("credit: class %0d streams waiting behind pool rows", waiting);
+      u_far.gen_classes = 6'h3F & ~(6'h1 << waiting);
+      u_sink.hold = 6'h3F & ~(6'h1 << waiting);
+      far_traffic(100, 0, 0, 100);
+      link_wait(100);
+      u_sink.hold = '0;
+      u_far.sprinkle_types = '{waiting, 8 + waiting, 16 + waiting};
+      u_far.sprinkle_period = 12;
+      u_rx_board.measure_streams = (32'h1 << waiting) | (32'h1 << (8 + waiting)) | (32'h1 << (16 + waiting));
+      u_rx_board.start_measure(240, -1, 1'b0);
+      link_wait(200);
+      u_far.sprinkle_period = 0;
+      far_traffic(0, 0, 0, 100);
+      link_wait(200);
+      u_rx_board.stop_measure();
+      u_rx_board.measure_streams = '1;
+      u_far.gen_classes = 6'h3F;
+      $display("credit: waiting streams took %0d to %0d cycles over %0d flits",
+               u_rx_board.latency_min, u_rx_board.latency_max, u_rx_board.latency_count);
+      if (u_rx_board.latency_count < 6) begin
+        tb_error($sformatf("credit: only %0d waiting flits passed the pool rows", u_rx_board.latency_count));
+      end
     end
     drain("credit waiting streams", 2000);
 
-    // a valid bit beyond the width at half width
+    // present a valid bit beyond the width at half width
     $display("credit: slot beyond the width");
     retrain(2'd1, 1'b0, 1'b0, 0, '0);
     source_traffic(60, 20, 20, 60);
@@ -1147,7 +1281,6 @@ module lunette_tb;
     expect_register(REG_PROTO_ERRORS, u_source.errors_accepted, "credit PROTO_ERRORS at half width");
   endtask
 
-  // --------------------------------------------------------------------------
   // link-domain reset
 
   task automatic link_reset_pulse(input int cycles);
@@ -1171,7 +1304,7 @@ module lunette_tb;
     reg_write(REG_IRQ_STATUS, 32'hFF);
     expect_irq(1'b0, "causes cleared");
 
-    // the block's link reset alone, at its minimum length, in mid-traffic
+    // reset the block's link domain alone, at minimum length, in mid-traffic
     $display("reset_link: link_rst_n for 4 cycles");
     losses = u_far.state_losses;
     drops = u_far.link_drops;
@@ -1190,7 +1323,7 @@ module lunette_tb;
     reg_expect(REG_STATUS, 32'h4A, 32'h4F, "STATUS after the link reset");
     expect_register(REG_CRC_ERRORS, 0, "CRC_ERRORS after the link reset");
 
-    // S4: the far end sends a whole pool of flits into the emptied storage
+    // send a whole pool of flits into the emptied storage
     $display("reset_link: 512 flits into the emptied pool");
     stop_traffic();
     link_wait(60);
@@ -1202,7 +1335,7 @@ module lunette_tb;
     end
     drain("reset_link pool", 2000);
 
-    // the far end's own reset while the block holds undelivered flits
+    // reset the far end while the block holds undelivered flits
     $display("reset_link: far end reset with flits stored");
     u_sink.hold = 6'h3F;
     far_traffic(80, 10, 10, 80);
@@ -1219,7 +1352,7 @@ module lunette_tb;
     u_sink.hold = '0;
     link_wait(100);
 
-    // resets at random moments of random traffic, from whatever state they meet
+    // reset at random moments of random traffic
     for (int i = 0; i < 3; i++) begin
       $display("reset_link: random reset %0d", i);
       far_traffic(70, 20, 20, 60);
@@ -1238,7 +1371,6 @@ module lunette_tb;
     u_tx_board.forget_droppable();
   endtask
 
-  // --------------------------------------------------------------------------
   // fabric-domain reset
 
   task automatic fab_reset_pulse(input int cycles);
@@ -1292,7 +1424,7 @@ module lunette_tb;
     link_wait(100);
     reg_write(REG_IRQ_ENABLE, 32'hFF);
 
-    // the fabric reset alone in mid-traffic; the link keeps running
+    // reset the fabric domain alone in mid-traffic
     $display("reset_fab: fab_rst_n for 4 cycles");
     drops = u_far.link_drops;
     u_ahb.check_waits = 1'b0;
@@ -1311,14 +1443,14 @@ module lunette_tb;
       tb_error("reset_fab: the link dropped in a fabric reset");
     end
 
-    // S6: first-cycle accesses
+    // access in the first cycle after the reset
     first_access(1'b1);
     first_access(1'b0);
     if (u_far.link_drops != drops) begin
       tb_error("reset_fab: the link dropped in a fabric reset");
     end
 
-    // counters survive a fabric reset at any phase of the status copy
+    // reset the fabric domain at each phase of the status copy
     $display("reset_fab: resets across the status copy");
     crc_errors = 0;
     for (int i = 0; i < 2; i++) begin
@@ -1337,7 +1469,7 @@ module lunette_tb;
       expect_register(REG_CRC_ERRORS, crc_errors, $sformatf("CRC_ERRORS after fab_rst_n at offset %0d", offset));
     end
 
-    // resets in each cycle of a commit in flight
+    // reset each domain at each cycle of a commit in flight
     $display("reset_fab: resets across a commit");
     source_traffic(20, 20, 20, 60);
     far_traffic(20, 20, 20, 60);
@@ -1371,7 +1503,7 @@ module lunette_tb;
     u_far.expect_peer_kept = 1;
     drain("reset_fab commit", 2000);
 
-    // both resets together at their minimum length
+    // reset both domains together at minimum length
     $display("reset_fab: both resets together");
     far_traffic(40, 20, 20, 60);
     source_traffic(40, 20, 20, 60);
@@ -1405,7 +1537,6 @@ module lunette_tb;
     u_tx_board.forget_droppable();
   endtask
 
-  // --------------------------------------------------------------------------
   // failover with kept state
 
   task automatic test_failover();
@@ -1427,7 +1558,7 @@ module lunette_tb;
     retrain(2'd1, 1'b0, 1'b1, 10, 20'h0_0088);
     link_wait(150);
     $display("failover: quarter width");
-    retrain(2'd2, 1'b0, 1'b1, 15, 20'h0_0088);
+    retrain(2'd2, 1'b1, 1'b1, 15, 20'h0_0088);
     link_wait(200);
     $display("failover: back to full width, coming up on answers");
     u_far.lose_seen_init = 1'b1;
@@ -1437,7 +1568,7 @@ module lunette_tb;
     u_far.answer_slot = 0;
     link_wait(150);
 
-    // a commit in mid-traffic and another during a replay
+    // commit in mid-traffic and during a replay
     $display("failover: commit in mid-traffic");
     commit_dut();
     wait_commit_done("commit in mid-traffic");
@@ -1450,7 +1581,7 @@ module lunette_tb;
     wait_up("commit during a replay", 1500);
     link_wait(100);
 
-    // receive valid low for 7 cycles keeps the link, 8 restart link init
+    // drop receive valid for 7 cycles, then 8
     $display("failover: receive valid low for 7 and 8 cycles");
     drops = u_far.link_drops;
     u_far.idle_cycles = 7;
@@ -1473,9 +1604,9 @@ module lunette_tb;
     reg_expect(REG_IRQ_STATUS, 32'h10, 32'h11, "failover causes");
     reg_expect(REG_STATUS, 32'h4A, 32'h4F, "STATUS after failover");
     drain("failover", 3000);
+    audit_credits("failover");
   endtask
 
-  // --------------------------------------------------------------------------
   // register file
 
   task automatic test_ahb();
@@ -1484,7 +1615,7 @@ module lunette_tb;
     logic [31:0] data;
     logic [31:0] last;
 
-    // reset values
+    // read the reset values
     $display("ahb: reset values");
     settle_status();
     expect_register(REG_ID, ID_VALUE, "ID");
@@ -1505,7 +1636,7 @@ module lunette_tb;
       tb_error("fab_irq high after reset");
     end
 
-    // unmapped and read-only addresses
+    // write unmapped and read-only addresses
     reg_write(12'h054, 32'hFFFF_FFFF);
     reg_write(12'hFFC, 32'hFFFF_FFFF);
     expect_register(12'h054, 0, "unmapped 0x054");
@@ -1518,7 +1649,7 @@ module lunette_tb;
     fab_wait(2);
     expect_register(REG_STATUS, 0, "STATUS after writing 0 to COMMIT");
 
-    // back-to-back transfers with idle and busy cycles between them
+    // run back-to-back transfers with idle and busy cycles
     $display("ahb: back-to-back transfers");
     for (int i = 0; i < 8; i++) begin
       logic [11:0] addr;
@@ -1553,7 +1684,7 @@ module lunette_tb;
     end
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
-    // a commit carries the CONTROL of its own moment; a commit while busy is ignored
+    // commit twice with a CONTROL write between
     $display("ahb: commit while busy");
     far_config(1'b1, 1'b0, 2'd0);
     u_far.commit();
@@ -1571,7 +1702,7 @@ module lunette_tb;
     expect_register(REG_CONTROL, 5, "CONTROL written during the commit");
     reg_write(REG_CONTROL, 32'h1);
 
-    // interrupt causes, enables and write-one-to-clear
+    // exercise the interrupt causes and enables
     $display("ahb: interrupts");
     settle_status();
     reg_expect(REG_IRQ_STATUS, 32'h1, 32'hFF, "state_lost after the first link init");
@@ -1587,7 +1718,7 @@ module lunette_tb;
     reg_write(REG_IRQ_ENABLE, 32'hFF);
     expect_irq(1'b0, "no cause set");
 
-    // a second commit at each offset of the first takes effect only once commit_busy is clear
+    // commit again at each offset of a commit in flight
     $display("ahb: commits across a commit in flight");
     for (int offset = 0; offset < 12; offset++) begin
       int drops;
@@ -1607,6 +1738,9 @@ module lunette_tb;
       busy_after = u_ahb.result(second_read);
       wait_commit_done($sformatf("second commit at offset %0d", offset));
       wait_up($sformatf("second commit at offset %0d", offset), 1500);
+      if (offset == 0 && !busy_before[2]) begin
+        tb_error("ahb: commit_busy clear right after a COMMIT write");
+      end
       if (busy_before[2] && busy_after[2] && u_far.link_drops != drops + 1) begin
         tb_error($sformatf("ahb: a commit while commit_busy was set took effect (offset %0d, %0d link drops)",
                            offset, u_far.link_drops - drops));
@@ -1616,7 +1750,7 @@ module lunette_tb;
     settle_status();
     reg_write(REG_IRQ_STATUS, 32'hFF);
 
-    // counters while the status copy updates: never a mix, never backwards
+    // read counters while they change
     $display("ahb: counters");
     far_traffic(50, 20, 20, 60);
     source_traffic(50, 20, 20, 60);
@@ -1639,7 +1773,7 @@ module lunette_tb;
     reg_write(REG_IRQ_STATUS, 32'h2);
     expect_irq(1'b0, "crc cause cleared");
 
-    // a configuration mismatch keeps the link in init
+    // mismatch the configuration
     $display("ahb: configuration mismatch");
     drain("ahb traffic", 2000);
     u_far.strict = 1'b0;
@@ -1661,7 +1795,6 @@ module lunette_tb;
     drain("ahb", 2000);
   endtask
 
-  // --------------------------------------------------------------------------
   // memory BIST
 
   task automatic test_bist();
@@ -1715,7 +1848,6 @@ module lunette_tb;
     drain("bist", 2000);
   endtask
 
-  // --------------------------------------------------------------------------
   // random soak
 
   task automatic soak_phase(input int cycles);
@@ -1755,12 +1887,12 @@ module lunette_tb;
     retrain(2'd1, 1'b1, 1'b1, 3, '0);
     soak_phase(800);
     drain("mixed", 4000);
+    audit_credits("mixed");
     settle_status();
     expect_register(REG_PARITY_ERRORS, 0, "PARITY_ERRORS after the soak");
     expect_register(REG_PROTO_ERRORS, 0, "PROTO_ERRORS after the soak");
   endtask
 
-  // --------------------------------------------------------------------------
 
   initial begin
     int seed;
@@ -1778,7 +1910,7 @@ module lunette_tb;
     end
     case (test_name)
       "workload": watchdog = 6000;
-      "half", "quarter": watchdog = 5000;
+      "half", "quarter": watchdog = 8000;
       "replay8", "replay16": watchdog = 12000;
       "credit": watchdog = 12000;
       "reset_link": watchdog = 12000;

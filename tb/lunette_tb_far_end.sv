@@ -45,6 +45,7 @@ module lunette_tb_far_end
   localparam int TX_LOSE_RETRY_ACK = 9;
   localparam int TX_BAD_RETRY_REQ = 10;
   localparam int TX_FLIP_CONTROL = 11;
+  localparam int TX_BAD_INIT = 12;
 
   // receive injections, applied to flits as they arrive
   localparam int RX_FLIP_FRESH = 1;
@@ -93,6 +94,7 @@ module lunette_tb_far_end
   int         expect_peer_kept = -1;
   bit         request_retry = 1'b0;
   int         answer_slot = 0;
+  int         inject_slot = 0;
   bit         lose_seen_init = 1'b0;
   int         sprinkle_period = 0;
   int         sprinkle_types [$];
@@ -112,11 +114,11 @@ module lunette_tb_far_end
   logic       sent_seen;
   logic       peer_seen;
   logic       peer_kept;
-  bit         first_init;
   int         idle_run;
   int         quiet_left;
   bit         init_answer_pending;
-  int         plain_init_sent_at;
+  int         plain_seen_sent;
+  int         peer_answers;
   int         peer_low_run;
   bit         peer_seen_valid;
 
@@ -174,25 +176,18 @@ module lunette_tb_far_end
   // retry timer of the other end
   bit          peer_timer_armed;
   int          peer_timer_from;
+  int          cause_at;
 
   // observations for the testbench
-  int          come_ups = 0;
   int          state_losses = 0;
   int          link_drops = 0;
   int          rx_errors = 0;
-  int          mismatches = 0;
   int          peer_requests = 0;
-  int          peer_bad_requests = 0;
   int          peer_acks = 0;
   int          replays_sent = 0;
   int          acks_lost = 0;
   int          requests_lost = 0;
-  int          tx_injected = 0;
   int          peer_init_width = -1;
-  int          peer_init_crc16 = -1;
-  int          peer_init_kept = -1;
-  int          flits_sent = 0;
-  int          flits_taken = 0;
 
   // outputs built each cycle
   logic [71:0]  sent_queue [$];
@@ -316,7 +311,6 @@ module lunette_tb_far_end
     sent_seen = 1'b0;
     peer_seen = 1'b0;
     peer_kept = 1'b1;
-    first_init = 1'b1;
     init_kept = kept_flag;
     replay_pending = 1'b0;
     replay_active = 1'b0;
@@ -346,6 +340,7 @@ module lunette_tb_far_end
 
   function automatic void link_lost(input string reason);
     link_drops++;
+    cause_at = int'(cycle);
     $display("far end: link lost (%s) @%0t", reason, $time);
     flush_pipeline();
     if (cfg_on_drop) begin
@@ -370,7 +365,7 @@ module lunette_tb_far_end
     rx_pair_open = 1'b0;
     tx_pair_open = 1'b0;
     idle_run = 0;
-    come_ups++;
+    cause_at = int'(cycle);
     $display("far end: up at width %0d crc16 %0d, state %s @%0t", width, crc16, lost ? "reset" : "kept", $time);
   endfunction
 
@@ -415,7 +410,6 @@ module lunette_tb_far_end
     end
     rx_exp = rx_exp + 1'b1;
     owed_ack++;
-    flits_taken++;
 
     // apply the piggybacked increments
     if (f[ACK]) begin
@@ -467,22 +461,23 @@ module lunette_tb_far_end
 
   function automatic void handle_init(input logic [79:0] f);
     peer_init_width = int'(f[44:43]);
-    peer_init_crc16 = int'(f[45]);
-    peer_init_kept = int'(f[46]);
 
     if (state == S_UP) begin
       if (f[47] && !f[42]) begin
         init_answer_pending = 1'b1;
-      end else if (f[47] && strict && int'(cycle) - plain_init_sent_at > 48) begin
-        tb_error("far end: the other end answered an INIT that was itself an answer");
-      end else if (!f[47]) begin
+      end else if (f[47]) begin
+        // every answer needs a good INIT of this end with seen set and answer clear
+        peer_answers++;
+        if (strict && peer_answers > plain_seen_sent) begin
+          tb_error("far end: the other end sent an INIT answer that no INIT of this end asked for");
+        end
+      end else begin
         link_lost("INIT with seen clear");
       end
       return;
     end
 
     if (f[45] != crc16 || f[44:43] != width) begin
-      mismatches++;
       if (strict && !expect_errors) begin
         tb_error($sformatf("far end: INIT with crc16 %0d width %0d, expected %0d and %0d", f[45], f[44:43], crc16, width));
       end
@@ -491,7 +486,6 @@ module lunette_tb_far_end
     if (expect_peer_kept >= 0 && int'(f[46]) != expect_peer_kept) begin
       tb_error($sformatf("far end: INIT with kept %0d, expected %0d", f[46], expect_peer_kept));
     end
-    first_init = 1'b0;
     own_seen = 1'b1;
     peer_kept = peer_kept & f[46];
     if (f[47]) begin
@@ -509,6 +503,9 @@ module lunette_tb_far_end
       INIT: handle_init(f);
       RETRY_REQ: begin
         peer_requests++;
+        if (strict && !expect_errors && !peer_timer_armed && int'(cycle) - cause_at > 300) begin
+          tb_error($sformatf("far end: retry request RETRY_REQ(%0d) with no error or link init before it", x[11:0]));
+        end
         if (peer_timer_armed) begin
           int gap;
           gap = int'(cycle) - peer_timer_from;
@@ -522,7 +519,6 @@ module lunette_tb_far_end
           replay_from = x[11:0];
           peer_timer_from = int'(cycle);
         end else begin
-          peer_bad_requests++;
           if (strict) begin
             tb_error($sformatf("far end: invalid RETRY_REQ(%0d) with ack_ptr %0d tx_seq %0d", x[11:0], ack_ptr, tx_seq));
           end
@@ -832,7 +828,6 @@ module lunette_tb_far_end
     end
     retry_buffer[tx_seq[9:0]] = payload;
     tx_seq = tx_seq + 1'b1;
-    flits_sent++;
   endfunction
 
   // a random type with credit, as 8 * vn + class, or -1
@@ -930,7 +925,6 @@ module lunette_tb_far_end
       if (own_seen) begin
         sent_seen = 1'b1;
       end
-      plain_init_sent_at = int'(cycle);
       return;
     end
 
@@ -997,7 +991,7 @@ module lunette_tb_far_end
           || ack_forced() || credit_due(0) || credit_due(1)))) begin
         pick_random(fresh_type);
       end
-      if (boundary && init_answer_pending && k < answer_slot && k < slots - 1) begin
+      if (boundary && init_answer_pending && k < answer_slot && k < slots - 1 && tx_inject != TX_BAD_INIT) begin
         pair_slot(group[k], NULL_PAYLOAD, 1'b0);
       end else if (boundary && init_answer_pending) begin
         group[k] = control_slot(control_payload(INIT, init_fields(1'b1, init_kept, crc16, width, 1'b1)));
@@ -1011,6 +1005,16 @@ module lunette_tb_far_end
         group[k] = control_slot(control_payload(RETRY_REQ, {36'b0, 12'(rx_exp + 12'd2048)}));
         bad_req_pending = 1'b0;
         $display("far end: sent an invalid RETRY_REQ @%0t", $time);
+      end else if (boundary && tx_inject == TX_BAD_INIT && k < inject_slot && k < slots - 1) begin
+        pair_slot(group[k], NULL_PAYLOAD, 1'b0);
+      end else if (boundary && tx_inject == TX_BAD_INIT) begin
+        logic [71:0] p;
+        p = control_payload(INIT, init_fields(1'b0, 1'b0, crc16, width, 1'b0));
+        p[7] = ~p[7];
+        group[k] = control_slot(p);
+        cause_at = int'(cycle);
+        $display("far end: sent a corrupted INIT in slot %0d @%0t", k, $time);
+        tx_inject = 0;
       end else if (boundary && (tx_inject == TX_RESERVED_TYPE || tx_inject == TX_NONZERO_HEADER)) begin
         logic [71:0] p;
         p = control_payload(CREDIT_VN1, '0);
@@ -1024,8 +1028,8 @@ module lunette_tb_far_end
         p[63:48] = crc16_control(p);
         group[k] = control_slot(p);
         $display("far end: sent a control flit of a reserved form (kind %0d) @%0t", tx_inject, $time);
+        cause_at = int'(cycle);
         tx_inject = 0;
-        tx_injected++;
       end else if (boundary && credit_due(0)) begin
         credit_vn_slot(group[k], 0);
       end else if (boundary && credit_due(1)) begin
@@ -1130,9 +1134,9 @@ module lunette_tb_far_end
         end
       endcase
       $display("far end: injected kind %0d in slot %0d @%0t", tx_inject, k, $time);
+      cause_at = int'(cycle);
       cur_group[k].flit = f;
       tx_inject = 0;
-      tx_injected++;
     end
   endfunction
 
@@ -1185,6 +1189,12 @@ module lunette_tb_far_end
     end
 
     tx_injection();
+    for (int k = 0; k < slots; k++) begin
+      if (cur_group[k].flit[CTL] && cur_group[k].flit[70:68] == INIT && cur_group[k].flit[47]
+          && !cur_group[k].flit[42] && control_good(cur_group[k].flit)) begin
+        plain_seen_sent++;
+      end
+    end
 
     // slots to logical lanes, then the lane map
     logical = '0;
@@ -1230,8 +1240,10 @@ module lunette_tb_far_end
       quiet_left = QUIET_CYCLES;
       peer_low_run = 0;
       peer_seen_valid = 1'b0;
-      plain_init_sent_at = -1000;
+      plain_seen_sent = 0;
+      peer_answers = 0;
       last_rx_inject_cycle = -100;
+      cause_at = int'(cycle);
       ack_cycle = -1;
       commit_done = commit_requests;
       tx_valid <= 1'b0;
@@ -1267,7 +1279,6 @@ module lunette_tb_far_end
       if (tx_inject == TX_BAD_RETRY_REQ && state == S_UP && !discard) begin
         bad_req_pending = 1'b1;
         tx_inject = 0;
-        tx_injected++;
       end
 
       transmit_cycle();

@@ -72,7 +72,7 @@ package lunette_tb_pkg;
   string payload_origin [logic [68:0]];
 
   // error count shared by every checker
-  int error_count;
+  int error_count = 0;
   int error_limit = 5;
 
   function automatic void tb_error(input string message);

@@ -33,7 +33,6 @@ module lunette_tb_rx_sink
   int class_delivered [6] = '{0, 0, 0, 0, 0, 0};
   int vna_count = 0;
   int vn_count [2][6];
-  int last_delivery = 0;
 
   logic [5:0] ready_q [4];
 
@@ -67,10 +66,10 @@ module lunette_tb_rx_sink
       end
     end
     for (int k = 0; k < 4; k++) begin
-      if (pl_rx_valid[k]) begin
+      if (check && pl_rx_valid[k]) begin
         logic [71:0] f;
         f = pl_rx_flit[72*k +: 72];
-        if (check) begin
+        begin
           if (f[71:69] != 3'b000) begin
             tb_error($sformatf("receive sink: link-owned bits %b set in delivered flit %h", f[71:69], f));
           end
@@ -82,7 +81,6 @@ module lunette_tb_rx_sink
         pf[72*k +: 72] = f;
         ps[2*k +: 2] = 2'(k);
         delivered++;
-        last_delivery = int'(cycle);
         if (f[66:64] <= 3'd5) begin
           class_delivered[f[66:64]]++;
           if (f[68:67] == VNA) begin

@@ -31,12 +31,12 @@ module lunette_tb_tx_source
   int         slots = 4;
   int         inject = 0;
   int         inject_type = -1;
+  bit         active = 1'b0;
+  int         single_group = 0;
 
   // results
   int         accepted = 0;
-  int         accepted_groups = 0;
   int         errors_accepted = 0;
-  int         low_flag_cycles = 0;
   int         escape_accepted = 0;
   int         vna_accepted = 0;
 
@@ -93,7 +93,7 @@ module lunette_tb_tx_source
 
     // acceptance of the group shown in the cycle that just ended
     push_valid <= '0;
-    if (pl_tx_valid[0] && pl_tx_ready) begin
+    if (active && pl_tx_valid[0] && pl_tx_ready) begin
       logic [3:0] pv;
       logic [287:0] pf;
       logic [7:0] ps;
@@ -120,9 +120,11 @@ module lunette_tb_tx_source
           end
         end
       end
-      accepted_groups++;
       if (group_inject != 0 && inject == group_inject) begin
         inject = 0;
+      end
+      if (n > 0) begin
+        single_group = 0;
       end
       push_valid <= pv;
       push_flit <= pf;
@@ -137,12 +139,9 @@ module lunette_tb_tx_source
     count = 0;
     error_slots = '0;
     group_inject = 0;
-    if (!credit_q[0]) begin
-      low_flag_cycles++;
-    end
     for (int k = 0; k < slots; k++) begin
       int x;
-      if (rate == 0 || $urandom_range(99) >= rate) begin
+      if (single_group > 0 ? k >= single_group : (rate == 0 || $urandom_range(99) >= rate)) begin
         break;
       end
       x = pick_type(credit_q, used);

@@ -118,17 +118,26 @@ set_output_delay {*}$fab_edge -min 0 $ahb_outputs
 set_input_delay {*}$link_edge -max $link_other [lunette_ports link_rst_n]
 set_input_delay {*}$link_edge -min 0 [lunette_ports link_rst_n]
 
-# Scan ports serve chains in both domains
-set scan_inputs [lunette_ports {scan_en scan_mode scan_in*}]
-set scan_outputs [lunette_ports {scan_out*}]
-set_input_delay {*}$link_edge -max $link_other $scan_inputs
-set_input_delay {*}$link_edge -min 0 $scan_inputs
-set_input_delay {*}$fab_edge -max $fab_other $scan_inputs -add_delay
-set_input_delay {*}$fab_edge -min 0 $scan_inputs -add_delay
-set_output_delay {*}$link_edge -max $link_other $scan_outputs
-set_output_delay {*}$link_edge -min 0 $scan_outputs
-set_output_delay {*}$fab_edge -max $fab_other $scan_outputs -add_delay
-set_output_delay {*}$fab_edge -min 0 $scan_outputs -add_delay
+# Scan ports
+# The test controls reach both domains. Each chain lies in one domain, and
+# the flow puts the fab_clk chain on the last scan port.
+set test_inputs [lunette_ports {scan_en scan_mode}]
+set_input_delay {*}$link_edge -max $link_other $test_inputs
+set_input_delay {*}$link_edge -min 0 $test_inputs
+set_input_delay {*}$fab_edge -max $fab_other $test_inputs -add_delay
+set_input_delay {*}$fab_edge -min 0 $test_inputs -add_delay
+set fab_scan_in [lunette_ports {scan_in[31]}]
+set fab_scan_out [lunette_ports {scan_out[31]}]
+set link_scan_in [lsearch -all -inline -not -exact [lunette_ports {scan_in*}] $fab_scan_in]
+set link_scan_out [lsearch -all -inline -not -exact [lunette_ports {scan_out*}] $fab_scan_out]
+set_input_delay {*}$link_edge -max $link_other $link_scan_in
+set_input_delay {*}$link_edge -min 0 $link_scan_in
+set_input_delay {*}$fab_edge -max $fab_other $fab_scan_in
+set_input_delay {*}$fab_edge -min 0 $fab_scan_in
+set_output_delay {*}$link_edge -max $link_other $link_scan_out
+set_output_delay {*}$link_edge -min 0 $link_scan_out
+set_output_delay {*}$fab_edge -max $fab_other $fab_scan_out
+set_output_delay {*}$fab_edge -min 0 $fab_scan_out
 
 # Crossings between link_clk and fab_clk
 # Configuration goes from fab_clk to link_clk and status comes back, each as
@@ -150,3 +159,12 @@ set_max_delay $link_period -ignore_clock_latency -from [lunette_ports link_rst_n
 set_false_path -hold -from [lunette_ports link_rst_n]
 set_max_delay $fab_period -ignore_clock_latency -from [lunette_ports fab_rst_n]
 set_false_path -hold -from [lunette_ports fab_rst_n]
+
+# Test controls in the flow
+if { $lunette_mode eq "flow" } {
+  # scan_en and scan_mode are constant in functional mode, and shift mode runs
+  # at 10 ns, where their trees have nine tenths of the period to spare. The
+  # flow leaves them free only so that shift paths get hold repair, so their
+  # setup is not timed here. Sign-off times both modes with them held.
+  set_false_path -setup -from $test_inputs
+}

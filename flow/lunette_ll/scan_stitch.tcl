@@ -144,9 +144,12 @@ foreach root [lrange $roots 0 end-1] {
 dict set shares [lindex $roots end] $left
 
 # Cut each order into chains of equal length
-# A cut never falls between a synchronizer's two stages.
+# The larger domain takes the first scan ports, so that the fab_clk chain
+# ends up on the last port, as the constraints expect. A cut never falls
+# between a synchronizer's two stages.
 set chains {}
-dict for {root order} $orders {
+foreach root [lreverse $roots] {
+  set order [dict get $orders $root]
   set count [dict get $shares $root]
   set start 0
   for {set index 1} {$index <= $count} {incr index} {
