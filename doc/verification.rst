@@ -75,10 +75,12 @@ Runs
        control type, non-zero control header bits, errors on the block's
        own flits, the block's ``RETRY_REQ`` lost (its timer must repeat it
        after 128 cycles), the far end's ``RETRY_ACK`` lost, the far end's
-       own request lost, the block's ``RETRY_ACK`` lost and an invalid
-       ``RETRY_REQ``. Empty replays in both directions with one-way
-       traffic. Then 24 errors both ways at full rate. The counters are
-       compared exactly.
+       own request lost, the block's ``RETRY_ACK`` lost, replays of exactly
+       1, 2, 3 and 5 entries, an ``INIT`` with a broken CRC-16 and one with a
+       broken CRC-8 in each slot (which must not take the link down) and an invalid ``RETRY_REQ``. Empty replays
+       in both directions with one-way traffic. Then 24 errors both ways at
+       full rate. The counters are compared exactly, and a credit audit
+       closes the run.
      - R9, S3, replay and discard-window rules, ``bad_retry``
    * - ``replay16``
      - 16-bit rolling mode. A far-end replay starting in slot 1, then
@@ -185,14 +187,19 @@ Every run applies these checks all the time.
        loss arrives 124 to 152 cycles after the first. After a
        ``RETRY_ACK`` no protocol flit follows a null in the same group.
        Every gap in ``phy_tx_valid`` lasts at least 128 cycles, and the
-       block never answers an ``INIT`` answer.
+       block never answers an ``INIT`` answer. Every ``RETRY_REQ`` of the
+       block follows within 300 cycles an error that the testbench made, a
+       link init or a lost request or acknowledge.
    * - returns
      - At the end of each drain every acknowledge and credit is back on
-       both sides and ``pl_tx_credit`` shows all 13 types available.
-   * - latency
+       both sides and ``pl_tx_credit`` shows all 13 types available. The
+       credit audit at the end of ``replay8``, ``replay16``, ``failover``
+       and ``mixed`` holds the far end's releases: the block must then use
+       at least 496 VNA credits and 5 of each VN0 and VN1 class.
+   * - latency and throughput
      - In measured windows, receive latency at most 7 cycles (8 with
        straddling pairs), transmit latency exactly 6 cycles in the same
-       slot.
+       slot. In throughput windows exactly W flits per cycle each way.
    * - resets
      - ``pl_tx_ready``, ``pl_rx_valid`` and ``phy_tx_valid`` are low from
        the fourth cycle of ``link_rst_n`` on, and the first two are low
@@ -245,6 +252,9 @@ What is not covered
 - BIST is run only on good memories. A BIST that always passes would not
   be caught.
 - The 16-bit counters are not driven to saturation.
+- A fault that changes only BIST addressing, the parity event, the
+  scan-mode reset bypass or a clock gate's edge in zero-delay simulation
+  leaves every port unchanged, so no run can catch it.
 - Verilator has no unknown values, so the check for unknown control
   outputs only acts in a four-state simulator.
 - "A random start state" is the state that mid-traffic resets meet. The

@@ -43,10 +43,10 @@ export PRE_FLOORPLAN_TCL = $(LUNETTE_FLOW)/lunette_ll/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LUNETTE_FLOW)/lunette_ll/scan_swap.tcl
 export IO_CONSTRAINTS = $(LUNETTE_FLOW)/lunette_ll/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LUNETTE_FLOW)/lunette_ll/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/keepouts.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(LUNETTE_FLOW)/lunette_ll/pdn.tcl
-export POST_MACRO_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/keepouts.tcl
 export POST_PDN_TCL = $(LUNETTE_FLOW)/lunette_ll/pdn_check.tcl
 
 # Placement

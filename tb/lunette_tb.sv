@@ -954,11 +954,13 @@ module lunette_tb;
 
     // a corrupted INIT in each slot is a receive error and leaves the link up
     drops = u_far.link_drops;
-    for (int slot = 0; slot < 4; slot++) begin
-      u_far.inject_slot = slot;
+    for (int slot = 0; slot < 8; slot++) begin
+      u_far.inject_slot = slot % 4;
+      u_far.bad_init_crc8 = slot >= 4;
       dut_error(12, "corrupted INIT", crc_errors);
     end
     u_far.inject_slot = 0;
+    u_far.bad_init_crc8 = 1'b0;
     if (u_far.link_drops != drops) begin
       tb_error("replay8: a corrupted INIT took the link down");
     end

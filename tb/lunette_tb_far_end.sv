@@ -73,7 +73,6 @@ module lunette_tb_far_end
   logic [1:0] cfg_width = 2'd0;
   logic [4:0] cfg_rx_map [20];
   logic [4:0] cfg_tx_map [20];
-  bit         cfg_on_drop = 1'b0;
   int         commit_requests = 0;
   int         commit_done = 0;
 
@@ -95,6 +94,7 @@ module lunette_tb_far_end
   bit         request_retry = 1'b0;
   int         answer_slot = 0;
   int         inject_slot = 0;
+  bit         bad_init_crc8 = 1'b0;
   bit         lose_seen_init = 1'b0;
   int         sprinkle_period = 0;
   int         sprinkle_types [$];
@@ -342,11 +342,6 @@ module lunette_tb_far_end
     link_drops++;
     cause_at = int'(cycle);
     $display("far end: link lost (%s) @%0t", reason, $time);
-    flush_pipeline();
-    if (cfg_on_drop) begin
-      apply_config();
-      cfg_on_drop = 1'b0;
-    end
     go_quiet();
   endfunction
 
@@ -1010,7 +1005,9 @@ module lunette_tb_far_end
       end else if (boundary && tx_inject == TX_BAD_INIT) begin
         logic [71:0] p;
         p = control_payload(INIT, init_fields(1'b0, 1'b0, crc16, width, 1'b0));
-        p[7] = ~p[7];
+        if (!bad_init_crc8) begin
+          p[7] = ~p[7];
+        end
         group[k] = control_slot(p);
         cause_at = int'(cycle);
         $display("far end: sent a corrupted INIT in slot %0d @%0t", k, $time);
@@ -1077,6 +1074,13 @@ module lunette_tb_far_end
 
   // transmit injections on the group about to leave
   function automatic void tx_injection();
+    if (bad_init_crc8 && state == S_UP) begin
+      for (int k = 0; k < slots; k++) begin
+        if (cur_group[k].flit[CTL] && cur_group[k].flit[70:68] == INIT && !cur_group[k].flit[47]) begin
+          cur_group[k].flit[75] = ~cur_group[k].flit[75];
+        end
+      end
+    end
     if (lose_seen_init) begin
       for (int k = 0; k < slots; k++) begin
         if (cur_group[k].flit[CTL] && cur_group[k].flit[70:68] == INIT && cur_group[k].flit[47] && !cur_group[k].flit[42]) begin

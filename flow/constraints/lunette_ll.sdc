@@ -162,9 +162,11 @@ set_false_path -hold -from [lunette_ports fab_rst_n]
 
 # Test controls in the flow
 if { $lunette_mode eq "flow" } {
-  # scan_en and scan_mode are constant in functional mode, and shift mode runs
-  # at 10 ns, where their trees have nine tenths of the period to spare. The
-  # flow leaves them free only so that shift paths get hold repair, so their
-  # setup is not timed here. Sign-off times both modes with them held.
-  set_false_path -setup -from $test_inputs
+  # The flow times functional mode with the reset synchronizers in use, as
+  # sign-off does. Only scan_en stays free, so that shift paths get hold repair.
+  set_case_analysis 0 [lunette_ports scan_mode]
+  # scan_en is constant in functional mode, and shift mode runs at 10 ns,
+  # where its tree has nine tenths of the period to spare, so its setup is
+  # not timed here. Sign-off times both modes with it held.
+  set_false_path -setup -from [lunette_ports scan_en]
 }

@@ -1,0 +1,34 @@
+The flow's own checks on bad inputs
+===================================
+
+Each check that the flow and ``scripts/check_floorplan.py`` add was run
+once on a deliberately broken input, and each stopped with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - Constraint names (``lunette_ports`` in the SDC)
+     - ``phy_rx_data*`` misspelled in a copy of the SDC
+     - ``Error: bad.sdc, 94 no port matches phy_rx_dta*``
+   * - Supply pins (``lunette_check_supplies``)
+     - VDD of one tap disconnected on the floorplan database
+     - ``1 supply pins unconnected, first PHY_EDGE_ROW_0_Right_0/VDD``
+   * - Unconstrained endpoints (``lunette_check_constrained``)
+     - the floorplan database before the stitch, with SI and SE open
+     - ``There are 33348 unconstrained endpoints``, ``timing constraints are incomplete``
+   * - Macro legality (``macros.tcl``)
+     - the pin channel set to -6 um, so that the pool macros overlap
+     - ``[ERROR MPL-0041] Couldn't place ... Found overlap with other macros``
+   * - Grid connectivity (``check_power_grid``)
+     - tie cells left at unplaced spots on the rows' edge during bring-up
+     - ``[ERROR PSM-0069] Check connectivity failed on VDD.``
+   * - Floorplan check
+     - a copy of ``3_3_place_gp.odb`` with retry macro 1 turned to R0, one ``phy_tx_data`` pin moved to the north edge and one SI opened
+     - eight failures and exit code 1, among them ``retry row orientations R0 R0 R0 MY R0 pair the pin edges``, ``phy_tx_* on the south edge, 320 of 321``, ``chain 0: 391 flops on fab_clk, does not reach scan_out[0]``
+
+The macro check's own tests for a macro off the core or off the grid were
+not reached in these runs, since the placer refused the overlap first.
+The floorplan check also fails when a file it needs is missing.

@@ -1,0 +1,24 @@
+Lunette-LL runs
+===============
+
+``table.csv`` holds one line for each flow run of the full RTL, with the
+stage that it reached and its figures at that stage. Setup and hold figures
+are at the slow corner unless the record says otherwise, on placement
+parasitics with ideal clocks. DRC counts wait for routing. Each run that
+decided something has a record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Decision
+   * - ``01_scan_enable_fanout.rst``
+     - SE joins ``scan_en`` at the stitch, after global placement
+   * - ``02_constant_clock_gate.rst``
+     - the floorplan step removes clock gates whose enable is tied high
+   * - ``04_test_control_paths.rst``
+     - setup from the test controls is not timed in the flow, and each scan port carries its own chain's clock
+   * - ``05_first_placement.rst``
+     - first complete placement and the worst paths for the RTL
+   * - ``06_checks_on_bad_input.rst``
+     - each of the flow's own checks seen to fail once
