@@ -32,3 +32,27 @@ once on a deliberately broken input, and each stopped with an error.
 The macro check's own tests for a macro off the core or off the grid were
 not reached in these runs, since the placer refused the overlap first.
 The floorplan check also fails when a file it needs is missing.
+
+Own checks
+----------
+
+The project's own checks beside the sign-off command were each run once on
+a bad input as well, and each failed with a non-zero exit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``make xcheck``
+     - a copy of the RTL in which the reset of ``link_state`` in
+       ``lunette_link_ctrl`` holds its old value (``XCHECK_ROOT`` pointing at the copy)
+     - ``xcheck: FAIL, 747 samples with an unknown control output``, after
+       ``phy_tx_valid=x pl_rx_valid=xxxx pl_tx_ready=x``
+   * - ``make slvt``
+     - a copy of ``1_synth.odb`` with every third LVT cell swapped for its
+       SLVT twin
+     - ``slvt: FAIL, SLVT 33.3% of 112,195 instances (at most 25%)``
+
+A missing tool, Liberty file or database also makes each of them fail.

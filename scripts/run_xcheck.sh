@@ -6,9 +6,9 @@ set -euo pipefail
 root=${XCHECK_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
 work=${XCHECK_WORK:-$root/build/xcheck}
 
-command -v iverilog >/dev/null || { echo "xcheck: iverilog not found"; exit 1; }
-command -v vvp >/dev/null || { echo "xcheck: vvp not found"; exit 1; }
-command -v yosys >/dev/null || { echo "xcheck: yosys not found"; exit 1; }
+for tool in iverilog vvp yosys timeout; do
+  command -v $tool >/dev/null || { echo "xcheck: FAIL, $tool not found"; exit 1; }
+done
 libs=${XCHECK_LIBS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM}
 cell_libs=(
   "$libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
@@ -47,13 +47,13 @@ models=(
 # check that every unit and model is there
 cd "$root"
 for unit in "${units[@]}"; do
-  [ -f "rtl/$unit.sv" ] || { echo "xcheck: rtl/$unit.sv is missing"; exit 1; }
+  [ -f "rtl/$unit.sv" ] || { echo "xcheck: FAIL, rtl/$unit.sv is missing"; exit 1; }
 done
 for model in "${models[@]}"; do
-  [ -f "$model" ] || { echo "xcheck: $model is missing"; exit 1; }
+  [ -f "$model" ] || { echo "xcheck: FAIL, $model is missing"; exit 1; }
 done
 for lib in "${cell_libs[@]}"; do
-  [ -f "$lib" ] || { echo "xcheck: $lib is missing"; exit 1; }
+  [ -f "$lib" ] || { echo "xcheck: FAIL, $lib is missing"; exit 1; }
 done
 
 # write the bench
@@ -230,16 +230,19 @@ read_libs=""
 for lib in "${cell_libs[@]}"; do
   read_libs+="read_liberty -lib $lib; "
 done
-yosys -q -l "$work/elaborate.log" -p "$read_libs read_slang ${sources[*]}; \
+timeout 900 yosys -q -l "$work/elaborate.log" -p "$read_libs read_slang ${sources[*]}; \
   hierarchy -top lunette_ll; proc; flatten; chformal -remove; bwmuxmap; opt_clean; \
   write_verilog -noattr $work/lunette_ll_elaborated.v" > /dev/null \
-  || { tail -20 "$work/elaborate.log"; echo "xcheck: elaboration failed"; exit 1; }
+  || { tail -20 "$work/elaborate.log"; echo "xcheck: FAIL, elaboration failed"; exit 1; }
 
 echo "xcheck: compiling"
 iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb "$work/lunette_ll_elaborated.v" \
   "${models[@]}" "$work/xcheck_tb.sv" > "$work/compile.log" 2>&1 \
-  || { head -20 "$work/compile.log"; echo "xcheck: compile failed"; exit 1; }
+  || { head -20 "$work/compile.log"; echo "xcheck: FAIL, compile failed"; exit 1; }
 
 echo "xcheck: running"
-vvp -n "$work/xcheck.vvp" | tee "$work/run.log"
-grep -q "^xcheck: PASS" "$work/run.log" || { echo "xcheck: failed"; exit 1; }
+# A hung handshake would stop the bench, so the run has a time limit.
+timeout 600 vvp -n "$work/xcheck.vvp" | tee "$work/run.log" \
+  || { echo "xcheck: FAIL, the simulation stopped with exit ${PIPESTATUS[0]}"; exit 1; }
+grep -q "^xcheck: \(PASS\|FAIL\)" "$work/run.log" || { echo "xcheck: FAIL, the simulation gave no verdict"; exit 1; }
+grep -q "^xcheck: PASS" "$work/run.log" || exit 1
