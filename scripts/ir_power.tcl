@@ -1,0 +1,89 @@
+# Instance power for the IR drop
+
+# Read an input named by the environment, or stop
+proc ir_input {name} {
+  if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+# Read the design
+foreach lib [ir_input IR_LIBS] {
+  read_liberty $lib
+}
+read_db [ir_input IR_DB]
+puts "IR: database $::env(IR_DB), [llength [[ord::get_db_block] getInsts]] instances"
+
+# Time the functional mode
+# Before the clock tree the clocks stay ideal, since one unbuffered clock net
+# would give every flop an absurd clock slew and internal power.
+set clock_buffers [llength [get_cells -quiet clkbuf_*]]
+if { $clock_buffers > 0 } {
+  set ::clock_tree_built 1
+}
+set ::env(SIGNOFF_MODE) func
+read_sdc [ir_input IR_SDC]
+source [ir_input IR_LAYER_RC]
+if { [info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne "" } {
+  read_spef $::env(IR_SPEF)
+  puts "IR: parasitics from $::env(IR_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "IR: parasitics estimated from placement"
+}
+puts "IR: $clock_buffers clock tree buffers, clocks [expr { $clock_buffers ? "propagated" : "ideal" }]"
+
+# Set the switching activity
+set activity [ir_input IR_INPUT_ACTIVITY]
+set_power_activity -input -activity $activity
+puts "IR: primary inputs at $activity transitions per clock cycle, the rest propagated"
+
+# Write the power of every instance
+# Each SRAM draws the fixed figure of the specification on top of its
+# Liberty power, because the macros have no power model.
+set macro_mw [ir_input IR_MACRO_MW]
+set scene [sta::cmd_scene]
+set cell_total 0.0
+set macro_total 0.0
+set powered 0
+set out [ir_input IR_OUT]
+set channel [open $out/instance_power.tsv w]
+puts $channel "instance\tmaster\tpower_w"
+foreach inst [sta::network_leaf_instances] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [[$db_inst getMaster] getName]
+  set power [lindex [sta::instance_power $inst $scene] 3]
+  if { [dict exists $macro_mw $master] } {
+    set extra [expr { [dict get $macro_mw $master] * 1e-3 }]
+    set power [expr { $power + $extra }]
+    set macro_total [expr { $macro_total + $extra }]
+  }
+  if { $power > 0 } {
+    puts $channel "[$db_inst getName]\t$master\t$power"
+    set cell_total [expr { $cell_total + $power }]
+    incr powered
+  }
+}
+close $channel
+if { $cell_total <= 0 } {
+  error "the instances draw no power"
+}
+puts [format "IR: power %.4f W over %d instances, of which %.4f W is the SRAM figure" \
+  $cell_total $powered $macro_total]
+
+# Write the resistance of every layer
+# The platform gives M8 and M9 no resistance, which stops the solver
+# (PSM-0021), so they take the extraction rules' values. set_layer_rc turns
+# each figure per um into the layer's resistance per square.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set channel [open $out/layer_resistance.tsv w]
+puts $channel "layer\tohms"
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$layer getType] in {ROUTING CUT} } {
+    puts $channel "[$layer getName]\t[$layer getResistance]"
+  }
+}
+close $channel
+puts "IR: layer resistances in $out/layer_resistance.tsv"
