@@ -351,3 +351,83 @@ floorplan: the 2:1 die and the starting utilization, macro rows, orientation
 and channels, the keep-outs, the edge of every interface's pins, the routing
 and supply layers, the bump feed points, every scan chain from
 ``scan_in`` to ``scan_out`` within one clock domain, and the SLVT share.
+
+Hand-off views
+--------------
+
+``make views`` writes the views for chip integration under
+``build/views/`` from the final database and GDS of the flow. You can name
+another database in ``VIEWS_DB`` and another GDS in ``VIEWS_GDS``. Every
+view is written by its own OpenROAD session, and a step stops when its
+input is missing. The SPEF step also stops on a database without routed
+signal nets, so the views can only come from a routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is built
+   * - GDS
+     - ``lunette_ll.gds``
+     - copy of the flow's ``6_final.gds``
+   * - Netlist
+     - ``lunette_ll.v``
+     - ``write_verilog`` without taps, fillers and decaps
+   * - LVS netlist
+     - ``lunette_ll_lvs.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell
+   * - Parasitics
+     - ``lunette_ll_slow.spef``, ``lunette_ll_fast.spef``
+     - ``extract_parasitics`` with the platform's rules, one corner a session
+   * - Constraints
+     - ``lunette_ll_func.sdc``, ``lunette_ll_shift.sdc``
+     - the project's SDC read in each mode with the clock tree marked built, on the slow-corner SPEF, then ``write_sdc``
+   * - Abstract
+     - ``lunette_ll.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - Pin order
+     - ``lunette_ll_pins.tsv``
+     - every signal port with its edge, layer and centre, in order along each edge (south and north from west to east, east and west from south to north)
+   * - Timing models
+     - ``lunette_ll_slow_func.lib``, ``lunette_ll_slow_shift.lib``, ``lunette_ll_fast_func.lib``, ``lunette_ll_fast_shift.lib``
+     - ``write_timing_model``, one corner a session, with propagated clocks, the corner's SPEF and the mode's resolved SDC
+
+The kit ships one set of extraction rules, so the slow (maximum RC) and
+fast (minimum RC) SPEF files carry the same resistance and capacitance.
+The resolved SDC holds the port budgets as they were resolved against the
+mean clock arrival of this database, so it belongs to this database only.
+
+The timing models are written from a copy of the resolved SDC without
+``set_driving_cell``, because ``write_timing_model`` counts an input's
+driving cell into every arc and the model would then show more hold margin
+than flat timing. The clock source latency is set to zero in the model, and
+the integrator sets the latency of the clock that drives the block. Arcs
+through the SRAMs rest on their typical-only views, so those figures are
+estimates.
+
+Grid and bumps at the block boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is built for a package bump array over the block, and the
+integrator must keep the bumps where the grid expects them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Value
+   * - Bump array
+     - checkerboard at 50 um pitch, centred on the die
+   * - Pad
+     - 16 um
+   * - Rail of a bump
+     - VDD where its column and row numbers add up to an even number, counted from the lower-left bump
+   * - Bumps over this die
+     - six columns by three rows, the lower-left bump at (18.1, 21.55) um and on VDD
+   * - Straps under the bumps
+     - an M9 pair under every bump column and an M8 pair under every bump row, VDD then VSS, 1.6 um wide and 2.0 um apart
+   * - Feed model
+     - each bump feeds its rail at five points 3 um apart on the M9 strap of that rail under its pad, as listed in the sign-off configuration
+   * - Supply pins of the abstract
+     - the whole grid of each rail, M1 to M9
