@@ -628,7 +628,22 @@ module lunette_tb;
     end
   endtask
 
-  // close the loss window once the far end came up with its state reset
+  // Close the loss windows in the cycle in which the far end comes up with
+  // its state reset. Flits that the far end sends from then on carry the
+  // new sequence numbers and must all arrive, even those sent before its
+  // own discard window ends. The block accepts nothing at pl_tx while it
+  // is down, so the same cycle also separates its old flits from new ones.
+  int state_losses_seen = 0;
+
+  always @(posedge link_clk) begin
+    if (u_far.state_losses != state_losses_seen) begin
+      state_losses_seen = u_far.state_losses;
+      u_rx_board.close_loss_window();
+      u_tx_board.close_loss_window();
+    end
+  end
+
+  // wait until the far end is up again after a state-lost link init
   task automatic wait_state_loss(input int losses, input string what);
     int t;
     t = 0;
@@ -639,8 +654,6 @@ module lunette_tb;
     if (t >= 2000) begin
       tb_error($sformatf("%s: no state-lost link init", what));
     end
-    u_rx_board.close_loss_window();
-    u_tx_board.close_loss_window();
   endtask
 
   task automatic open_loss();

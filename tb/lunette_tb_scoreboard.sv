@@ -29,7 +29,7 @@ module lunette_tb_scoreboard
   } entry_t;
 
   entry_t queues [32][$];
-  bit          forgotten [logic [68:0]];
+  int          forgotten [logic [68:0]];
   bit          delivered [logic [68:0]];
 
   // controls, written by the testbench
@@ -97,7 +97,7 @@ module lunette_tb_scoreboard
       foreach (queues[s][i]) begin
         if (queues[s][i].droppable) begin
           lost++;
-          forgotten[queues[s][i].payload] = 1'b1;
+          forgotten[queues[s][i].payload] = queues[s][i].stamp;
         end else begin
           kept.push_back(queues[s][i]);
         end
@@ -144,12 +144,13 @@ module lunette_tb_scoreboard
 
         // entries that a state loss made droppable may be skipped, nothing else
         while (queues[s].size() > 0 && queues[s][0].payload != f[68:0] && queues[s][0].droppable) begin
-          forgotten[queues[s][0].payload] = 1'b1;
+          forgotten[queues[s][0].payload] = queues[s][0].stamp;
           void'(queues[s].pop_front());
           lost++;
         end
         if (forgotten.exists(f[68:0])) begin
-          tb_error($sformatf("%s: delivered %h, sent before a state loss that should have dropped it", NAME, f));
+          tb_error($sformatf("%s: delivered %h, sent at cycle %0d before a state loss that should have dropped it",
+                             NAME, f, forgotten[f[68:0]]));
           if (queues[s].size() > 0 && queues[s][0].payload != f[68:0]) begin
             continue;
           end
