@@ -54,5 +54,10 @@ a bad input as well, and each failed with a non-zero exit.
      - a copy of ``1_synth.odb`` with every third LVT cell swapped for its
        SLVT twin
      - ``slvt: FAIL, SLVT 33.3% of 112,195 instances (at most 25%)``
+   * - ``make scan-shift``
+     - a copy of ``3_3_place_gp.odb`` in which SE of the first flop of
+       chain 5 is tied low, so that the flop loads D in shift
+     - ``chain  5  link_clk   520 flops ... FAIL (227 mismatches)``, then
+       ``scan-shift: FAIL, 1 of 32 chains do not return the pattern after their length``
 
 A missing tool, Liberty file or database also makes each of them fail.
