@@ -28,36 +28,65 @@ EARLY_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_ARGS ?= --starting
 
-.PHONY: synth floorplan global-place place cts route finish
+.PHONY: synth floorplan global-place place cts route eco finish
 .PHONY: clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 .PHONY: redo-synth redo-floorplan redo-place
 .PHONY: bench model signoff early check-floorplan ci clean
 
+# Own checks and hand-off views
+-include mk/*.mk
+
 # Flow stages
+# Each stage records a hash of its inputs, and results whose inputs are
+# unchanged are dated after the sources before make looks at them.
+STAMPS := python3 scripts/stage_stamps.py --results $(RESULTS)
+
 synth:
+	$(STAMPS) restore
 	$(ORFS) synth
+	$(STAMPS) record --stage synth
 
 floorplan:
+	$(STAMPS) restore
 	$(ORFS) floorplan
+	$(STAMPS) record --stage synth
+	$(STAMPS) record --stage floorplan
 
 global-place:
+	$(STAMPS) restore
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 place:
+	$(STAMPS) restore
 	$(ORFS) place
+	for stage in synth floorplan place; do $(STAMPS) record --stage $$stage; done
 
 cts:
+	$(STAMPS) restore
 	$(ORFS) cts
+	for stage in synth floorplan place cts; do $(STAMPS) record --stage $$stage; done
 
 route:
+	$(STAMPS) restore
 	$(ORFS) route
+	for stage in synth floorplan place cts route; do $(STAMPS) record --stage $$stage; done
 
-finish:
-	$(ORFS) finish
+# The ECO reads the routed database and writes the eco variant, whose
+# finishing steps give the final database and GDS.
+ECO_RESULTS := $(WORK_HOME)/results/asap7/lunette_ll/eco
+FINAL := $(ECO_RESULTS)
+
+eco: route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lunette_ll/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		LUNETTE_ECO_RESULTS=$(ECO_RESULTS)
+
+finish: eco
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # Restart from a stage
 clean-finish:
 	$(ORFS) clean_finish
+	rm -rf $(ECO_RESULTS)
 
 clean-route: clean-finish
 	$(ORFS) clean_route

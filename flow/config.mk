@@ -66,3 +66,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+
+# Clock tree
+export PRE_CTS_TCL = $(LUNETTE_FLOW)/lunette_ll/clock_prepare.tcl
+export POST_CTS_TCL = $(LUNETTE_FLOW)/lunette_ll/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+	-buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+
+# Routing and finishing
+export PRE_FINAL_REPORT_TCL = $(LUNETTE_FLOW)/lunette_ll/final_rc.tcl

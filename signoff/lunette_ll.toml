@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/orfs/results/asap7/lunette_ll/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/lunette_ll/base/6_final.odb"
-gds = "build/orfs/results/asap7/lunette_ll/base/6_final.gds"
+odb = "build/orfs/results/asap7/lunette_ll/eco/6_final.odb"
+gds = "build/orfs/results/asap7/lunette_ll/eco/6_final.gds"
 
 # One constraint file serves both modes through SIGNOFF_MODE
 [[mode]]

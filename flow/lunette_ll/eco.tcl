@@ -1,0 +1,98 @@
+# Lunette-LL timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
+set_propagated_clock [all_clocks]
+set eco_results $::env(LUNETTE_ECO_RESULTS)
+file mkdir $eco_results
+
+# Time the routed wires
+proc lunette_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(LUNETTE_ECO_RESULTS)/eco.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc lunette_slacks {label} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    puts [format "%s, corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      $setup [sta::total_negative_slack -corner $corner -max] $hold [sta::total_negative_slack -corner $corner -min]]
+    set worst [expr { min($worst, $setup, $hold) }]
+  }
+  return $worst
+}
+
+lunette_extract
+set worst [lunette_slacks "Routed"]
+
+# Repair what remains
+# Fillers come out so that new and resized cells find room. Every cell that
+# was placed keeps its place, and only the nets of cells that changed are
+# routed again.
+if { $worst < 0.0 } {
+  remove_fillers
+  set before [dict create]
+  foreach inst [[lunette_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin 2 -hold_margin 4 -repair_tns 100 -verbose
+
+  # Legalize the new cells only
+  set locked {}
+  foreach inst [[lunette_block] getInsts] {
+    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Reroute the nets of changed cells
+  set touched [dict create]
+  set changed 0
+  foreach inst [[lunette_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    incr changed
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: $changed cells new or changed, [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $eco_results/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  lunette_extract
+  lunette_slacks "After the ECO"
+}
+
+# Hand the database to the finishing steps
+write_db $eco_results/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_results/5_route.sdc

@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# Flow stage stamps by content
+
+import argparse
+import hashlib
+import os
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Inputs of each stage, cumulative, and the results that the stage writes
+STAGES = [
+    ("synth", ["rtl/*.sv", "flow/config.mk", "flow/synth.tcl", "flow/constraints/*.sdc"],
+     ["1_*"]),
+    ("floorplan", ["flow/lunette_ll/setup.tcl", "flow/lunette_ll/floorplan.tcl", "flow/lunette_ll/pins.tcl",
+                   "flow/lunette_ll/macros.tcl", "flow/lunette_ll/keepouts.tcl", "flow/lunette_ll/pdn.tcl",
+                   "flow/lunette_ll/pdn_check.tcl", "flow/lunette_ll/scan_swap.tcl"],
+     ["2_*"]),
+    ("place", ["flow/lunette_ll/scan_stitch.tcl", "flow/lunette_ll/place_*.tcl"],
+     ["3_*"]),
+    ("cts", ["flow/lunette_ll/clock_*.tcl"],
+     ["4_*"]),
+    ("route", [],
+     ["5_*", "route.guide"]),
+]
+
+
+def digest(patterns):
+    hasher = hashlib.sha256()
+    for pattern in patterns:
+        files = sorted(ROOT.glob(pattern))
+        if not files:
+            sys.exit(f"stage_stamps: no file matches {pattern}")
+        for path in files:
+            hasher.update(str(path.relative_to(ROOT)).encode())
+            hasher.update(path.read_bytes())
+    return hasher.hexdigest()
+
+
+def stage_digests():
+    patterns = []
+    digests = []
+    for name, inputs, _ in STAGES:
+        patterns += inputs
+        digests.append((name, digest(patterns)))
+    return digests
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["record", "restore"])
+    parser.add_argument("--results", required=True, type=Path)
+    parser.add_argument("--stage", help="stage to record")
+    args = parser.parse_args()
+    stamps = args.results / "stamps"
+
+    # Record the inputs of a finished stage
+    if args.action == "record":
+        names = [name for name, _, _ in STAGES]
+        if args.stage not in names:
+            sys.exit(f"stage_stamps: unknown stage {args.stage}")
+        stamps.mkdir(parents=True, exist_ok=True)
+        value = dict(stage_digests())[args.stage]
+        (stamps / f"{args.stage}.sha256").write_text(value + "\n")
+        print(f"stage_stamps: recorded {args.stage}")
+        return
+
+    # Date the results of unchanged stages after the sources
+    # A new checkout dates every source after the results that the build
+    # folder kept, and make would then run the whole flow again.
+    if not args.results.is_dir():
+        print("stage_stamps: no results yet")
+        return
+    now = time.time()
+    step = 0
+    for (name, value), (_, _, outputs) in zip(stage_digests(), STAGES):
+        stamp = stamps / f"{name}.sha256"
+        if not stamp.is_file() or stamp.read_text().strip() != value:
+            print(f"stage_stamps: {name} and later stages follow their dates")
+            return
+        files = sorted((path for pattern in outputs for path in args.results.glob(pattern)),
+                       key=lambda path: path.stat().st_mtime)
+        for path in files:
+            step += 1
+            os.utime(path, (now + step * 0.01, now + step * 0.01))
+        print(f"stage_stamps: {name} unchanged, {len(files)} results kept")
+
+
+if __name__ == "__main__":
+    main()
