@@ -7,26 +7,27 @@ cd "$root"
 out="build/tb"
 mkdir -p "$out"
 
-runs=(
-  "+test=workload"
-  "+test=half"
-  "+test=quarter"
-  "+test=replay8"
-  "+test=replay16"
-  "+test=credit"
-  "+test=reset_link"
-  "+test=reset_fab"
-  "+test=failover"
-  "+test=ahb"
-  "+test=bist"
-  "+test=mixed"
-)
-
-# pick runs by name, all by default
+# the runs as design.json lists them, or those named on the command line
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "run_bench: no runs found in design.json"
+  exit 1
+fi
 if [ "$#" -gt 0 ]; then
+  all=("${runs[@]}")
   runs=()
   for name in "$@"; do
-    runs+=("+test=$name")
+    found=""
+    for run in "${all[@]}"; do
+      if [ "${run%% *}" = "+test=$name" ]; then
+        found=$run
+      fi
+    done
+    if [ -z "$found" ]; then
+      echo "run_bench: no run named $name in design.json"
+      exit 1
+    fi
+    runs+=("$found")
   done
 fi
 
@@ -61,7 +62,8 @@ passed=0
 failed=0
 start=$(date +%s.%N)
 for run in "${runs[@]}"; do
-  name="${run#+test=}"
+  name="${run%% *}"
+  name="${name#+test=}"
   log="$out/$name.log"
   run_start=$(date +%s.%N)
   timeout 300 "$out/obj_dir/lunette_tb" $run +period_ns=0.941 > "$log" 2>&1

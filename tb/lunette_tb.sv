@@ -777,6 +777,8 @@ module lunette_tb;
   task automatic test_narrow(input logic [1:0] width, input string prefix);
     int delivered;
     int sent;
+    int requests;
+    int wait_cycles;
     bring_up(width, 1'b0);
     u_far.check_totals = 1'b1;
     far_traffic(40, 15, 15, 70);
@@ -803,6 +805,26 @@ module lunette_tb;
     u_far.tx_inject = 8;
     wait_injected("narrow long replay");
     link_wait(300);
+
+    // a RETRY_REQ makes room at once, also while every slot carries a flit
+    far_traffic(100, 0, 0, 100);
+    source_traffic(100, 0, 0, 100);
+    link_wait(60);
+    requests = u_far.peer_requests;
+    u_far.tx_inject = 1;
+    wait_injected("narrow request under full load");
+    wait_cycles = 0;
+    while (u_far.peer_requests == requests && wait_cycles < 300) begin
+      link_wait(1);
+      wait_cycles++;
+    end
+    $display("%s: RETRY_REQ arrived %0d cycles after the error under full load", prefix, wait_cycles);
+    if (wait_cycles > REQUEST_LIMIT) begin
+      tb_error($sformatf("%s: RETRY_REQ took %0d cycles under full load, limit %0d", prefix, wait_cycles, REQUEST_LIMIT));
+    end
+    far_traffic(60, 20, 20, 60);
+    source_traffic(60, 20, 20, 60);
+    link_wait(200);
 
     // at quarter width, stage 18 flits of one class while every pool row is held
     if (width == 2'd2) begin
@@ -1575,6 +1597,13 @@ module lunette_tb;
     $display("failover: quarter width");
     retrain(2'd2, 1'b1, 1'b1, 15, 20'h0_0088);
     link_wait(200);
+
+    // replay the block's flits at quarter width, where every pair straddles
+    for (int i = 0; i < 2; i++) begin
+      u_far.rx_inject = 1;
+      wait_injected("quarter-width replay of the block");
+      link_wait(100);
+    end
     $display("failover: back to full width, coming up on answers");
     u_far.lose_seen_init = 1'b1;
     u_far.answer_slot = 1;
@@ -1812,15 +1841,81 @@ module lunette_tb;
 
   // memory BIST
 
+  // Read back the cell faults that +sram_faultN places in the SRAM models.
+  // A stuck bit in a parity field leaves every payload intact, so only the
+  // parity check can see it.
+  function automatic logic [9:0] placed_faults(input bit parity_only);
+    logic [9:0] found;
+    found = '0;
+    for (int m = 0; m < 10; m++) begin
+      string text;
+      int kind;
+      int row;
+      int index;
+      int victim;
+      if ($value$plusargs($sformatf("sram_fault%0d=%%s", m), text)
+          && $sscanf(text, "%d,%d,%d,%d", kind, row, index, victim) == 4) begin
+        if (!parity_only || (kind <= 1 && (64 * (m % 5) + index) % 80 >= 72)) begin
+          found[m] = 1'b1;
+        end
+      end
+    end
+    return found;
+  endfunction
+
   task automatic test_bist();
     logic [31:0] status;
+    logic [9:0] faults;
+    logic [9:0] parity_faults;
+    int parity_errors;
     int losses;
     int t;
+    faults = placed_faults(1'b0);
+    parity_faults = placed_faults(1'b1);
+    $display("bist: faults placed in macros %b, on parity bits in %b", faults, parity_faults);
     bring_up(2'd0, 1'b0);
     far_traffic(60, 20, 20, 60);
     source_traffic(60, 20, 20, 60);
     link_wait(150);
     drain("bist traffic", 2000);
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    reg_write(REG_IRQ_ENABLE, 32'h08);
+
+    // read pool rows back through the faulty macros
+    $display("bist: pool backlog");
+    u_sink.hold = 6'h3F;
+    far_traffic(100, 0, 0, 100);
+    link_wait(100);
+    u_sink.hold = '0;
+    link_wait(100);
+    drain("bist pool backlog", 2000);
+    settle_status();
+    reg_read(REG_PARITY_ERRORS, status);
+    parity_errors = int'(status[15:0]);
+    $display("bist: %0d parity errors after the pool backlog", parity_errors);
+    if ((parity_faults[4:0] != 0) != (parity_errors != 0)) begin
+      tb_error($sformatf("bist: %0d parity errors after the pool backlog, with parity faults in pool macros %b",
+                         parity_errors, parity_faults[4:0]));
+    end
+
+    // replay a long stretch through the faulty retry macros
+    $display("bist: long replay");
+    source_traffic(60, 20, 20, 60);
+    u_far.rx_inject = 1;
+    u_far.tx_inject = 8;
+    wait_injected("bist long replay");
+    link_wait(300);
+    drain("bist long replay", 2000);
+    settle_status();
+    reg_read(REG_PARITY_ERRORS, status);
+    $display("bist: %0d parity errors after the replay", int'(status[15:0]) - parity_errors);
+    if ((parity_faults[9:5] != 0) != (int'(status[15:0]) != parity_errors)) begin
+      tb_error($sformatf("bist: %0d parity errors in the replay, with parity faults in retry macros %b",
+                         int'(status[15:0]) - parity_errors, parity_faults[9:5]));
+    end
+    reg_expect(REG_IRQ_STATUS, {28'h0, parity_faults != 0, 3'h0}, 32'h08, "parity cause");
+    expect_irq(parity_faults != 0, "parity cause enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h00);
     reg_write(REG_IRQ_STATUS, 32'hFF);
     settle_status();
     reg_expect(REG_STATUS, 32'h40, 32'h40, "state_kept before BIST");
@@ -1841,7 +1936,7 @@ module lunette_tb;
     $display("bist: done after about %0d fabric cycles", 200 * t);
     settle_status();
     reg_expect(REG_STATUS, 32'h20, 32'h77, "STATUS after BIST");
-    expect_register(REG_BIST_RESULT, 0, "BIST_RESULT");
+    expect_register(REG_BIST_RESULT, int'(faults), "BIST_RESULT");
     reg_expect(REG_IRQ_STATUS, 32'h20, 32'h20, "bist_done cause");
     if (u_far.state == 2) begin
       tb_error("bist: the far end still sees the link up");

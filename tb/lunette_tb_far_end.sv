@@ -726,6 +726,25 @@ module lunette_tb_far_end
       end
     end
 
+    // link init sends INIT in every slot, so only answers share a cycle
+    if (strict && rx_inject == 0) begin
+      int inits;
+      bit plain;
+      inits = 0;
+      plain = 1'b0;
+      for (int k = 0; k < slots; k++) begin
+        logic [79:0] f;
+        f = logical[80*k +: 80];
+        if (f[CTL] && f[70:68] == INIT && control_good(f)) begin
+          inits++;
+          plain = plain | !f[42];
+        end
+      end
+      if (plain && inits != slots) begin
+        tb_error($sformatf("far end: link init cycle of the other end with INIT in %0d of %0d slots", inits, slots));
+      end
+    end
+
     for (int k = 0; k < slots; k++) begin
       receive_flit(logical[80*k +: 80], k);
     end

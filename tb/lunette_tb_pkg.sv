@@ -28,6 +28,10 @@ package lunette_tb_pkg;
   localparam int RETRY_MARGIN = 48;
   localparam int RETRY_TIMEOUT = 128;
   localparam int QUIET_CYCLES = 128;
+  // A RETRY_REQ waits for no null slot. In the 8-bit mode it takes the
+  // receive check, one stall and the transmit pipeline, 14 cycles from the
+  // corrupted flit to the far end, and the limit adds two cycles.
+  localparam int REQUEST_LIMIT = 16;
 
   // link states as reported in STATUS
   localparam int LINK_DOWN = 0;

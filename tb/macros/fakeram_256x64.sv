@@ -11,13 +11,53 @@ module fakeram_256x64 (
 
   logic [63:0] mem [0:255];
 
+  // Place an optional cell fault, given for macro N (numbered as in
+  // BIST_RESULT) as +sram_faultN=KIND,ROW,BIT,VICTIM. KIND 0 and 1 hold
+  // the bit at that value, in every row when ROW is -1. KIND 2 sets the bit
+  // in row VICTIM whenever a write raises it in ROW (a coupling fault).
+  int fault_kind = -1;
+  int fault_row = 0;
+  int fault_bit = 0;
+  int fault_victim = 0;
+
+  initial begin
+    string path;
+    string text;
+    int number;
+    path = $sformatf("%m");
+    number = -1;
+    for (int i = 0; i + 5 < path.len(); i++) begin
+      if (number < 0 && path.substr(i, i + 5) == "g_ram[") begin
+        number = 5 + path[i + 6] - "0";
+      end
+    end
+    if (number >= 0 && $value$plusargs($sformatf("sram_fault%0d=%%s", number), text)) begin
+      if ($sscanf(text, "%d,%d,%d,%d", fault_kind, fault_row, fault_bit, fault_victim) != 4) begin
+        $fatal(1, "unreadable +sram_fault%0d=%s", number, text);
+      end
+      $display("sram model: fault %s in macro %0d (%s)", text, number, path);
+    end
+  end
+
+  function automatic logic [63:0] stuck(input int row, input logic [63:0] word);
+    logic [63:0] result;
+    result = word;
+    if ((fault_kind == 0 || fault_kind == 1) && (fault_row < 0 || fault_row == row)) begin
+      result[fault_bit] = fault_kind[0];
+    end
+    return result;
+  endfunction
+
   // write or read on the rising edge; a write returns the old word
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        if (fault_kind == 2 && int'(addr_in) == fault_row && wd_in[fault_bit] && !mem[addr_in][fault_bit]) begin
+          mem[fault_victim][fault_bit] <= 1'b1;
+        end
       end
-      rd_out <= mem[addr_in];
+      rd_out <= stuck(int'(addr_in), mem[addr_in]);
     end
   end
 
