@@ -1,14 +1,17 @@
 # Lunette-LL own checks
 
-.PHONY: scan-shift xcheck slvt
+.PHONY: scan-shift xcheck slvt clock-skew
 
 FINAL_DB ?= $(RESULTS)/6_final.odb
 SCAN_DB ?= $(FINAL_DB)
 SLVT_DB ?= $(FINAL_DB)
+SKEW_DB ?= $(FINAL_DB)
+SKEW_ARGS ?=
 CHECKS_WORK := $(CURDIR)/build/checks
 
 # Liberty of each corner, as the flow reads it
 CHECK_SLOW_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+CHECK_FAST_LIBS = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
 
 scan-shift:
 	@SLOW_LIB_FILES="$(CHECK_SLOW_LIBS)" SCAN_WORK=$(CHECKS_WORK)/scan_shift scripts/scan_shift.sh $(SCAN_DB)
@@ -18,3 +21,7 @@ xcheck:
 
 slvt:
 	@python3 scripts/slvt_share.py $(SLVT_DB)
+
+clock-skew:
+	@SLOW_LIB_FILES="$(CHECK_SLOW_LIBS)" FAST_LIB_FILES="$(CHECK_FAST_LIBS)" SKEW_WORK=$(CHECKS_WORK)/clock_skew \
+		scripts/clock_skew.sh $(SKEW_DB) $(SKEW_ARGS)

@@ -59,5 +59,9 @@ a bad input as well, and each failed with a non-zero exit.
        chain 5 is tied low, so that the flop loads D in shift
      - ``chain  5  link_clk   520 flops ... FAIL (227 mismatches)``, then
        ``scan-shift: FAIL, 1 of 32 chains do not return the pattern after their length``
+   * - ``make clock-skew``
+     - ``3_place.odb``, which has no clock tree yet
+     - ``no tree on link_clk at slow (5562 clock pins on the port's own net, 155 tree cells)``,
+       then ``clock-skew: FAIL, link_clk slow insertion 23148 ps max ... skew 21723 ps``
 
 A missing tool, Liberty file or database also makes each of them fail.
