@@ -1,8 +1,8 @@
 # Lunette-LL own checks
 
-.PHONY: scan-shift xcheck slvt clock-skew
+.PHONY: scan-shift xcheck slvt clock-skew check-floorplan-final own-checks
 
-FINAL_DB ?= $(RESULTS)/6_final.odb
+FINAL_DB ?= $(or $(FINAL),$(RESULTS))/6_final.odb
 SCAN_DB ?= $(FINAL_DB)
 SLVT_DB ?= $(FINAL_DB)
 SKEW_DB ?= $(FINAL_DB)
@@ -25,3 +25,16 @@ slvt:
 clock-skew:
 	@SLOW_LIB_FILES="$(CHECK_SLOW_LIBS)" FAST_LIB_FILES="$(CHECK_FAST_LIBS)" SKEW_WORK=$(CHECKS_WORK)/clock_skew \
 		scripts/clock_skew.sh $(SKEW_DB) $(SKEW_ARGS)
+
+check-floorplan-final:
+	@python3 scripts/check_floorplan.py --db $(FINAL_DB) --config flow/config.mk --routed
+
+# Run every check on the final database, then fail if any failed
+own-checks:
+	@failed=""; \
+	for check in scan-shift xcheck slvt clock-skew check-floorplan-final; do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS, all five passed"

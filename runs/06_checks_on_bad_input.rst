@@ -63,5 +63,8 @@ a bad input as well, and each failed with a non-zero exit.
      - ``3_place.odb``, which has no clock tree yet
      - ``no tree on link_clk at slow (5562 clock pins on the port's own net, 155 tree cells)``,
        then ``clock-skew: FAIL, link_clk slow insertion 23148 ps max ... skew 21723 ps``
+   * - Floorplan check with ``--routed``
+     - ``3_3_place_gp.odb``, before legalization
+     - ``FAIL  no cell centred within 1.0 um of a macro (368 are)``, ``1 failed``
 
 A missing tool, Liberty file or database also makes each of them fail.

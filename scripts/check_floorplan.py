@@ -110,7 +110,9 @@ def main():
     parser.add_argument("--db", required=True, help="placed database")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
     parser.add_argument("--signoff", default="signoff/lunette_ll.toml", help="sign-off configuration")
-    parser.add_argument("--starting", action="store_true", help="the database is from before timing repair")
+    stage = parser.add_mutually_exclusive_group()
+    stage.add_argument("--starting", action="store_true", help="the database is from before timing repair")
+    stage.add_argument("--routed", action="store_true", help="the database is routed and filled")
     args = parser.parse_args()
 
     for path in (args.db, args.config, args.signoff):
@@ -135,6 +137,12 @@ def main():
     centre_x = (die[0] + die[2]) / 2.0
 
     insts = list(block.getInsts())
+    if args.routed:
+        # Fillers and decaps fill the rows after routing and are left out
+        # of utilization and density.
+        spacers = sum(1 for inst in insts if inst.getMaster().isFiller())
+        insts = [inst for inst in insts if not inst.getMaster().isFiller()]
+        print(f"{spacers} filler and decap cells left out")
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
     cells = [inst for inst in insts if not inst.getMaster().isBlock()]
 

@@ -4,7 +4,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-results=$root/build/orfs/results/asap7/lunette_ll/base
+results=$root/build/orfs/results/asap7/lunette_ll/eco
 work=${SKEW_WORK:-$root/build/checks/clock_skew}
 insertion_limit=350
 skew_limit=80

@@ -4,7 +4,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-db=${1:-$root/build/orfs/results/asap7/lunette_ll/base/6_final.odb}
+db=${1:-$root/build/orfs/results/asap7/lunette_ll/eco/6_final.odb}
 work=${SCAN_WORK:-$root/build/checks/scan_shift}
 
 fail() {

@@ -16,7 +16,7 @@ except ImportError:
         sys.exit(1)
 
 SLVT_LIMIT = 0.25
-FINAL_DB = "build/orfs/results/asap7/lunette_ll/base/6_final.odb"
+FINAL_DB = "build/orfs/results/asap7/lunette_ll/eco/6_final.odb"
 
 
 def physical_only(master):
