@@ -352,6 +352,65 @@ and channels, the keep-outs, the edge of every interface's pins, the routing
 and supply layers, the bump feed points, every scan chain from
 ``scan_in`` to ``scan_out`` within one clock domain, and the SLVT share.
 
+Checks of the built design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own checks hold the built design to the targets that the
+sign-off command does not measure. ``make own-checks`` runs all five on the
+final database, the eco variant's ``6_final.odb``, and fails at the end if
+any of them failed, naming each. Every check also runs alone and prints a
+PASS or FAIL line with its figure. You point a check at another database
+with its variable, for example ``make clock-skew
+SKEW_DB=build/orfs/results/asap7/lunette_ll/base/4_cts.odb``. Logs and
+generated files go to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What is run
+     - Limit
+     - Database
+   * - ``make scan-shift``
+     - The netlist written from the database is simulated in Icarus with
+       cell models that Yosys builds from the slow-corner Liberty, the SRAM
+       models of ``tb/macros`` and the clock-gate model of ``tb/cells``.
+       ``scan_en`` and ``scan_mode`` are high and both clocks run at 100 MHz.
+       Each chain is traced in the netlist first, and a random pattern is
+       shifted through all of them.
+     - every chain returns the pattern after exactly its traced length
+     - ``SCAN_DB``
+   * - ``make xcheck``
+     - A four-state Icarus simulation of the RTL through reset, a commit and
+       traffic at the ports.
+     - no control output unknown after reset
+     - none (RTL)
+   * - ``make slvt``
+     - Instances counted by Vt flavour, with taps, fillers and decaps left
+       out.
+     - at most 25% SLVT
+     - ``SLVT_DB``
+   * - ``make clock-skew``
+     - The late rising arrival at every register and SRAM clock pin, in one
+       OpenROAD session per corner with the functional SDC and propagated
+       clocks, on the final SPEF or else on placement parasitics.
+     - ``link_clk`` insertion delay at most 350 ps and skew within 80 ps at
+       SS and FF; ``fab_clk`` is reported only
+     - ``SKEW_DB``, and ``SKEW_ARGS=--spef FILE``
+   * - ``make check-floorplan-final``
+     - The floorplan check with ``--routed``, which leaves fillers and
+       decaps out of utilization and density.
+     - as for the placed database
+     - ``FINAL_DB``
+
+Because the chains invert at every ``SDFH``, the scan trace counts the
+inversions on each chain and the testbench expects the pattern back
+inverted when the count is odd. The clock check computes the arrivals
+itself rather than use ``report_clock_skew``, which can report a skew on a
+gated tree that no pair of registers sees. A clock pin on the clock port's
+own net counts as a missing tree, so the check fails before the tree is
+built.
+
 Hand-off views
 --------------
 
