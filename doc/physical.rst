@@ -406,8 +406,8 @@ generated files go to ``build/checks/``.
 Because the chains invert at every ``SDFH``, the scan trace counts the
 inversions on each chain and the testbench expects the pattern back
 inverted when the count is odd. The clock check computes the arrivals
-itself rather than use ``report_clock_skew``, which can report a skew on a
-gated tree that no pair of registers sees. A clock pin on the clock port's
+itself rather than use ``report_clock_skew``, whose figure can lie far from
+the spread of the registers' arrivals. A clock pin on the clock port's
 own net counts as a missing tree, so the check fails before the tree is
 built.
 
