@@ -1842,8 +1842,9 @@ module lunette_tb;
   // memory BIST
 
   // Read back the cell faults that +sram_faultN places in the SRAM models.
-  // A stuck bit in a parity field leaves every payload intact, so only the
-  // parity check can see it.
+  // BIST must find stuck and coupling faults (kinds 0 to 2), but not a
+  // bridge between two bits (kind 3). A stuck or bridged bit in a parity
+  // field leaves every payload intact, so only the parity check sees it.
   function automatic logic [9:0] placed_faults(input bit parity_only);
     logic [9:0] found;
     found = '0;
@@ -1855,8 +1856,10 @@ module lunette_tb;
       int victim;
       if ($value$plusargs($sformatf("sram_fault%0d=%%s", m), text)
           && $sscanf(text, "%d,%d,%d,%d", kind, row, index, victim) == 4) begin
-        if (!parity_only || (kind <= 1 && (64 * (m % 5) + index) % 80 >= 72)) begin
-          found[m] = 1'b1;
+        if (parity_only) begin
+          found[m] = kind != 2 && (64 * (m % 5) + index) % 80 >= 72;
+        end else begin
+          found[m] = kind <= 2;
         end
       end
     end
@@ -1872,7 +1875,7 @@ module lunette_tb;
     int t;
     faults = placed_faults(1'b0);
     parity_faults = placed_faults(1'b1);
-    $display("bist: faults placed in macros %b, on parity bits in %b", faults, parity_faults);
+    $display("bist: faults for BIST in macros %b, on parity bits in %b", faults, parity_faults);
     bring_up(2'd0, 1'b0);
     far_traffic(60, 20, 20, 60);
     source_traffic(60, 20, 20, 60);

@@ -15,6 +15,8 @@ module fakeram_256x64 (
   // BIST_RESULT) as +sram_faultN=KIND,ROW,BIT,VICTIM. KIND 0 and 1 hold
   // the bit at that value, in every row when ROW is -1. KIND 2 sets the bit
   // in row VICTIM whenever a write raises it in ROW (a coupling fault).
+  // KIND 3 reads the bit as bit VICTIM of the same word (a bridge), which
+  // March C- with solid data cannot see.
   int fault_kind = -1;
   int fault_row = 0;
   int fault_bit = 0;
@@ -44,6 +46,9 @@ module fakeram_256x64 (
     result = word;
     if ((fault_kind == 0 || fault_kind == 1) && (fault_row < 0 || fault_row == row)) begin
       result[fault_bit] = fault_kind[0];
+    end
+    if (fault_kind == 3 && (fault_row < 0 || fault_row == row)) begin
+      result[fault_bit] = word[fault_victim];
     end
     return result;
   endfunction
