@@ -1,14 +1,15 @@
 # Hand-off views and the scaled IR figure
 
 VIEWS := build/views
-VIEWS_DB ?= $(RESULTS)/6_final.odb
-VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_DB ?= $(or $(FINAL),$(RESULTS))/6_final.odb
+VIEWS_GDS ?= $(or $(FINAL),$(RESULTS))/6_final.gds
 VIEWS_THREADS ?= 2
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_PROJECT_SDC := flow/constraints/lunette_ll.sdc
-IR_DB ?= $(RESULTS)/6_final.odb
+IR_DB ?= $(VIEWS_DB)
 IR_CORNER ?= typical
 IR_SCALE ?= 1.25
+IR_ACTIVITY ?= 0.5
 IR_SPEF ?= $(if $(filter $(VIEWS_DB),$(IR_DB)),$(VIEWS)/lunette_ll_slow.spef)
 
 # Settings of the flow, asked of ORFS so that the views use its libraries
@@ -25,33 +26,32 @@ VIEWS_FILES := $(VIEWS)/lunette_ll.gds \
 .PHONY: views ir
 .DELETE_ON_ERROR:
 
+# The databases are named by FINAL, which the Makefile sets after this file
+# is read, so prerequisites that name them are expanded a second time.
+.SECONDEXPANSION:
+
 views: $(VIEWS_FILES)
 	@echo "views: all written under $(VIEWS) from $(VIEWS_DB)"
 
-# Inputs from the flow
-$(sort $(VIEWS_DB) $(VIEWS_GDS) $(IR_DB)):
-	@echo "views: $@ is missing; run the flow to it, or name another file in VIEWS_DB, VIEWS_GDS or IR_DB"
-	@exit 1
-
 # GDS
-$(VIEWS)/lunette_ll.gds: $(VIEWS_GDS)
+$(VIEWS)/lunette_ll.gds: $$(VIEWS_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
 # Netlists
-$(VIEWS)/lunette_ll.v $(VIEWS)/lunette_ll_lvs.v &: $(VIEWS_DB) flow/views/netlist.tcl flow/views/setup.tcl
+$(VIEWS)/lunette_ll.v $(VIEWS)/lunette_ll_lvs.v &: $$(VIEWS_DB) flow/views/netlist.tcl flow/views/setup.tcl
 	mkdir -p $(VIEWS)/logs
 	VIEWS_DB=$(VIEWS_DB) VIEWS_NETLIST=$(VIEWS)/lunette_ll.v VIEWS_LVS_NETLIST=$(VIEWS)/lunette_ll_lvs.v \
 	  $(VIEWS_OPENROAD) flow/views/netlist.tcl 2>&1 | tee $(VIEWS)/logs/netlist.log
 
 # Parasitics, one corner a session
-$(VIEWS)/lunette_ll_%.spef: $(VIEWS_DB) flow/views/spef.tcl flow/views/setup.tcl
+$(VIEWS)/lunette_ll_%.spef: $$(VIEWS_DB) flow/views/spef.tcl flow/views/setup.tcl
 	mkdir -p $(VIEWS)/logs
 	VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$* VIEWS_SPEF=$@ VIEWS_RCX_RULES="$(call views_setting,RCX_RULES)" \
 	  $(VIEWS_OPENROAD) flow/views/spef.tcl 2>&1 | tee $(VIEWS)/logs/spef_$*.log
 
 # Constraints per mode, resolved at the slow corner
-$(VIEWS)/lunette_ll_%.sdc: $(VIEWS_DB) $(VIEWS)/lunette_ll_slow.spef $(VIEWS_PROJECT_SDC) flow/views/sdc.tcl flow/views/setup.tcl
+$(VIEWS)/lunette_ll_%.sdc: $$(VIEWS_DB) $(VIEWS)/lunette_ll_slow.spef $(VIEWS_PROJECT_SDC) flow/views/sdc.tcl flow/views/setup.tcl
 	mkdir -p $(VIEWS)/logs
 	VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=slow VIEWS_LIBS="$(call views_libs,slow)" VIEWS_MODE=$* \
 	  VIEWS_SPEF=$(VIEWS)/lunette_ll_slow.spef VIEWS_PROJECT_SDC=$(VIEWS_PROJECT_SDC) \
@@ -59,15 +59,15 @@ $(VIEWS)/lunette_ll_%.sdc: $(VIEWS_DB) $(VIEWS)/lunette_ll_slow.spef $(VIEWS_PRO
 	  $(VIEWS_OPENROAD) flow/views/sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$*.log
 
 # Abstract and pin order
-$(VIEWS)/lunette_ll.lef $(VIEWS)/lunette_ll_pins.tsv &: $(VIEWS_DB) flow/views/abstract.tcl flow/views/setup.tcl
+$(VIEWS)/lunette_ll.lef $(VIEWS)/lunette_ll_pins.tsv &: $$(VIEWS_DB) flow/views/abstract.tcl flow/views/setup.tcl
 	mkdir -p $(VIEWS)/logs
 	VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$(VIEWS)/lunette_ll.lef VIEWS_PIN_ORDER=$(VIEWS)/lunette_ll_pins.tsv \
 	  $(VIEWS_OPENROAD) flow/views/abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
 
 # Timing models, one corner a session
 define views_model
-$(VIEWS)/lunette_ll_$(1)_$(2).lib: $(VIEWS_DB) $(VIEWS)/lunette_ll_$(1).spef $(VIEWS)/lunette_ll_$(2).sdc flow/views/timing_model.tcl flow/views/setup.tcl
-	VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBS="$$(call views_libs,$(1))" \
+$(VIEWS)/lunette_ll_$(1)_$(2).lib: $$$$(VIEWS_DB) $(VIEWS)/lunette_ll_$(1).spef $(VIEWS)/lunette_ll_$(2).sdc flow/views/timing_model.tcl flow/views/setup.tcl
+	VIEWS_DB=$$(VIEWS_DB) VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBS="$$(call views_libs,$(1))" \
 	  VIEWS_SPEF=$(VIEWS)/lunette_ll_$(1).spef VIEWS_MODEL_SDC=$(VIEWS)/model/lunette_ll_$(2).sdc VIEWS_LIB=$$@ \
 	  $(VIEWS_OPENROAD) flow/views/timing_model.tcl 2>&1 | tee $(VIEWS)/logs/lib_$(1)_$(2).log
 endef
@@ -77,7 +77,7 @@ $(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call views_model,$
 # The typical corner is the one at which sign-off measures power and drop.
 ir_libs = $(if $(filter slow,$(IR_CORNER)),$(call views_setting,SLOW_LIB_FILES),$(call views_setting,TC_NLDM_LIB_FILES) $(call views_setting,ADDITIONAL_LIBS))
 
-ir: $(IR_DB) $(IR_SPEF)
+ir: $$(IR_DB) $$(IR_SPEF)
 	python3 scripts/ir_drop.py --db $(IR_DB) --config $(SIGNOFF_CONFIG) --corner $(IR_CORNER) \
 	  --libs "$(call ir_libs)" --layer-rc "$(call views_setting,SET_RC_TCL)" \
-	  --spef "$(IR_SPEF)" --scale $(IR_SCALE) --threads $(VIEWS_THREADS) --out build/ir
+	  --spef "$(IR_SPEF)" --scale $(IR_SCALE) --input-activity $(IR_ACTIVITY) --threads $(VIEWS_THREADS) --out build/ir

@@ -66,5 +66,16 @@ a bad input as well, and each failed with a non-zero exit.
    * - Floorplan check with ``--routed``
      - ``3_3_place_gp.odb``, before legalization
      - ``FAIL  no cell centred within 1.0 um of a macro (368 are)``, ``1 failed``
+   * - ``make ir``
+     - ``3_place.odb`` with a copy of the sign-off configuration whose first
+       VDD feed point is moved from x = 19.1 to 24.1 um, off its M9 strap
+     - ``VDD feed point (M9, 24.1, 15.55) lies on no M9 wire of VDD``, then
+       ``ir_drop: FAIL  ir_solve stopped with exit code 1``
 
 A missing tool, Liberty file or database also makes each of them fail.
+
+The IR script also stopped on ``3_3_place_gp.odb``, where the solver's own
+connectivity check fails before legalization (``PSM-0069``). Its check that
+every instance with power reaches the grid was seen to fail only on the
+platform's stock gcd design, whose resized buffers had open supply pins
+(``86 instances that draw 0.0004011 W are not on the grid``).

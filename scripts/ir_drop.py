@@ -69,7 +69,8 @@ def run_openroad(step, env, out, threads):
         for line in process.stdout:
             log.write(line)
             lines.append(line)
-            if line.startswith(("IR:", "[ERROR", "Error")) or "Worstcase IR drop" in line:
+            if line.startswith(("IR:", "[ERROR", "Error", "Group", "Sequential", "Combinational", "Clock", "Macro", "Pad", "Total ")) \
+                    or "Worstcase IR drop" in line:
                 print(f"  {line.rstrip()}")
         status = process.wait()
     if status != 0:

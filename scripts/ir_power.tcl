@@ -16,10 +16,15 @@ read_db [ir_input IR_DB]
 puts "IR: database $::env(IR_DB), [llength [[ord::get_db_block] getInsts]] instances"
 
 # Time the functional mode
-# Before the clock tree the clocks stay ideal, since one unbuffered clock net
-# would give every flop an absurd clock slew and internal power.
-set clock_buffers [llength [get_cells -quiet clkbuf_*]]
-if { $clock_buffers > 0 } {
+# Before the clock tree each clock port drives its flops over one net, which
+# would give them an absurd clock slew and internal power, so the clocks
+# stay ideal until a tree stands behind the ports.
+set clock_fanout 0
+foreach port {link_clk fab_clk} {
+  set sinks [llength [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]]
+  set clock_fanout [expr { max($clock_fanout, $sinks) }]
+}
+if { $clock_fanout < 64 } {
   set ::clock_tree_built 1
 }
 set ::env(SIGNOFF_MODE) func
@@ -32,12 +37,13 @@ if { [info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne "" } {
   estimate_parasitics -placement
   puts "IR: parasitics estimated from placement"
 }
-puts "IR: $clock_buffers clock tree buffers, clocks [expr { $clock_buffers ? "propagated" : "ideal" }]"
+puts "IR: clock ports drive up to $clock_fanout pins, clocks [expr { [info exists ::clock_tree_built] ? "propagated" : "ideal" }]"
 
 # Set the switching activity
 set activity [ir_input IR_INPUT_ACTIVITY]
 set_power_activity -input -activity $activity
 puts "IR: primary inputs at $activity transitions per clock cycle, the rest propagated"
+report_power
 
 # Write the power of every instance
 # Each SRAM draws the fixed figure of the specification on top of its
