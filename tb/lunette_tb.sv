@@ -1279,6 +1279,39 @@ module lunette_tb;
     end
     drain("credit VN queues", 2000);
 
+    // Replays can put several flits of one VN0 or VN1 class into a group.
+    // Align every queue to the start of its first and of its last row, hold
+    // two flits there and let a group of four of the same class cross into
+    // the next row.
+    $display("credit: VN queue groups across a row");
+    for (int first = 0; first < VN_QUEUE_DEPTH; first += VN_QUEUE_DEPTH - 4) begin
+      for (int v = 0; v < 2; v++) begin
+        for (int c = 0; c < 6; c++) begin
+          int position;
+          position = int'(u_far.vn_consumed[v][c]) % VN_QUEUE_DEPTH;
+          for (int i = 0; i < (VN_QUEUE_DEPTH + first - position) % VN_QUEUE_DEPTH; i++) begin
+            vn = '{2'(v)};
+            cls = '{3'(c)};
+            u_far.add_group(vn, cls);
+          end
+        end
+      end
+      drain("credit VN queue alignment", 2000);
+      u_sink.hold = 6'h3F;
+      for (int v = 0; v < 2; v++) begin
+        for (int c = 0; c < 6; c++) begin
+          vn = '{2'(v), 2'(v)};
+          cls = '{3'(c), 3'(c)};
+          u_far.add_group(vn, cls);
+          vn = '{2'(v), 2'(v), 2'(v), 2'(v)};
+          cls = '{3'(c), 3'(c), 3'(c), 3'(c)};
+          u_far.add_group(vn, cls);
+        end
+      end
+      link_wait(80);
+      drain("credit VN queue groups", 2000);
+    end
+
     // pass waiting streams through a stream of pool rows
     for (int round = 0; round < 2; round++) begin
       int waiting;
