@@ -1795,6 +1795,22 @@ module lunette_tb;
     reg_write(REG_IRQ_ENABLE, 32'hFF);
     expect_irq(1'b0, "no cause set");
 
+    // read commit_busy in the data phase right after a COMMIT write
+    begin
+      int status_read;
+      logic [31:0] status;
+      u_ahb.issue(AHB_WRITE, REG_COMMIT, 32'h1, id);
+      u_ahb.issue(AHB_READ, REG_STATUS, 32'h0, status_read);
+      u_ahb.wait_for(status_read);
+      #0.05;
+      status = u_ahb.result(status_read);
+      if (!status[2]) begin
+        tb_error("ahb: commit_busy clear in the transfer right after a COMMIT write");
+      end
+      wait_commit_done("commit with a STATUS read behind it");
+      wait_up("commit with a STATUS read behind it", 1500);
+    end
+
     // commit again at each offset of a commit in flight
     $display("ahb: commits across a commit in flight");
     for (int offset = 0; offset < 12; offset++) begin
