@@ -20,8 +20,13 @@ if { $::env(SKEW_SPEF) ne "" } {
   puts "clock-skew: $corner: reading $::env(SKEW_SPEF)"
   read_spef $::env(SKEW_SPEF)
 } else {
-  puts "clock-skew: $corner: placement parasitics with the platform's wire RC"
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  if { $::env(SKEW_CLOCK_LAYER) ne "" } {
+    puts "clock-skew: $corner: placement parasitics, clock wires as on $::env(SKEW_CLOCK_LAYER)"
+    set_wire_rc -clock -layer $::env(SKEW_CLOCK_LAYER)
+  } else {
+    puts "clock-skew: $corner: placement parasitics with the platform's wire RC"
+  }
   estimate_parasitics -placement
 }
 
