@@ -10,6 +10,7 @@ IR_DB ?= $(VIEWS_DB)
 IR_CORNER ?= typical
 IR_SCALE ?= 1.25
 IR_ACTIVITY ?= 0.5
+IR_POWER ?=
 IR_SPEF ?= $(if $(filter $(VIEWS_DB),$(IR_DB)),$(VIEWS)/lunette_ll_slow.spef)
 
 # Settings of the flow, asked of ORFS so that the views use its libraries
@@ -80,4 +81,4 @@ ir_libs = $(if $(filter slow,$(IR_CORNER)),$(call views_setting,SLOW_LIB_FILES),
 ir: $$(IR_DB) $$(IR_SPEF)
 	python3 scripts/ir_drop.py --db $(IR_DB) --config $(SIGNOFF_CONFIG) --corner $(IR_CORNER) \
 	  --libs "$(call ir_libs)" --layer-rc "$(call views_setting,SET_RC_TCL)" \
-	  --spef "$(IR_SPEF)" --scale $(IR_SCALE) --input-activity $(IR_ACTIVITY) --threads $(VIEWS_THREADS) --out build/ir
+	  --spef "$(IR_SPEF)" --power-table "$(IR_POWER)" --scale $(IR_SCALE) --input-activity $(IR_ACTIVITY) --threads $(VIEWS_THREADS) --out build/ir

@@ -111,6 +111,7 @@ def main():
     parser.add_argument("--config", default="signoff/lunette_ll.toml")
     parser.add_argument("--sdc", default="flow/constraints/lunette_ll.sdc")
     parser.add_argument("--spef", default="")
+    parser.add_argument("--power-table", default="", help="instances.tsv of sign-off's power check, for the workload's power")
     parser.add_argument("--libs", required=True, help="Liberty files of the corner, space separated")
     parser.add_argument("--corner", required=True, help="name of the corner, for the report")
     parser.add_argument("--layer-rc", required=True, help="the platform's set_layer_rc script")
@@ -123,7 +124,7 @@ def main():
 
     # Gather the inputs
     libs = args.libs.split()
-    for path in [args.db, args.sdc, args.layer_rc, *libs, *([args.spef] if args.spef else [])]:
+    for path in [args.db, args.sdc, args.layer_rc, *libs, *([args.spef] if args.spef else []), *([args.power_table] if args.power_table else [])]:
         if not Path(path).is_file():
             fail(f"{path} is missing")
     sources, macro_mw = read_config(Path(args.config))
@@ -133,10 +134,12 @@ def main():
     scales = ["1", f"{args.scale:g}"]
     print(f"ir_drop: {args.db} at the {args.corner} corner, {supply:g} V, scales {' and '.join(scales)}")
     print(f"ir_drop: feed points from {args.config}: {len(sources['VDD'])} on VDD, {len(sources['VSS'])} on VSS")
+    print(f"ir_drop: power from {args.power_table or f'the timer with inputs at {args.input_activity:g} transitions per cycle'}")
     print(f"ir_drop: SRAM power {', '.join(f'{name} {mw:g} mW' for name, mw in macro_mw.items()) or 'none'}")
 
     # Compute the power with Liberty, then solve without it
     env = dict(os.environ, IR_DB=args.db, IR_LIBS=" ".join(libs), IR_SDC=args.sdc, IR_SPEF=args.spef,
+               IR_POWER_TABLE=args.power_table,
                IR_LAYER_RC=args.layer_rc, IR_INPUT_ACTIVITY=f"{args.input_activity:g}",
                IR_MACRO_MW=" ".join(f"{name} {mw}" for name, mw in macro_mw.items()),
                IR_VOLTAGE=f"{supply:g}", IR_OUT=str(out), IR_NETS="VDD VSS", IR_SCALES=" ".join(scales))

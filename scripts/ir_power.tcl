@@ -15,51 +15,92 @@ foreach lib [ir_input IR_LIBS] {
 read_db [ir_input IR_DB]
 puts "IR: database $::env(IR_DB), [llength [[ord::get_db_block] getInsts]] instances"
 
-# Time the functional mode
-# Before the clock tree each clock port drives its flops over one net, which
-# would give them an absurd clock slew and internal power, so the clocks
-# stay ideal until a tree stands behind the ports.
-set clock_fanout 0
-foreach port {link_clk fab_clk} {
-  set sinks [llength [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]]
-  set clock_fanout [expr { max($clock_fanout, $sinks) }]
-}
-if { $clock_fanout < 64 } {
-  set ::clock_tree_built 1
-}
-set ::env(SIGNOFF_MODE) func
-read_sdc [ir_input IR_SDC]
+# Set the platform's wire resistance
 source [ir_input IR_LAYER_RC]
-if { [info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne "" } {
-  read_spef $::env(IR_SPEF)
-  puts "IR: parasitics from $::env(IR_SPEF)"
-} else {
-  estimate_parasitics -placement
-  puts "IR: parasitics estimated from placement"
-}
-puts "IR: clock ports drive up to $clock_fanout pins, clocks [expr { [info exists ::clock_tree_built] ? "propagated" : "ideal" }]"
 
-# Set the switching activity
-set activity [ir_input IR_INPUT_ACTIVITY]
-set_power_activity -input -activity $activity
-puts "IR: primary inputs at $activity transitions per clock cycle, the rest propagated"
-report_power
+# Take the workload's power from sign-off's table
+# Its power check writes every instance with its power on the workload, by
+# name without escapes. Without the table the power comes from the timer
+# with a stand-in activity.
+set table {}
+if { [info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne "" } {
+  set channel [open $::env(IR_POWER_TABLE) r]
+  set header [split [gets $channel] \t]
+  set name_column [lsearch -exact $header instance]
+  set total_column [lsearch -exact $header total_w]
+  if { $name_column < 0 || $total_column < 0 } {
+    close $channel
+    error "$::env(IR_POWER_TABLE) has no instance and total_w columns"
+  }
+  while { [gets $channel line] >= 0 } {
+    set fields [split $line \t]
+    set power [lindex $fields $total_column]
+    if { ![string is double -strict $power] } {
+      close $channel
+      error "$::env(IR_POWER_TABLE): cannot read \"$line\""
+    }
+    dict set table [lindex $fields $name_column] $power
+  }
+  close $channel
+  puts "IR: workload power of [dict size $table] instances from $::env(IR_POWER_TABLE)"
+} else {
+  # Time the functional mode
+  # Before the clock tree each clock port drives its flops over one net, which
+  # would give them an absurd clock slew and internal power, so the clocks
+  # stay ideal until a tree stands behind the ports.
+  set clock_fanout 0
+  foreach port {link_clk fab_clk} {
+    set sinks [llength [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]]
+    set clock_fanout [expr { max($clock_fanout, $sinks) }]
+  }
+  if { $clock_fanout < 64 } {
+    set ::clock_tree_built 1
+  }
+  set ::env(SIGNOFF_MODE) func
+  read_sdc [ir_input IR_SDC]
+  if { [info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne "" } {
+    read_spef $::env(IR_SPEF)
+    puts "IR: parasitics from $::env(IR_SPEF)"
+  } else {
+    estimate_parasitics -placement
+    puts "IR: parasitics estimated from placement"
+  }
+  puts "IR: clock ports drive up to $clock_fanout pins, clocks [expr { [info exists ::clock_tree_built] ? "propagated" : "ideal" }]"
+
+  # Set the switching activity
+  set activity [ir_input IR_INPUT_ACTIVITY]
+  set_power_activity -input -activity $activity
+  puts "IR: primary inputs at $activity transitions per clock cycle, the rest propagated"
+  report_power
+}
 
 # Write the power of every instance
 # Each SRAM draws the fixed figure of the specification on top of its
 # Liberty power, because the macros have no power model.
 set macro_mw [ir_input IR_MACRO_MW]
 set scene [sta::cmd_scene]
+set leaves [sta::network_leaf_instances]
+if { [dict size $table] && [dict size $table] != [llength $leaves] } {
+  error "$::env(IR_POWER_TABLE) lists [dict size $table] instances, the design has [llength $leaves]"
+}
 set cell_total 0.0
 set macro_total 0.0
 set powered 0
 set out [ir_input IR_OUT]
 set channel [open $out/instance_power.tsv w]
 puts $channel "instance\tmaster\tpower_w"
-foreach inst [sta::network_leaf_instances] {
+foreach inst $leaves {
   set db_inst [sta::sta_to_db_inst $inst]
   set master [[$db_inst getMaster] getName]
-  set power [lindex [sta::instance_power $inst $scene] 3]
+  if { [dict size $table] } {
+    set name [string map {\\ {}} [$db_inst getName]]
+    if { ![dict exists $table $name] } {
+      error "no power for $name in $::env(IR_POWER_TABLE)"
+    }
+    set power [dict get $table $name]
+  } else {
+    set power [lindex [sta::instance_power $inst $scene] 3]
+  }
   if { [dict exists $macro_mw $master] } {
     set extra [expr { [dict get $macro_mw $master] * 1e-3 }]
     set power [expr { $power + $extra }]
