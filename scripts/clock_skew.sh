@@ -53,7 +53,7 @@ for corner in slow fast; do
     fast) libs=$FAST_LIB_FILES ;;
   esac
   echo "clock-skew: $corner corner"
-  SKEW_CORNER=$corner SKEW_LIBS=$libs SKEW_DB=$db SKEW_SPEF=$spef SKEW_CLOCK_LAYER=$clock_layer \
+  SKEW_CORNER=$corner SKEW_LIBS=$libs SKEW_DB=$db SKEW_SPEF=$spef SKEW_CLOCK_LAYER=$clock_layer SKEW_INSERTION_LIMIT=$insertion_limit \
     SKEW_SDC=$root/flow/constraints/lunette_ll.sdc SKEW_RESULT=$work/$corner.tsv FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
     timeout 1800 openroad -no_init -no_splash -threads 2 -exit "$root/scripts/clock_skew.tcl" > "$work/$corner.log" 2>&1
   status=$?

@@ -114,6 +114,7 @@ foreach clock_name {link_clk fab_clk} {
   set port_path [sta::vertex_worst_arrival_path_rf [lindex [$port_pin vertices] 0] rise max]
   set origin [expr { [$port_path arrival] * 1e12 }]
   set count 0
+  set late 0
   set total 0.0
   set latest ""
   set earliest ""
@@ -131,6 +132,9 @@ foreach clock_name {link_clk fab_clk} {
     }
     set total [expr { $total + $arrival }]
     incr count
+    if { $arrival > $::env(SKEW_INSERTION_LIMIT) } {
+      incr late
+    }
   }
   if { $count == 0 } {
     error "no register clock pins on $clock_name"
@@ -140,6 +144,7 @@ foreach clock_name {link_clk fab_clk} {
   puts [format "clock-skew: %s: %s: %d pins, arrival %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     $corner $clock_name $count [lindex $earliest 0] [lindex $latest 0] $mean $skew]
   puts "clock-skew: $corner: $clock_name: latest [lindex $latest 1], earliest [lindex $earliest 1]"
+  puts "clock-skew: $corner: $clock_name: $late pins later than $::env(SKEW_INSERTION_LIMIT) ps"
   puts "clock-skew: $corner: $clock_name: $cells tree cells, $direct pins on the port's net, largest fanout $fanout"
   puts $result [join [list $corner $clock_name $count [lindex $earliest 0] $mean [lindex $latest 0] $skew $cells $direct $fanout] "\t"]
 }
