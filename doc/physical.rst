@@ -393,10 +393,12 @@ generated files go to ``build/checks/``.
    * - ``make clock-skew``
      - The late rising arrival at every register and SRAM clock pin, in one
        OpenROAD session per corner with the functional SDC and propagated
-       clocks, on the final SPEF or else on placement parasitics.
+       clocks, on the final SPEF or else on placement parasitics. Without a
+       SPEF the clock wires take the platform's default RC unless
+       ``--clock-layer`` names the layer that the tree step assumes.
      - ``link_clk`` insertion delay at most 350 ps and skew within 80 ps at
        SS and FF; ``fab_clk`` is reported only
-     - ``SKEW_DB``, and ``SKEW_ARGS=--spef FILE``
+     - ``SKEW_DB``, and ``SKEW_ARGS=--spef FILE`` or ``--clock-layer M5``
    * - ``make check-floorplan-final``
      - The floorplan check with ``--routed``, which leaves fillers and
        decaps out of utilization and density.
