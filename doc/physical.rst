@@ -417,8 +417,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views for chip integration under
-``build/views/`` from the final database and GDS of the flow. You can name
-another database in ``VIEWS_DB`` and another GDS in ``VIEWS_GDS``. Every
+``build/views/`` from the final database and GDS, the eco variant's
+``6_final.odb`` and ``6_final.gds``. You can name another database in
+``VIEWS_DB`` and another GDS in ``VIEWS_GDS``. Every
 view is written by its own OpenROAD session, and a step stops when its
 input is missing. The SPEF step also stops on a database without routed
 signal nets, so the views can only come from a routed block.
@@ -492,3 +493,58 @@ integrator must keep the bumps where the grid expects them.
      - each bump feeds its rail at five points 3 um apart on the M9 strap of that rail under its pad, as listed in the sign-off configuration
    * - Supply pins of the abstract
      - the whole grid of each rail, M1 to M9
+
+Static IR drop at 1.25 times power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 3% of static drop per rail at 1.25 times the
+power of the peak workload. The sign-off command measures the drop at the
+workload's own power against 2.4%, and ``make ir`` records the figure at
+1.25 times that power for VDD and VSS. It feeds each rail at the bump feed
+points of the ``[power]`` table in the sign-off configuration, so both
+figures rest on the same sources.
+
+The script works in two OpenROAD sessions. The first reads the Liberty of
+the corner and writes the power of every instance. The second reads the
+database without Liberty, because the solver adds the timer's own power to
+any power that it is given, sets every instance to 1 and to 1.25 times its
+power, and solves each rail with ``analyze_power_grid -vsrc``. Each feed
+point becomes a square as wide as the M9 strap under it, and the script
+stops when a point lies on no strap of its rail, since the solver would
+otherwise move it to the nearest node without a warning. It also stops when
+an instance that draws power is missing from the solution. The drop is
+linear in current, so the 1.25 figure is exactly 1.25 times the figure at
+the workload's power, and the script prints that ratio as a check. The
+recorded figure is the solve at 1.25 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Corner
+     - typical (0.7 V, 25 C), where sign-off measures power and drop; ``IR_CORNER=slow`` gives 0.63 V at 100 C
+   * - Power
+     - sign-off's ``power/instances.tsv`` named in ``IR_POWER``, or else the timer's power with every input at ``IR_ACTIVITY`` transitions per cycle (0.5) and the rest propagated
+   * - SRAM power
+     - 3.5 mW for each SRAM on top of its Liberty power, from the sign-off limits, as sign-off adds it
+   * - Layer resistance
+     - the platform's ``setRC.tcl``, and 8.4e-3 and 8.9e-3 for M8 and M9 from the extraction rules
+   * - Parasitics
+     - the slow-corner SPEF of the views for the final database, otherwise placement estimates
+   * - Limit
+     - 3% of the corner's supply, on each rail
+
+Results are written to ``build/ir/``: ``ir_summary.tsv`` with the power,
+worst drop, its instance and place and the verdict per rail and scale, the
+voltage of every instance pin per rail and scale, and the logs. Every
+figure rests on the SRAM power estimate, so it is an estimate. The figure
+for the specification needs the workload's power, which only sign-off's
+power check on the final netlist gives. A figure from the stand-in activity
+only shows where the grid is weak, because the propagated activity grows
+through the CRC XOR trees to well above one transition a cycle. Note that
+the sign-off command's drop check takes its own layer resistances, about
+0.4 ohm a square on M8 and M9 against 0.336 and 0.356 here, so its figure
+at the workload's power can lie somewhat above the 1x figure of this
+script.
+
