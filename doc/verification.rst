@@ -22,10 +22,10 @@ You build and run every run with::
     scripts/run_bench.sh
 
 or some runs by name, for example ``scripts/run_bench.sh replay8 bist``.
-The script builds with Verilator (``--binary --timing``) into
-``build/tb``, with the SRAM models of ``tb/macros`` and the cell models of
-``tb/cells``, runs each run with ``+period_ns=0.941`` and writes one log per
-run. It prints the verdict and the figures of each run, and ends with
+The script takes the runs and their plusargs from ``design.json``, builds
+with Verilator (``--binary --timing``) into ``build/tb``, with the SRAM
+models of ``tb/macros`` and the cell models of ``tb/cells``, runs each run
+with ``+period_ns=0.941`` and writes one log per run. It prints the verdict and the figures of each run, and ends with
 ``N passed, N failed``. It exits with a non-zero status when a run fails or
 the build fails.
 
@@ -34,6 +34,26 @@ stimulus and ``+errors=N`` sets how many errors are printed before a run
 stops (5 by default). Each run ends with the line ``BENCH PASS``, or with
 ``BENCH FAIL`` and the errors that caused it. A watchdog stops a run that
 exceeds its budget of link cycles.
+
+The SRAM models can carry one cell fault per macro, given as
+``+sram_faultN=KIND,ROW,BIT,VICTIM`` for macro ``N`` numbered as in
+``BIST_RESULT``. The models find their number from the generate index in
+their instance path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Kind
+     - Fault
+   * - 0, 1
+     - ``BIT`` reads as 0 or 1, in row ``ROW`` or in every row for -1
+   * - 2
+     - a write that raises ``BIT`` in row ``ROW`` also sets it in row
+       ``VICTIM`` (a coupling fault)
+   * - 3
+     - ``BIT`` reads as bit ``VICTIM`` of the same word (a bridge), which
+       March C- with solid data does not find
 
 ``fab_clk`` runs at 2.0 ns and ``link_clk`` at the period given by
 ``+period_ns``. Both resets are held at the start for 12 link cycles.
@@ -61,7 +81,9 @@ Runs
      - Half width on both ends, mixed traffic in the latency window, then
        VNA traffic at two flits per cycle. Replays both ways at this width,
        one of them long after a lost request, and a valid bit at slot 2,
-       which must be counted as a protocol error.
+       which must be counted as a protocol error. A ``RETRY_REQ`` of the
+       block must reach the far end within 16 cycles of the error while
+       every transmit slot is busy.
      - R10, half-width throughput
    * - ``quarter``
      - The same at quarter width, with the protocol error at slot 1. Then
@@ -103,7 +125,9 @@ Runs
        staging worst case with every class held off followed by 40 random
        groups, every VN0 and VN1 queue filled to its depth three times, and
        single VN0, VN1 and staged VNA flits that must get through a
-       sustained stream of pool rows within 240 cycles.
+       sustained stream of pool rows within 240 cycles. Groups of four
+       flits of one VN0 or VN1 class, as a replay can deliver them, cross
+       the first and the last row of every queue behind two held flits.
      - R1, R2, R3, R4, S1, credit rule
    * - ``reset_link``
      - ``link_rst_n`` alone for 4 cycles in mid-traffic: the far end must
@@ -131,24 +155,33 @@ Runs
        block comes up on answers in slot 1, a commit in mid-traffic and one
        during a replay, and
        ``phy_rx_valid`` low for 7 cycles (link stays up) and 8 cycles
-       (link init restarts). No flit may be lost or repeated.
+       (link init restarts). Two replays of the block at quarter width in
+       the 16-bit mode, where every pair straddles cycles. No flit may be
+       lost or repeated.
      - R7, m5, lane-map and width rules
    * - ``ahb``
      - Register reset values, unmapped and read-only addresses, IDLE and
        BUSY transfers with zero wait states, reads with one wait state,
        back-to-back writes and reads including a read right after a write
        to the same address, a ``COMMIT`` followed at once by a ``CONTROL``
-       write and a second ``COMMIT`` (ignored while busy), a second
-       ``COMMIT`` at 12 offsets of one in flight, the interrupt
+       write and a second ``COMMIT`` (ignored while busy),
+       ``commit_busy`` read in the transfer right after a ``COMMIT``, a
+       second ``COMMIT`` at 12 offsets of one in flight, the interrupt
        causes with their enables and write-one-to-clear, counters read
        while they change, and a configuration mismatch.
      - R14, m4, register map
    * - ``bist``
-     - A commit with ``link_enable`` clear and ``bist_run`` set runs memory
-       BIST on all ten macros. ``BIST_RESULT`` must be 0, ``bist_done``
-       set, the state-kept flag clear, and the next link init must reset
-       state on both ends.
-     - m6, BIST rules
+     - Runs with three SRAM faults: a bridge from a parity bit to its
+       neighbour in every row of pool macro 1 and of retry macro 6, and a
+       coupling fault in retry macro 8 whose aggressor is the top row, so
+       that only the descending March elements find it. A pool backlog
+       and a long replay must count parity errors, set the ``parity``
+       cause and raise ``fab_irq``, with every payload delivered intact.
+       Then a commit with ``link_enable`` clear and ``bist_run`` set runs
+       memory BIST on all ten macros. ``BIST_RESULT`` must be exactly
+       0x100, ``bist_done`` set, the state-kept flag clear, and the next
+       link init must reset state on both ends.
+     - m6, BIST and parity rules
    * - ``mixed``
      - Random soak over VN0, VN1 and VNA and all classes with random rates,
        random ``pl_rx_ready``, random errors both ways and idle cycles, in
@@ -169,8 +202,10 @@ Every run applies these checks all the time.
    * - scoreboards
      - Exactly-once, in-order delivery per virtual network and class in
        both directions, with payload bits 68 to 0 compared. Only a state
-       loss may drop flits, and only those sent before it. A flit that a
-       state-lost link init should have dropped may not appear later.
+       loss may drop flits, and only those sent before the far end came
+       up with its state reset. Flits sent from that cycle on carry new
+       sequence numbers and must arrive. A flit that a state-lost link
+       init should have dropped may not appear later.
    * - receive sink
      - A class ``c`` flit is shown only if ``pl_rx_ready[c]`` was high four
        cycles earlier. Valid slots are contiguous from slot 0 and below the
@@ -187,7 +222,8 @@ Every run applies these checks all the time.
        loss arrives 124 to 152 cycles after the first. After a
        ``RETRY_ACK`` no protocol flit follows a null in the same group.
        Every gap in ``phy_tx_valid`` lasts at least 128 cycles, and the
-       block never answers an ``INIT`` answer. Every ``RETRY_REQ`` of the
+       block never answers an ``INIT`` answer. A cycle that holds an
+       ``INIT`` other than an answer holds one in every used slot. Every ``RETRY_REQ`` of the
        block follows within 300 cycles an error that the testbench made, a
        link init or a lost request or acknowledge.
    * - returns
@@ -244,17 +280,62 @@ Runs print ``FIGURE`` lines, which sign-off takes as ``bench_`` figures.
      - ``quarter``
      - the same at quarter width
 
+Sign-off figures
+----------------
+
+The figures below come from one run of ``signoff run
+signoff/lunette_ll.toml --only lock,design,bench,mutants,coverage`` on
+commit ``db9d276``, confined to three cores. That run passed every check
+that it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+     - Time
+   * - ``bench``
+     - 12 of 12 runs pass
+     - every run
+     - 122 s
+   * - ``mutants``, all modules
+     - 29 of 30 caught
+     - 26
+     - 350 s
+   * - ``mutants``, control logic
+     - 20 of 20 caught
+     - 14
+     -
+   * - ``coverage``, lines
+     - 99.5% (1,538 of 1,546)
+     - 90%
+     - 125 s
+   * - ``coverage``, branches
+     - 99.2% (489 of 493)
+     - 90%
+     -
+
+The three checks run side by side, and the whole run took 352 s. The
+landing checks run the same command.
+
 What is not covered
 -------------------
 
-- Pool parity errors cannot be made from outside the block, so only
-  ``PARITY_ERRORS`` staying at 0 is checked.
-- BIST is run only on good memories. A BIST that always passes would not
-  be caught.
+- The mutant that survives inverts the clock into one clock gate of a
+  VN0 queue row. In zero-delay simulation the row then loads half a cycle
+  early with the same value, and no port changes.
+- BIST never finds a fault in a pool macro, because a pool macro with a
+  fault that BIST finds would hide faults of that macro's own BIST path.
+  The pool-fail branch of the BIST compare is the only uncovered BIST
+  branch.
+- The far end makes a reserved class only in the 8-bit mode, since its
+  injection does not redo the pair CRC, and it never sends a
+  ``RETRY_ACK`` with another number outside the discard window in the
+  16-bit mode. These two branches of the receive check stay uncovered.
+- The bench holds ``scan_mode`` low, so the scan-mode bypass of the reset
+  synchronizers is not reached.
 - The 16-bit counters are not driven to saturation.
-- A fault that changes only BIST addressing, the parity event, the
-  scan-mode reset bypass or a clock gate's edge in zero-delay simulation
-  leaves every port unchanged, so no run can catch it.
 - Verilator has no unknown values, so the check for unknown control
   outputs only acts in a four-state simulator.
 - "A random start state" is the state that mid-traffic resets meet. The
