@@ -4,7 +4,8 @@ source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
 
 # Register leaves of a clock
 # A leaf net is driven by a tree buffer and loads register clock pins. The
-# walk passes through buffers, inverters and clock gates.
+# walk passes through buffers and inverters, and stops at clock gates, since
+# an SRAM on a gated leaf would lose its clock whenever the gate closes.
 proc lunette_register {inst} {
   return [regexp {^(S?DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]
 }
@@ -25,6 +26,9 @@ proc lunette_clock_leaves {root_net} {
         incr registers
         continue
       }
+      if { [string match "ICG*" [[$inst getMaster] getName]] } {
+        continue
+      }
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
           lappend pending [$output getNet]
@@ -43,10 +47,8 @@ set block [lunette_block]
 set leaves {}
 foreach net [lunette_clock_leaves [$block findNet link_clk]] {
   set driver [[lunette_driver $net] getInst]
-  if { ![string match "ICG*" [[$driver getMaster] getName]] } {
-    lassign [$driver getLocation] x y
-    lappend leaves [list $net $x $y]
-  }
+  lassign [$driver getLocation] x y
+  lappend leaves [list $net $x $y]
 }
 if { ![llength $leaves] } {
   error "no register leaf of link_clk found"
@@ -109,6 +111,12 @@ set ::clock_tree_built 1
 source $::env(LUNETTE_SDC)
 estimate_parasitics -placement
 report_clock_min_period
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $::env(REPORTS_DIR)/4_tree_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $::env(REPORTS_DIR)/4_tree_hold_paths.rpt
+report_clock_skew -corner slow > $::env(REPORTS_DIR)/4_tree_skew.rpt
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 foreach corner {slow fast} {
   puts [format "Before repair, corner %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
