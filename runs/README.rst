@@ -22,3 +22,5 @@ decided something has a record:
      - first complete placement and the worst paths for the RTL
    * - ``06_checks_on_bad_input.rst``
      - each of the flow's own checks seen to fail once
+   * - ``07_ir_on_placement.rst``
+     - the grid is not expected to hold 3% per rail at 1.25 times power, pending the workload's power
