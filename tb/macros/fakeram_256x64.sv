@@ -19,8 +19,10 @@ module fakeram_256x64 (
   // March C- with solid data cannot see.
   int fault_kind = -1;
   int fault_row = 0;
+  /* verilator lint_off UNUSEDSIGNAL */
   int fault_bit = 0;
   int fault_victim = 0;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   initial begin
     string path;
@@ -30,7 +32,7 @@ module fakeram_256x64 (
     number = -1;
     for (int i = 0; i + 5 < path.len(); i++) begin
       if (number < 0 && path.substr(i, i + 5) == "g_ram[") begin
-        number = 5 + path[i + 6] - "0";
+        number = 5 + int'(path[i + 6]) - int'("0");
       end
     end
     if (number >= 0 && $value$plusargs($sformatf("sram_fault%0d=%%s", number), text)) begin

@@ -22,8 +22,10 @@ module fakeregfile_128x64 (
   // March C- with solid data cannot see.
   int fault_kind = -1;
   int fault_row = 0;
+  /* verilator lint_off UNUSEDSIGNAL */
   int fault_bit = 0;
   int fault_victim = 0;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   initial begin
     string path;
@@ -33,7 +35,7 @@ module fakeregfile_128x64 (
     number = -1;
     for (int i = 0; i + 5 < path.len(); i++) begin
       if (number < 0 && path.substr(i, i + 5) == "g_ram[") begin
-        number = path[i + 6] - "0";
+        number = int'(path[i + 6]) - int'("0");
       end
     end
     if (number >= 0 && $value$plusargs($sformatf("sram_fault%0d=%%s", number), text)) begin
