@@ -285,7 +285,7 @@ Sign-off figures
 
 The figures below come from one run of ``signoff run
 signoff/lunette_ll.toml --only lock,design,bench,mutants,coverage`` on
-commit ``db9d276``, confined to three cores. That run passed every check
+commit ``80122d3``, confined to three cores. That run passed every check
 that it ran.
 
 .. list-table::
@@ -298,11 +298,11 @@ that it ran.
    * - ``bench``
      - 12 of 12 runs pass
      - every run
-     - 122 s
+     - 116 s
    * - ``mutants``, all modules
      - 29 of 30 caught
      - 26
-     - 350 s
+     - 349 s
    * - ``mutants``, control logic
      - 20 of 20 caught
      - 14
@@ -310,13 +310,13 @@ that it ran.
    * - ``coverage``, lines
      - 99.5% (1,538 of 1,546)
      - 90%
-     - 125 s
+     - 119 s
    * - ``coverage``, branches
      - 99.2% (489 of 493)
      - 90%
      -
 
-The three checks run side by side, and the whole run took 352 s. The
+The three checks run side by side, and the whole run took 351 s. The
 landing checks run the same command.
 
 What is not covered
