@@ -3,9 +3,9 @@ Static IR drop at 1.25 times power on the placed design
 
 ``make ir`` was run on ``3_place.odb`` of the flow run that started from
 the RTL of commit ``0103e0e`` and the committed grid. No workload power
-exists before the final netlist, so the power
-came from the timer, with every input at 0.5 transitions per cycle, the
-rest propagated, ideal clocks and placement parasitics. Each SRAM carried
+exists before the final netlist, so the power came from the timer, with
+every input at 0.5 transitions per cycle, the rest propagated, ideal
+clocks and placement parasitics. Each SRAM carried
 3.5 mW on top of its Liberty power. The feed points were the 45 per rail of
 the sign-off configuration.
 
