@@ -1082,6 +1082,9 @@ module lunette_tb;
     end
     u_far.retry_ack_slot = 0;
 
+    // send a reserved class whose pair CRC matches
+    dut_error(3, "reserved class in a pair", crc_errors);
+
     // send control flits where they may not stand
     dut_error(4, "flipped ctl bit", crc_errors);
     dut_error(7, "control flit as the second of a pair", crc_errors);

@@ -1114,7 +1114,7 @@ module lunette_tb_far_end
       case (tx_inject)
         TX_FLIP_FRESH: hit = cur_group[k].fresh;
         TX_FLIP_NULL: hit = !f[CTL] && f[68:67] == VN_NULL;
-        TX_RESERVED_CLASS: hit = cur_group[k].fresh && !crc16;
+        TX_RESERVED_CLASS: hit = cur_group[k].fresh && (!crc16 || (k > 0 && cur_group[k - 1].first));
         TX_CTL_FLIP: hit = cur_group[k].fresh && (!crc16 || cur_group[k].first);
         TX_CTL_AT_SECOND: hit = crc16 && cur_group[k].pair && !cur_group[k].first && k > 0;
         TX_LOSE_RETRY_REQ: hit = f[CTL] && f[70:68] == RETRY_REQ;
@@ -1129,6 +1129,14 @@ module lunette_tb_far_end
         TX_RESERVED_CLASS: begin
           f[66:64] = 3'd6 + 3'($urandom_range(1));
           f[79:72] = crc8(f[71:0]);
+
+          // redo the pair CRC, so that only the class of the second flit is wrong
+          if (crc16) begin
+            logic [15:0] c;
+            c = crc16_pair(cur_group[k - 1].flit[71:0], f[71:0]);
+            cur_group[k - 1].flit[79:72] = c[15:8];
+            f[79:72] = c[7:0];
+          end
         end
         TX_CTL_FLIP: begin
           // the CRC-8 matches, so only the body CRC-16 can reject it
