@@ -108,7 +108,8 @@ Runs
      - 16-bit rolling mode. A far-end replay starting in slot 1, then
        straddling pairs at full rate with a receive latency bound of 8,
        idle cycles inside straddling pairs, replays of the block checked by
-       the far end's pair CRC, ``RETRY_ACK`` in slots 1 to 3, a flipped
+       the far end's pair CRC, ``RETRY_ACK`` in slots 1 to 3, a reserved
+       class in the second flit of a pair whose CRC matches, a flipped
        ``ctl`` bit whose CRC-8 matches, a control flit where a pair's
        second flit is due, lost acknowledges both ways, a long replay after
        a lost request and repeated errors.
@@ -285,7 +286,7 @@ Sign-off figures
 
 The figures below come from one run of ``signoff run
 signoff/lunette_ll.toml --only lock,design,bench,mutants,coverage`` on
-commit ``80122d3``, confined to three cores. That run passed every check
+commit ``bf575ea``, confined to three cores. That run passed every check
 that it ran.
 
 .. list-table::
@@ -298,25 +299,25 @@ that it ran.
    * - ``bench``
      - 12 of 12 runs pass
      - every run
-     - 116 s
+     - 137 s
    * - ``mutants``, all modules
      - 29 of 30 caught
      - 26
-     - 349 s
+     - 382 s
    * - ``mutants``, control logic
      - 20 of 20 caught
      - 14
      -
    * - ``coverage``, lines
-     - 99.5% (1,538 of 1,546)
+     - 99.7% (1,541 of 1,546)
      - 90%
-     - 119 s
+     - 139 s
    * - ``coverage``, branches
-     - 99.2% (489 of 493)
+     - 99.4% (490 of 493)
      - 90%
      -
 
-The three checks run side by side, and the whole run took 351 s. The
+The three checks run side by side, and the whole run took 384 s. The
 landing checks run the same command.
 
 What is not covered
@@ -329,10 +330,9 @@ What is not covered
   fault that BIST finds would hide faults of that macro's own BIST path.
   The pool-fail branch of the BIST compare is the only uncovered BIST
   branch.
-- The far end makes a reserved class only in the 8-bit mode, since its
-  injection does not redo the pair CRC, and it never sends a
-  ``RETRY_ACK`` with another number outside the discard window in the
-  16-bit mode. These two branches of the receive check stay uncovered.
+- The far end never sends a ``RETRY_ACK`` with another number outside
+  the discard window in the 16-bit mode, so that branch of the receive
+  check stays uncovered.
 - The bench holds ``scan_mode`` low, so the scan-mode bypass of the reset
   synchronizers is not reached.
 - The 16-bit counters are not driven to saturation.
