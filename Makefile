@@ -77,8 +77,8 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/lunette_ll/eco
 FINAL := $(ECO_RESULTS)
 
 eco: route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lunette_ll/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		LUNETTE_ECO_RESULTS=$(ECO_RESULTS)
+	LUNETTE_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lunette_ll/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco
 
 finish: eco
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds

@@ -290,4 +290,13 @@ Found during design
      - The shared 22-flit store stays; the specification states the
        full-pool case.
      - steering unit test ``full_pool_quarter``
-
+   * - D12
+     - After the clock tree, the clock gates of the staging entries and of
+       the VN0/VN1 queue rows are clocked about 200 ps ahead of the
+       registers that launch their enables, and the enables' logic (row-write
+       decision, arrival ranks, free-entry numbering) no longer fits. Slow
+       setup fell from -7 ps at placement to -226 ps on 2,595 ``ENA``
+       endpoints (run 07).
+     - Open. The enables must come from registered state or be decided a
+       cycle earlier. Cloning the gates beside their registers did not help.
+     - run 07; ``make clock-skew``; sign-off ``slack``

@@ -59,7 +59,7 @@ export PRE_DETAIL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_check.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT = 100
+export TNS_END_PERCENT = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -76,3 +76,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 
 # Routing and finishing
 export PRE_FINAL_REPORT_TCL = $(LUNETTE_FLOW)/lunette_ll/final_rc.tcl
+# Timing is repaired after the tree and again by the ECO on extracted
+# wires. Repair on global-route estimates is left out, since an open-ended
+# pass over the clock gate enables would hold up routing for an hour.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -123,7 +123,11 @@ foreach corner {slow fast} {
 }
 
 # Repair setup and hold on the propagated clocks
-repair_timing_helper
+# Setup repair stops after 600 moves. Most failing endpoints are clock
+# gate enables that lose the gate's early clock, which sizing recovers only
+# a picosecond at a time, and an open-ended pass over them ran past an hour.
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 600 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

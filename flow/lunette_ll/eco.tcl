@@ -45,7 +45,8 @@ if { $worst < 0.0 } {
   }
 
   global_route -start_incremental
-  repair_timing -setup -hold -setup_margin 2 -hold_margin 4 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 2 -repair_tns 10 -max_iterations 300 -verbose
+  repair_timing -hold -hold_margin 4 -verbose
 
   # Legalize the new cells only
   set locked {}
