@@ -951,6 +951,19 @@ module lunette_tb;
     wait_injected("lost acknowledge");
     link_wait(300);
 
+    // Answer the block's request only when its timer repeats it, and then
+    // answer both. The second RETRY_ACK follows replayed flits already
+    // taken, so it is a receive error outside the discard window.
+    $display("replay8: both requests of a timer repeat answered");
+    u_far.slow_answer = 1'b1;
+    u_far.tx_inject = 1;
+    wait_injected("error answered late");
+    crc_errors += 2;
+    link_wait(350);
+    if (u_far.slow_answer) begin
+      tb_error("replay8: the block never repeated the request that the far end held");
+    end
+
     // lose the far end's retry request
     $display("replay8: lost RETRY_REQ of the far end");
     u_far.rx_inject = 1;

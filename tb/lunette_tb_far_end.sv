@@ -97,6 +97,7 @@ module lunette_tb_far_end
   bit         bad_init_crc8 = 1'b0;
   bit         lose_seen_init = 1'b0;
   int         sprinkle_period = 0;
+  bit         slow_answer = 1'b0;
   int         sprinkle_types [$];
 
   // applied configuration
@@ -138,6 +139,10 @@ module lunette_tb_far_end
   bit          tx_pair_open;
   bit          retry_req_pending;
   bit          bad_req_pending;
+  bit          held_request;
+  logic [11:0] held_from;
+  int          second_answer_at;
+  logic [11:0] second_from;
 
   // returns owed to the other end
   int          owed_ack;
@@ -271,6 +276,8 @@ module lunette_tb_far_end
     replay_pending = 1'b0;
     replay_active = 1'b0;
     bad_req_pending = 1'b0;
+    held_request = 1'b0;
+    second_answer_at = -1;
   endfunction
 
   function automatic void push_sent(input logic [71:0] payload);
@@ -306,6 +313,8 @@ module lunette_tb_far_end
 
   function automatic void enter_init();
     flush_pipeline();
+    held_request = 1'b0;
+    second_answer_at = -1;
     state = S_INIT;
     own_seen = 1'b0;
     sent_seen = 1'b0;
@@ -327,6 +336,8 @@ module lunette_tb_far_end
   // down, with the lanes quiet before link init
   function automatic void go_quiet();
     flush_pipeline();
+    held_request = 1'b0;
+    second_answer_at = -1;
     state = S_DOWN;
     quiet_left = QUIET_CYCLES;
     replay_pending = 1'b0;
@@ -509,7 +520,21 @@ module lunette_tb_far_end
           end
           peer_timer_armed = 1'b0;
         end
-        if (12'(x[11:0] - ack_ptr) <= 12'(tx_seq - ack_ptr)) begin
+        // A slow answer holds the first request until the retry timer repeats
+        // it, then answers both, two cycles apart.
+        if (12'(x[11:0] - ack_ptr) <= 12'(tx_seq - ack_ptr) && slow_answer && !held_request) begin
+          held_request = 1'b1;
+          held_from = x[11:0];
+          $display("far end: holding RETRY_REQ(%0d) @%0t", x[11:0], $time);
+        end else if (12'(x[11:0] - ack_ptr) <= 12'(tx_seq - ack_ptr) && held_request) begin
+          held_request = 1'b0;
+          slow_answer = 1'b0;
+          replay_pending = 1'b1;
+          replay_from = held_from;
+          second_from = x[11:0];
+          second_answer_at = int'(cycle) + 2;
+          peer_timer_from = int'(cycle);
+        end else if (12'(x[11:0] - ack_ptr) <= 12'(tx_seq - ack_ptr)) begin
           replay_pending = 1'b1;
           replay_from = x[11:0];
           peer_timer_from = int'(cycle);
@@ -1294,6 +1319,15 @@ module lunette_tb_far_end
 
       receive_cycle();
       release_credits();
+
+      // answer a held request a second time
+      if (second_answer_at >= 0 && int'(cycle) >= second_answer_at) begin
+        second_answer_at = -1;
+        if (state == S_UP) begin
+          replay_pending = 1'b1;
+          replay_from = second_from;
+        end
+      end
 
       // retry timer
       if (state == S_UP && discard && req_in_flight && int'(cycle) - req_sent_at >= RETRY_TIMEOUT) begin
