@@ -76,6 +76,6 @@ A missing tool, Liberty file or database also makes each of them fail.
 
 The IR script also stopped on ``3_3_place_gp.odb``, where the solver's own
 connectivity check fails before legalization (``PSM-0069``). Its check that
-every instance with power reaches the grid was seen to fail only on the
-platform's stock gcd design, whose resized buffers had open supply pins
-(``86 instances that draw 0.0004011 W are not on the grid``).
+every instance with power reaches the grid failed on ``4_1_cts_tree.odb``,
+whose new clock buffers are not yet on the supply nets (``3262 instances
+that draw 0.01287 W are not on the grid``).
