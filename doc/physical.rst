@@ -525,7 +525,7 @@ recorded figure is the solve at 1.25 times.
    * - Corner
      - typical (0.7 V, 25 C), where sign-off measures power and drop; ``IR_CORNER=slow`` gives 0.63 V at 100 C
    * - Power
-     - sign-off's ``power/instances.tsv`` named in ``IR_POWER``, or else the timer's power with every input at ``IR_ACTIVITY`` transitions per cycle (0.5) and the rest propagated
+     - the table that sign-off's power check leaves in ``build/signoff/lunette_ll/power/instances.tsv``, or another named in ``IR_POWER``, or else the timer's power with every input at ``IR_ACTIVITY`` transitions per cycle (0.5) and the rest propagated
    * - SRAM power
      - 3.5 mW for each SRAM on top of its Liberty power, from the sign-off limits, as sign-off adds it
    * - Layer resistance
@@ -537,7 +537,10 @@ recorded figure is the solve at 1.25 times.
 
 Results are written to ``build/ir/``: ``ir_summary.tsv`` with the power,
 worst drop, its instance and place and the verdict per rail and scale, the
-voltage of every instance pin per rail and scale, and the logs. Every
+voltage of every instance pin per rail and scale, and the logs. Sign-off
+empties its folder at each run, so you run ``make ir`` after the sign-off
+run on the same final database. The script stops when the table does not
+list exactly the instances of the database. Every
 figure rests on the SRAM power estimate, so it is an estimate. The figure
 for the specification needs the workload's power, which only sign-off's
 power check on the final netlist gives. A figure from the stand-in activity

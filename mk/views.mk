@@ -10,7 +10,7 @@ IR_DB ?= $(VIEWS_DB)
 IR_CORNER ?= typical
 IR_SCALE ?= 1.25
 IR_ACTIVITY ?= 0.5
-IR_POWER ?=
+IR_POWER ?= $(wildcard build/signoff/lunette_ll/power/instances.tsv)
 IR_SPEF ?= $(if $(filter $(VIEWS_DB),$(IR_DB)),$(VIEWS)/lunette_ll_slow.spef)
 
 # Settings of the flow, asked of ORFS so that the views use its libraries
