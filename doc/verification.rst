@@ -96,8 +96,10 @@ Runs
        control flits, a reserved class, a flipped ``ctl`` bit, a reserved
        control type, non-zero control header bits, errors on the block's
        own flits, the block's ``RETRY_REQ`` lost (its timer must repeat it
-       after 128 cycles), the far end's ``RETRY_ACK`` lost, the far end's
-       own request lost, the block's ``RETRY_ACK`` lost, replays of exactly
+       after 128 cycles), a request that the far end answers only when the
+       timer repeats it, and then answers twice, so that the second
+       ``RETRY_ACK`` is an error outside the discard window, the far
+       end's ``RETRY_ACK`` lost, the far end's own request lost, the block's ``RETRY_ACK`` lost, replays of exactly
        1, 2, 3 and 5 entries, an ``INIT`` with a broken CRC-16 and one with a
        broken CRC-8 in each slot (which must not take the link down) and an invalid ``RETRY_REQ``. Empty replays
        in both directions with one-way traffic. Then 24 errors both ways at
@@ -286,7 +288,7 @@ Sign-off figures
 
 The figures below come from one run of ``signoff run
 signoff/lunette_ll.toml --only lock,design,bench,mutants,coverage`` on
-commit ``bf575ea``, confined to three cores. That run passed every check
+commit ``bf5296d``, confined to three cores. That run passed every check
 that it ran.
 
 .. list-table::
@@ -299,26 +301,27 @@ that it ran.
    * - ``bench``
      - 12 of 12 runs pass
      - every run
-     - 137 s
+     - 173 s
    * - ``mutants``, all modules
      - 29 of 30 caught
      - 26
-     - 382 s
+     - 391 s
    * - ``mutants``, control logic
      - 20 of 20 caught
      - 14
      -
    * - ``coverage``, lines
-     - 99.7% (1,541 of 1,546)
+     - 99.9% (1,544 of 1,546)
      - 90%
-     - 139 s
+     - 177 s
    * - ``coverage``, branches
-     - 99.4% (490 of 493)
+     - 99.6% (491 of 493)
      - 90%
      -
 
-The three checks run side by side, and the whole run took 384 s. The
-landing checks run the same command.
+The three checks run side by side, and the whole run took 393 s. Most of
+the bench time is the Verilator build, and the twelve runs simulate for
+2.6 s together. The landing checks run the same command.
 
 What is not covered
 -------------------
@@ -328,13 +331,10 @@ What is not covered
   early with the same value, and no port changes.
 - BIST never finds a fault in a pool macro, because a pool macro with a
   fault that BIST finds would hide faults of that macro's own BIST path.
-  The pool-fail branch of the BIST compare is the only uncovered BIST
-  branch.
-- The far end never sends a ``RETRY_ACK`` with another number outside
-  the discard window in the 16-bit mode, so that branch of the receive
-  check stays uncovered.
+  The pool-fail branch of the BIST compare stays uncovered.
 - The bench holds ``scan_mode`` low, so the scan-mode bypass of the reset
-  synchronizers is not reached.
+  synchronizers is not reached. With the pool-fail branch it is all that
+  coverage leaves.
 - The 16-bit counters are not driven to saturation.
 - Verilator has no unknown values, so the check for unknown control
   outputs only acts in a four-state simulator.
