@@ -132,7 +132,7 @@ check-floorplan:
 
 # Landing checks
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory global-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
