@@ -120,8 +120,16 @@ model:
 	model/murphi/run_models.sh
 
 # Sign-off
+# Build everything, then run sign-off, the own checks and the views, and
+# fail at the end if any of them failed
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	for target in own-checks views ir; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 early:
 	test -f $(EARLY_DB) || { echo "early: $(EARLY_DB) is missing, run make global-place first"; exit 1; }
