@@ -543,8 +543,9 @@ run on the same final database. The script stops when the table does not
 list exactly the instances of the database. Every
 figure rests on the SRAM power estimate, so it is an estimate. The figure
 for the specification needs the workload's power, which only sign-off's
-power check on the final netlist gives. A figure from the stand-in activity
-only shows where the grid is weak, because the propagated activity grows
+power check on the final netlist gives, and a run without that table
+always ends in FAIL. A figure from the stand-in activity only shows where
+the grid is weak, because the propagated activity grows
 through the CRC XOR trees to well above one transition a cycle. Note that
 the sign-off command's drop check takes its own layer resistances, about
 0.4 ohm a square on M8 and M9 against 0.336 and 0.356 here, so its figure

@@ -177,7 +177,14 @@ def main():
             if drops["1"] > 0:
                 print(f"ir_drop: {net} drop ratio x{scales[1]} / x1 = {drops[scales[1]] / drops['1']:.4f}")
     print(f"ir_drop: summary in {summary}")
-    print(f"ir_drop: {'FAIL' if failures else 'PASS'} on {args.db}")
+
+    # Judge only the workload's power
+    # A figure from the stand-in activity shows where the grid is weak, but it
+    # is not the specification's figure, so it never passes.
+    if not args.power_table:
+        print(f"ir_drop: FAIL on {args.db}, since the power is the stand-in and not the workload's (no sign-off power table)")
+        sys.exit(1)
+    print(f"ir_drop: {'FAIL' if failures else 'PASS'} on {args.db}, an estimate since it rests on the SRAM power figure")
     sys.exit(1 if failures else 0)
 
 
