@@ -73,6 +73,11 @@ a bad input as well, and each failed with a non-zero exit.
        ``ir_drop: FAIL  ir_solve stopped with exit code 1``
 
 A missing tool, Liberty file or database also makes each of them fail.
+On ``4_cts.odb`` the floorplan check first failed 16 chains that the scan
+shift simulation passed, because its walk from one SI pin to the next gave
+up after six cells and hold repair had put six buffers after
+``scan_in[6]`` alone. With a deeper walk it gives 0 failed there, and
+still 0 failed on ``3_3_place_gp.odb`` with ``--starting``.
 
 The IR script also stopped on ``3_3_place_gp.odb``, where the solver's own
 connectivity check fails before legalization (``PSM-0069``). Its check that

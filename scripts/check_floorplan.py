@@ -88,7 +88,8 @@ def clock_root(net, roots):
 def next_hop(net, out_port):
     """The next scan flop or the scan output behind a net, past buffers"""
     nets = [net]
-    for _ in range(6):
+    # Hold repair strings buffers ahead of SI pins (six after scan_in[6] on 4_cts.odb).
+    for _ in range(32):
         onward = []
         for current in nets:
             if any(term.getName() == out_port for term in current.getBTerms()):
