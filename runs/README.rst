@@ -22,5 +22,7 @@ decided something has a record:
      - first complete placement and the worst paths for the RTL
    * - ``06_checks_on_bad_input.rst``
      - each of the flow's own checks seen to fail once
-   * - ``07_ir_on_placement.rst``
+   * - ``07_first_clock_tree.rst``
+     - SRAM clocks hang on free register leaves, timing repair after the tree is bounded, and the clock gate enables need an RTL change
+   * - ``08_ir_on_placement.rst``
      - the grid is not expected to hold 3% per rail at 1.25 times power, pending the workload's power

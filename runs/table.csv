@@ -4,3 +4,5 @@ run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gp_overflow,drc_count,ar
 03,global placement (failed check),,,,,,,same 8 endpoints; open QN was not the cause
 04,detailed placement (stopped),-674.0,-8316377.0,,0.195,,21909,setup from scan_en and scan ports against the crossing bound
 05,detailed placement,-4.4,-15.0,-8.4,0.195,,21920,first full placement; 118452 instances; 56% utilization
+06,detailed placement,-7.1,-18.9,-7.1,0.194,,21860,same RTL and flow as run 05 in a new build folder; 117868 standard cells; hold at the fast corner with ideal clocks
+07,clock tree,-105.3,-39248.0,4.1,,,22741,"second tree: SRAM clocks on free leaves; setup repair bounded; 15,612 hold buffers; 136,754 cells, SLVT 3.1%; hold is the worst corner (fast)"
