@@ -78,5 +78,43 @@ its valid bit waiting for the decision, or to register the write selects a
 cycle earlier. This is entered in the review table and is the first RTL
 change after this pass.
 
-Not measured here: the insertion delay and skew with routed wires, which
-``make clock-skew`` reports on the final database.
+Repair and the tree as kept
+---------------------------
+
+An open-ended setup repair on these endpoints went on for over an hour at
+about a picosecond per ten moves, so it was stopped twice. In the kept run
+setup repair stops after its move limit, and hold repair uses a margin of
+5 ps, since a margin of 20 ps had found 15,596 failing endpoints, nearly
+every scan hop among them. The kept tree (table row 07)::
+
+    After repair, corner slow: setup WNS -105.3 ps, TNS -39248.0 ps, hold WNS 6.5 ps
+    After repair, corner fast: setup WNS 164.4 ps, TNS 0.0 ps, hold WNS 4.1 ps
+    Inserted 15612 hold buffers.
+    Vt mix: 136754 cells, LVT 96.9%, SLVT 3.1%, RVT 0.0%
+
+``make clock-skew`` on ``4_cts.odb``, with placement parasitics, clock
+wires estimated on M5 as the tree step assumes, and the 5% late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``link_clk`` insertion, max and mean
+     - ``link_clk`` skew
+     - ``fab_clk`` skew
+   * - SS
+     - 520 ps, 421 ps
+     - 159 ps
+     - 35 ps
+   * - FF
+     - 360 ps, 280 ps
+     - 113 ps
+     - 33 ps
+
+Both the 350 ps insertion limit and the 80 ps skew limit are missed at SS.
+Even the earliest register is clocked 361 ps after the port, so the whole
+tree is too deep, not a few branches. The tree builder puts 10 registers
+in a leaf cluster and balances every gated subtree by delay buffers on the
+free branch (three BUFx24 of about 35 ps each), and the port's own driver
+adds about 50 ps. A designed trunk with larger leaf clusters, and the
+gate enables of D12, are the next clock work.
