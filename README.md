@@ -11,9 +11,11 @@ back through its own lane map. It is one flat ASAP7 block, `lunette_ll`,
 with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
-**The block is not signed off.** It has been taken through placement
-only; the clock tree, routing, GDS and a whole sign-off run are still to
-come. See Status below.
+**The block is not signed off.** It has been taken through placement and
+the clock tree; routing, the GDS and a whole sign-off run follow from the
+same flow (`make signoff`). The clock tree misses its insertion and skew
+limits, and slow-corner setup misses by about 105 ps at the clock gates'
+enables, which needs an RTL change (review table, D12). See Status below.
 
 ![Placed layout](runs/layout_placed.png)
 
@@ -27,53 +29,63 @@ the flat netlist does not keep.
 ## Targets and results
 
 Figures name their source. "bench" is `signoff run signoff/lunette_ll.toml
---only lock,design,bench` on commit `3363edd` plus the power-window name fix
-(verdict PARTIAL, bench OPEN with one listed miss). "run 05" is the flow
-through detailed placement (`runs/table.csv`), on the same RTL.
+--only lock,design,bench,mutants,coverage` on commit `bf5296d` (verdict
+PARTIAL, every check that ran passed). Runs 06 and 07 are the flow through
+placement and the clock tree on the RTL of commit `0103e0e`, which is
+unchanged since (`runs/table.csv`). Clock figures are from `make
+clock-skew` on the tree of run 07 with placement parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Link clock, SS | 0.941 ns | placed WNS -4.4 ps, TNS -15.0 ps (target: within 47 ps) | run 05, placement parasitics, ideal clock |
-| Fast corner setup | met | WNS +178 ps | run 05 |
-| Hold | met | -4.1 ps slow, -8.4 ps fast, before the tree and hold repair | run 05 |
+| Link clock, SS | 0.941 ns | placed WNS -7.1 ps; after the tree -105.3 ps, TNS -39.2 ns | runs 06, 07 |
+| Fast corner setup | met | +164.4 ps | run 07 |
+| Hold | met | +6.5 ps slow, +4.1 ps fast after 15,612 hold buffers | run 07 |
+| Link-clock insertion | at most 350 ps | 520 ps max, 421 ps mean at SS; 360 ps max at FF | run 07 |
+| Link-clock skew | within 80 ps | 159 ps at SS, 113 ps at FF | run 07 |
 | Full-width throughput | 4 flits/cycle each way | 4.000 rx, 4.000 tx | bench `workload` |
 | Half, quarter width | 2 and 1 flits/cycle | 2.000 / 2.000, 1.000 / 1.000 | bench `half`, `quarter` |
 | Receive latency | at most 8 cycles | 6 | bench `workload` |
 | Transmit latency | at most 8 cycles | 6 full, 6 half, 6 quarter | bench |
-| Instances | about 50,000 | 118,452 placed (112,195 at synthesis) | run 05; see Status |
-| Starting utilization | 54%, 2:1 die | 54.4%, 286.20 x 143.10 um | run 05 |
-| SLVT share | at most 25% | 0.8% | run 05 |
-| Clock insertion, skew | 350 ps, 80 ps | not built yet | |
-| Static IR drop | 2.4% per rail at workload power | not run yet | |
-| Sign-off | SIGNOFF PASS at SS and FF, both modes | not run beyond lock, design and bench | |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | bench |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | bench |
+| Instances | about 50,000 | 117,868 cells placed, 136,754 after the tree | runs 06, 07; see Status |
+| Starting utilization | 54%, 2:1 die | 54.4%, 286.20 x 143.10 um | run 06 |
+| SLVT share | at most 25% | 3.1% | run 07 |
+| Static IR drop | 3% per rail at 1.25 times peak power | 19.0% VDD, 16.2% VSS with a stand-in activity on the placed design (estimate) | `runs/08_ir_on_placement.rst` |
+| Scan shift | every chain | 32 of 32 chains pass on the tree database | `make scan-shift` |
+| Sign-off | SIGNOFF PASS at SS and FF, both modes | not yet run whole | |
 
 ## Status
 
 Landed: the specification, interface, microarchitecture and review table
 in `doc/`; Murphi models of the link protocol and of the transmit credit
-and retry pipeline (`make model`), whose ten findings are folded into the
-specification; a Python reference model; the full RTL at
-`VN_QUEUE_DEPTH` = 8 with unit tests under `tests/unit/`; the
-self-checking bench (twelve runs, 3.3 s together); constraints for both
-modes; and a flow through detailed placement on the designed floorplan,
-with its checks.
+and retry pipeline (`make model`); a Python reference model; the full RTL
+at `VN_QUEUE_DEPTH` = 8 with unit tests under `tests/unit/`; the
+self-checking bench (twelve runs, all passing, mutants and coverage over
+their bars and in CI); constraints for both modes; the flow through
+placement, clock tree, routing, a routed ECO stage and finishing; the
+project's own checks (`make own-checks`) and the hand-off views (`make
+views`, `make ir`).
 
 Open, each with its reason:
 
-- `reset_link` fails in the bench (listed in `tb/pending`). After the far
-  end's own link reset the bench sees flits that it sent before the reset
-  delivered afterwards. A probe of the steering unit showed the pool
-  emptied at the state reset (126 free rows), so the fault may lie in the
-  bench's bookkeeping rather than the RTL. This is not settled.
-- Mutants: 25 of 30 caught in a trial run (26 needed), so mutants are not
-  yet in CI. Coverage is not yet measured.
-- Size: 118,452 placed instances against the estimate of about 50,000, at
-  the smallest queue depth. Receive steering alone maps to about 68,700
-  cells, mostly the shared 22-flit staging store (28,400) and the twelve
-  VN0/VN1 queues (24,000). A per-class store was tried and was either
-  unsafe (12 flits) or larger (20 flits); see the review table, D11.
-- Clock tree, routing, GDS, hand-off views, power and IR, the scan shift
-  simulation and a whole sign-off run are not done.
+- Clock gate enables (review table, D12). The tree clocks the gates of the
+  staging entries and the VN0/VN1 queue rows about 200 ps before the
+  registers that launch their enables, and the enables' logic does not fit
+  in what is left. Slow setup is -105 ps after bounded repair. The enables
+  must come from registered state; this RTL change is the next step.
+- Clock tree. Insertion 520 ps and skew 159 ps at SS against 350 ps and
+  80 ps. The stock tree builder's depth and its balancing of the gated
+  subtrees cause it (`runs/07_first_clock_tree.rst`).
+- Static IR drop. With a stand-in activity the placed design drops 19% on
+  VDD at 1.25 times power. The figure from the workload's power awaits the
+  final netlist, and the grid will likely need denser straps.
+- Size: 117,868 placed cells against the estimate of about 50,000, at the
+  smallest queue depth. Receive steering alone maps to about 68,700 cells,
+  mostly the shared 22-flit staging store and the twelve VN0/VN1 queues.
+  Sign-off's size check fails on it.
+- A whole sign-off run, the GDS and the hand-off views on the final
+  database are not yet recorded.
 
 RTL freeze is not declared.
 
@@ -87,11 +99,13 @@ project's sign-off and the only source of a SIGNOFF PASS.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: sign-off of lock, design and bench, the flow through global placement, the early sign-off checks and the floorplan check |
+| `bash .ci/run` | the landing checks: sign-off of lock, design, bench, mutants and coverage beside the flow through global placement, then the early sign-off checks and the floorplan check |
 | `make bench` | the testbench, all twelve runs, with Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan and placement |
-| `make signoff` | every stage and the whole sign-off run |
+| `make signoff` | every stage to the GDS, the whole sign-off run, the own checks, the views and the scaled IR |
+| `make own-checks` | scan shift, four-state reset check, SLVT share, clock insertion and skew, floorplan targets on the final database |
+| `make views`, `make ir` | hand-off views under `build/views`, IR drop at 1.25 times power |
 
 The test command is `bash .ci/run`.
 
