@@ -83,7 +83,7 @@ Open, each with its reason:
 - Size: 117,868 placed cells against the estimate of about 50,000, at the
   smallest queue depth. Receive steering alone maps to about 68,700 cells,
   mostly the shared 22-flit staging store and the twelve VN0/VN1 queues.
-  Sign-off's size check fails on it.
+  Sign-off's size check passes (112,180 synthesized cells).
 - A whole sign-off run, the GDS and the hand-off views on the final
   database are not yet recorded.
 
