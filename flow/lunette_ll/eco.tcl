@@ -8,8 +8,8 @@ set eco_results $::env(LUNETTE_ECO_RESULTS)
 file mkdir $eco_results
 
 # Time the routed wires
+define_process_corner -ext_model_index 0 X
 proc lunette_extract {} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(LUNETTE_ECO_RESULTS)/eco.spef
   write_spef $spef
@@ -89,6 +89,7 @@ if { $worst < 0.0 } {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  check_antennas -report_file $eco_results/eco_antennas.log
 
   lunette_extract
   lunette_slacks "After the ECO"
