@@ -19,25 +19,26 @@ proc lunette_extract {} {
 }
 
 proc lunette_slacks {label} {
-  set worst 0.0
+  set worst_hold 0.0
   foreach corner {slow fast} {
     set setup [sta::worst_slack -corner $corner -max]
     set hold [sta::worst_slack -corner $corner -min]
     puts [format "%s, corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
       $setup [sta::total_negative_slack -corner $corner -max] $hold [sta::total_negative_slack -corner $corner -min]]
-    set worst [expr { min($worst, $setup, $hold) }]
+    set worst_hold [expr { min($worst_hold, $hold) }]
   }
-  return $worst
+  return $worst_hold
 }
 
 lunette_extract
-set worst [lunette_slacks "Routed"]
+set worst_hold [lunette_slacks "Routed"]
 
-# Repair what remains
-# Fillers come out so that new and resized cells find room. Every cell that
-# was placed keeps its place, and only the nets of cells that changed are
-# routed again.
-if { $worst < 0.0 } {
+# Repair the hold misses that routing left
+# Setup is not repaired here. Its misses are the clock gate enables, which
+# sizing cannot recover and the RTL must fix. Fillers come out so that new
+# cells find room, every placed cell keeps its place, and only the nets of
+# cells that changed are routed again.
+if { $worst_hold < 0.0 } {
   remove_fillers
   set before [dict create]
   foreach inst [[lunette_block] getInsts] {
@@ -45,7 +46,6 @@ if { $worst < 0.0 } {
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin 2 -repair_tns 10 -max_iterations 300 -verbose
   repair_timing -hold -hold_margin 4 -verbose
 
   # Legalize the new cells only
