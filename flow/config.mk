@@ -57,7 +57,7 @@ export POST_GLOBAL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/scan_stitch.tcl
 export POST_RESIZE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_check.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 10
 

@@ -123,10 +123,10 @@ foreach corner {slow fast} {
 }
 
 # Repair setup and hold on the propagated clocks
-# Setup repair stops after 600 moves. Most failing endpoints are clock
+# Setup repair stops after 300 moves. Most failing endpoints are clock
 # gate enables that lose the gate's early clock, which sizing recovers only
 # a picosecond at a time, and an open-ended pass over them ran past an hour.
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 600 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
