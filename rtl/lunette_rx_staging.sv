@@ -28,7 +28,10 @@ module lunette_rx_staging
   output logic [5:0][4:0]  class_count
 );
 
-  localparam int ENTRIES = 22;
+  // Arrivals of a row-write cycle go to free entries and never to the four
+  // entries being written, so each entry's gate enable is its own valid bit.
+  // At most 22 flits are staged, so 26 entries leave four free in every cycle.
+  localparam int ENTRIES = 26;
 
   // Each entry carries a tag that counts flits of its class in arrival
   // order. Its rank within the class is the tag less the class head tag, so
@@ -64,7 +67,8 @@ module lunette_rx_staging
   logic [1:0]                free_order [ENTRIES];
 
   // entry loads
-  logic [ENTRIES-1:0]        target;
+  logic                      arrival_any;
+  logic [ENTRIES-1:0]        entry_open;
   logic [1:0]                slot [ENTRIES];
   logic [ENTRIES-1:0]        load;
   logic [ENTRIES-1:0]        load_stored;
@@ -193,16 +197,16 @@ module lunette_rx_staging
     end
   end
 
-  // Arrivals reuse the four entries of a row being written. Without a row
-  // write every class holds at most three flits, or no pool row is free, and
-  // either way at least four entries are free. An entry takes its arrival
-  // even when the flit bypasses, and only its valid bit waits for that
-  // decision, which keeps the clock gate enable early.
+  // Clock every free entry while VNA flits arrive, whether or not it is given
+  // one. Only the valid bit waits for the free numbering and the bypass
+  // decision, which keeps those off the gate enable.
+  assign arrival_any = |arrival_valid;
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      target[e] = write_request ? write_hit[e] : free_target[e];
-      slot[e] = write_request ? rank[e][1:0] : free_order[e];
-      load[e] = target[e] && rank_valid[slot[e]];
+      entry_open[e] = !valid[e] && arrival_any;
+      slot[e] = free_order[e];
+      load[e] = free_target[e] && rank_valid[slot[e]];
       load_stored[e] = rank_stored[slot[e]];
     end
   end
@@ -210,7 +214,7 @@ module lunette_rx_staging
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     lunette_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[e]),
+      .enable      (entry_open[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[e])
     );
@@ -279,7 +283,7 @@ module lunette_rx_staging
 
   // check capacity and exclusive use of each class
   no_overflow: assert property (@(posedge clk) disable iff (rst || clear)
-    write_request || ($countones(arrival_valid & arrival_stored) <= $countones(~valid)));
+    $countones(arrival_valid) <= $countones(~valid));
   read_not_written: assert property (@(posedge clk) disable iff (rst || clear)
     !(write_request && |(read_grant & winner) && (read_count != 3'd0)));
   remove_or_bypass: assert property (@(posedge clk) disable iff (rst || clear)

@@ -49,17 +49,18 @@ module lunette_rx_vn_queue
     return (row == ROW_BITS'(ROWS - 1)) ? '0 : row + 1'b1;
   endfunction
 
-  // route each arrival to its bank
+  // Route each arrival to its bank. A bypassed arrival is written too,
+  // since only an empty queue bypasses and the pointers step past its entry,
+  // which keeps the bypass decision off the gate enables.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_data[b] = '0;
-      bank_load[b] = 1'b0;
       for (int j = 0; j < 4; j++) begin
         if (arrival_hit[j] && (2'(write_bank + arrival_index[j]) == 2'(b))) begin
           bank_data[b] = bank_data[b] | arrival_body[j];
-          bank_load[b] = bank_load[b] | arrival_stored[j];
         end
       end
+      bank_load[b] = {1'b0, 2'(2'(b) - write_bank)} < arrivals;
       load_row[b] = (2'(b) < write_bank) ? step_row(write_row) : write_row;
       head_row[b] = (2'(b) < read_bank) ? step_row(read_row) : read_row;
     end
