@@ -89,6 +89,8 @@ module lunette_rx_output
   logic [3:0]        next_valid;
   logic [68:0]       next_flit [4];
   logic [2:0]        release_count [18];
+  logic              arrival_any;
+  logic [3:0]        slot_open;
   logic [2:0]        next_vna_release;
   logic [35:0]       next_vn_release;
   logic [71:0]       arrival_word [4];
@@ -317,13 +319,25 @@ module lunette_rx_output
     end
   end
 
+  // Open a slot register in every cycle that may fill it, from registered
+  // state and the presence of arrivals. Only pl_rx_valid waits for the
+  // bypass decision, so a slot that is not valid may show a stale or unused
+  // payload.
+  assign arrival_any = |arrival_stream;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      slot_open[m] = row_valid ? pool_valid[m] : ((3'(m) < planned_count) || ((3'(m) < width_count) && arrival_any));
+    end
+  end
+
   for (genvar m = 0; m < 4; m++) begin : g_slot
     logic        slot_clock;
     logic [68:0] flit_q;
 
     lunette_clock_gate u_gate (
       .clk         (clk),
-      .enable      (next_valid[m]),
+      .enable      (slot_open[m]),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
@@ -335,7 +349,9 @@ module lunette_rx_output
     assign pl_rx_flit[72*m +: 72] = {3'b000, flit_q};
   end
 
-  // check the width limit
+  // check the width limit and the slot enables
+  slot_open_cover: assert property (@(posedge clk) disable iff (rst || clear)
+    (next_valid & ~slot_open) == 4'd0);
   width_limit: assert property (@(posedge clk) disable iff (rst || clear)
     row_valid || ({1'b0, stored_count} + 4'($countones(bypass)) <= {1'b0, width_count}));
 
