@@ -36,6 +36,7 @@ module lunette_rx_vn_queue
   logic [3:0][63:0]         bank_data;
   logic [3:0]               bank_load;
   logic [2:0]               arrivals;
+  logic [3:0]               arrivals_above;
   logic [2:0]               stored;
   logic [2:0]               bypassed;
   logic [2:0]               read_advance;
@@ -53,6 +54,7 @@ module lunette_rx_vn_queue
   // since only an empty queue bypasses and the pointers step past its entry,
   // which keeps the bypass decision off the gate enables.
   always_comb begin
+    arrivals_above = count_thermometer(arrival_hit);
     for (int b = 0; b < 4; b++) begin
       bank_data[b] = '0;
       for (int j = 0; j < 4; j++) begin
@@ -60,7 +62,7 @@ module lunette_rx_vn_queue
           bank_data[b] = bank_data[b] | arrival_body[j];
         end
       end
-      bank_load[b] = {1'b0, 2'(2'(b) - write_bank)} < arrivals;
+      bank_load[b] = arrivals_above[2'(2'(b) - write_bank)];
       load_row[b] = (2'(b) < write_bank) ? step_row(write_row) : write_row;
       head_row[b] = (2'(b) < read_bank) ? step_row(read_row) : read_row;
     end
