@@ -87,6 +87,7 @@ module lunette_retry_buffer
   // never writes the same position in both rows.
   logic [11:0]            write_seq;
   logic [7:0]             staging_load;
+  logic [7:0]             protocol_above;
   logic [3:0][71:0]       position_payload;
   logic [3:0][7:0]        position_parity;
   logic [ENTRY_BITS-1:0]  staging_entry [8];
@@ -96,7 +97,6 @@ module lunette_retry_buffer
 
   always_comb begin
     logic [9:0] seq;
-    staging_load = '0;
     position_payload = '0;
     row_complete = 1'b0;
     row_complete_row = '0;
@@ -104,7 +104,6 @@ module lunette_retry_buffer
     for (int i = 0; i < SLOTS; i++) begin
       seq = write_seq[9:0] + 10'(assembled_rank[i]);
       if (assembled_protocol[i]) begin
-        staging_load[seq[2:0]] = 1'b1;
         position_payload[seq[1:0]] = assembled_flit[i];
         if (seq[1:0] == 2'd3) begin
           row_complete = 1'b1;
@@ -115,6 +114,15 @@ module lunette_retry_buffer
     end
     for (int k = 0; k < 4; k++) begin
       position_parity[k] = parity8(position_payload[k]);
+    end
+  end
+
+  // The flits of a group fill consecutive entries from write_seq, so each
+  // entry's load is a count compare that stays clear of the sequence adders.
+  always_comb begin
+    protocol_above = {4'b0000, count_thermometer(assembled_protocol)};
+    for (int e = 0; e < 8; e++) begin
+      staging_load[e] = protocol_above[3'(3'(e) - write_seq[2:0])];
     end
   end
 
@@ -169,6 +177,9 @@ module lunette_retry_buffer
 
   replay_state_t replay_state;
   logic [11:0]   replay_start;
+  logic [11:0]   replay_start_q;
+  logic [11:0]   request_seq;
+  logic          request_taken;
   logic          request_valid;
   logic          drained;
   logic          row_write_pending;
@@ -206,7 +217,6 @@ module lunette_retry_buffer
   // again in full once it fills.
   always_comb begin
     issue_last = issue_base[9:0] + 10'(slots_per_cycle) - 10'd1;
-    issue_row = 8'(issue_last >> 2);
     issue_has_entry = issue_first ? (slots_per_cycle != 3'd1 && issue_remaining > 11'd1)
                                   : issue_remaining != 11'd0;
     issue_prime = issue_first && issue_has_entry && !row_loaded && replay_start[9:2] != issue_row;
@@ -241,16 +251,39 @@ module lunette_retry_buffer
     end
   end
 
+  // Take the sequence number of every request, and keep it as the replay
+  // start a cycle later once the request is known to be valid. The window
+  // check is too deep for the clock gate enable of the start register.
   always_ff @(posedge clk) begin
-    if (rx_remote.retry_req && request_valid) begin
-      replay_start <= rx_remote.retry_seq;
+    if (rst) begin
+      request_taken <= 1'b0;
+    end else begin
+      request_taken <= rx_remote.retry_req && request_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_remote.retry_req) begin
+      request_seq <= rx_remote.retry_seq;
+    end
+    if (request_taken) begin
+      replay_start_q <= request_seq;
+    end
+  end
+
+  assign replay_start = request_taken ? request_seq : replay_start_q;
+
+  // The row of each group's last entry is registered with the group's base,
+  // which keeps the row adder off the enables of the issue registers.
+  always_ff @(posedge clk) begin
     if (replay_state == REPLAY_DRAIN) begin
       issue_base <= replay_start - 12'd1;
+      issue_row <= 8'((replay_start[9:0] + 10'(slots_per_cycle) - 10'd2) >> 2);
       issue_remaining <= 11'(write_seq - replay_start) + 11'd1;
       issue_first <= 1'b1;
     end else if (issue_group) begin
       issue_base <= issue_base + 12'(slots_per_cycle);
+      issue_row <= 8'((issue_last + 10'(slots_per_cycle)) >> 2);
       issue_remaining <= issue_remaining - 11'(slots_per_cycle);
       issue_first <= 1'b0;
     end
@@ -438,6 +471,10 @@ module lunette_retry_buffer
       parity_error_event <= form_group && |form_parity_error;
     end
   end
+
+  // check the registered row of the issued group
+  assert property (@(posedge clk) disable iff (rst)
+    replay_state != REPLAY_READ || issue_row == 8'(issue_last >> 2));
 
   // check that nothing is staged while a replay reads the RAM
   assert property (@(posedge clk) disable iff (rst)
