@@ -38,6 +38,7 @@ module lunette_status
 
   logic [COUNTERS-1:0]       count_event;
   logic [COUNTERS-1:0]       count_step;
+  logic [COUNTERS-1:0]       count_room;
   logic [COUNTERS-1:0]       count_enable;
   logic [COUNTERS-1:0]       count_clk;
   logic [COUNTERS-1:0][15:0] count;
@@ -54,8 +55,9 @@ module lunette_status
   assign count_event[3] = events.parity_error;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    assign count_step[i] = count_event[i] && (count[i] != 16'hFFFF);
-    assign count_enable[i] = count_step[i] || rst;
+    assign count_room[i] = count[i] != 16'hFFFF;
+    assign count_step[i] = count_event[i] && count_room[i];
+    assign count_enable[i] = count_event[i] || rst;
 
     lunette_clock_gate u_gate (
       .clk (clk),
@@ -68,7 +70,7 @@ module lunette_status
       if (rst) begin
         count[i] <= '0;
       end else begin
-        count[i] <= count[i] + 16'd1;
+        count[i] <= count[i] + 16'(count_room[i]);
       end
     end
   end
