@@ -12,6 +12,7 @@ module lunette_rx_output
   input  logic [5:0]             ready_late,
 
   // arrivals in slot order, with the stream of each valid one
+  input  logic [3:0]             arrival_valid,
   input  logic [3:0][17:0]       arrival_stream,
   input  logic [3:0][71:0]       arrival_flit,
 
@@ -323,7 +324,7 @@ module lunette_rx_output
   // state and the presence of arrivals. Only pl_rx_valid waits for the
   // bypass decision, so a slot that is not valid may show a stale or unused
   // payload.
-  assign arrival_any = |arrival_stream;
+  assign arrival_any = |arrival_valid;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin

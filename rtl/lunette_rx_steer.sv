@@ -123,6 +123,7 @@ module lunette_rx_steer
     .width_count     (width_count),
     .ready_middle    (ready_middle),
     .ready_late      (ready_late),
+    .arrival_valid   (delivered_valid),
     .arrival_stream  (arrival_stream),
     .arrival_flit    (rx_deliver.flit),
     .queue_count     (queue_count),
