@@ -172,16 +172,6 @@ package lunette_pkg;
     return p;
   endfunction
 
-  // count four bits as a thermometer code, bit k set for more than k
-  function automatic logic [3:0] count_thermometer(input logic [3:0] bits);
-    logic [3:0] above;
-    above[0] = |bits;
-    above[1] = (bits[0] & (bits[1] | bits[2] | bits[3])) | (bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3]);
-    above[2] = (bits[0] & bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3] & (bits[0] | bits[1]));
-    above[3] = &bits;
-    return above;
-  endfunction
-
   // slots in use at a width
   function automatic logic [SLOTS-1:0] width_slots(input logic [1:0] width);
     case (width)

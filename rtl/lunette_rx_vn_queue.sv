@@ -36,7 +36,8 @@ module lunette_rx_vn_queue
   logic [3:0][63:0]         bank_data;
   logic [3:0]               bank_load;
   logic [2:0]               arrivals;
-  logic [3:0]               arrivals_above;
+  logic                     arrival_any;
+  logic [3:0]               bank_free;
   logic [2:0]               stored;
   logic [2:0]               bypassed;
   logic [2:0]               read_advance;
@@ -50,11 +51,14 @@ module lunette_rx_vn_queue
     return (row == ROW_BITS'(ROWS - 1)) ? '0 : row + 1'b1;
   endfunction
 
-  // Route each arrival to its bank. A bypassed arrival is written too,
-  // since only an empty queue bypasses and the pointers step past its entry,
-  // which keeps the bypass decision off the gate enables.
+  // Route each arrival to its bank. While the stream has arrivals, each bank
+  // loads its next write row if that row is free, whether or not a flit
+  // lands there. A free row is written again before the read pointer
+  // reaches it, and an empty queue's bypassed flits are skipped by both
+  // pointers, so the gate enables need neither the arrival count nor the
+  // bypass decision.
   always_comb begin
-    arrivals_above = count_thermometer(arrival_hit);
+    arrival_any = |arrival_hit;
     for (int b = 0; b < 4; b++) begin
       bank_data[b] = '0;
       for (int j = 0; j < 4; j++) begin
@@ -62,7 +66,8 @@ module lunette_rx_vn_queue
           bank_data[b] = bank_data[b] | arrival_body[j];
         end
       end
-      bank_load[b] = arrivals_above[2'(2'(b) - write_bank)];
+      bank_free[b] = ({1'b0, flit_count} + 6'(2'(2'(b) - write_bank))) < 6'(DEPTH);
+      bank_load[b] = arrival_any && bank_free[b];
       load_row[b] = (2'(b) < write_bank) ? step_row(write_row) : write_row;
       head_row[b] = (2'(b) < read_bank) ? step_row(read_row) : read_row;
     end
