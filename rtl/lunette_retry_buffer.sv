@@ -87,7 +87,7 @@ module lunette_retry_buffer
   // never writes the same position in both rows.
   logic [11:0]            write_seq;
   logic [7:0]             staging_load;
-  logic [7:0]             protocol_above;
+  logic                   protocol_any;
   logic [3:0][71:0]       position_payload;
   logic [3:0][7:0]        position_parity;
   logic [ENTRY_BITS-1:0]  staging_entry [8];
@@ -117,12 +117,13 @@ module lunette_retry_buffer
     end
   end
 
-  // The flits of a group fill consecutive entries from write_seq, so each
-  // entry's load is a count compare that stays clear of the sequence adders.
+  // Open the four entries from write_seq while protocol flits arrive.
+  // Entries past the group's flits take don't-care values that no RAM row
+  // keeps, so the enables stay clear of the flit ranks and the adders.
   always_comb begin
-    protocol_above = {4'b0000, count_thermometer(assembled_protocol)};
+    protocol_any = |assembled_protocol;
     for (int e = 0; e < 8; e++) begin
-      staging_load[e] = protocol_above[3'(3'(e) - write_seq[2:0])];
+      staging_load[e] = protocol_any && (3'(3'(e) - write_seq[2:0]) < 3'd4);
     end
   end
 
@@ -201,6 +202,7 @@ module lunette_retry_buffer
   logic [9:0]  issue_last;
   logic [7:0]  issue_row;
   logic        issue_has_entry;
+  logic        first_spans;
   logic        issue_prime;
   logic        issue_read;
   logic        issue_group;
@@ -214,12 +216,14 @@ module lunette_retry_buffer
   // The pair position after a group is 1 at full and half width, since the
   // RETRY_ACK restarts the count, and alternates at quarter width. A partly
   // filled staging row is flushed to the RAM before the reads, and written
-  // again in full once it fills.
+  // again in full once it fills. The first group starts one entry before
+  // replay_start, so the start's offset in its row tells whether it spans.
   always_comb begin
     issue_last = issue_base[9:0] + 10'(slots_per_cycle) - 10'd1;
     issue_has_entry = issue_first ? (slots_per_cycle != 3'd1 && issue_remaining > 11'd1)
                                   : issue_remaining != 11'd0;
-    issue_prime = issue_first && issue_has_entry && !row_loaded && replay_start[9:2] != issue_row;
+    first_spans = (slots_per_cycle == 3'd4) ? replay_start[1] : ((slots_per_cycle == 3'd1) && (replay_start[1:0] == 2'd0));
+    issue_prime = issue_first && issue_has_entry && !row_loaded && first_spans;
     issue_read = replay_state == REPLAY_READ && issue_has_entry
               && (!row_loaded || row_last_read != issue_row);
     issue_group = replay_state == REPLAY_READ && !issue_prime;
@@ -472,9 +476,11 @@ module lunette_retry_buffer
     end
   end
 
-  // check the registered row of the issued group
+  // check the registered row of the issued group and the first group's base
   assert property (@(posedge clk) disable iff (rst)
     replay_state != REPLAY_READ || issue_row == 8'(issue_last >> 2));
+  assert property (@(posedge clk) disable iff (rst)
+    replay_state != REPLAY_READ || !issue_first || (issue_base == replay_start - 12'd1));
 
   // check that nothing is staged while a replay reads the RAM
   assert property (@(posedge clk) disable iff (rst)
