@@ -37,7 +37,6 @@ module lunette_status
   localparam int COUNTERS = 4;
 
   logic [COUNTERS-1:0]       count_event;
-  logic [COUNTERS-1:0]       count_step;
   logic [COUNTERS-1:0]       count_room;
   logic [COUNTERS-1:0]       count_enable;
   logic [COUNTERS-1:0]       count_clk;
@@ -56,7 +55,6 @@ module lunette_status
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     assign count_room[i] = count[i] != 16'hFFFF;
-    assign count_step[i] = count_event[i] && count_room[i];
     assign count_enable[i] = count_event[i] || rst;
 
     lunette_clock_gate u_gate (
@@ -90,9 +88,9 @@ module lunette_status
 
   // interrupt causes, held until the next copy is taken
   assign new_causes[0] = events.state_lost;
-  assign new_causes[1] = count_step[0];
-  assign new_causes[2] = count_step[2];
-  assign new_causes[3] = count_step[3];
+  assign new_causes[1] = count_event[0] && count_room[0];
+  assign new_causes[2] = count_event[2] && count_room[2];
+  assign new_causes[3] = count_event[3] && count_room[3];
   assign new_causes[4] = events.link_down;
   assign new_causes[5] = bist_done && !bist_done_seen;
   assign new_causes[6] = events.mismatch;
