@@ -149,7 +149,8 @@ Protocol layer, receive
 
 ``pl_rx_valid`` and ``pl_rx_flit`` carry up to W flits per cycle, valid
 from slot 0 upwards, with no handshake: every flit shown is delivered.
-Bits 71 to 69 of each delivered payload are 0.
+Bits 71 to 69 of each delivered payload are 0. The payload of a slot whose
+valid bit is low has no meaning.
 
 ``pl_rx_ready[c]`` allows class ``c`` four cycles later. A flit of class
 ``c`` (of any virtual network) is shown in cycle t only if

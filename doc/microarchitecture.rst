@@ -256,6 +256,67 @@ Control
 A BIST request takes the wrapper's port from the functional logic while
 ``enable`` is high. BIST runs only while the link is down.
 
+Clock gate enables
+------------------
+
+Every wide register group sits behind a ``lunette_clock_gate``, and
+synthesis gates the remaining groups of eight or more flip-flops that share
+an enable. The clock tree balances each gated branch, so a gate is clocked
+earlier than its registers by the delay of the gate and its subtree, about
+190 to 250 ps at SS. An enable launched by a free register therefore has
+about 600 ps, clock-to-output included, instead of a full cycle. Each
+enable is taken from registers through a few gates. The decisions that are
+made late in the cycle (the bypass choice, the row write and the free-entry
+numbering) reach only valid bits and data inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gate opens when
+   * - Staging entry
+     - the entry is free and a VNA flit arrives
+   * - VN0/VN1 queue row
+     - the row is its bank's next write row and is free by the flit count,
+       and a flit of the stream arrives
+   * - Output slot
+     - the slot lies within the pool row's count, the planned stored count,
+       or the width while flits arrive
+   * - Pool write stage
+     - a row is written (a class holds four flits and a row is free)
+   * - Retry staging entry
+     - the entry is one of the four from ``write_seq``, and protocol flits
+       arrive
+   * - Replay start
+     - a valid retry request arrived in the previous cycle
+   * - Status counter
+     - its event, or the reset
+
+The staging store has 26 entries for at most 22 staged flits. A free entry
+loads in every cycle with a VNA arrival, whether or not it is given one,
+and only its valid bit waits for the free numbering and the bypass
+decision. Arrivals of a row-write cycle go to free entries, never to the
+four entries being written. At most 18 flits remain after a cycle's write,
+so four entries are always free.
+
+While a stream has arrivals, each bank of its queue loads its next write
+row if the flit count leaves that row free, whether or not a flit lands
+there. The row is written again before the read pointer reaches it, and a
+flit that bypasses an empty queue is skipped by both pointers. The retry
+staging opens the four entries from ``write_seq`` in the same way. Entries
+past the group's flits are written again before their row is complete, and
+a flush sends them to the RAM only beyond ``write_seq``, where no replay
+reads. An output slot register can also load a flit that is not shown, so
+the payload of a slot whose ``pl_rx_valid`` bit is low is stale or unused.
+
+The retry buffer takes the sequence number of every retry request into a
+request register. When the request was valid, the request register serves
+as the replay start in the next cycle and is copied into the start register
+at the end of it, so the window check reaches only a data input. The row of
+each issued group's last entry is registered together with the group's
+base, and the first group's row span is taken from the start's offset in
+its row.
+
 Port conventions
 ----------------
 
