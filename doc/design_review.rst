@@ -297,6 +297,15 @@ Found during design
        decision, arrival ranks, free-entry numbering) no longer fits. Slow
        setup fell from -7 ps at placement to -226 ps on 2,595 ``ENA``
        endpoints (run 07).
-     - Open. The enables must come from registered state or be decided a
-       cycle earlier. Cloning the gates beside their registers did not help.
-     - run 07; ``make clock-skew``; sign-off ``slack``
+     - Every gate enable now comes from registers through a few gates.
+       Free staging entries load on every VNA arrival, so the store has 26
+       entries for its 22 flits. Queue rows, output slots and retry staging
+       open on registered state and the presence of arrivals, the retry
+       buffer registers its replay start and issued row, and the status
+       counters saturate in their data path. At synthesis, with ideal
+       clocks and no wires, the worst link-clock enable from a register
+       arrives at 450 ps at SS (732 ps before), inside the 600 ps that the
+       early gate clock leaves.
+     - steering and transmit unit tests (``no_overflow``,
+       ``slot_open_cover`` and the issued-row assertions), bench; the clock
+       tree on this RTL and sign-off ``slack`` are still to be run
