@@ -87,6 +87,7 @@ module lunette_retry_buffer
   // never writes the same position in both rows.
   logic [11:0]            write_seq;
   logic [7:0]             staging_load;
+  logic                   protocol_any;
   logic [3:0][71:0]       position_payload;
   logic [3:0][7:0]        position_parity;
   logic [ENTRY_BITS-1:0]  staging_entry [8];
@@ -96,7 +97,6 @@ module lunette_retry_buffer
 
   always_comb begin
     logic [9:0] seq;
-    staging_load = '0;
     position_payload = '0;
     row_complete = 1'b0;
     row_complete_row = '0;
@@ -104,7 +104,6 @@ module lunette_retry_buffer
     for (int i = 0; i < SLOTS; i++) begin
       seq = write_seq[9:0] + 10'(assembled_rank[i]);
       if (assembled_protocol[i]) begin
-        staging_load[seq[2:0]] = 1'b1;
         position_payload[seq[1:0]] = assembled_flit[i];
         if (seq[1:0] == 2'd3) begin
           row_complete = 1'b1;
@@ -115,6 +114,16 @@ module lunette_retry_buffer
     end
     for (int k = 0; k < 4; k++) begin
       position_parity[k] = parity8(position_payload[k]);
+    end
+  end
+
+  // Open the four entries from write_seq while protocol flits arrive.
+  // Entries past the group's flits take don't-care values that no RAM row
+  // keeps, so the enables stay clear of the flit ranks and the adders.
+  always_comb begin
+    protocol_any = |assembled_protocol;
+    for (int e = 0; e < 8; e++) begin
+      staging_load[e] = protocol_any && (3'(3'(e) - write_seq[2:0]) < 3'd4);
     end
   end
 
@@ -169,6 +178,9 @@ module lunette_retry_buffer
 
   replay_state_t replay_state;
   logic [11:0]   replay_start;
+  logic [11:0]   replay_start_q;
+  logic [11:0]   request_seq;
+  logic          request_taken;
   logic          request_valid;
   logic          drained;
   logic          row_write_pending;
@@ -190,6 +202,7 @@ module lunette_retry_buffer
   logic [9:0]  issue_last;
   logic [7:0]  issue_row;
   logic        issue_has_entry;
+  logic        first_spans;
   logic        issue_prime;
   logic        issue_read;
   logic        issue_group;
@@ -203,13 +216,14 @@ module lunette_retry_buffer
   // The pair position after a group is 1 at full and half width, since the
   // RETRY_ACK restarts the count, and alternates at quarter width. A partly
   // filled staging row is flushed to the RAM before the reads, and written
-  // again in full once it fills.
+  // again in full once it fills. The first group starts one entry before
+  // replay_start, so the start's offset in its row tells whether it spans.
   always_comb begin
     issue_last = issue_base[9:0] + 10'(slots_per_cycle) - 10'd1;
-    issue_row = 8'(issue_last >> 2);
     issue_has_entry = issue_first ? (slots_per_cycle != 3'd1 && issue_remaining > 11'd1)
                                   : issue_remaining != 11'd0;
-    issue_prime = issue_first && issue_has_entry && !row_loaded && replay_start[9:2] != issue_row;
+    first_spans = (slots_per_cycle == 3'd4) ? replay_start[1] : ((slots_per_cycle == 3'd1) && (replay_start[1:0] == 2'd0));
+    issue_prime = issue_first && issue_has_entry && !row_loaded && first_spans;
     issue_read = replay_state == REPLAY_READ && issue_has_entry
               && (!row_loaded || row_last_read != issue_row);
     issue_group = replay_state == REPLAY_READ && !issue_prime;
@@ -241,16 +255,39 @@ module lunette_retry_buffer
     end
   end
 
+  // Take the sequence number of every request, and keep it as the replay
+  // start a cycle later once the request is known to be valid. The window
+  // check is too deep for the clock gate enable of the start register.
   always_ff @(posedge clk) begin
-    if (rx_remote.retry_req && request_valid) begin
-      replay_start <= rx_remote.retry_seq;
+    if (rst) begin
+      request_taken <= 1'b0;
+    end else begin
+      request_taken <= rx_remote.retry_req && request_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_remote.retry_req) begin
+      request_seq <= rx_remote.retry_seq;
+    end
+    if (request_taken) begin
+      replay_start_q <= request_seq;
+    end
+  end
+
+  assign replay_start = request_taken ? request_seq : replay_start_q;
+
+  // The row of each group's last entry is registered with the group's base,
+  // which keeps the row adder off the enables of the issue registers.
+  always_ff @(posedge clk) begin
     if (replay_state == REPLAY_DRAIN) begin
       issue_base <= replay_start - 12'd1;
+      issue_row <= 8'((replay_start[9:0] + 10'(slots_per_cycle) - 10'd2) >> 2);
       issue_remaining <= 11'(write_seq - replay_start) + 11'd1;
       issue_first <= 1'b1;
     end else if (issue_group) begin
       issue_base <= issue_base + 12'(slots_per_cycle);
+      issue_row <= 8'((issue_last + 10'(slots_per_cycle)) >> 2);
       issue_remaining <= issue_remaining - 11'(slots_per_cycle);
       issue_first <= 1'b0;
     end
@@ -438,6 +475,12 @@ module lunette_retry_buffer
       parity_error_event <= form_group && |form_parity_error;
     end
   end
+
+  // check the registered row of the issued group and the first group's base
+  assert property (@(posedge clk) disable iff (rst)
+    replay_state != REPLAY_READ || issue_row == 8'(issue_last >> 2));
+  assert property (@(posedge clk) disable iff (rst)
+    replay_state != REPLAY_READ || !issue_first || (issue_base == replay_start - 12'd1));
 
   // check that nothing is staged while a replay reads the RAM
   assert property (@(posedge clk) disable iff (rst)
