@@ -12,10 +12,12 @@ with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
 **The block is not signed off.** It has been taken through placement and
-the clock tree; routing, the GDS and a whole sign-off run follow from the
-same flow (`make signoff`). The clock tree misses its insertion and skew
-limits, and slow-corner setup misses by about 105 ps at the clock gates'
-enables, which needs an RTL change (review table, D12). See Status below.
+the clock tree, and detailed routing of that tree was still running when
+this was written; the GDS and a whole sign-off run follow from the same
+flow (`make signoff`). The clock tree misses its insertion and skew
+limits, and slow-corner setup missed by about 105 ps at the clock gates'
+enables, for which an RTL change is now merged (review table, D12). See
+Status below.
 
 ![Placed layout](runs/layout_placed.png)
 
@@ -69,11 +71,14 @@ views`, `make ir`).
 
 Open, each with its reason:
 
-- Clock gate enables (review table, D12). The tree clocks the gates of the
-  staging entries and the VN0/VN1 queue rows about 200 ps before the
-  registers that launch their enables, and the enables' logic does not fit
-  in what is left. Slow setup is -105 ps after bounded repair. The enables
-  must come from registered state; this RTL change is the next step.
+- Clock gate enables (review table, D12). The tree of run 07 clocks the
+  gates of the staging entries and the VN0/VN1 queue rows about 200 ps
+  before the registers that launch their enables, and slow setup is
+  -105 ps after bounded repair. The RTL change that takes every enable from
+  registered state is merged at commit `1da3de0` (worst enable 450 ps at
+  synthesis against 732 ps before, ports unchanged, bench, mutants and
+  coverage passing), but has not yet been through the flow. Every layout
+  figure above is of the RTL before it.
 - Clock tree. Insertion 520 ps and skew 159 ps at SS against 350 ps and
   80 ps. The stock tree builder's depth and its balancing of the gated
   subtrees cause it (`runs/07_first_clock_tree.rst`).
