@@ -26,3 +26,5 @@ decided something has a record:
      - SRAM clocks hang on free register leaves, timing repair after the tree is bounded, and the clock gate enables need an RTL change
    * - ``08_ir_on_placement.rst``
      - the grid is not expected to hold 3% per rail at 1.25 times power, pending the workload's power
+   * - ``09_first_route.rst``
+     - routing of run 07 stopped after the first detailed pass (72,578 violations); the causes are read at the first pass before the next run
