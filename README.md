@@ -12,9 +12,9 @@ with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
 **The block is not signed off.** It has been taken through placement and
-the clock tree, and detailed routing of that tree was still running when
-this was written; the GDS and a whole sign-off run follow from the same
-flow (`make signoff`). The clock tree misses its insertion and skew
+the clock tree. Detailed routing of that tree was stopped after its first
+pass with 72,578 violations (run 08), so there is no GDS and no whole
+sign-off run yet; both follow from the same flow (`make signoff`). The clock tree misses its insertion and skew
 limits, and slow-corner setup missed by about 105 ps at the clock gates'
 enables, for which an RTL change is now merged (review table, D12). See
 Status below.
@@ -55,6 +55,7 @@ clock-skew` on the tree of run 07 with placement parasitics.
 | SLVT share | at most 25% | 3.1% | run 07 |
 | Static IR drop | 3% per rail at 1.25 times peak power | 19.0% VDD, 16.2% VSS with a stand-in activity on the placed design (estimate) | `runs/08_ir_on_placement.rst` |
 | Scan shift | every chain | 32 of 32 chains pass on the tree database | `make scan-shift` |
+| Routing | no overflow, no DRC violation | global route without overflow; 72,578 violations after the first detailed pass, stopped | run 08 |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | not yet run whole | |
 
 ## Status
@@ -65,8 +66,9 @@ and retry pipeline (`make model`); a Python reference model; the full RTL
 at `VN_QUEUE_DEPTH` = 8 with unit tests under `tests/unit/`; the
 self-checking bench (twelve runs, all passing, mutants and coverage over
 their bars and in CI); constraints for both modes; the flow through
-placement, clock tree, routing, a routed ECO stage and finishing; the
-project's own checks (`make own-checks`) and the hand-off views (`make
+placement and the clock tree, and the scripts of routing, a routed ECO
+stage and finishing, of which routing was run and stopped (run 08) and the
+ECO and finishing have not yet run; the project's own checks (`make own-checks`) and the hand-off views (`make
 views`, `make ir`).
 
 Open, each with its reason:
@@ -87,7 +89,7 @@ Open, each with its reason:
   final netlist, and the grid will likely need denser straps.
 - Size: 117,868 placed cells against the estimate of about 50,000, at the
   smallest queue depth. Receive steering alone maps to about 68,700 cells,
-  mostly the shared 22-flit staging store and the twelve VN0/VN1 queues.
+  mostly the shared staging store and the twelve VN0/VN1 queues.
   Sign-off's size check passes (112,180 synthesized cells).
 - A whole sign-off run, the GDS and the hand-off views on the final
   database are not yet recorded.
