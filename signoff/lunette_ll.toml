@@ -45,5 +45,5 @@ reason = "the floorplan step swaps in scan flops with SE on scan_en, and placeme
 mode = "func"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
-sources.VDD = [["M9", 19.100, 15.550], ["M9", 19.100, 18.550], ["M9", 19.100, 21.550], ["M9", 19.100, 24.550], ["M9", 19.100, 27.550], ["M9", 19.100, 115.550], ["M9", 19.100, 118.550], ["M9", 19.100, 121.550], ["M9", 19.100, 124.550], ["M9", 19.100, 127.550], ["M9", 69.100, 65.550], ["M9", 69.100, 68.550], ["M9", 69.100, 71.550], ["M9", 69.100, 74.550], ["M9", 69.100, 77.550], ["M9", 119.100, 15.550], ["M9", 119.100, 18.550], ["M9", 119.100, 21.550], ["M9", 119.100, 24.550], ["M9", 119.100, 27.550], ["M9", 119.100, 115.550], ["M9", 119.100, 118.550], ["M9", 119.100, 121.550], ["M9", 119.100, 124.550], ["M9", 119.100, 127.550], ["M9", 169.100, 65.550], ["M9", 169.100, 68.550], ["M9", 169.100, 71.550], ["M9", 169.100, 74.550], ["M9", 169.100, 77.550], ["M9", 219.100, 15.550], ["M9", 219.100, 18.550], ["M9", 219.100, 21.550], ["M9", 219.100, 24.550], ["M9", 219.100, 27.550], ["M9", 219.100, 115.550], ["M9", 219.100, 118.550], ["M9", 219.100, 121.550], ["M9", 219.100, 124.550], ["M9", 219.100, 127.550], ["M9", 269.100, 65.550], ["M9", 269.100, 68.550], ["M9", 269.100, 71.550], ["M9", 269.100, 74.550], ["M9", 269.100, 77.550]]
-sources.VSS = [["M9", 15.500, 65.550], ["M9", 15.500, 68.550], ["M9", 15.500, 71.550], ["M9", 15.500, 74.550], ["M9", 15.500, 77.550], ["M9", 65.500, 15.550], ["M9", 65.500, 18.550], ["M9", 65.500, 21.550], ["M9", 65.500, 24.550], ["M9", 65.500, 27.550], ["M9", 65.500, 115.550], ["M9", 65.500, 118.550], ["M9", 65.500, 121.550], ["M9", 65.500, 124.550], ["M9", 65.500, 127.550], ["M9", 115.500, 65.550], ["M9", 115.500, 68.550], ["M9", 115.500, 71.550], ["M9", 115.500, 74.550], ["M9", 115.500, 77.550], ["M9", 165.500, 15.550], ["M9", 165.500, 18.550], ["M9", 165.500, 21.550], ["M9", 165.500, 24.550], ["M9", 165.500, 27.550], ["M9", 165.500, 115.550], ["M9", 165.500, 118.550], ["M9", 165.500, 121.550], ["M9", 165.500, 124.550], ["M9", 165.500, 127.550], ["M9", 215.500, 65.550], ["M9", 215.500, 68.550], ["M9", 215.500, 71.550], ["M9", 215.500, 74.550], ["M9", 215.500, 77.550], ["M9", 265.500, 15.550], ["M9", 265.500, 18.550], ["M9", 265.500, 21.550], ["M9", 265.500, 24.550], ["M9", 265.500, 27.550], ["M9", 265.500, 115.550], ["M9", 265.500, 118.550], ["M9", 265.500, 121.550], ["M9", 265.500, 124.550], ["M9", 265.500, 127.550]]
+sources.VDD = [["M9", 20.720, 16.360], ["M9", 20.720, 19.360], ["M9", 20.720, 22.360], ["M9", 20.720, 25.360], ["M9", 20.720, 28.360], ["M9", 20.720, 116.360], ["M9", 20.720, 119.360], ["M9", 20.720, 122.360], ["M9", 20.720, 125.360], ["M9", 20.720, 128.360], ["M9", 70.720, 66.360], ["M9", 70.720, 69.360], ["M9", 70.720, 72.360], ["M9", 70.720, 75.360], ["M9", 70.720, 78.360], ["M9", 120.720, 16.360], ["M9", 120.720, 19.360], ["M9", 120.720, 22.360], ["M9", 120.720, 25.360], ["M9", 120.720, 28.360], ["M9", 120.720, 116.360], ["M9", 120.720, 119.360], ["M9", 120.720, 122.360], ["M9", 120.720, 125.360], ["M9", 120.720, 128.360], ["M9", 170.720, 66.360], ["M9", 170.720, 69.360], ["M9", 170.720, 72.360], ["M9", 170.720, 75.360], ["M9", 170.720, 78.360], ["M9", 220.720, 16.360], ["M9", 220.720, 19.360], ["M9", 220.720, 22.360], ["M9", 220.720, 25.360], ["M9", 220.720, 28.360], ["M9", 220.720, 116.360], ["M9", 220.720, 119.360], ["M9", 220.720, 122.360], ["M9", 220.720, 125.360], ["M9", 220.720, 128.360], ["M9", 270.720, 66.360], ["M9", 270.720, 69.360], ["M9", 270.720, 72.360], ["M9", 270.720, 75.360], ["M9", 270.720, 78.360]]
+sources.VSS = [["M9", 17.120, 66.360], ["M9", 17.120, 69.360], ["M9", 17.120, 72.360], ["M9", 17.120, 75.360], ["M9", 17.120, 78.360], ["M9", 67.120, 16.360], ["M9", 67.120, 19.360], ["M9", 67.120, 22.360], ["M9", 67.120, 25.360], ["M9", 67.120, 28.360], ["M9", 67.120, 116.360], ["M9", 67.120, 119.360], ["M9", 67.120, 122.360], ["M9", 67.120, 125.360], ["M9", 67.120, 128.360], ["M9", 117.120, 66.360], ["M9", 117.120, 69.360], ["M9", 117.120, 72.360], ["M9", 117.120, 75.360], ["M9", 117.120, 78.360], ["M9", 167.120, 16.360], ["M9", 167.120, 19.360], ["M9", 167.120, 22.360], ["M9", 167.120, 25.360], ["M9", 167.120, 28.360], ["M9", 167.120, 116.360], ["M9", 167.120, 119.360], ["M9", 167.120, 122.360], ["M9", 167.120, 125.360], ["M9", 167.120, 128.360], ["M9", 217.120, 66.360], ["M9", 217.120, 69.360], ["M9", 217.120, 72.360], ["M9", 217.120, 75.360], ["M9", 217.120, 78.360], ["M9", 267.120, 16.360], ["M9", 267.120, 19.360], ["M9", 267.120, 22.360], ["M9", 267.120, 25.360], ["M9", 267.120, 28.360], ["M9", 267.120, 116.360], ["M9", 267.120, 119.360], ["M9", 267.120, 122.360], ["M9", 267.120, 125.360], ["M9", 267.120, 128.360]]
