@@ -39,7 +39,7 @@ clock-skew` on the tree of run 07 with placement parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Link clock, SS | 0.941 ns | placed WNS -7.1 ps; after the tree -105.3 ps, TNS -39.2 ns | runs 06, 07 |
+| Link clock, SS | 0.941 ns | placed WNS -7.1 ps; after the tree -105.3 ps, TNS -39.2 ns; with the D12 enables placed WNS -6.7 ps | runs 06, 07, 09 |
 | Fast corner setup | met | +164.4 ps | run 07 |
 | Hold | met | +6.5 ps slow, +4.1 ps fast after 15,612 hold buffers | run 07 |
 | Link-clock insertion | at most 350 ps | 520 ps max, 421 ps mean at SS; 360 ps max at FF | run 07 |
