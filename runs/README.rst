@@ -28,3 +28,5 @@ decided something has a record:
      - the grid is not expected to hold 3% per rail at 1.25 times power, pending the workload's power
    * - ``09_first_route.rst``
      - routing of run 07 stopped after the first detailed pass (72,578 violations); the causes are read at the first pass before the next run
+   * - ``10_tree_with_early_enables.rst``
+     - the D12 enables take the gate enables out of the worst paths, and skew between gated and free registers is what remains
