@@ -22,6 +22,17 @@ register tree, are clocked at 473 ps::
    1316.1 ^ u_rx_steer.u_output.g_slot[2].flit_q[56]$_DFF_P_/CLK
     -88.2   slack (VIOLATED)
 
+After the same bounded setup repair and hold repair as run 07 (table row
+10)::
+
+    After repair, corner slow: setup WNS -55.3 ps, TNS -11921.9 ps, hold WNS 5.5 ps
+    After repair, corner fast: setup WNS 126.4 ps, TNS 0.0 ps, hold WNS 0.9 ps
+    Inserted 10370 hold buffers.
+    Vt mix: 139794 cells, LVT 97.0%, SLVT 3.0%, RVT 0.0%
+
+Against run 07, the slow corner improved from -105.3 ps to -55.3 ps and
+its TNS from -39.2 ns to -11.9 ns, with 5,242 fewer hold buffers.
+
 The tree builder balances the gated subtrees against the free tree only
 coarsely, so the early-enable RTL moves the problem from the enables to
 the skew between gated and free registers. With skew inside the 80 ps
