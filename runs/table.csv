@@ -5,7 +5,7 @@ run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gp_overflow,drc_count,ar
 04,detailed placement (stopped),-674.0,-8316377.0,,0.195,,21909,setup from scan_en and scan ports against the crossing bound
 05,detailed placement,-4.4,-15.0,-8.4,0.195,,21920,first full placement; 118452 instances; 56% utilization
 06,detailed placement,-7.1,-18.9,-7.1,0.194,,21860,same RTL and flow as run 05 in a new build folder; 117868 standard cells; hold at the fast corner with ideal clocks
-07,clock tree,-105.3,-39248.0,4.1,,,22741,"second tree: SRAM clocks on free leaves; setup repair bounded; 15,612 hold buffers; 136,754 cells, SLVT 3.1%; hold is the worst corner (fast)"
+07,clock tree,-105.3,-39248.0,4.1,,,,"area not reported after repair; second tree: SRAM clocks on free leaves; setup repair bounded; 15,612 hold buffers; 136,754 cells, SLVT 3.1%; hold is the worst corner (fast)"
 08,detailed routing (stopped),-210.9,-78329.0,,,72578,,"global route with no overflow; first detailed-routing pass left 72,578 violations at 40.8 GB; stopped in the second pass; setup on global-route parasitics"
 09,detailed placement,-6.7,-14.5,-8.7,0.194,,22402,"RTL with the D12 gate enables (commit 1da3de0); 115,729 cells at synthesis, 122,113 placed; hold at the fast corner with ideal clocks"
-10,clock tree,-55.3,-11921.9,0.9,,,23335,"tree on the D12 RTL; 10,370 hold buffers; 139,794 cells, SLVT 3.0%; worst paths end at output slot registers through gated-to-free skew"
+10,clock tree,-55.3,-11921.9,0.9,,,,"area not reported after repair; tree on the D12 RTL; 10,370 hold buffers; 139,794 cells, SLVT 3.0%; worst paths end at output slot registers through gated-to-free skew"
