@@ -32,16 +32,16 @@ the flat netlist does not keep.
 
 Figures name their source. "bench" is `signoff run signoff/lunette_ll.toml
 --only lock,design,bench,mutants,coverage` on commit `bf5296d` (verdict
-PARTIAL, every check that ran passed). Runs 06 and 07 are the flow through
-placement and the clock tree on the RTL of commit `0103e0e`, which is
-unchanged since (`runs/table.csv`). Clock figures are from `make
+PARTIAL, every check that ran passed). Runs 06 to 08 are the flow on the RTL
+before the D12 enables, runs 09 and 10 placement and the clock tree on the
+RTL of commit `1da3de0` (`runs/table.csv`). Clock figures are from `make
 clock-skew` on the tree of run 07 with placement parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Link clock, SS | 0.941 ns | placed WNS -7.1 ps; after the tree -105.3 ps, TNS -39.2 ns; with the D12 enables placed WNS -6.7 ps | runs 06, 07, 09 |
-| Fast corner setup | met | +164.4 ps | run 07 |
-| Hold | met | +6.5 ps slow, +4.1 ps fast after 15,612 hold buffers | run 07 |
+| Link clock, SS | 0.941 ns | D12 RTL: placed WNS -6.7 ps, after the tree -55.3 ps, TNS -11.9 ns (before D12: -7.1 ps and -105.3 ps) | runs 09, 10 (06, 07) |
+| Fast corner setup | met | +126.4 ps | run 10 |
+| Hold | met | +5.5 ps slow, +0.9 ps fast after 10,370 hold buffers | run 10 |
 | Link-clock insertion | at most 350 ps | 520 ps max, 421 ps mean at SS; 360 ps max at FF | run 07 |
 | Link-clock skew | within 80 ps | 159 ps at SS, 113 ps at FF | run 07 |
 | Full-width throughput | 4 flits/cycle each way | 4.000 rx, 4.000 tx | bench `workload` |
@@ -50,9 +50,9 @@ clock-skew` on the tree of run 07 with placement parasitics.
 | Transmit latency | at most 8 cycles | 6 full, 6 half, 6 quarter | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | bench |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | bench |
-| Instances | about 50,000 | 117,868 cells placed, 136,754 after the tree | runs 06, 07; see Status |
+| Instances | about 50,000 | 122,113 cells placed, 139,794 after the tree | runs 09, 10; see Status |
 | Starting utilization | 54%, 2:1 die | 54.4%, 286.20 x 143.10 um | run 06 |
-| SLVT share | at most 25% | 3.1% | run 07 |
+| SLVT share | at most 25% | 3.0% | run 10 |
 | Static IR drop | 3% per rail at 1.25 times peak power | 19.0% VDD, 16.2% VSS with a stand-in activity on the placed design (estimate) | `runs/08_ir_on_placement.rst` |
 | Scan shift | every chain | 32 of 32 chains pass on the tree database | `make scan-shift` |
 | Routing | no overflow, no DRC violation | global route without overflow; 72,578 violations after the first detailed pass, stopped | run 08 |
@@ -73,14 +73,13 @@ views`, `make ir`).
 
 Open, each with its reason:
 
-- Clock gate enables (review table, D12). The tree of run 07 clocks the
+- Clock gate enables (review table, D12). The tree of run 07 clocked the
   gates of the staging entries and the VN0/VN1 queue rows about 200 ps
-  before the registers that launch their enables, and slow setup is
-  -105 ps after bounded repair. The RTL change that takes every enable from
-  registered state is merged at commit `1da3de0` (worst enable 450 ps at
-  synthesis against 732 ps before, ports unchanged, bench, mutants and
-  coverage passing), but has not yet been through the flow. Every layout
-  figure above is of the RTL before it.
+  before the registers that launch their enables (slow setup -105 ps after
+  bounded repair). The RTL change at commit `1da3de0` takes every enable
+  from registered state, and its tree (run 10) ends at -55.3 ps, now
+  limited by skew between gated and free registers
+  (`runs/10_tree_with_early_enables.rst`).
 - Clock tree. Insertion 520 ps and skew 159 ps at SS against 350 ps and
   80 ps. The stock tree builder's depth and its balancing of the gated
   subtrees cause it (`runs/07_first_clock_tree.rst`).
