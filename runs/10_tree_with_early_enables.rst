@@ -39,3 +39,25 @@ the skew between gated and free registers. With skew inside the 80 ps
 limit this path would pass. The next clock work is therefore the tree
 itself: a trunk and a register tree whose gated branches are balanced to
 the free leaves, which the insertion and skew limits need anyway.
+
+``make clock-skew SKEW_ARGS="--clock-layer M5"`` on this tree, with
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``link_clk`` arrival, min to max (mean)
+     - ``link_clk`` skew
+     - ``fab_clk`` skew
+   * - SS
+     - 388.9 to 554.0 ps (439.3 ps)
+     - 165.1 ps
+     - 41.8 ps
+   * - FF
+     - 264.2 to 386.9 ps (295.5 ps)
+     - 122.6 ps
+     - 45.4 ps
+
+The latest pin is the write clock of pool macro 1, which hangs on a free
+leaf 30 um from its driver; the earliest are registers behind clock gates.

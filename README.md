@@ -35,15 +35,15 @@ Figures name their source. "bench" is `signoff run signoff/lunette_ll.toml
 PARTIAL, every check that ran passed). Runs 06 to 08 are the flow on the RTL
 before the D12 enables, runs 09 and 10 placement and the clock tree on the
 RTL of commit `1da3de0` (`runs/table.csv`). Clock figures are from `make
-clock-skew` on the tree of run 07 with placement parasitics.
+clock-skew --clock-layer M5` on the tree of run 10 with placement parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Link clock, SS | 0.941 ns | D12 RTL: placed WNS -6.7 ps, after the tree -55.3 ps, TNS -11.9 ns (before D12: -7.1 ps and -105.3 ps) | runs 09, 10 (06, 07) |
 | Fast corner setup | met | +126.4 ps | run 10 |
 | Hold | met | +5.5 ps slow, +0.9 ps fast after 10,370 hold buffers | run 10 |
-| Link-clock insertion | at most 350 ps | 520 ps max, 421 ps mean at SS; 360 ps max at FF | run 07 |
-| Link-clock skew | within 80 ps | 159 ps at SS, 113 ps at FF | run 07 |
+| Link-clock insertion | at most 350 ps | 554 ps max, 439 ps mean at SS; 387 ps max at FF | run 10 |
+| Link-clock skew | within 80 ps | 165 ps at SS, 123 ps at FF | run 10 |
 | Full-width throughput | 4 flits/cycle each way | 4.000 rx, 4.000 tx | bench `workload` |
 | Half, quarter width | 2 and 1 flits/cycle | 2.000 / 2.000, 1.000 / 1.000 | bench `half`, `quarter` |
 | Receive latency | at most 8 cycles | 6 | bench `workload` |
@@ -80,8 +80,8 @@ Open, each with its reason:
   from registered state, and its tree (run 10) ends at -55.3 ps, now
   limited by skew between gated and free registers
   (`runs/10_tree_with_early_enables.rst`).
-- Clock tree. Insertion 520 ps and skew 159 ps at SS against 350 ps and
-  80 ps. The stock tree builder's depth and its balancing of the gated
+- Clock tree. Insertion 554 ps and skew 165 ps at SS against 350 ps and
+  80 ps (run 10; run 07 had 520 ps and 159 ps). The stock tree builder's depth and its balancing of the gated
   subtrees cause it (`runs/07_first_clock_tree.rst`).
 - Static IR drop. With a stand-in activity the placed design drops 19% on
   VDD at 1.25 times power. The figure from the workload's power awaits the
