@@ -39,8 +39,8 @@ the first stage whose inputs changed.
    * - ``make ci``
      - the landing checks
 
-The flow runs with ``NUM_CORES=8``. The clock tree, routing and the final
-views are the stock stages for now (``make cts``, ``route``, ``finish``).
+The flow runs with ``NUM_CORES=8``. The clock tree (``make cts``) runs the project's own hooks,
+routing is the stock stage, and ``make finish`` runs the routed ECO before the finishing steps.
 
 Synthesis
 ---------
