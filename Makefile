@@ -33,6 +33,9 @@ CHECK_ARGS ?= --starting
 .PHONY: redo-synth redo-floorplan redo-place
 .PHONY: bench model signoff early check-floorplan ci clean
 
+# Routing settings
+include flow/route.mk
+
 # Own checks and hand-off views
 -include mk/*.mk
 

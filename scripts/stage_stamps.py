@@ -22,7 +22,7 @@ STAGES = [
      ["3_*"]),
     ("cts", ["flow/lunette_ll/clock_*.tcl"],
      ["4_*"]),
-    ("route", [],
+    ("route", ["flow/route.mk", "flow/lunette_ll/route_*.tcl"],
      ["5_*", "route.guide"]),
 ]
 
