@@ -5,7 +5,21 @@
 # and passes its variables to the flow through the environment.
 
 export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/lunette_ll/route_layers.tcl
-# The detailed router writes its violations at every pass, so that a run's
-# progress can be read while it goes. These arguments replace the flow's
-# own, which are only the pass limit and the report step.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1
+
+# Detailed routing passes
+# The router writes its violations at every pass, so that a run's progress
+# can be read while it goes. These arguments replace the flow's own, which
+# are only the pass limit and the report step. At about 140,000 cells one
+# pass takes 30 to 50 minutes at 12 threads, so the pass limit is set per
+# run (ROUTE_PASSES); the flow's own limit is 64.
+ROUTE_PASSES ?= 64
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(ROUTE_PASSES) -drc_report_iter_step 1
+
+# Antenna repair after detailed routing reruns the detailed router up to
+# five times; antennas are checked and reported instead, and repaired at
+# global route.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# The stage reports' timing summaries take minutes a stage at this size;
+# timing is read by the ECO stage and by sign-off.
+export SKIP_REPORT_METRICS = 1

@@ -38,7 +38,13 @@ set worst_hold [lunette_slacks "Routed"]
 # sizing cannot recover and the RTL must fix. Fillers come out so that new
 # cells find room, every placed cell keeps its place, and only the nets of
 # cells that changed are routed again.
-if { $worst_hold < 0.0 } {
+# LUNETTE_ECO_REPAIR = 0 reports the slacks and hands the routed database on
+# unchanged; a run that does so says it in its record.
+set eco_repair [expr { ![info exists ::env(LUNETTE_ECO_REPAIR)] || $::env(LUNETTE_ECO_REPAIR) }]
+if { !$eco_repair } {
+  puts "ECO: repair left out (LUNETTE_ECO_REPAIR = 0)"
+}
+if { $eco_repair && $worst_hold < 0.0 } {
   remove_fillers
   set before [dict create]
   foreach inst [[lunette_block] getInsts] {
