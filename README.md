@@ -11,12 +11,13 @@ back through its own lane map. It is one flat ASAP7 block, `lunette_ll`,
 with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
-**The block is not signed off.** It has been taken through placement and
-the clock tree. Detailed routing of that tree was stopped after its first
-pass with 72,578 violations (run 08), so there is no GDS and no whole
-sign-off run yet; both follow from the same flow (`make signoff`). The clock tree misses its insertion and skew
-limits, and slow-corner setup missed by about 105 ps at the clock gates'
-enables, for which an RTL change is now merged (review table, D12). See
+**The block is not signed off.** It has been taken through placement, the
+clock tree and global routing of the D12 RTL. Detailed routing of that
+design (run 11) left 13,300 violations after its second pass, with a
+third pass running when this was written, so there is no GDS and no whole
+sign-off run recorded yet; both follow from the same flow (`make
+signoff`). The clock tree misses its insertion and skew limits, and
+slow-corner setup after the tree misses by 55 ps through that skew. See
 Status below.
 
 ![Placed layout](runs/layout_placed.png)
@@ -33,8 +34,8 @@ the flat netlist does not keep.
 Figures name their source. "bench" is `signoff run signoff/lunette_ll.toml
 --only lock,design,bench,mutants,coverage` on commit `bf5296d` (verdict
 PARTIAL, every check that ran passed). Runs 06 to 08 are the flow on the RTL
-before the D12 enables, runs 09 and 10 placement and the clock tree on the
-RTL of commit `1da3de0` (`runs/table.csv`). Clock figures are from `make
+before the D12 enables, runs 09 to 11 placement, the clock tree and routing
+on the RTL of commit `1da3de0` (`runs/table.csv`). Clock figures are from `make
 clock-skew --clock-layer M5` on the tree of run 10 with placement parasitics.
 
 | Target | Specification | Measured | Source |
@@ -55,7 +56,7 @@ clock-skew --clock-layer M5` on the tree of run 10 with placement parasitics.
 | SLVT share | at most 25% | 3.0% | run 10 |
 | Static IR drop | 3% per rail at 1.25 times peak power | 19.0% VDD, 16.2% VSS with a stand-in activity on the placed design (estimate) | `runs/08_ir_on_placement.rst` |
 | Scan shift | every chain | 32 of 32 chains pass on the tree database | `make scan-shift` |
-| Routing | no overflow, no DRC violation | global route without overflow; 72,578 violations after the first detailed pass, stopped | run 08 |
+| Routing | no overflow, no DRC violation | D12 RTL: global route without overflow; 59,944 violations after the first detailed pass, 13,300 after the second (before D12: 72,578 after the first, stopped) | run 11 (08) |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | not yet run whole | |
 
 ## Status
@@ -67,8 +68,9 @@ at `VN_QUEUE_DEPTH` = 8 with unit tests under `tests/unit/`; the
 self-checking bench (twelve runs, all passing, mutants and coverage over
 their bars and in CI); constraints for both modes; the flow through
 placement and the clock tree, and the scripts of routing, a routed ECO
-stage and finishing, of which routing was run and stopped (run 08) and the
-ECO and finishing have not yet run; the project's own checks (`make own-checks`) and the hand-off views (`make
+stage and finishing, of which routing was run on the D12 tree with a limit
+of three detailed passes (run 11) and the ECO and finishing have not yet
+run; the project's own checks (`make own-checks`) and the hand-off views (`make
 views`, `make ir`).
 
 Open, each with its reason:
