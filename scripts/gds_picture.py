@@ -2,8 +2,9 @@
 # Picture of a routed GDS, drawn with the kit's layer colours
 #
 # usage: gds_picture.py LAYOUT.gds OUT.png [WIDTH]
-# Draws the whole top cell with every layer of the kit's layer properties,
-# and fails when the file has no top cell or no shapes.
+# Draws the whole top cell with the drawing layers of the routing metals
+# (M1 to M9) in the kit's layer colours, and fails when the file has no
+# single top cell, no shapes or none of those layers.
 
 import os
 import sys
@@ -29,6 +30,17 @@ box = tops[0].dbbox()
 if box.empty():
     sys.exit(f"gds_picture: top cell {tops[0].name} has no shapes")
 view.load_layer_props(lyp)
+shown = 0
+node = view.begin_layers()
+while not node.at_end():
+    props = node.current()
+    words = props.name.split()
+    visible = len(words) >= 5 and words[3][0] == "M" and words[3][1:].isdigit() and words[4] == "drawing"
+    props.visible = visible
+    shown += visible
+    node.next()
+if not shown:
+    sys.exit(f"gds_picture: no metal drawing layer in {lyp}")
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
