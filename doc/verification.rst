@@ -208,7 +208,10 @@ Every run applies these checks all the time.
        loss may drop flits, and only those sent before the far end came
        up with its state reset. Flits sent from that cycle on carry new
        sequence numbers and must arrive. A flit that a state-lost link
-       init should have dropped may not appear later.
+       init should have dropped may not appear later. The scoreboards
+       count flits from the end of the first reset on: before it the
+       registers hold their power-up state, which a netlist run from a
+       random start shows.
    * - receive sink
      - A class ``c`` flit is shown only if ``pl_rx_ready[c]`` was high four
        cycles earlier. Valid slots are contiguous from slot 0 and below the
@@ -248,8 +251,12 @@ Every run applies these checks all the time.
      - ``ahb_hresp`` is always 0. A read has exactly one wait state; a
        write, IDLE or BUSY has none.
    * - outputs
-     - ``fab_irq`` stays low while every cause is disabled, ``scan_out`` is
-       0, and no control output is unknown after reset.
+     - ``fab_irq`` stays low while every cause is disabled, and no control
+       output is unknown after reset. ``scan_out`` is not checked in
+       functional mode: the interface gives it no value there, and in the
+       laid-out netlist it is the state of each chain's last flip-flop. The
+       first whole sign-off run failed every netlist run on the earlier
+       forms of these two rules (runs, run 11).
 
 Figures
 -------

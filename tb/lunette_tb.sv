@@ -166,14 +166,19 @@ module lunette_tb;
     .ahb_hresp     (ahb_hresp)
   );
 
+  bit checks_on = 1'b0;
+
   // far end to block
+  // The scoreboards count flits only once the first reset has ended: before
+  // it, registers hold whatever they powered up with (interface
+  // specification, resets), and a netlist run from a random start shows it.
   lunette_tb_scoreboard #(.NAME("receive")) u_rx_board (
     .link_clk   (link_clk),
-    .push_valid (far_sent_valid),
+    .push_valid (far_sent_valid & {4{checks_on}}),
     .push_flit  (far_sent_flit),
     .push_cycle ({4{far_sent_cycle}}),
     .push_slot  (8'h0),
-    .pop_valid  (sink_pop_valid),
+    .pop_valid  (sink_pop_valid & {4{checks_on}}),
     .pop_flit   (sink_pop_flit),
     .pop_cycle  (sink_pop_cycle),
     .pop_slot   (sink_pop_slot)
@@ -182,11 +187,11 @@ module lunette_tb;
   // block to far end
   lunette_tb_scoreboard #(.NAME("transmit")) u_tx_board (
     .link_clk   (link_clk),
-    .push_valid (source_push_valid),
+    .push_valid (source_push_valid & {4{checks_on}}),
     .push_flit  (source_push_flit),
     .push_cycle (source_push_cycle),
     .push_slot  (source_push_slot),
-    .pop_valid  (far_taken_valid),
+    .pop_valid  (far_taken_valid & {4{checks_on}}),
     .pop_flit   (far_taken_flit),
     .pop_cycle  (far_taken_cycle),
     .pop_slot   (far_taken_slot)
@@ -221,7 +226,6 @@ module lunette_tb;
   // run state
   string test_name;
   int    watchdog = 20000;
-  bit    checks_on = 1'b0;
   bit    finishing = 1'b0;
   int    dut_rx_map [20];
   int    dut_tx_map [20];
@@ -327,9 +331,9 @@ module lunette_tb;
     end else if (checks_on && irq_enable_shadow == 0 && fab_irq !== 1'b0) begin
       tb_error("fab_irq high with every cause disabled");
     end
-    if (checks_on && scan_out !== 32'h0) begin
-      tb_error($sformatf("scan_out is %h in functional mode", scan_out));
-    end
+    // scan_out is not checked: the interface gives it no value in
+    // functional mode, and in the laid-out netlist it is the state of the
+    // last flip-flop of each chain.
   end
 
   // waits
