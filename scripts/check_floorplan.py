@@ -34,6 +34,25 @@ class Checker:
             self.failures += 1
 
 
+
+def routed_layers(wire):
+    """Layers of a signal net's routed wire, vias' top and bottom layers included"""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    op = decoder.next()
+    while op != odb.dbWireDecoder.END_DECODE:
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer().getName())
+        elif op == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+            layers.update({via.getTopLayer().getName(), via.getBottomLayer().getName()})
+        elif op == odb.dbWireDecoder.VIA:
+            via = decoder.getVia()
+            layers.update({via.getTopLayer().getName(), via.getBottomLayer().getName()})
+        op = decoder.next()
+    return layers
+
 def read_settings(path):
     settings = {}
     with open(path) as config:
@@ -288,7 +307,7 @@ def main():
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
             if net.getWire() is not None:
-                wire_layers = {box.getTechLayer().getName() for box in net.getWire().getShapes() if not box.isVia()}
+                wire_layers = routed_layers(net.getWire())
                 if not wire_layers <= SIGNAL_LAYERS:
                     check.expect(False, f"net {net.getName()} routed above M7")
             continue
