@@ -66,3 +66,32 @@ and left 13,300 violations::
 
 The router counts its passes from zero, so a limit of two gives three
 passes.
+
+The third pass took 44 minutes and left 11,809 violations, so the
+violations no longer fall quickly at this pass size; the whole detailed
+route took 2 hours 11 minutes at a peak of 48.9 GB (with swap)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Corner Spacing       0      1      0      0      0      1      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    318      0    222      0     16      0      5
+    EOL                  0    774      0    209      0    256      0     34      0      3      0
+    Metal Spacing      410    234      0   1515      0    302      0     68      0      8      0
+    Recheck             18    340      0    239      0     34      0      1      0      0      0
+    Rect Only            0      0      0      0      0      0      0      9      0      0      0
+    Short                0    500     23    382      0    223      1     18      0      2      0
+    eolKeepOut           0   3702      0    698      0   1102      0    132      0      9      0
+
+Finishing
+---------
+
+To leave time for a whole sign-off run, the ECO stage was not run: the
+routed database was copied into the eco variant as it stands (what the
+ECO stage does with ``LUNETTE_ECO_REPAIR = 0``, less its slack report),
+and the flow's finishing steps wrote ``6_final.odb``, the SPEF, the
+netlist and the GDS in four minutes, with the flow's own drop analysis
+left out (``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES`` empty on the
+command line). ``runs/layout_routed.png`` is that GDS, drawn by
+``scripts/gds_picture.py`` (metal layers only).
+
+On this database ``make own-checks`` passed all five checks and ``make
+views`` wrote every view; their logs were read for the pass lines only.

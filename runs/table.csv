@@ -9,3 +9,4 @@ run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gp_overflow,drc_count,ar
 08,detailed routing (stopped),-210.9,-78329.0,,,72578,,"global route with no overflow; first detailed-routing pass left 72,578 violations at 40.8 GB; stopped in the second pass; setup on global-route parasitics"
 09,detailed placement,-6.7,-14.5,-8.7,0.194,,22402,"RTL with the D12 gate enables (commit 1da3de0); 115,729 cells at synthesis, 122,113 placed; hold at the fast corner with ideal clocks"
 10,clock tree,-55.3,-11921.9,0.9,,,,"area not reported after repair; tree on the D12 RTL; 10,370 hold buffers; 139,794 cells, SLVT 3.0%; worst paths end at output slot registers through gated-to-free skew"
+11,detailed routing (3 passes),-106.4,-47700.0,-40.2,,11809,,"D12 tree of run 10 routed with M2/M3 reserved; 59,944 / 13,300 / 11,809 violations after passes 1 to 3; no ECO; slacks from the whole sign-off run at SS; hold misses at scan_in ports"

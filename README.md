@@ -11,23 +11,22 @@ back through its own lane map. It is one flat ASAP7 block, `lunette_ll`,
 with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
-**The block is not signed off.** It has been taken through placement, the
-clock tree and global routing of the D12 RTL. Detailed routing of that
-design (run 11) left 13,300 violations after its second pass, with a
-third pass running when this was written, so there is no GDS and no whole
-sign-off run recorded yet; both follow from the same flow (`make
-signoff`). The clock tree misses its insertion and skew limits, and
-slow-corner setup after the tree misses by 55 ps through that skew. See
+**The block is not signed off.** The D12 RTL has been taken through
+placement, the clock tree and routing to a GDS (run 11), and sign-off has
+been run whole on it, dirty: detailed routing was stopped after three
+passes with 11,809 violations, so routing, DRC and LVS fail, and slow
+setup misses by 106 ps through clock skew. The clock tree misses its
+insertion and skew limits. Every miss stands in `signoff/pending`. See
 Status below.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
-The picture is the placed design of run 05 (`runs/05_first_placement.rst`),
-drawn by `scripts/layout_picture.py`: the VNA pool row in the west, the
-retry-buffer row with its mirrored pairs in the east, and flip-flops
-coloured by unit (blue receive steering, cyan receive front end, red
-transmit and retry buffer, green control). Grey cells are gates whose names
-the flat netlist does not keep.
+The picture is the GDS of run 11 (`runs/11_route_d12.rst`, layout of
+commit `a4fe158`), drawn by `scripts/gds_picture.py` with the metal layers
+only: the M8 and M9 mesh over the whole die, the VNA pool macros in the
+west half and the retry-buffer macros in the east under the signal
+routing. The placed design of run 05 is in `runs/layout_placed.png`,
+drawn by `scripts/layout_picture.py` with flip-flops coloured by unit.
 
 ## Targets and results
 
@@ -35,16 +34,18 @@ Figures name their source. "bench" is `signoff run signoff/lunette_ll.toml
 --only lock,design,bench,mutants,coverage` on commit `bf5296d` (verdict
 PARTIAL, every check that ran passed). Runs 06 to 08 are the flow on the RTL
 before the D12 enables, runs 09 to 11 placement, the clock tree and routing
-on the RTL of commit `1da3de0` (`runs/table.csv`). Clock figures are from `make
-clock-skew --clock-layer M5` on the tree of run 10 with placement parasitics.
+on the RTL of commit `1da3de0` (`runs/table.csv`). "sign-off" is the whole
+`signoff run signoff/lunette_ll.toml` on the GDS of run 11
+(`runs/signoff_run11.rst`). Clock figures are from `make clock-skew` on the
+final database of run 11 with its extracted parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Link clock, SS | 0.941 ns | D12 RTL: placed WNS -6.7 ps, after the tree -55.3 ps, TNS -11.9 ns (before D12: -7.1 ps and -105.3 ps) | runs 09, 10 (06, 07) |
-| Fast corner setup | met | +126.4 ps | run 10 |
-| Hold | met | +5.5 ps slow, +0.9 ps fast after 10,370 hold buffers | run 10 |
-| Link-clock insertion | at most 350 ps | 554 ps max, 439 ps mean at SS; 387 ps max at FF | run 10 |
-| Link-clock skew | within 80 ps | 165 ps at SS, 123 ps at FF | run 10 |
+| Link clock, SS | 0.941 ns | routed: WNS -106.4 ps, TNS -47.7 ns (sign-off); after the tree -55.3 ps, placed -6.7 ps | sign-off, runs 10, 09 |
+| Fast corner setup | met | +126.4 ps after the tree | run 10 |
+| Hold | met | routed, no ECO: -40.2 ps SS, -30.4 ps FF (364 endpoints), at scan_in ports and elsewhere | sign-off |
+| Link-clock insertion | at most 350 ps | 511 ps max, 426 ps mean at SS; 364 ps max at FF | run 11, `make clock-skew` |
+| Link-clock skew | within 80 ps | 143 ps at SS, 112 ps at FF; `fab_clk` 45 and 46 ps | run 11, `make clock-skew` |
 | Full-width throughput | 4 flits/cycle each way | 4.000 rx, 4.000 tx | bench `workload` |
 | Half, quarter width | 2 and 1 flits/cycle | 2.000 / 2.000, 1.000 / 1.000 | bench `half`, `quarter` |
 | Receive latency | at most 8 cycles | 6 | bench `workload` |
@@ -53,11 +54,11 @@ clock-skew --clock-layer M5` on the tree of run 10 with placement parasitics.
 | Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | bench |
 | Instances | about 50,000 | 122,113 cells placed, 139,794 after the tree | runs 09, 10; see Status |
 | Starting utilization | 54%, 2:1 die | 54.4%, 286.20 x 143.10 um | run 06 |
-| SLVT share | at most 25% | 3.0% | run 10 |
+| SLVT share | at most 25% | 3.1% of 134,417 instances | run 11, `make slvt` |
 | Static IR drop | 3% per rail at 1.25 times peak power | 19.0% VDD, 16.2% VSS with a stand-in activity on the placed design (estimate) | `runs/08_ir_on_placement.rst` |
-| Scan shift | every chain | 32 of 32 chains pass on the tree database | `make scan-shift` |
-| Routing | no overflow, no DRC violation | D12 RTL: global route without overflow; 59,944 violations after the first detailed pass, 13,300 after the second (before D12: 72,578 after the first, stopped) | run 11 (08) |
-| Sign-off | SIGNOFF PASS at SS and FF, both modes | not yet run whole | |
+| Scan shift | every chain | 32 of 32 chains pass on the final netlist | run 11, `make scan-shift` |
+| Routing | no overflow, no DRC violation | global route without overflow; 11,809 violations after three detailed passes (59,944 after the first) | run 11 |
+| Sign-off | SIGNOFF PASS at SS and FF, both modes | run whole on run 11, see `runs/signoff_run11.rst`; misses in `signoff/pending` | sign-off |
 
 ## Status
 
@@ -66,36 +67,43 @@ in `doc/`; Murphi models of the link protocol and of the transmit credit
 and retry pipeline (`make model`); a Python reference model; the full RTL
 at `VN_QUEUE_DEPTH` = 8 with unit tests under `tests/unit/`; the
 self-checking bench (twelve runs, all passing, mutants and coverage over
-their bars and in CI); constraints for both modes; the flow through
-placement and the clock tree, and the scripts of routing, a routed ECO
-stage and finishing, of which routing was run on the D12 tree with a limit
-of three detailed passes (run 11) and the ECO and finishing have not yet
-run; the project's own checks (`make own-checks`) and the hand-off views (`make
-views`, `make ir`).
+their bars and in CI); constraints for both modes; the whole flow to a GDS
+(run 11), with a routed ECO stage that has not yet run on a routed design;
+the project's own checks (`make own-checks`) and the hand-off views (`make
+views`, `make ir`); a first whole sign-off run on the GDS of run 11.
 
 Open, each with its reason:
 
-- Clock gate enables (review table, D12). The tree of run 07 clocked the
-  gates of the staging entries and the VN0/VN1 queue rows about 200 ps
-  before the registers that launch their enables (slow setup -105 ps after
-  bounded repair). The RTL change at commit `1da3de0` takes every enable
-  from registered state, and its tree (run 10) ends at -55.3 ps, now
-  limited by skew between gated and free registers
-  (`runs/10_tree_with_early_enables.rst`).
-- Clock tree. Insertion 554 ps and skew 165 ps at SS against 350 ps and
-  80 ps (run 10; run 07 had 520 ps and 159 ps). The stock tree builder's depth and its balancing of the gated
-  subtrees cause it (`runs/07_first_clock_tree.rst`).
+- Detailed routing. Run 11 was stopped after three passes with 11,809
+  violations, since one pass takes 30 to 50 minutes at 12 threads and
+  about 48 GB at this size; its first attempt was killed for memory at
+  49 GB. Many of the violations on M3 and M4 lie against the grid's via
+  landings between the M2 rails and the M5 straps
+  (`runs/11_route_d12.rst`).
+- Slow setup, -106.4 ps after routing: output-slot registers behind a
+  clock gate are clocked about 100 ps before the free-tree staging
+  registers that launch their paths. Skew, not logic depth, limits it.
+- Clock tree. Insertion 511 ps and skew 143 ps at SS against 350 ps and
+  80 ps (run 11). The stock tree builder's depth and its coarse balancing
+  of the gated subtrees cause it (`runs/07_first_clock_tree.rst`).
+- Hold after routing, -40 ps: the ECO's hold repair was left out of run 11
+  for time, and the scan_in ports have no input buffer.
 - Static IR drop. With a stand-in activity the placed design drops 19% on
-  VDD at 1.25 times power. The figure from the workload's power awaits the
-  final netlist, and the grid will likely need denser straps.
-- Size: 117,868 placed cells against the estimate of about 50,000, at the
+  VDD at 1.25 times power; the workload figure failed with the bench rule
+  below, and the grid will likely need denser straps.
+- Gate-level runs. Sign-off's netlist runs failed at time 0 because the
+  bench counted flits and checked `scan_out` before the first reset ended;
+  the bench changed at commit `5dbeb2a`, after that run.
+- Size: 122,113 placed cells against the estimate of about 50,000, at the
   smallest queue depth. Receive steering alone maps to about 68,700 cells,
   mostly the shared staging store and the twelve VN0/VN1 queues.
-  Sign-off's size check passes (112,180 synthesized cells).
-- A whole sign-off run, the GDS and the hand-off views on the final
-  database are not yet recorded.
+  Sign-off's size check passes (101,910 logic cells, buffers and ties
+  aside, against 150,000).
 
-RTL freeze is not declared.
+RTL freeze is declared at commit `1da3de0` (the D12 gate enables): the RTL
+of the routed GDS of run 11. Later RTL changes need a reason from a
+report, a review or a failing test, recorded in `runs/` or the review
+table.
 
 ## Using the repository
 
