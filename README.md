@@ -55,7 +55,9 @@ final database of run 11 with its extracted parasitics.
 | Instances | about 50,000 | 122,113 cells placed, 139,794 after the tree | runs 09, 10; see Status |
 | Starting utilization | 54%, 2:1 die | 54.4%, 286.20 x 143.10 um | run 06 |
 | SLVT share | at most 25% | 3.1% of 134,417 instances | run 11, `make slvt` |
-| Static IR drop | 3% per rail at 1.25 times peak power | 19.0% VDD, 16.2% VSS with a stand-in activity on the placed design (estimate) | `runs/08_ir_on_placement.rst` |
+| Workload power | (sets the drop) | 144.5 mW at TT on the final netlist (estimate: SRAMs at 3.5 mW each) | sign-off after run 11 |
+| Gate-level runs | bench passes on the netlists | 24 of 24 from three random starts and all ones, synthesised and final netlists | sign-off after run 11 |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | 5.38% VDD, 5.13% VSS at the workload power of 144.5 mW (estimate: SRAM power assumed) | sign-off after run 11, `runs/signoff_run11.rst` |
 | Scan shift | every chain | 32 of 32 chains pass on the final netlist | run 11, `make scan-shift` |
 | Routing | no overflow, no DRC violation | global route without overflow; 11,809 violations after three detailed passes (59,944 after the first) | run 11 |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | run whole on run 11, see `runs/signoff_run11.rst`; misses in `signoff/pending` | sign-off |
@@ -88,12 +90,13 @@ Open, each with its reason:
   of the gated subtrees cause it (`runs/07_first_clock_tree.rst`).
 - Hold after routing, -40 ps: the ECO's hold repair was left out of run 11
   for time, and the scan_in ports have no input buffer.
-- Static IR drop. With a stand-in activity the placed design drops 19% on
-  VDD at 1.25 times power; the workload figure failed with the bench rule
-  below, and the grid will likely need denser straps.
-- Gate-level runs. Sign-off's netlist runs failed at time 0 because the
-  bench counted flits and checked `scan_out` before the first reset ended;
-  the bench changed at commit `5dbeb2a`, after that run.
+- Static IR drop: 5.38% on VDD and 5.13% on VSS at the workload's
+  144.5 mW (sign-off, an estimate with the SRAMs at 3.5 mW each), against
+  2.4% (3% at 1.25 times power). The grid needs denser straps.
+- Gate-level runs failed in the whole run at time 0, because the bench
+  counted flits and checked `scan_out` before the first reset ended. With
+  the bench changed (commit `5dbeb2a`), all 24 runs pass on both netlists
+  (`runs/signoff_run11.rst`).
 - Size: 122,113 placed cells against the estimate of about 50,000, at the
   smallest queue depth. Receive steering alone maps to about 68,700 cells,
   mostly the shared staging store and the twelve VN0/VN1 queues.
