@@ -40,7 +40,17 @@ the first stage whose inputs changed.
      - the landing checks
 
 The flow runs with ``NUM_CORES=8``. The clock tree (``make cts``) runs the project's own hooks,
-routing is the stock stage, and ``make finish`` runs the routed ECO before the finishing steps.
+and ``make finish`` runs the routed ECO before the finishing steps.
+Routing is the stock stage with the settings of ``flow/route.mk``, an
+input of the route stage only: global routing reserves 45% of M2 and 35%
+of M3 for pin access (25% of M4, 15% of M5 to M7;
+``flow/lunette_ll/route_layers.tcl``), the detailed router reports its
+violations at every pass and stops after ``ROUTE_PASSES`` passes (64 by
+default; run 11 used 2, which gives three passes), and antenna repair after
+detailed routing is left out, since each round reruns the router. At
+about 140,000 cells one detailed pass takes 30 to 50 minutes at 12 threads
+and the router peaks near 48 GB, so a machine of 48 GB needs swap or fewer
+threads (run 11).
 
 Synthesis
 ---------
