@@ -57,7 +57,7 @@ final database of run 11 with its extracted parasitics.
 | SLVT share | at most 25% | 3.1% of 134,417 instances | run 11, `make slvt` |
 | Workload power | (sets the drop) | 144.5 mW at TT on the final netlist (estimate: SRAMs at 3.5 mW each) | sign-off after run 11 |
 | Gate-level runs | bench passes on the netlists | 24 of 24 from three random starts and all ones, synthesised and final netlists | sign-off after run 11 |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | 5.38% VDD, 5.13% VSS at the workload power of 144.5 mW (estimate: SRAM power assumed) | sign-off after run 11, `runs/signoff_run11.rst` |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at 1.25 times the workload: 6.40% VDD, 6.12% VSS (`make ir`); at the workload: 5.38% VDD, 5.13% VSS (sign-off); estimates, SRAM power assumed | run 11, `runs/ir_run11.tsv`, `runs/signoff_run11.rst` |
 | Scan shift | every chain | 32 of 32 chains pass on the final netlist | run 11, `make scan-shift` |
 | Routing | no overflow, no DRC violation | global route without overflow; 11,809 violations after three detailed passes (59,944 after the first) | run 11 |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | run whole on run 11, see `runs/signoff_run11.rst`; misses in `signoff/pending` | sign-off |
@@ -91,8 +91,9 @@ Open, each with its reason:
 - Hold after routing, -40 ps: the ECO's hold repair was left out of run 11
   for time, and the scan_in ports have no input buffer.
 - Static IR drop: 5.38% on VDD and 5.13% on VSS at the workload's
-  144.5 mW (sign-off, an estimate with the SRAMs at 3.5 mW each), against
-  2.4% (3% at 1.25 times power). The grid needs denser straps.
+  144.5 mW (sign-off), and 6.40% and 6.12% at 1.25 times that power (`make
+  ir`), against 3%; both are estimates with the SRAMs at 3.5 mW each. The
+  grid needs denser straps.
 - Gate-level runs failed in the whole run at time 0, because the bench
   counted flits and checked `scan_out` before the first reset ended. With
   the bench changed (commit `5dbeb2a`), all 24 runs pass on both netlists
