@@ -30,3 +30,14 @@ decided something has a record:
      - routing of run 07 stopped after the first detailed pass (72,578 violations); the causes are read at the first pass before the next run
    * - ``10_tree_with_early_enables.rst``
      - the D12 enables take the gate enables out of the worst paths, and skew between gated and free registers is what remains
+   * - ``11_route_d12.rst``
+     - M2 and M3 reserved for pin access at global route; the detailed router peaks near 48 GB at 12 threads, so passes are bounded per run; three passes left 11,809 violations, and the ECO was left out for time
+   * - ``signoff_run11.rst``
+     - the first whole sign-off run, on run 11's GDS; its misses are the rows of ``signoff/pending``, and the bench's reset and ``scan_out`` rules changed after it
+
+``signoff.csv`` holds the figures of the whole sign-off run on run 11
+(written by ``signoff run --record``), ``ir_run11.tsv`` the static drop of
+``make ir`` on that run, ``layout_routed.png`` its GDS (drawn by
+``scripts/gds_picture.py``) and ``layout_placed.png`` the placement of run
+05. Figures of runs 11 and later that come from sign-off are at the corner
+that sign-off names, with extracted parasitics.
