@@ -50,7 +50,14 @@ export PDN_TCL = $(LUNETTE_FLOW)/lunette_ll/pdn.tcl
 export POST_PDN_TCL = $(LUNETTE_FLOW)/lunette_ll/pdn_check.tcl
 
 # Placement
-export PLACE_DENSITY = 0.64
+# One site of padding on each side of every cell, in global and detailed
+# placement, keeps neighbouring cells' M1 pins apart, so that the router
+# reaches each pin without breaking M2 end-of-line spacing (run 11's first
+# detailed pass left 59,944 violations, mostly those). The density counts the
+# padding: 0.66 leaves cells at about 0.57 of each bin, below run 11's 0.64.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/scan_stitch.tcl
@@ -71,7 +78,12 @@ export IO_PLACER_V = M5
 export PRE_CTS_TCL = $(LUNETTE_FLOW)/lunette_ll/clock_prepare.tcl
 export POST_CTS_TCL = $(LUNETTE_FLOW)/lunette_ll/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# Leaf clusters of up to 30 registers within 60 um, and buffers at most
+# 120 um apart on the upper levels: on run 11's placement this gave 2,892
+# tree cells for 3,321, and 491 ps insertion and 118 ps skew at SS for 554
+# and 165 (placement estimate, scripts/clock_trial.tcl, runs/12).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size 30 -sink_clustering_max_diameter 60 -distance_between_buffers 120 \
 	-buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 
 # Routing and finishing

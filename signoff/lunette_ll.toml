@@ -38,15 +38,16 @@ stage = "layout"
 reason = "the floorplan step swaps in scan flops with SE on scan_en, and placement stitches the chains between scan_in and scan_out"
 
 # Workload power and the bump feed points
-# Each bump of the 50 um checkerboard feeds its rail at five points on the
-# M9 strap under its pad. The flow writes these lines to power_sources.toml
-# in its results, and the floorplan check compares them with the layout.
+# Each bump of the 50 um checkerboard feeds its rail along every M9 strap of
+# its rail wholly under its 16 um pad, at eight points 2 um apart. The flow
+# writes these lines to power_sources.toml in its results, and the
+# floorplan check compares them with the layout.
 [power]
 mode = "func"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
-sources.VDD = [["M9", 20.720, 16.360], ["M9", 20.720, 19.360], ["M9", 20.720, 22.360], ["M9", 20.720, 25.360], ["M9", 20.720, 28.360], ["M9", 20.720, 116.360], ["M9", 20.720, 119.360], ["M9", 20.720, 122.360], ["M9", 20.720, 125.360], ["M9", 20.720, 128.360], ["M9", 70.720, 66.360], ["M9", 70.720, 69.360], ["M9", 70.720, 72.360], ["M9", 70.720, 75.360], ["M9", 70.720, 78.360], ["M9", 120.720, 16.360], ["M9", 120.720, 19.360], ["M9", 120.720, 22.360], ["M9", 120.720, 25.360], ["M9", 120.720, 28.360], ["M9", 120.720, 116.360], ["M9", 120.720, 119.360], ["M9", 120.720, 122.360], ["M9", 120.720, 125.360], ["M9", 120.720, 128.360], ["M9", 170.720, 66.360], ["M9", 170.720, 69.360], ["M9", 170.720, 72.360], ["M9", 170.720, 75.360], ["M9", 170.720, 78.360], ["M9", 220.720, 16.360], ["M9", 220.720, 19.360], ["M9", 220.720, 22.360], ["M9", 220.720, 25.360], ["M9", 220.720, 28.360], ["M9", 220.720, 116.360], ["M9", 220.720, 119.360], ["M9", 220.720, 122.360], ["M9", 220.720, 125.360], ["M9", 220.720, 128.360], ["M9", 270.720, 66.360], ["M9", 270.720, 69.360], ["M9", 270.720, 72.360], ["M9", 270.720, 75.360], ["M9", 270.720, 78.360]]
-sources.VSS = [["M9", 17.120, 66.360], ["M9", 17.120, 69.360], ["M9", 17.120, 72.360], ["M9", 17.120, 75.360], ["M9", 17.120, 78.360], ["M9", 67.120, 16.360], ["M9", 67.120, 19.360], ["M9", 67.120, 22.360], ["M9", 67.120, 25.360], ["M9", 67.120, 28.360], ["M9", 67.120, 116.360], ["M9", 67.120, 119.360], ["M9", 67.120, 122.360], ["M9", 67.120, 125.360], ["M9", 67.120, 128.360], ["M9", 117.120, 66.360], ["M9", 117.120, 69.360], ["M9", 117.120, 72.360], ["M9", 117.120, 75.360], ["M9", 117.120, 78.360], ["M9", 167.120, 16.360], ["M9", 167.120, 19.360], ["M9", 167.120, 22.360], ["M9", 167.120, 25.360], ["M9", 167.120, 28.360], ["M9", 167.120, 116.360], ["M9", 167.120, 119.360], ["M9", 167.120, 122.360], ["M9", 167.120, 125.360], ["M9", 167.120, 128.360], ["M9", 217.120, 66.360], ["M9", 217.120, 69.360], ["M9", 217.120, 72.360], ["M9", 217.120, 75.360], ["M9", 217.120, 78.360], ["M9", 267.120, 16.360], ["M9", 267.120, 19.360], ["M9", 267.120, 22.360], ["M9", 267.120, 25.360], ["M9", 267.120, 28.360], ["M9", 267.120, 116.360], ["M9", 267.120, 119.360], ["M9", 267.120, 122.360], ["M9", 267.120, 125.360], ["M9", 267.120, 128.360]]
+sources.VDD = [["M9", 24.472, 15.360], ["M9", 24.472, 17.360], ["M9", 24.472, 19.360], ["M9", 24.472, 21.360], ["M9", 24.472, 23.360], ["M9", 24.472, 25.360], ["M9", 24.472, 27.360], ["M9", 24.472, 29.360], ["M9", 18.472, 15.360], ["M9", 18.472, 17.360], ["M9", 18.472, 19.360], ["M9", 18.472, 21.360], ["M9", 18.472, 23.360], ["M9", 18.472, 25.360], ["M9", 18.472, 27.360], ["M9", 18.472, 29.360], ["M9", 24.472, 115.360], ["M9", 24.472, 117.360], ["M9", 24.472, 119.360], ["M9", 24.472, 121.360], ["M9", 24.472, 123.360], ["M9", 24.472, 125.360], ["M9", 24.472, 127.360], ["M9", 24.472, 129.360], ["M9", 18.472, 115.360], ["M9", 18.472, 117.360], ["M9", 18.472, 119.360], ["M9", 18.472, 121.360], ["M9", 18.472, 123.360], ["M9", 18.472, 125.360], ["M9", 18.472, 127.360], ["M9", 18.472, 129.360], ["M9", 78.472, 65.360], ["M9", 78.472, 67.360], ["M9", 78.472, 69.360], ["M9", 78.472, 71.360], ["M9", 78.472, 73.360], ["M9", 78.472, 75.360], ["M9", 78.472, 77.360], ["M9", 78.472, 79.360], ["M9", 72.472, 65.360], ["M9", 72.472, 67.360], ["M9", 72.472, 69.360], ["M9", 72.472, 71.360], ["M9", 72.472, 73.360], ["M9", 72.472, 75.360], ["M9", 72.472, 77.360], ["M9", 72.472, 79.360], ["M9", 66.472, 65.360], ["M9", 66.472, 67.360], ["M9", 66.472, 69.360], ["M9", 66.472, 71.360], ["M9", 66.472, 73.360], ["M9", 66.472, 75.360], ["M9", 66.472, 77.360], ["M9", 66.472, 79.360], ["M9", 126.472, 15.360], ["M9", 126.472, 17.360], ["M9", 126.472, 19.360], ["M9", 126.472, 21.360], ["M9", 126.472, 23.360], ["M9", 126.472, 25.360], ["M9", 126.472, 27.360], ["M9", 126.472, 29.360], ["M9", 120.472, 15.360], ["M9", 120.472, 17.360], ["M9", 120.472, 19.360], ["M9", 120.472, 21.360], ["M9", 120.472, 23.360], ["M9", 120.472, 25.360], ["M9", 120.472, 27.360], ["M9", 120.472, 29.360], ["M9", 126.472, 115.360], ["M9", 126.472, 117.360], ["M9", 126.472, 119.360], ["M9", 126.472, 121.360], ["M9", 126.472, 123.360], ["M9", 126.472, 125.360], ["M9", 126.472, 127.360], ["M9", 126.472, 129.360], ["M9", 120.472, 115.360], ["M9", 120.472, 117.360], ["M9", 120.472, 119.360], ["M9", 120.472, 121.360], ["M9", 120.472, 123.360], ["M9", 120.472, 125.360], ["M9", 120.472, 127.360], ["M9", 120.472, 129.360], ["M9", 174.472, 65.360], ["M9", 174.472, 67.360], ["M9", 174.472, 69.360], ["M9", 174.472, 71.360], ["M9", 174.472, 73.360], ["M9", 174.472, 75.360], ["M9", 174.472, 77.360], ["M9", 174.472, 79.360], ["M9", 168.472, 65.360], ["M9", 168.472, 67.360], ["M9", 168.472, 69.360], ["M9", 168.472, 71.360], ["M9", 168.472, 73.360], ["M9", 168.472, 75.360], ["M9", 168.472, 77.360], ["M9", 168.472, 79.360], ["M9", 228.472, 15.360], ["M9", 228.472, 17.360], ["M9", 228.472, 19.360], ["M9", 228.472, 21.360], ["M9", 228.472, 23.360], ["M9", 228.472, 25.360], ["M9", 228.472, 27.360], ["M9", 228.472, 29.360], ["M9", 222.472, 15.360], ["M9", 222.472, 17.360], ["M9", 222.472, 19.360], ["M9", 222.472, 21.360], ["M9", 222.472, 23.360], ["M9", 222.472, 25.360], ["M9", 222.472, 27.360], ["M9", 222.472, 29.360], ["M9", 216.472, 15.360], ["M9", 216.472, 17.360], ["M9", 216.472, 19.360], ["M9", 216.472, 21.360], ["M9", 216.472, 23.360], ["M9", 216.472, 25.360], ["M9", 216.472, 27.360], ["M9", 216.472, 29.360], ["M9", 228.472, 115.360], ["M9", 228.472, 117.360], ["M9", 228.472, 119.360], ["M9", 228.472, 121.360], ["M9", 228.472, 123.360], ["M9", 228.472, 125.360], ["M9", 228.472, 127.360], ["M9", 228.472, 129.360], ["M9", 222.472, 115.360], ["M9", 222.472, 117.360], ["M9", 222.472, 119.360], ["M9", 222.472, 121.360], ["M9", 222.472, 123.360], ["M9", 222.472, 125.360], ["M9", 222.472, 127.360], ["M9", 222.472, 129.360], ["M9", 216.472, 115.360], ["M9", 216.472, 117.360], ["M9", 216.472, 119.360], ["M9", 216.472, 121.360], ["M9", 216.472, 123.360], ["M9", 216.472, 125.360], ["M9", 216.472, 127.360], ["M9", 216.472, 129.360], ["M9", 276.472, 65.360], ["M9", 276.472, 67.360], ["M9", 276.472, 69.360], ["M9", 276.472, 71.360], ["M9", 276.472, 73.360], ["M9", 276.472, 75.360], ["M9", 276.472, 77.360], ["M9", 276.472, 79.360], ["M9", 270.472, 65.360], ["M9", 270.472, 67.360], ["M9", 270.472, 69.360], ["M9", 270.472, 71.360], ["M9", 270.472, 73.360], ["M9", 270.472, 75.360], ["M9", 270.472, 77.360], ["M9", 270.472, 79.360]]
+sources.VSS = [["M9", 27.472, 65.360], ["M9", 27.472, 67.360], ["M9", 27.472, 69.360], ["M9", 27.472, 71.360], ["M9", 27.472, 73.360], ["M9", 27.472, 75.360], ["M9", 27.472, 77.360], ["M9", 27.472, 79.360], ["M9", 21.472, 65.360], ["M9", 21.472, 67.360], ["M9", 21.472, 69.360], ["M9", 21.472, 71.360], ["M9", 21.472, 73.360], ["M9", 21.472, 75.360], ["M9", 21.472, 77.360], ["M9", 21.472, 79.360], ["M9", 75.472, 15.360], ["M9", 75.472, 17.360], ["M9", 75.472, 19.360], ["M9", 75.472, 21.360], ["M9", 75.472, 23.360], ["M9", 75.472, 25.360], ["M9", 75.472, 27.360], ["M9", 75.472, 29.360], ["M9", 69.472, 15.360], ["M9", 69.472, 17.360], ["M9", 69.472, 19.360], ["M9", 69.472, 21.360], ["M9", 69.472, 23.360], ["M9", 69.472, 25.360], ["M9", 69.472, 27.360], ["M9", 69.472, 29.360], ["M9", 75.472, 115.360], ["M9", 75.472, 117.360], ["M9", 75.472, 119.360], ["M9", 75.472, 121.360], ["M9", 75.472, 123.360], ["M9", 75.472, 125.360], ["M9", 75.472, 127.360], ["M9", 75.472, 129.360], ["M9", 69.472, 115.360], ["M9", 69.472, 117.360], ["M9", 69.472, 119.360], ["M9", 69.472, 121.360], ["M9", 69.472, 123.360], ["M9", 69.472, 125.360], ["M9", 69.472, 127.360], ["M9", 69.472, 129.360], ["M9", 129.472, 65.360], ["M9", 129.472, 67.360], ["M9", 129.472, 69.360], ["M9", 129.472, 71.360], ["M9", 129.472, 73.360], ["M9", 129.472, 75.360], ["M9", 129.472, 77.360], ["M9", 129.472, 79.360], ["M9", 123.472, 65.360], ["M9", 123.472, 67.360], ["M9", 123.472, 69.360], ["M9", 123.472, 71.360], ["M9", 123.472, 73.360], ["M9", 123.472, 75.360], ["M9", 123.472, 77.360], ["M9", 123.472, 79.360], ["M9", 117.472, 65.360], ["M9", 117.472, 67.360], ["M9", 117.472, 69.360], ["M9", 117.472, 71.360], ["M9", 117.472, 73.360], ["M9", 117.472, 75.360], ["M9", 117.472, 77.360], ["M9", 117.472, 79.360], ["M9", 177.472, 15.360], ["M9", 177.472, 17.360], ["M9", 177.472, 19.360], ["M9", 177.472, 21.360], ["M9", 177.472, 23.360], ["M9", 177.472, 25.360], ["M9", 177.472, 27.360], ["M9", 177.472, 29.360], ["M9", 171.472, 15.360], ["M9", 171.472, 17.360], ["M9", 171.472, 19.360], ["M9", 171.472, 21.360], ["M9", 171.472, 23.360], ["M9", 171.472, 25.360], ["M9", 171.472, 27.360], ["M9", 171.472, 29.360], ["M9", 165.472, 15.360], ["M9", 165.472, 17.360], ["M9", 165.472, 19.360], ["M9", 165.472, 21.360], ["M9", 165.472, 23.360], ["M9", 165.472, 25.360], ["M9", 165.472, 27.360], ["M9", 165.472, 29.360], ["M9", 177.472, 115.360], ["M9", 177.472, 117.360], ["M9", 177.472, 119.360], ["M9", 177.472, 121.360], ["M9", 177.472, 123.360], ["M9", 177.472, 125.360], ["M9", 177.472, 127.360], ["M9", 177.472, 129.360], ["M9", 171.472, 115.360], ["M9", 171.472, 117.360], ["M9", 171.472, 119.360], ["M9", 171.472, 121.360], ["M9", 171.472, 123.360], ["M9", 171.472, 125.360], ["M9", 171.472, 127.360], ["M9", 171.472, 129.360], ["M9", 165.472, 115.360], ["M9", 165.472, 117.360], ["M9", 165.472, 119.360], ["M9", 165.472, 121.360], ["M9", 165.472, 123.360], ["M9", 165.472, 125.360], ["M9", 165.472, 127.360], ["M9", 165.472, 129.360], ["M9", 225.472, 65.360], ["M9", 225.472, 67.360], ["M9", 225.472, 69.360], ["M9", 225.472, 71.360], ["M9", 225.472, 73.360], ["M9", 225.472, 75.360], ["M9", 225.472, 77.360], ["M9", 225.472, 79.360], ["M9", 219.472, 65.360], ["M9", 219.472, 67.360], ["M9", 219.472, 69.360], ["M9", 219.472, 71.360], ["M9", 219.472, 73.360], ["M9", 219.472, 75.360], ["M9", 219.472, 77.360], ["M9", 219.472, 79.360], ["M9", 279.472, 15.360], ["M9", 279.472, 17.360], ["M9", 279.472, 19.360], ["M9", 279.472, 21.360], ["M9", 279.472, 23.360], ["M9", 279.472, 25.360], ["M9", 279.472, 27.360], ["M9", 279.472, 29.360], ["M9", 273.472, 15.360], ["M9", 273.472, 17.360], ["M9", 273.472, 19.360], ["M9", 273.472, 21.360], ["M9", 273.472, 23.360], ["M9", 273.472, 25.360], ["M9", 273.472, 27.360], ["M9", 273.472, 29.360], ["M9", 267.472, 15.360], ["M9", 267.472, 17.360], ["M9", 267.472, 19.360], ["M9", 267.472, 21.360], ["M9", 267.472, 23.360], ["M9", 267.472, 25.360], ["M9", 267.472, 27.360], ["M9", 267.472, 29.360], ["M9", 279.472, 115.360], ["M9", 279.472, 117.360], ["M9", 279.472, 119.360], ["M9", 279.472, 121.360], ["M9", 279.472, 123.360], ["M9", 279.472, 125.360], ["M9", 279.472, 127.360], ["M9", 279.472, 129.360], ["M9", 273.472, 115.360], ["M9", 273.472, 117.360], ["M9", 273.472, 119.360], ["M9", 273.472, 121.360], ["M9", 273.472, 123.360], ["M9", 273.472, 125.360], ["M9", 273.472, 127.360], ["M9", 273.472, 129.360], ["M9", 267.472, 115.360], ["M9", 267.472, 117.360], ["M9", 267.472, 119.360], ["M9", 267.472, 121.360], ["M9", 267.472, 123.360], ["M9", 267.472, 125.360], ["M9", 267.472, 127.360], ["M9", 267.472, 129.360]]
 
 # Constant outputs and unread inputs that the interface specification sets
 [[allow]]

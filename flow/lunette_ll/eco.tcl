@@ -33,25 +33,29 @@ proc lunette_slacks {label} {
 lunette_extract
 set worst_hold [lunette_slacks "Routed"]
 
-# Repair the hold misses that routing left
-# Setup is not repaired here. Its misses are the clock gate enables, which
-# sizing cannot recover and the RTL must fix. Fillers come out so that new
-# cells find room, every placed cell keeps its place, and only the nets of
-# cells that changed are routed again.
+# Repair what routing left: slew, capacitance and fanout, then hold
+# Fillers come out so that new cells find room, every placed cell keeps its
+# place, and only the nets of cells that changed are routed again. Setup is
+# repaired by sizing only, in a bounded pass, since new buffers on setup
+# paths would need their own hold check.
 # LUNETTE_ECO_REPAIR = 0 reports the slacks and hands the routed database on
 # unchanged; a run that does so says it in its record.
 set eco_repair [expr { ![info exists ::env(LUNETTE_ECO_REPAIR)] || $::env(LUNETTE_ECO_REPAIR) }]
 if { !$eco_repair } {
   puts "ECO: repair left out (LUNETTE_ECO_REPAIR = 0)"
 }
-if { $eco_repair && $worst_hold < 0.0 } {
+if { $eco_repair } {
   remove_fillers
+  set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $pad -right $pad
   set before [dict create]
   foreach inst [[lunette_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   global_route -start_incremental
+  repair_design -verbose
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_pin_swap -max_iterations 200 -verbose
   repair_timing -hold -hold_margin 4 -verbose
 
   # Legalize the new cells only

@@ -45,18 +45,24 @@ foreach inst [[lunette_block] getInsts] {
   }
 }
 
-# Size the core for the target utilization inside a 2:1 die
-# The core is h by 2h + 2m for a margin m, so that the die is 2:1.
-set core_area [expr { ($cell_area + $macro_area) / $::env(LUNETTE_UTILIZATION) }]
+# Place the netlist in the frozen outline
+# The die was sized at RTL freeze for the target utilization inside a 2:1
+# outline: the core is h by 2h + 2m for a margin m, and h comes from the
+# frozen netlist's cell and macro area. From then on the outline stays, and
+# the utilization that a netlist gives in it is reported; the floorplan check
+# holds it within two points of the target.
 set margin $::lunette_margin
-set height [expr { (sqrt(4.0 * $margin * $margin + 8.0 * $core_area) - 2.0 * $margin) / 4.0 }]
-set core_height [lunette_snap $height [expr { 2 * $::lunette_row }]]
-set core_width [lunette_snap [expr { 2.0 * $core_height + 2.0 * $margin }] $::lunette_site]
-set die_width [expr { $core_width + 2.0 * $margin }]
-set die_height [expr { $core_height + 2.0 * $margin }]
+set die_width $::lunette_die_width
+set die_height $::lunette_die_height
+set core_width [expr { $die_width - 2.0 * $margin }]
+set core_height [expr { $die_height - 2.0 * $margin }]
+set core_area [expr { ($cell_area + $macro_area) / $::env(LUNETTE_UTILIZATION) }]
+set sized [expr { (sqrt(4.0 * $margin * $margin + 8.0 * $core_area) - 2.0 * $margin) / 4.0 }]
 puts [format "Cells %.0f um2 (%d flops at scan size), macros %.0f um2" $cell_area $flops $macro_area]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-  $core_width $core_height $die_width $die_height \
+puts [format "Core height for %.0f%% utilization: %.3f um; frozen core %.3f x %.3f um" \
+  [expr { 100.0 * $::env(LUNETTE_UTILIZATION) }] $sized $core_width $core_height]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2), utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr { $die_width * $die_height }] \
   [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

@@ -8,81 +8,60 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Align the M8 and M9 pairs with the bump array
-# Each pair is VDD then VSS, 1.6 um wide with 2 um between, and a pair is
-# centred under every bump row and column, so that both rails run under
-# every pad of the checkerboard.
+# Align the M8 and M9 meshes with the bump array
+# M9 (vertical) and M8 (horizontal) alternate VDD and VSS straps of 2.0 um,
+# the layers' widest, 1.0 um apart, the spacing that wide straps need, so
+# that each rail has a strap every 6.0 um. A VDD strap is centred under the
+# first bump column and row, and two or three straps of each rail pass under
+# every 16 um pad. M8 and M9 carry supply only, so the mesh covers two
+# thirds of each.
 lassign [lunette_core] core_x0 core_y0 core_x1 core_y1
 set bumps [lunette_bumps]
 set first_x [tcl::mathfunc::min {*}[lmap bump $bumps { lindex $bump 1 }]]
 set first_y [tcl::mathfunc::min {*}[lmap bump $bumps { lindex $bump 2 }]]
-set strap 1.6
-set gap 2.0
-set mesh_pitch [expr { $::lunette_bump_pitch / 4.0 }]
-set half_pair [expr { $strap + $gap / 2.0 }]
-set m9_offset [expr { fmod($first_x - $core_x0 - $half_pair + 10 * $mesh_pitch, $mesh_pitch) }]
-set m8_offset [expr { fmod($first_y - $core_y0 - $half_pair + 10 * $mesh_pitch, $mesh_pitch) }]
+set strap $::lunette_mesh_strap
+set mesh_pitch $::lunette_mesh_pitch
+set gap [expr { $mesh_pitch / 2.0 - $strap }]
+set m9_offset [expr { fmod($first_x - $core_x0 - $strap / 2.0 + 100 * $mesh_pitch, $mesh_pitch) }]
+set m8_offset [expr { fmod($first_y - $core_y0 - $strap / 2.0 + 100 * $mesh_pitch, $mesh_pitch) }]
 
 # Core grid
+# M5 and M6 keep the platform's 5.4 um pitch: at 10.8 um the M2-to-M5 via
+# stacks were half as many, but the drop at the pool row rose by 2.3 mV.
+# M6 straps are 0.416 um wide.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 carries only a narrow strap under each M9 strap, to land the vias from M6.
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M7 lands the vias from M8 to M6: the widest M7 strap, under every M9
+# strap. At every second M9 strap the drop rose by 1.4 mV.
 set m7_strap 0.544
-set m7_offset [expr { $m9_offset + ($strap - $m7_strap) / 2.0 }]
-set m7_gap [expr { $strap + $gap - $m7_strap }]
-add_pdn_stripe -grid core -layer M7 -width $m7_strap -spacing $m7_gap -pitch $mesh_pitch -offset $m7_offset
+set m7_pitch $mesh_pitch
+set m7_offset [expr { fmod($m9_offset + ($strap - $m7_strap) / 2.0, $m7_pitch) }]
+set m7_gap [expr { $mesh_pitch / 2.0 - $m7_strap }]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap -spacing $m7_gap -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $strap -spacing $gap -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $strap -spacing $gap -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default cut arrays break V6 and V8 spacing, so their pitch is widened.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
-# M5 straps cross the M4 supply pins of every macro and join the M6 straps above.
+# M5 straps cross the M4 supply pins of every macro. Each pool macro draws
+# about 9.4 mW on 280 um2, some 80 times the logic's density, so M6 and M7
+# straps at 2.7 um over each macro carry its current from M8 down: without
+# them the drop at the pool row was 4.8 mV higher.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} \
   -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-
-# List the bump feed points for sign-off
-# Each bump feeds its rail at five points along the M9 strap under its pad.
-proc lunette_write_sources {file} {
-  set block [lunette_block]
-  set half_pad [expr { $::lunette_pad / 2.0 }]
-  set points {VDD {} VSS {}}
-  foreach bump [lunette_bumps] {
-    lassign $bump net_name bump_x bump_y
-    set found 0
-    foreach wire [[$block findNet $net_name] getSWires] {
-      foreach box [$wire getWires] {
-        if { [$box isVia] || [[$box getTechLayer] getName] ne "M9" } { continue }
-        set x [expr { ([lunette_um [$box xMin]] + [lunette_um [$box xMax]]) / 2.0 }]
-        if { abs($x - $bump_x) > $half_pad } { continue }
-        foreach step {-6 -3 0 3 6} {
-          set y [expr { $bump_y + $step }]
-          if { $y > [lunette_um [$box yMin]] && $y < [lunette_um [$box yMax]] } {
-            dict lappend points $net_name [format {["M9", %.3f, %.3f]} $x $y]
-            incr found
-          }
-        }
-      }
-    }
-    if { !$found } {
-      error "no $net_name strap under the bump at $bump_x $bump_y"
-    }
-  }
-  set channel [open $file w]
-  foreach net_name {VDD VSS} {
-    puts $channel "sources.$net_name = \[[join [dict get $points $net_name] {, }]\]"
-  }
-  close $channel
-  puts "Bump feed points: [llength [dict get $points VDD]] on VDD, [llength [dict get $points VSS]] on VSS, in $file"
-}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M7 M8}

@@ -231,6 +231,22 @@ foreach root [dict keys $orders] {
 }
 puts "Synchronizer pairs kept together: [array size second_of]"
 
+# Buffer the scan inputs
+# The flow buffers the ports before this step, when the scan inputs drive
+# nothing yet, so each gets its input buffer here, at its pin.
+set buffered 0
+foreach port_name $scan_in {
+  set bterm [[lunette_block] findBTerm $port_name]
+  set box [$bterm getBBox]
+  set x [lunette_um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [lunette_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  regexp {\[([0-9]+)\]$} $port_name -> bit
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+    -location [list $x $y] -buffer_name scan_in_buf_$bit -net_name scan_in_net_$bit
+  incr buffered
+}
+puts "Scan inputs buffered: $buffered"
+
 # Check the stitched design
 lunette_check_constrained
 global_connect

@@ -7,6 +7,12 @@ set ::lunette_lane_band 18.9
 set ::lunette_lane_density 0.5
 set ::lunette_bump_pitch 50.0
 set ::lunette_pad 16.0
+set ::lunette_mesh_strap 2.0
+set ::lunette_mesh_pitch 6.0
+# The die is fixed at RTL freeze (2:1, 54% starting utilization of the
+# frozen netlist); later netlists are placed in it, not re-sized.
+set ::lunette_die_width 289.44
+set ::lunette_die_height 144.72
 set ::lunette_row 0.27
 set ::lunette_site 0.054
 
@@ -128,22 +134,73 @@ proc lunette_plan {} {
     lane_top [expr { $y0 + $::lunette_lane_band }] retry $retry pool $pool]
 }
 
-# Bump centres: a checkerboard at the bump pitch, centred on the die
+# Bump centres: a checkerboard at the bump pitch
+# Rows are centred on the die, so the middle row runs along the macro rows.
+# Columns are set so that a VDD bump and a VSS bump of the middle row stand
+# half a pitch either side of the VNA pool row's centre.
 proc lunette_bumps {} {
   lassign [lunette_die] x0 y0 x1 y1
   set pitch $::lunette_bump_pitch
-  set columns [expr { int(ceil(($x1 - $x0) / $pitch)) }]
+  set half_pad [expr { $::lunette_pad / 2.0 }]
+  set plan [lunette_plan]
+  lassign [lunette_master_size fakeregfile_128x64] pool_w pool_h
+  set pool [dict get $plan pool]
+  set pool_centre [expr { ([lindex $pool 0 0] + [lindex $pool end 0] + $pool_w) / 2.0 }]
+  set anchor [expr { $pool_centre - $pitch / 2.0 }]
+  set first_x [expr { $anchor - $pitch * floor(($anchor - $x0 - $half_pad) / $pitch) }]
+  set columns [expr { int(floor(($x1 - $half_pad - $first_x) / $pitch)) + 1 }]
   set rows [expr { int(ceil(($y1 - $y0) / $pitch)) }]
-  set first_x [expr { ($x0 + $x1) / 2.0 - ($columns - 1) * $pitch / 2.0 }]
   set first_y [expr { ($y0 + $y1) / 2.0 - ($rows - 1) * $pitch / 2.0 }]
+  set anchor_column [expr { round(($anchor - $first_x) / $pitch) }]
+  set middle_row [expr { ($rows - 1) / 2 }]
+  set parity [expr { ($anchor_column + $middle_row) % 2 }]
   set bumps {}
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
-      set net [expr { ($column + $row) % 2 ? "VSS" : "VDD" }]
+      set net [expr { ($column + $row + $parity) % 2 ? "VSS" : "VDD" }]
       lappend bumps [list $net [expr { $first_x + $column * $pitch }] [expr { $first_y + $row * $pitch }]]
     }
   }
   return $bumps
+}
+
+# List the bump feed points for sign-off
+# Each bump feeds its rail along every M9 strap of its rail that lies wholly
+# under its pad, at eight points 2 um apart: each point is a square as wide
+# as the strap, so together they cover the 16 um of strap under the pad.
+proc lunette_write_sources {file} {
+  set block [lunette_block]
+  set half_pad [expr { $::lunette_pad / 2.0 }]
+  set points {VDD {} VSS {}}
+  foreach bump [lunette_bumps] {
+    lassign $bump net_name bump_x bump_y
+    set found 0
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if { [$box isVia] || [[$box getTechLayer] getName] ne "M9" } { continue }
+        set left [lunette_um [$box xMin]]
+        set right [lunette_um [$box xMax]]
+        if { $left < $bump_x - $half_pad || $right > $bump_x + $half_pad } { continue }
+        set x [expr { ($left + $right) / 2.0 }]
+        foreach step {-7 -5 -3 -1 1 3 5 7} {
+          set y [expr { $bump_y + $step }]
+          if { $y > [lunette_um [$box yMin]] && $y < [lunette_um [$box yMax]] } {
+            dict lappend points $net_name [format {["M9", %.3f, %.3f]} $x $y]
+            incr found
+          }
+        }
+      }
+    }
+    if { !$found } {
+      error "no $net_name strap under the bump at $bump_x $bump_y"
+    }
+  }
+  set channel [open $file w]
+  foreach net_name {VDD VSS} {
+    puts $channel "sources.$net_name = \[[join [dict get $points $net_name] {, }]\]"
+  }
+  close $channel
+  puts "Bump feed points: [llength [dict get $points VDD]] on VDD, [llength [dict get $points VSS]] on VSS, in $file"
 }
 
 # Fail when a supply pin of any instance is left unconnected
