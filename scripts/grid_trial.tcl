@@ -27,6 +27,11 @@ if { $::env(GRID_REBUILD) } {
   source [expr { [info exists ::env(GRID_PDN)] ? $::env(GRID_PDN) : "$::env(LUNETTE_FLOW)/lunette_ll/pdn.tcl" }]
   pdngen
 }
+# GRID_SOURCES_TCL may restate lunette_write_sources, to judge an older
+# grid with the feed points that it was judged with
+if { [info exists ::env(GRID_SOURCES_TCL)] && $::env(GRID_SOURCES_TCL) ne "" } {
+  source $::env(GRID_SOURCES_TCL)
+}
 lunette_write_sources $out/power_sources.toml
 
 # Layer resistances in ohm per square, and per cut for vias

@@ -233,16 +233,29 @@ puts "Synchronizer pairs kept together: [array size second_of]"
 
 # Buffer the scan inputs
 # The flow buffers the ports before this step, when the scan inputs drive
-# nothing yet, so each gets its input buffer here, at its pin.
+# nothing yet, so each gets its input buffer here, at its pin. The buffer
+# is made in the database, as the chains are, and legalized with the rest.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set buffered 0
 foreach port_name $scan_in {
   set bterm [[lunette_block] findBTerm $port_name]
+  set port_net [$bterm getNet]
   set box [$bterm getBBox]
-  set x [lunette_um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-  set y [lunette_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   regexp {\[([0-9]+)\]$} $port_name -> bit
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
-    -location [list $x $y] -buffer_name scan_in_buf_$bit -net_name scan_in_net_$bit
+  set buffer [odb::dbInst_create [lunette_block] $buffer_master scan_in_buf_$bit]
+  set net [odb::dbNet_create [lunette_block] scan_in_net_$bit]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [[[lunette_block] getCoreArea] xMin]),
+                    [[[lunette_block] getCoreArea] xMax] - [$buffer_master getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [[[lunette_block] getCoreArea] yMin]),
+                    [[[lunette_block] getCoreArea] yMax] - [$buffer_master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach term [$port_net getITerms] {
+    $term disconnect
+    $term connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
   incr buffered
 }
 puts "Scan inputs buffered: $buffered"
