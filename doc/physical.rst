@@ -76,29 +76,35 @@ Floorplan
 Die size
 ~~~~~~~~
 
-The die is sized at the floorplan step from the synthesized netlist. Every
-``DFFHQN`` is counted at the area of the ``SDFH`` that replaces it right
-after, so that placement starts at the planned utilization. With cell area
-*A*\ :sub:`c`, macro area *A*\ :sub:`m` and the target *u* = 0.54, the core
-area is (*A*\ :sub:`c` + *A*\ :sub:`m`) / *u*. The core is *h* by 2\ *h* + 2\
-*m* for a margin *m* of 2.16 um, so that the die is exactly 2:1. The height
-is rounded down to two rows (0.54 um) and the width to a site.
+The die was sized at RTL freeze (commit ``1da3de0``) from that netlist and
+is fixed from then on: later netlists are placed in it, not re-sized, and
+sign-off holds it with a goal on ``die_area_um2`` (at most 41,900 um\ :sup:`2`).
+Every ``DFFHQN`` is counted at the area of the ``SDFH`` that replaces it
+right after, so that placement starts at the planned utilization. With
+cell area *A*\ :sub:`c`, macro area *A*\ :sub:`m` and the target *u* =
+0.54, the core area is (*A*\ :sub:`c` + *A*\ :sub:`m`) / *u*. The core is
+*h* by 2\ *h* + 2\ *m* for a margin *m* of 2.16 um, so that the die is
+exactly 2:1. The height is rounded down to two rows (0.54 um) and the
+width to a site. ``flow/lunette_ll/floorplan.tcl`` now reports the height
+that a netlist would ask for beside the frozen one, and the utilization
+that the netlist gives in the frozen outline; the floorplan check holds it
+within two points of 54%.
 
-.. list-table:: First floorplan of the full RTL
+.. list-table:: Frozen outline (netlist of commit ``1da3de0``)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Cells, flops at scan size
-     - 16,338 um\ :sup:`2` (16,627 flops)
+     - 16,859 um\ :sup:`2` (16,977 flops)
    * - Macros
      - 4,916 um\ :sup:`2`
    * - Core
-     - 281.88 x 138.78 um
+     - 285.12 x 140.40 um
    * - Die
-     - 286.20 x 143.10 um
+     - 289.44 x 144.72 um, 41,887.8 um\ :sup:`2`
    * - Starting utilization
-     - 54.3%
+     - 54.4%
 
 Bands and macro rows
 ~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +202,9 @@ Power grid
 ----------
 
 The grid is a mesh on M8 and M9 fed from the package bumps, with lower
-straps carrying the current down to the M1 and M2 rails.
+straps carrying the current down to the M1 and M2 rails. It was designed on
+run 11's routed database with the workload's per-instance power and the
+layer resistances that sign-off uses (``runs/12_grid_and_tree_trials.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -208,33 +216,93 @@ straps carrying the current down to the M1 and M2 rails.
      - rails on every row, 0.018 um
      - 0.54 um
    * - M5
-     - pairs of 0.12 um, 0.072 um apart; over each SRAM a second set at 2.7 um pitch that crosses its M4 supply pins
+     - pairs of 0.12 um, 0.072 um apart
      - 5.4 um
    * - M6
-     - pairs of 0.288 um, 0.096 um apart
+     - pairs of 0.416 um, 0.096 um apart
      - 5.4 um
    * - M7
-     - 0.544 um under each M9 strap, only to land the vias from M6
-     - 12.5 um pairs
+     - 0.544 um (the widest M7 width) under every M9 strap, to land the vias from M8 to M6
+     - 6.0 um per rail
    * - M8, M9
-     - pairs of 1.6 um, VDD then VSS, 2.0 um apart
-     - 12.5 um
+     - 2.0 um (the layers' widest), VDD and VSS alternating 1.0 um apart
+     - 6.0 um per rail
+   * - over each SRAM
+     - M5 pairs at 2.7 um crossing its M4 supply pins, M6 pairs of 0.288 um and M7 pairs of 0.544 um at 2.7 um, joined up to M8
+     - 2.7 um
 
-The bumps form a checkerboard at 50 um pitch centred on the die, with pads
-of 16 um, and a bump is VDD where its column and row numbers add up to an
-even number. This block's die holds six columns and three rows, the first
-bump at (18.1, 21.55) um. One M8 pair runs under every bump row and one M9
-pair under every bump column, so that an M9 strap of each rail passes under
-every pad. Sign-off feeds each bump at five points 3 um apart on the M9
-strap of its rail under the pad. The flow writes these points to
-``power_sources.toml`` beside its results, and the floorplan check compares
-the list in the sign-off configuration with the layout.
+The bumps form a checkerboard at 50 um pitch with pads of 16 um. Rows are
+centred on the die (y = 22.36, 72.36 and 122.36 um), so that the middle row
+runs along the macro rows. Columns are set so that a VDD bump and a VSS
+bump of the middle row stand half a pitch either side of the VNA pool
+row's centre: x = 22.47 + 50 *k* um for *k* = 0 to 5, VDD at (72.47,
+72.36). A bump is VDD where its column and row numbers add to an even
+number, counting from 0 at the south-west bump. A VDD M9 strap is centred on
+the first bump column and an M8 strap on the first row; two or three
+straps of each rail lie wholly under every pad, and each bump feeds every
+one of them at eight points 2 um apart, each a square as wide as the
+strap, so that together they cover the 16 um under the pad. The flow
+writes these points to ``power_sources.toml`` beside its results, and the
+floorplan check compares the list in the sign-off configuration with the
+layout.
 
-The M6 to M7 cuts are at a 0.078 um pitch and the M8 to M9 cuts at 0.114
-um, since the default arrays break the via spacing rules. The platform gives
-M8 and M9 no resistance, so the grid check sets them to the extraction
-rules' 8.4 and 8.9 mohm per square. Static drop may be 3% per rail at 1.25
-times the workload's power, which is 2.4% at the workload's own power.
+Drop budget. The worst static drop at the workload's 144.5 mW (sign-off's
+power of run 11, with each SRAM at its Liberty power plus the
+specification's 3.5 mW) is judged at 2.4% per rail, which is 3% at 1.25
+times that power. The pool macros draw about 9.4 mW each on 280 um\
+:sup:`2`, some 80 times the logic's density, so the worst points are at the
+pool row. On run 11's database the drop is spread over the layers as
+below (each group taken near zero in turn; the falls overlap, since taking
+one group away lets current spread in the others):
+
+.. list-table:: Worst drop at the workload, mV (estimate, rests on the SRAM power figure)
+   :header-rows: 1
+
+   * - Grid, rail
+     - whole
+     - fall with M9+V8 ideal
+     - M8+V7
+     - M7+V6
+     - M6+V5
+     - M5 to V2
+     - rails
+   * - run 11 grid, VDD
+     - 37.7
+     - 23.6
+     - 24.3
+     - 23.3
+     - 21.9
+     - 14.6
+     - 5.5
+   * - run 11 grid, VSS
+     - 35.9
+     - 19.5
+     - 20.5
+     - 19.8
+     - 19.1
+     - 11.8
+     - 5.3
+   * - this grid, VDD
+     - 13.2
+     - 5.9
+     - 6.5
+     - 5.2
+     - 3.8
+     - 4.8
+     - 1.6
+   * - this grid, VSS
+     - 15.2
+     - 7.5
+     - 7.9
+     - 7.0
+     - 4.0
+     - 7.2
+     - 4.3
+
+The M6 to M7 cuts are at a pitch of 0.34 by 0.08 um, since pdngen's default
+array breaks the V6 spacing rule, and the M8 to M9 cuts at 0.114 um. The
+platform gives M8 and M9 no resistance, so the grid check sets them to the
+extraction rules' 8.4 and 8.9 mohm per square.
 
 Scan
 ----

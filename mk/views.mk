@@ -82,3 +82,17 @@ ir: $$(IR_DB) $$(IR_SPEF)
 	python3 scripts/ir_drop.py --db $(IR_DB) --config $(SIGNOFF_CONFIG) --corner $(IR_CORNER) \
 	  --libs "$(call ir_libs)" --layer-rc "$(call views_setting,SET_RC_TCL)" \
 	  --spef "$(IR_SPEF)" --power-table "$(IR_POWER)" --scale $(IR_SCALE) --input-activity $(IR_ACTIVITY) --threads $(VIEWS_THREADS) --out build/ir
+
+# Read the views back as an integrator would: the abstract under a top, the
+# netlist against the cells' LEF, and each timing model against the block
+.PHONY: views-check
+views-check: views
+	python3 scripts/views_check.py --views $(VIEWS) \
+	  --lefs "$(call views_setting,TECH_LEF) $(call views_setting,SC_LEF) $(call views_setting,ADDITIONAL_LEFS)" \
+	  --slow-libs "$(call views_libs,slow)" --fast-libs "$(call views_libs,fast)"
+
+# The pin order table of the integration notes (generated, committed)
+PIN_SOURCE ?= the pin list of $(VIEWS_DB)
+.PHONY: pin-table
+pin-table: $(VIEWS)/lunette_ll_pins.tsv
+	python3 scripts/pin_table.py $< doc/pin_order.rst --source "$(PIN_SOURCE)"

@@ -6,7 +6,7 @@
 # netlist must link against the cell and SRAM LEFs.
 # VIEWS_SIDE = block: the final netlist with its SPEF and Liberty.
 # VIEWS_SIDE = model: the timing model under the same top.
-# In the last two, every port's worst setup and hold slack in the mode's
+# The last two are read by OpenSTA alone. In both, every port's worst setup and hold slack in the mode's
 # model SDC is written to VIEWS_SLACKS, for scripts/views_check.py to compare.
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -18,9 +18,15 @@ proc readback_slacks {file} {
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if { $name in {link_clk fab_clk} } { continue }
-    set setup [get_property $port slack_max]
-    set hold [get_property $port slack_min]
-    puts $channel [format "%s\t%s\t%s\t%s" $name [get_property $port direction] $setup $hold]
+    set direction [get_property $port direction]
+    set side_flag [expr { $direction eq "input" ? "-from" : "-to" }]
+    set setup INF
+    set hold INF
+    set paths [find_timing_paths $side_flag $port -path_delay max]
+    if { [llength $paths] } { set setup [get_property [lindex $paths 0] slack] }
+    set paths [find_timing_paths $side_flag $port -path_delay min]
+    if { [llength $paths] } { set hold [get_property [lindex $paths 0] slack] }
+    puts $channel [format "%s\t%s\t%s\t%s" $name $direction $setup $hold]
   }
   close $channel
   puts "Read-back: slacks of [llength [get_ports *]] ports in $file"
@@ -66,6 +72,8 @@ if { $side eq "abstract" } {
   link_design lunette_ll
   read_spef [views_input VIEWS_SPEF]
   read_sdc [views_input VIEWS_MODEL_SDC]
+  # The models carry nominal delays; the top applies its own derates.
+  unset_timing_derate
   readback_slacks [views_output VIEWS_SLACKS]
 
   # Restate the port budgets against the clock port
@@ -85,7 +93,10 @@ if { $side eq "abstract" } {
       if { ![string is double -strict $arrival] } {
         error "no clock arrival at $pin"
       }
-      set line [format "%s %.4f %s %s" $command [expr { $value + $arrival }] $middle $rest]
+      # An input's data comes later by the arrival, and an output's data
+      # is wanted later by it, which leaves less of the budget outside.
+      set sign [expr { $command eq "set_input_delay" ? 1 : -1 }]
+      set line [format "%s %.4f %s %s" $command [expr { $value + $sign * $arrival }] $middle $rest]
       incr restated
     }
     append out $line "\n"
@@ -99,6 +110,7 @@ if { $side eq "abstract" } {
   read_verilog [views_input VIEWS_WRAPPER]
   link_design lunette_ll_top
   read_sdc [views_input VIEWS_PORT_SDC]
+  unset_timing_derate
   readback_slacks [views_output VIEWS_SLACKS]
 } else {
   error "VIEWS_SIDE must be abstract, block or model"
