@@ -304,6 +304,65 @@ array breaks the V6 spacing rule, and the M8 to M9 cuts at 0.114 um. The
 platform gives M8 and M9 no resistance, so the grid check sets them to the
 extraction rules' 8.4 and 8.9 mohm per square.
 
+Clock tree
+----------
+
+Budget. The link clock enters at the south-west corner (2.4, 0.2 um) and
+must reach about 16,400 register and SRAM clock pins over a 285 x 140 um
+core within 350 ps at SS, with 80 ps of skew. At SS one ``BUFx24`` or
+``BUFx16f`` stage with its wire takes 25 to 33 ps, and a repeated trunk
+about 0.45 ps per um (run 12, ``runs/12_grid_and_tree_trials.rst``). The
+budget for a tree that reaches 350 ps:
+
+.. list-table:: Link-clock budget at SS
+   :header-rows: 1
+
+   * - Part
+     - Length or count
+     - Stages
+     - Delay
+   * - trunk, port to the centre of the register mass (145, 72 um)
+     - about 215 um
+     - 3 to 4
+     - 100 ps
+   * - balanced distribution from the centre to regional taps
+     - to the farthest corner about 215 um
+     - 4 levels
+     - 110 ps
+   * - leaf buffers, 30 registers within 60 um
+     - 1 level
+     - 1
+     - 40 ps
+   * - clock gate (``ICGx*``) and its own leaf level
+     - gates at their register clusters
+     - 2
+     - 60 ps
+   * - total, gated branch
+     -
+     -
+     - 310 ps
+
+A free branch then needs 60 ps of delay at its taps to match the gated
+ones, which still lands within 350 ps, since the gate and its leaf take the
+place of the free branch's leaf and one tap level.
+
+What the flow builds. The tree builder of OpenROAD puts the 159 clock
+gates on a tree of their own and delays the register tree to balance it,
+so that trunk, gate tree, gate and the levels below the gate set the
+insertion. With clusters of 30 registers within 60 um, buffers at most
+120 um apart, and every SRAM clock pin on a leaf buffer of its own beside
+the macro, fed from the net that feeds the nearest register leaf
+(``flow/lunette_ll/clock_hookup.tcl``), run 12's trial on run 11's placement
+reached 472 ps and 100 ps of skew at SS, against 554 and 165 ps with the
+builder's defaults. The register tree takes 240 ps over four levels after
+three balancing buffers of 85 ps; the budget above needs the gated branches
+shortened so that no balancing buffers are needed, which the builder's
+settings do not give (runs 12 and 13).
+
+The trunk nets, from the port to the first branch point, get a rule of
+double width and spacing on M5 to M7. ``fab_clk`` has 572 sinks and its own
+tree from the east edge.
+
 Scan
 ----
 

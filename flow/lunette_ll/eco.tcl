@@ -94,6 +94,12 @@ if { $eco_repair } {
     }
   }
   puts "ECO: $changed cells new or changed, [dict size $touched] nets to route again"
+  # LUNETTE_ECO_TRIAL = 1 stops here, to try the repair on a database
+  # without routing it again; the flow never sets it.
+  if { [info exists ::env(LUNETTE_ECO_TRIAL)] && $::env(LUNETTE_ECO_TRIAL) } {
+    lunette_slacks "ECO trial, before routing (placement parasitics on the new nets)"
+    exit 0
+  }
   global_route -end_incremental
   detailed_route -output_drc $eco_results/eco_drc.rpt -droute_end_iter 64 -verbose 1
   filler_placement $::env(FILL_CELLS)
