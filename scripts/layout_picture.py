@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
 # Layout picture of a placed block, coloured by unit
+#
+# usage: layout_picture.py DESIGN.def OUT.png [--mesh]
+# With --mesh, the M9 supply straps of the DEF's special nets are drawn
+# over the cells in a sparse pattern (VDD orange, VSS violet), so that the
+# macros, the units' regions and the top mesh can be told apart.
 
 import os
 import re
@@ -8,9 +13,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) != 3:
-    sys.exit("usage: layout_picture.py DESIGN.def OUT.png")
-def_file, png_file = sys.argv[1], sys.argv[2]
+arguments = [a for a in sys.argv[1:] if a != "--mesh"]
+mesh = "--mesh" in sys.argv[1:]
+if len(arguments) != 2:
+    sys.exit("usage: layout_picture.py DESIGN.def OUT.png [--mesh]")
+def_file, png_file = arguments
 lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 
 # read cell sizes from the kit's and the macros' LEFs
@@ -73,6 +80,28 @@ for entry in section.split(";"):
 if count == 0:
     sys.exit("layout_picture: no placed components read")
 
+# M9 supply straps from the special nets
+straps = {"VDD": layout.layer(201, 0), "VSS": layout.layer(202, 0)}
+strap_count = 0
+if mesh:
+    if "SPECIALNETS" not in text:
+        sys.exit("layout_picture: --mesh given, but the DEF has no special nets")
+    special = text[text.index("SPECIALNETS"):text.index("END SPECIALNETS")]
+    for block in special.split(";"):
+        net = re.search(r"^\s*-\s+(\S+)", block, re.M)
+        if not net or net.group(1) not in straps:
+            continue
+        for width, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", block):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            half = int(width) // 2
+            box = db.Box(min(int(x0), int(x1)) - half, min(int(y0), int(y1)), max(int(x0), int(x1)) + half, max(int(y0), int(y1)))
+            top.shapes(straps[net.group(1)]).insert(box)
+            strap_count += 1
+    if strap_count == 0:
+        sys.exit("layout_picture: no M9 strap found in the special nets")
+
 # draw the groups with their colours
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -88,6 +117,16 @@ for number, (name, _, colour) in enumerate(groups):
     props.dither_pattern = 0
     props.width = 0
     view.insert_layer(view.end_layers(), props)
+for number, colour in ((201, 0xff8c00), (202, 0x8a2be2)):
+    if not mesh:
+        break
+    props = lay.LayerPropertiesNode()
+    props.source = f"{number}/0@{index + 1}"
+    props.fill_color = colour
+    props.frame_color = colour
+    props.dither_pattern = 5
+    props.width = 0
+    view.insert_layer(view.end_layers(), props)
 props = lay.LayerPropertiesNode()
 props.source = f"100/0@{index + 1}"
 props.frame_color = 0x000000
@@ -97,4 +136,4 @@ view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 1000, 520)
-print(f"layout_picture: {count} cells drawn, wrote {png_file}")
+print(f"layout_picture: {count} cells and {strap_count} M9 straps drawn, wrote {png_file}")
