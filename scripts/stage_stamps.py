@@ -80,8 +80,10 @@ def main():
         if not stamp.is_file() or stamp.read_text().strip() != value:
             print(f"stage_stamps: {name} and later stages follow their dates")
             return
-        files = sorted((path for pattern in outputs for path in args.results.glob(pattern)),
-                       key=lambda path: path.stat().st_mtime)
+        # In step order, which the names give (3_1, 3_2, ..., 3_place), so
+        # that a result written again by a stopped run does not date a
+        # later step's result as stale
+        files = sorted(path for pattern in outputs for path in args.results.glob(pattern))
         for path in files:
             step += 1
             os.utime(path, (now + step * 0.01, now + step * 0.01))

@@ -26,8 +26,22 @@ foreach corner {slow fast} {
 # a picosecond at a time, and an open-ended pass over them ran past an hour.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
+# Legalize the repair's cells
+# With a site of padding on each side, run 13 found no legal place for 152
+# of the new hold buffers and the flops beside them, near the PHY and
+# protocol pins where the hold buffers crowd. The cells left over are then
+# legalized without padding, which moves nothing that already has a place.
+if { [catch { detailed_placement } message] } {
+  puts "Legalization with padding failed: $message"
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  check_placement -verbose
+  set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $pad -right $pad
+  puts "Legalized without padding"
+} else {
+  check_placement -verbose
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
   puts [format "After repair, corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
