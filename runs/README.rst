@@ -34,6 +34,10 @@ decided something has a record:
      - M2 and M3 reserved for pin access at global route; the detailed router peaks near 48 GB at 12 threads, so passes are bounded per run; three passes left 11,809 violations, and the ECO was left out for time
    * - ``signoff_run11.rst``
      - the first whole sign-off run, on run 11's GDS; its misses are the rows of ``signoff/pending``, and the bench's reset and ``scan_out`` rules changed after it
+   * - ``12_grid_and_tree_trials.rst``
+     - the grid of run 13 (2.0 um M8/M9 straps every 6.0 um per rail, M7 under every M9 strap, M6/M7 over each SRAM, eight feed points per strap), chosen on run 11's database with sign-off's resistances; the tree settings and a leaf buffer per SRAM clock pin; per-layer drop in ``12_grid_breakdown.tsv``
+   * - ``13_padded_placement_new_grid.rst``
+     - padded placement and the new grid through the tree; the tree stage's hook legalizes leftover repair cells without padding; global routing needs less reserve on M4 to M7 in the north-east corner
 
 ``signoff.csv`` holds the figures of the whole sign-off run on run 11
 (written by ``signoff run --record``), ``ir_run11.tsv`` the static drop of

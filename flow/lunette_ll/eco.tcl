@@ -36,8 +36,8 @@ set worst_hold [lunette_slacks "Routed"]
 # Repair what routing left: slew, capacitance and fanout, then hold
 # Fillers come out so that new cells find room, every placed cell keeps its
 # place, and only the nets of cells that changed are routed again. Setup is
-# repaired by sizing only, in a bounded pass, since new buffers on setup
-# paths would need their own hold check.
+# repaired by sizing and by taking buffers out, in a bounded pass, with no
+# new buffers, which would need their own hold check.
 # LUNETTE_ECO_REPAIR = 0 reports the slacks and hands the routed database on
 # unchanged; a run that does so says it in its record.
 set eco_repair [expr { ![info exists ::env(LUNETTE_ECO_REPAIR)] || $::env(LUNETTE_ECO_REPAIR) }]
@@ -55,6 +55,10 @@ if { $eco_repair } {
 
   global_route -start_incremental
   repair_design -verbose
+  # The tree stage's hold repair put buffers on setup paths (run 13: three
+  # BUFx2 on a path that missed setup by 172 ps at SS); the setup pass may
+  # take them out again, and the hold pass after it puts back only what
+  # hold needs.
   repair_timing -setup -setup_margin 0 -skip_buffering -skip_pin_swap -max_iterations 200 -verbose
   repair_timing -hold -hold_margin 4 -verbose
 
