@@ -11,53 +11,55 @@ back through its own lane map. It is one flat ASAP7 block, `lunette_ll`,
 with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
-**The block is not signed off.** The D12 RTL has been taken through
-placement, the clock tree and routing to a GDS (run 11), and sign-off has
-been run whole on it, dirty: detailed routing was stopped after three
-passes with 11,809 violations, so routing, DRC and LVS fail, and slow
-setup misses by 106 ps through clock skew. The clock tree misses its
-insertion and skew limits. Every miss stands in `signoff/pending`. See
-Status below.
+**The block is not signed off.** The last whole sign-off run is on the GDS
+of run 11 (SIGNOFF FAIL, every miss in `signoff/pending`). Run 13 takes the
+frozen RTL through a redesigned power grid, padded placement and a tuned
+clock tree; it has passed the tree stage, and its global route is being
+redone with less reserve on M4 to M7 after the first attempt left
+congestion in the north-east corner (`runs/13_padded_placement_new_grid.rst`).
+See Status below.
 
-![Routed layout](runs/layout_routed.png)
+![Run 13 after the clock tree](runs/layout_13_tree.png)
 
-The picture is the GDS of run 11 (`runs/11_route_d12.rst`, layout of
-commit `a4fe158`), drawn by `scripts/gds_picture.py` with the metal layers
-only: the M8 and M9 mesh over the whole die, the VNA pool macros in the
-west half and the retry-buffer macros in the east under the signal
-routing. The placed design of run 05 is in `runs/layout_placed.png`,
-drawn by `scripts/layout_picture.py` with flip-flops coloured by unit.
+The picture is run 13 after the clock tree (placed database of commit
+`0157dda`), drawn by `scripts/layout_picture.py --mesh`: SRAM macros in
+black (the VNA pool row in the west half, the retry row in the east),
+receive steering blue, the receive lanes and checks cyan, transmit and
+retry red, control green, other cells (buffers, hold buffers, clock tree)
+grey, and the M9 supply straps over them, VDD orange and VSS violet. The
+routed GDS of run 11 is in `runs/layout_routed.png`.
 
 ## Targets and results
 
 Figures name their source. "bench" is `signoff run signoff/lunette_ll.toml
---only lock,design,bench,mutants,coverage` on commit `bf5296d` (verdict
-PARTIAL, every check that ran passed). Runs 06 to 08 are the flow on the RTL
+--only lock,design,bench,mutants,coverage` on commit `741eeea` (verdict
+PARTIAL, all five passed; the same figures as on `bf5296d`). Runs 06 to 08 are the flow on the RTL
 before the D12 enables, runs 09 to 11 placement, the clock tree and routing
-on the RTL of commit `1da3de0` (`runs/table.csv`). "sign-off" is the whole
+on the RTL of commit `1da3de0`, and run 13 the same RTL with the new grid,
+padded placement and the tuned tree (`runs/table.csv`). "sign-off" is the whole
 `signoff run signoff/lunette_ll.toml` on the GDS of run 11
 (`runs/signoff_run11.rst`). Clock figures are from `make clock-skew` on the
 final database of run 11 with its extracted parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Link clock, SS | 0.941 ns | routed: WNS -106.4 ps, TNS -47.7 ns (sign-off); after the tree -55.3 ps, placed -6.7 ps | sign-off, runs 10, 09 |
+| Link clock, SS | 0.941 ns | routed: WNS -106.4 ps, TNS -47.7 ns (sign-off, run 11); run 13 after the tree -171.8 ps, TNS -40.2 ns (hold buffers on setup paths), placed: met | sign-off, run 13 |
 | Fast corner setup | met | +126.4 ps after the tree | run 10 |
 | Hold | met | routed, no ECO: -40.2 ps SS, -30.4 ps FF (364 endpoints), at scan_in ports and elsewhere | sign-off |
-| Link-clock insertion | at most 350 ps | 511 ps max, 426 ps mean at SS; 364 ps max at FF | run 11, `make clock-skew` |
-| Link-clock skew | within 80 ps | 143 ps at SS, 112 ps at FF; `fab_clk` 45 and 46 ps | run 11, `make clock-skew` |
+| Link-clock insertion | at most 350 ps | run 13 tree: 477 ps max, 426 ps mean at SS, 336 ps max at FF (placement estimate); run 11 routed: 511 ps max at SS, 364 ps at FF | runs 13, 11, `make clock-skew` |
+| Link-clock skew | within 80 ps | run 13 tree: 93 ps at SS, 82 ps at FF (placement estimate); run 11 routed: 143 and 112 ps; `fab_clk` 36 and 35 ps (run 13) | runs 13, 11, `make clock-skew` |
 | Full-width throughput | 4 flits/cycle each way | 4.000 rx, 4.000 tx | bench `workload` |
 | Half, quarter width | 2 and 1 flits/cycle | 2.000 / 2.000, 1.000 / 1.000 | bench `half`, `quarter` |
 | Receive latency | at most 8 cycles | 6 | bench `workload` |
 | Transmit latency | at most 8 cycles | 6 full, 6 half, 6 quarter | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | bench |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | bench |
-| Instances | about 50,000 | 122,113 cells placed, 139,794 after the tree | runs 09, 10; see Status |
-| Starting utilization | 54%, 2:1 die | 54.4%, 286.20 x 143.10 um | run 06 |
-| SLVT share | at most 25% | 3.1% of 134,417 instances | run 11, `make slvt` |
+| Instances | about 50,000 | 122,780 cells placed, 139,364 after the tree | run 13; see Status |
+| Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900) | run 13 |
+| SLVT share | at most 25% | 3.9% after the tree (run 13); 3.1% of 134,417 instances routed (run 11, `make slvt`) | runs 13, 11 |
 | Workload power | (sets the drop) | 144.5 mW at TT on the final netlist (estimate: SRAMs at 3.5 mW each) | sign-off after run 11 |
 | Gate-level runs | bench passes on the netlists | 24 of 24 from three random starts and all ones, synthesised and final netlists | sign-off after run 11 |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at 1.25 times the workload: 6.40% VDD, 6.12% VSS (`make ir`); at the workload: 5.38% VDD, 5.13% VSS (sign-off); estimates, SRAM power assumed | run 11, `runs/ir_run11.tsv`, `runs/signoff_run11.rst` |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at 1.25 times the workload: 6.40% VDD, 6.12% VSS (`make ir`); at the workload: 5.38% VDD, 5.13% VSS (sign-off); estimates, SRAM power assumed; with run 13's grid on run 11's database (own solve with sign-off's resistances): 1.88% VDD, 2.18% VSS at the workload | runs 11, 12; `runs/ir_run11.tsv`, `runs/12_grid_and_tree_trials.rst` |
 | Scan shift | every chain | 32 of 32 chains pass on the final netlist | run 11, `make scan-shift` |
 | Routing | no overflow, no DRC violation | global route without overflow; 11,809 violations after three detailed passes (59,944 after the first) | run 11 |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | run whole on run 11, see `runs/signoff_run11.rst`; misses in `signoff/pending` | sign-off |
@@ -74,35 +76,55 @@ their bars and in CI); constraints for both modes; the whole flow to a GDS
 the project's own checks (`make own-checks`) and the hand-off views (`make
 views`, `make ir`); a first whole sign-off run on the GDS of run 11.
 
+Landed this round: the outline fixed at RTL freeze; a power grid designed
+against the workload's power before routing (run 12); cell padding; the
+tree settings and a leaf buffer per SRAM clock pin; the scan input buffers;
+the routed ECO stage extended and tried on run 11's routed database (setup
+-106.4 to -19.4 ps and hold met at SS before rerouting); `make
+views-check` and `make pin-table`; `doc/integration.rst`.
+
 Open, each with its reason:
 
-- Detailed routing. Run 11 was stopped after three passes with 11,809
-  violations, since one pass takes 30 to 50 minutes at 12 threads and
-  about 48 GB at this size; its first attempt was killed for memory at
-  49 GB. Many of the violations on M3 and M4 lie against the grid's via
-  landings between the M2 rails and the M5 straps
-  (`runs/11_route_d12.rst`).
-- Slow setup, -106.4 ps after routing: output-slot registers behind a
-  clock gate are clocked about 100 ps before the free-tree staging
-  registers that launch their paths. Skew, not logic depth, limits it.
-- Clock tree. Insertion 511 ps and skew 143 ps at SS against 350 ps and
-  80 ps (run 11). The stock tree builder's depth and its coarse balancing
-  of the gated subtrees cause it (`runs/07_first_clock_tree.rst`).
-- Hold after routing, -40 ps: the ECO's hold repair was left out of run 11
-  for time, and the scan_in ports have no input buffer.
-- Static IR drop: 5.38% on VDD and 5.13% on VSS at the workload's
-  144.5 mW (sign-off), and 6.40% and 6.12% at 1.25 times that power (`make
-  ir`), against 3%; both are estimates with the SRAMs at 3.5 mW each. The
-  grid needs denser straps.
-- Gate-level runs failed in the whole run at time 0, because the bench
-  counted flits and checked `scan_out` before the first reset ended. With
-  the bench changed (commit `5dbeb2a`), all 24 runs pass on both netlists
-  (`runs/signoff_run11.rst`).
-- Size: 122,113 placed cells against the estimate of about 50,000, at the
+- Routing. Run 13's first global route left 1,165 gcells over capacity in
+  the north-east corner, where the new grid's M6 and M7 straps, the hold
+  buffers and the padding meet the transmit logic; the second attempt
+  keeps less reserve on M4 to M7. Run 11's detailed route was stopped
+  after three passes with 11,809 violations, so routing, DRC and LVS fail
+  on the last sign-off run.
+- Slow setup. Run 13 after the tree: -171.8 ps on placement parasitics,
+  because the tree stage's hold repair (13,664 buffers) put buffers on
+  setup paths; the ECO's setup pass may take them out. Run 11 routed:
+  -106.4 ps through skew between gated output slots and free staging
+  registers.
+- Clock tree. Insertion 477 ps and skew 93 ps at SS (run 13, placement
+  estimate) against 350 and 80 ps. The tree builder balances the clock
+  gates' own tree against the registers by adding delay to the registers'
+  tree, and its leaf levels reach 100 ps where a leaf stands far from its
+  parent; the budget in `doc/physical.rst` needs a tree built to it.
+- Static IR drop: run 13's grid gives 1.88% and 2.18% at the workload on
+  run 11's database (own solve), which sign-off has not yet judged on a
+  routed run 13; run 11 is 5.38% and 5.13% (sign-off).
+- Hand-off: `make views-check` fails on the views of run 11. The abstract
+  and netlist read back, and input setup and hold and output setup agree
+  with the block within 1 ps, but the timing models' clock-to-output arcs
+  for hold come about 20 ps later than the block's own early paths (for
+  example 496.2 against 475.7 ps at `phy_tx_data[0]`, SS), which would hide
+  hold misses at the top, and the two reset inputs, timed by
+  `set_max_delay` in the block, are not carried the same way.
+- The review of the changed grid, floorplan and tree by a reviewer with no
+  part in them has not been held: no such reviewer was available.
+- The one surviving mutant (a clock gate's clock inverted) has no test that
+  kills it. In zero-delay simulation the inverted gate captures at the
+  falling edge the data that the row would take at the next rising edge,
+  and no queue row is read at the edge that writes it, so no port
+  sequence tells the two apart; the interface specification does not
+  define the data outputs while not valid, where the difference might
+  show.
+- Size: 122,780 placed cells against the estimate of about 50,000, at the
   smallest queue depth. Receive steering alone maps to about 68,700 cells,
   mostly the shared staging store and the twelve VN0/VN1 queues.
   Sign-off's size check passes (101,910 logic cells, buffers and ties
-  aside, against 150,000).
+  aside).
 
 RTL freeze is declared at commit `1da3de0` (the D12 gate enables): the RTL
 of the routed GDS of run 11. Later RTL changes need a reason from a
@@ -126,6 +148,8 @@ project's sign-off and the only source of a SIGNOFF PASS.
 | `make signoff` | every stage to the GDS, the whole sign-off run, the own checks, the views and the scaled IR |
 | `make own-checks` | scan shift, four-state reset check, SLVT share, clock insertion and skew, floorplan targets on the final database |
 | `make views`, `make ir` | hand-off views under `build/views`, IR drop at 1.25 times power |
+| `make views-check` | reads the views back: the abstract under a top and the netlist in OpenROAD, each timing model against the block, port by port, in OpenSTA |
+| `make pin-table` | writes `doc/pin_order.rst` from the views' pin list |
 
 The test command is `bash .ci/run`.
 
@@ -136,7 +160,9 @@ The test command is `bash .ci/run`.
 | `doc/specification.rst` | formats, CRC, replay, credits, storage, link init, resets |
 | `doc/interface.rst` | ports, ready and credit rules, registers, concurrent events |
 | `doc/microarchitecture.rst` | units, pipeline stages, signals between units |
-| `doc/physical.rst` | floorplan, pins, power grid, constraints and exceptions |
+| `doc/physical.rst` | floorplan, pins, power grid and its drop budget, clock budget, constraints and exceptions |
+| `doc/integration.rst` | what chip integration needs: views, pins, budgets, insertion delay, resets, bumps and straps, SRAM caveats |
+| `doc/pin_order.rst` | every run of pins by edge, layer and position (generated by `make pin-table`) |
 | `doc/verification.rst` | the testbench runs and what each covers |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `model/murphi/README.rst` | the protocol and pipeline models and their findings |
