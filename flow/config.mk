@@ -82,9 +82,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 120 um apart on the upper levels: on run 11's placement this gave 2,892
 # tree cells for 3,321, and 491 ps insertion and 118 ps skew at SS for 554
 # and 165 (placement estimate, scripts/clock_trial.tcl, runs/12).
+# The tree's buffers are SLVT: at SS the SLVT BUFx12f, BUFx16f and BUFx24
+# are 13 to 15% faster than the LVT ones at the same load (Liberty tables),
+# and run 13's LVT tree reached 477 ps against 350. A shorter tree also
+# shortens the branches that launch and capture clocks do not share, on
+# which the 5% derates act, and so the skew that hold repair must cover.
+# About 3,000 tree cells are 2% of the instances, within the SLVT limit.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size 30 -sink_clustering_max_diameter 60 -distance_between_buffers 120 \
-	-buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 
 # Routing and finishing
 export PRE_FINAL_REPORT_TCL = $(LUNETTE_FLOW)/lunette_ll/final_rc.tcl

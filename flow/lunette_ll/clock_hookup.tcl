@@ -65,7 +65,7 @@ foreach net [lunette_clock_leaves [$block findNet link_clk]] {
 if { ![llength $leaves] } {
   error "no register leaf of link_clk found"
 }
-set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set index 0
 foreach entry $::lunette_sram_clocks {
   lassign $entry inst_name pin_name old_net

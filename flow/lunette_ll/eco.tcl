@@ -2,6 +2,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# The flow's stage scripts bar DONT_USE_CELLS themselves; the flow's loader
+# does not, and without this the repairs below could use any cell.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
 set_propagated_clock [all_clocks]
 set eco_results $::env(LUNETTE_ECO_RESULTS)
