@@ -379,6 +379,21 @@ load per flop stalls the timing-driven placer, which rebuilds the net's
 parasitics at every buffer that it tries. ``SDFH`` has only QN, so the data inverts at every stage of a
 chain. The chains are listed in ``scan_chains.tsv`` beside the results.
 
+Once the clock tree is built, ``clock_scan_order.tcl`` orders each chain
+again by clock leaf: a chain keeps its flops, but the flops on one leaf
+buffer follow each other, and the leaves come in the order in which the
+placed chain first reaches them. Only a step from one leaf to the next can
+then see clock skew. On run 14's tree this cut the steps between leaves
+from 12,476 to 3,549 and the scan inputs that miss hold at FF before
+repair from 5,225 (a shortfall of 86.9 ns in all) to 1,231 (17.9 ns), on
+placement parasitics; the functional hold misses were unchanged. A flop
+that alone feeds the next flop of the placed chain at its D input, as a
+synchronizer's first stage feeds its second, stays just ahead of it. The
+repeaters that placement put on long steps between flops are taken out
+with their steps; those from ``scan_in`` to the first flop and from the
+last flop to ``scan_out`` stay. The listing is written again with the new
+first and last flops.
+
 Constraints
 -----------
 

@@ -1,6 +1,7 @@
 # Lunette-LL clock tree completion
 
 source $::env(LUNETTE_FLOW)/lunette_ll/clock_hookup.tcl
+source $::env(LUNETTE_FLOW)/lunette_ll/clock_scan_order.tcl
 
 # Time the built tree
 # The budgets of the ports follow the mean clock arrival, so the constraints
