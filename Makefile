@@ -71,7 +71,7 @@ cts:
 
 route:
 	$(STAMPS) restore
-	$(ORFS) route
+	$(ORFS) route $(ROUTE_ORFS_ARGS)
 	for stage in synth floorplan place cts route; do $(STAMPS) record --stage $$stage; done
 
 # The ECO reads the routed database and writes the eco variant, whose

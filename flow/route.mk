@@ -23,3 +23,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The stage reports' timing summaries take minutes a stage at this size;
 # timing is read by the ECO stage and by sign-off.
 export SKIP_REPORT_METRICS = 1
+
+# Placement padding at routing
+# The tree stage legalizes the cells that its repair adds without padding
+# where they find no padded place (48 cells next to the protocol pins in
+# run 14), so the global-route stage's placement check, which applies the
+# detailed-placement padding, stops on them (DPL-0033). Placement is final
+# by then and the routing stage adds no cells (the platform has no antenna
+# diode), so the routing stage checks legality without padding.
+ROUTE_ORFS_ARGS := CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0

@@ -77,6 +77,9 @@ if { $eco_repair } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # Check legality without padding: the tree stage placed some of its
+  # repair cells without it (flow/route.mk)
+  set_placement_padding -global -left 0 -right 0
 
   # Reroute the nets of changed cells
   set touched [dict create]
