@@ -14,6 +14,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/lunette_ll/route_layers.tcl
 # run (ROUTE_PASSES); the flow's own limit is 64.
 ROUTE_PASSES ?= 64
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(ROUTE_PASSES) -drc_report_iter_step 1
+export LUNETTE_ECO_ROUTE_PASSES = $(ROUTE_PASSES)
 
 # Antenna repair after detailed routing reruns the detailed router up to
 # five times; antennas are checked and reported instead, and repaired at

@@ -96,3 +96,10 @@ PIN_SOURCE ?= the pin list of $(VIEWS_DB)
 .PHONY: pin-table
 pin-table: $(VIEWS)/lunette_ll_pins.tsv
 	python3 scripts/pin_table.py $< doc/pin_order.rst --source "$(PIN_SOURCE)"
+
+# Show that the read-back fails on spoilt views: an abstract without a pin,
+# and a timing model 100 ps late
+.PHONY: views-check-selftest
+views-check-selftest: views
+	VIEWS=$(CURDIR)/$(VIEWS) VIEWS_LEFS="$(call views_setting,TECH_LEF) $(call views_setting,SC_LEF) $(call views_setting,ADDITIONAL_LEFS)" \
+	  SLOW_LIBS="$(call views_libs,slow)" FAST_LIBS="$(call views_libs,fast)" scripts/views_check_selftest.sh

@@ -40,16 +40,14 @@ def main():
     if not passes:
         sys.exit(f"route_passes: {sys.argv[1]} holds no detailed-routing pass")
     print("pass\tviolations\tminutes\tpeak_GB")
-    previous = 0.0
     unfinished = 0
     for entry in passes:
         if entry["violations"] is None or entry["elapsed"] is None:
             print(f"{entry['pass']}\tunfinished\t\t")
             unfinished += 1
             continue
-        # The router prints the time since it started; a pass's own minutes are the difference
-        print(f"{entry['pass']}\t{entry['violations']}\t{entry['elapsed'] - previous:.1f}\t{entry['peak']:.1f}")
-        previous = entry["elapsed"]
+        # The router prints each pass's own elapsed time at its end
+        print(f"{entry['pass']}\t{entry['violations']}\t{entry['elapsed']:.1f}\t{entry['peak']:.1f}")
     if unfinished:
         sys.exit(f"route_passes: {unfinished} pass(es) without their figures (a run still going, or a cut log)")
 

@@ -88,7 +88,14 @@ def main():
     parser.add_argument("--lefs", required=True, help="technology, cell and SRAM LEFs, space separated")
     parser.add_argument("--slow-libs", required=True)
     parser.add_argument("--fast-libs", required=True)
+    parser.add_argument("--only", action="append", default=[],
+                        help="run only this part: 'abstract' or CORNER:MODE such as slow:func; may be repeated")
     args = parser.parse_args()
+    parts = ["abstract"] + [f"{c}:{m}" for c in ("slow", "fast") for m in ("func", "shift")]
+    for part in args.only:
+        if part not in parts:
+            fail(f"--only {part} is not one of {', '.join(parts)}")
+    wanted = set(args.only or parts)
 
     views = Path(args.views)
     work = views / "readback"
@@ -100,9 +107,10 @@ def main():
     wrapper = work / "lunette_ll_top.v"
     write_wrapper(ports_of(netlist), wrapper)
 
-    print("views-check: abstract and netlist")
-    run("abstract", {"VIEWS_LEFS": args.lefs, "VIEWS_LEF": str(views / "lunette_ll.lef"), "VIEWS_WRAPPER": str(wrapper),
-                     "VIEWS_NETLIST": str(netlist)}, work / "abstract.log")
+    if "abstract" in wanted:
+        print("views-check: abstract and netlist")
+        run("abstract", {"VIEWS_LEFS": args.lefs, "VIEWS_LEF": str(views / "lunette_ll.lef"), "VIEWS_WRAPPER": str(wrapper),
+                         "VIEWS_NETLIST": str(netlist)}, work / "abstract.log")
 
     misses = 0
     summary = []
@@ -110,6 +118,8 @@ def main():
         table.write("corner\tmode\tport\tcheck\tblock_ps\tmodel_ps\tdifference_ps\tverdict\n")
         for corner, libs in (("slow", args.slow_libs), ("fast", args.fast_libs)):
             for mode in ("func", "shift"):
+                if f"{corner}:{mode}" not in wanted:
+                    continue
                 print(f"views-check: {corner} {mode}")
                 spef = views / f"lunette_ll_{corner}.spef"
                 model_sdc = views / "model" / f"lunette_ll_{mode}.sdc"
@@ -154,7 +164,9 @@ def main():
     print(f"views-check: table in {work / 'compare.tsv'}")
     if misses:
         fail(f"{misses} port slacks of the timing models differ from the block's by more than {TOLERANCE_PS:g} ps")
-    print(f"views-check: PASS, abstract and netlist read back; timing models within {TOLERANCE_PS:g} ps of the block at every port ({'; '.join(summary)})")
+    if args.only:
+        print(f"views-check: only {', '.join(args.only)} run")
+    print(f"views-check: PASS, {'abstract and netlist read back; ' if 'abstract' in wanted else ''}timing models within {TOLERANCE_PS:g} ps of the block at every port ({'; '.join(summary)})")
 
 
 if __name__ == "__main__":

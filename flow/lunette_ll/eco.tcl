@@ -111,7 +111,9 @@ if { $eco_repair } {
     exit 0
   }
   global_route -end_incremental
-  detailed_route -output_drc $eco_results/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # The pass limit follows the routing stage's (ROUTE_PASSES in flow/route.mk)
+  set eco_passes [expr { [info exists ::env(LUNETTE_ECO_ROUTE_PASSES)] ? $::env(LUNETTE_ECO_ROUTE_PASSES) : 64 }]
+  detailed_route -output_drc $eco_results/eco_drc.rpt -droute_end_iter $eco_passes -drc_report_iter_step 1 -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
