@@ -38,10 +38,13 @@ decided something has a record:
      - the grid of run 13 (2.0 um M8/M9 straps every 6.0 um per rail, M7 under every M9 strap, M6/M7 over each SRAM, eight feed points per strap), chosen on run 11's database with sign-off's resistances; the tree settings and a leaf buffer per SRAM clock pin; per-layer drop in ``12_grid_breakdown.tsv``
    * - ``13_padded_placement_new_grid.rst``
      - padded placement and the new grid through the tree; the tree stage's hook legalizes leftover repair cells without padding; global routing needs less reserve on M4 to M7 in the north-east corner
+   * - ``14_scan_order_and_slvt_tree.rst``
+     - SLVT tree buffers; scan chains ordered by clock leaf after the tree, which halves the tree stage's hold buffers; global route then has no overflow; the first detailed pass still leaves about 61,000 violations, led by M2 end-of-line keep-outs, so the route is bounded to two passes to reach sign-off
 
 ``signoff.csv`` holds the figures of the whole sign-off run on run 11
 (written by ``signoff run --record``), ``ir_run11.tsv`` the static drop of
 ``make ir`` on that run, ``layout_routed.png`` its GDS (drawn by
 ``scripts/gds_picture.py``) and ``layout_placed.png`` the placement of run
-05. Figures of runs 11 and later that come from sign-off are at the corner
+05, ``layout_13_tree.png`` and ``layout_14_tree.png`` runs 13 and 14 after
+the tree (``scripts/layout_picture.py --mesh``). Figures of runs 11 and later that come from sign-off are at the corner
 that sign-off names, with extracted parasitics.

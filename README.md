@@ -12,22 +12,24 @@ with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
 **The block is not signed off.** The last whole sign-off run is on the GDS
-of run 11 (SIGNOFF FAIL, every miss in `signoff/pending`). Run 13 takes the
-frozen RTL through a redesigned power grid, padded placement and a tuned
-clock tree; it has passed the tree stage, and its global route is being
-redone with less reserve on M4 to M7 after the first attempt left
-congestion in the north-east corner (`runs/13_padded_placement_new_grid.rst`).
-See Status below.
+of run 11 (SIGNOFF FAIL, every miss in `signoff/pending`). Run 14 takes the
+frozen RTL through the redesigned power grid, padded placement, a clock
+tree on SLVT buffers and scan chains ordered by clock leaf after the tree:
+its tree stage needs 7,517 hold buffers where run 13 needed 13,664, and its
+global route has no overflow; its detailed route is the open problem, with
+61,323 violations after the first pass, as in run 11
+(`runs/14_scan_order_and_slvt_tree.rst`). See Status below.
 
-![Run 13 after the clock tree](runs/layout_13_tree.png)
+![Run 14 after the clock tree](runs/layout_14_tree.png)
 
-The picture is run 13 after the clock tree (placed database of commit
-`0157dda`), drawn by `scripts/layout_picture.py --mesh`: SRAM macros in
-black (the VNA pool row in the west half, the retry row in the east),
-receive steering blue, the receive lanes and checks cyan, transmit and
-retry red, control green, other cells (buffers, hold buffers, clock tree)
-grey, and the M9 supply straps over them, VDD orange and VSS violet. The
-routed GDS of run 11 is in `runs/layout_routed.png`.
+The picture is run 14 after the clock tree (`4_cts.odb` of commit
+`c378cb0`), drawn by `scripts/layout_picture.py --mesh`: SRAM macros in
+black (the VNA pool row in the west half, the retry row in the east, two of
+its mirrored pairs abutting), receive steering blue, the receive lanes and
+checks cyan, transmit and retry red, control green, other cells (buffers,
+hold buffers, clock tree) grey, and the M9 supply straps over them, VDD
+orange and VSS violet. The routed GDS of run 11 is in
+`runs/layout_routed.png`.
 
 ## Targets and results
 
@@ -36,32 +38,33 @@ Figures name their source. "bench" is `signoff run signoff/lunette_ll.toml
 PARTIAL, all five passed; the same figures as on `bf5296d`). Runs 06 to 08 are the flow on the RTL
 before the D12 enables, runs 09 to 11 placement, the clock tree and routing
 on the RTL of commit `1da3de0`, and run 13 the same RTL with the new grid,
-padded placement and the tuned tree (`runs/table.csv`). "sign-off" is the whole
+padded placement and the tuned tree, and run 14 the same with SLVT tree
+buffers and scan chains ordered by clock leaf (`runs/table.csv`). "sign-off" is the whole
 `signoff run signoff/lunette_ll.toml` on the GDS of run 11
 (`runs/signoff_run11.rst`). Clock figures are from `make clock-skew` on the
 final database of run 11 with its extracted parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Link clock, SS | 0.941 ns | routed: WNS -106.4 ps, TNS -47.7 ns (sign-off, run 11); run 13 after the tree -171.8 ps, TNS -40.2 ns (hold buffers on setup paths), placed: met | sign-off, run 13 |
-| Fast corner setup | met | +126.4 ps after the tree | run 10 |
-| Hold | met | routed, no ECO: -40.2 ps SS, -30.4 ps FF (364 endpoints), at scan_in ports and elsewhere | sign-off |
-| Link-clock insertion | at most 350 ps | run 13 tree: 477 ps max, 426 ps mean at SS, 336 ps max at FF (placement estimate); run 11 routed: 511 ps max at SS, 364 ps at FF | runs 13, 11, `make clock-skew` |
-| Link-clock skew | within 80 ps | run 13 tree: 93 ps at SS, 82 ps at FF (placement estimate); run 11 routed: 143 and 112 ps; `fab_clk` 36 and 35 ps (run 13) | runs 13, 11, `make clock-skew` |
+| Link clock, SS | 0.941 ns | routed: WNS -106.4 ps, TNS -47.7 ns (sign-off, run 11); after the tree on placement parasitics: run 14 -91.5 ps, TNS -8.9 ns (worst: the `link_rst_n` input path under its `set_max_delay`), run 13 -171.8 ps, TNS -40.2 ns | sign-off, runs 14, 13 |
+| Fast corner setup | met | +51.1 ps after the tree (run 14, placement parasitics) | run 14 |
+| Hold | met | routed, no ECO: -40.2 ps SS, -30.4 ps FF (364 endpoints), at scan_in ports and elsewhere (run 11); after the tree's hold repair: +13.4 ps SS, +4.2 ps FF on placement parasitics (run 14) | sign-off, run 14 |
+| Link-clock insertion | at most 350 ps | run 14 tree: 434 ps max, 387 ps mean at SS, 324 ps max, 274 ps mean at FF (placement estimate); run 13: 477 ps max at SS; run 11 routed: 511 ps max at SS, 364 ps at FF | runs 14, 13, 11, `make clock-skew` |
+| Link-clock skew | within 80 ps | run 14 tree: 85 ps at SS, 82 ps at FF (placement estimate); run 13: 93 and 82 ps; run 11 routed: 143 and 112 ps; `fab_clk` 33 and 28 ps (run 14) | runs 14, 13, 11, `make clock-skew` |
 | Full-width throughput | 4 flits/cycle each way | 4.000 rx, 4.000 tx | bench `workload` |
 | Half, quarter width | 2 and 1 flits/cycle | 2.000 / 2.000, 1.000 / 1.000 | bench `half`, `quarter` |
 | Receive latency | at most 8 cycles | 6 | bench `workload` |
 | Transmit latency | at most 8 cycles | 6 full, 6 half, 6 quarter | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | bench |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | bench |
-| Instances | about 50,000 | 122,780 cells placed, 139,364 after the tree | run 13; see Status |
-| Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900) | run 13 |
-| SLVT share | at most 25% | 3.9% after the tree (run 13); 3.1% of 134,417 instances routed (run 11, `make slvt`) | runs 13, 11 |
+| Instances | about 50,000 | 122,780 cells placed, 133,221 after the tree (139,364 in run 13) | run 14; see Status |
+| Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900) | runs 13, 14 |
+| SLVT share | at most 25% | 4.9% after the tree (run 14, the tree's buffers SLVT); 3.1% of 134,417 instances routed (run 11, `make slvt`) | runs 14, 11 |
 | Workload power | (sets the drop) | 144.5 mW at TT on the final netlist (estimate: SRAMs at 3.5 mW each) | sign-off after run 11 |
 | Gate-level runs | bench passes on the netlists | 24 of 24 from three random starts and all ones, synthesised and final netlists | sign-off after run 11 |
 | Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at 1.25 times the workload: 6.40% VDD, 6.12% VSS (`make ir`); at the workload: 5.38% VDD, 5.13% VSS (sign-off); estimates, SRAM power assumed; with run 13's grid on run 11's database (own solve with sign-off's resistances): 1.88% VDD, 2.18% VSS at the workload | runs 11, 12; `runs/ir_run11.tsv`, `runs/12_grid_and_tree_trials.rst` |
 | Scan shift | every chain | 32 of 32 chains pass on the final netlist | run 11, `make scan-shift` |
-| Routing | no overflow, no DRC violation | global route without overflow; 11,809 violations after three detailed passes (59,944 after the first) | run 11 |
+| Routing | no overflow, no DRC violation | run 14: global route without overflow after four extra iterations; 61,323 violations after the first detailed pass (48 min, 46.6 GB at 10 threads); run 11: 11,809 after three passes | runs 14, 11 |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | run whole on run 11, see `runs/signoff_run11.rst`; misses in `signoff/pending` | sign-off |
 
 ## Status
