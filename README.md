@@ -79,34 +79,41 @@ their bars and in CI); constraints for both modes; the whole flow to a GDS
 the project's own checks (`make own-checks`) and the hand-off views (`make
 views`, `make ir`); a first whole sign-off run on the GDS of run 11.
 
-Landed this round: the outline fixed at RTL freeze; a power grid designed
-against the workload's power before routing (run 12); cell padding; the
-tree settings and a leaf buffer per SRAM clock pin; the scan input buffers;
-the routed ECO stage extended and tried on run 11's routed database (setup
--106.4 to -19.4 ps and hold met at SS before rerouting); `make
-views-check` and `make pin-table`; `doc/integration.rst`.
+Landed this round (run 14, `runs/14_scan_order_and_slvt_tree.rst`): the
+tree on SLVT buffers (434 ps insertion and 85 ps skew at SS against run
+13's 477 and 93, placement estimate); scan chains ordered again by clock
+leaf once the tree is built, which cut the scan inputs missing hold before
+repair from 5,225 to 1,231 and the tree stage's hold buffers from 13,664
+to 7,517, and took setup after the tree from -171.8 to -91.5 ps; global
+route with no overflow; routing that checks legality without padding; the
+ECO bars the flow's `DONT_USE_CELLS`; `scripts/route_passes.py` for each
+detailed pass's violations, minutes and memory; `views-check --only` and
+`make views-check-selftest`. `bash .ci/run` on a clean clone of commit
+`df2e7b9` with an empty `HOME` passed all four checks (4 passed, 0
+failed; global placement took 29 minutes on seven cores).
 
 Open, each with its reason:
 
-- Routing. Run 13's first global route left 1,165 gcells over capacity in
-  the north-east corner, where the new grid's M6 and M7 straps, the hold
-  buffers and the padding meet the transmit logic; the second attempt
-  keeps less reserve on M4 to M7. Run 11's detailed route was stopped
-  after three passes with 11,809 violations, so routing, DRC and LVS fail
-  on the last sign-off run.
-- Slow setup. Run 13 after the tree: -171.8 ps on placement parasitics,
-  because the tree stage's hold repair (13,664 buffers) put buffers on
-  setup paths; the ECO's setup pass may take them out. Run 11 routed:
-  -106.4 ps through skew between gated output slots and free staging
-  registers.
-- Clock tree. Insertion 477 ps and skew 93 ps at SS (run 13, placement
+- Routing. Run 14's first detailed pass left 61,323 violations (M2
+  end-of-line keep-outs 17,964, M2 shorts 3,781, M2 end-of-line 3,054,
+  and spacing and cut spacing on M3 and M4), as many as run 11's 59,944
+  without cell padding: the padding did not reach the cause. At 48 to 90
+  minutes a pass at 10 threads and 47 GB, a route to zero does not fit a
+  session, so run 14 is bounded to two passes to reach sign-off, and
+  routing, DRC and LVS stay open. The cause of the M2 keep-outs is not
+  yet found.
+- Slow setup. Run 14 after the tree: -91.5 ps (TNS -8.9 ns) on placement
+  parasitics; the worst paths are the `link_rst_n` input under its
+  `set_max_delay` of one link period, where the reset synchronizer sits
+  far from its pin at the south-west corner. Run 11 routed: -106.4 ps.
+- Clock tree. Insertion 434 ps and skew 85 ps at SS (run 14, placement
   estimate) against 350 and 80 ps. The tree builder balances the clock
   gates' own tree against the registers by adding delay to the registers'
-  tree, and its leaf levels reach 100 ps where a leaf stands far from its
-  parent; the budget in `doc/physical.rst` needs a tree built to it.
+  tree; the budget in `doc/physical.rst` needs a tree built to it. Two
+  attempts (run 13's settings, run 14's SLVT buffers) have missed it.
 - Static IR drop: run 13's grid gives 1.88% and 2.18% at the workload on
-  run 11's database (own solve), which sign-off has not yet judged on a
-  routed run 13; run 11 is 5.38% and 5.13% (sign-off).
+  run 11's database (own solve); sign-off has not yet judged it on a
+  routed run of the new grid. Run 11 is 5.38% and 5.13% (sign-off).
 - Hand-off: `make views-check` fails on the views of run 11. The abstract
   and netlist read back, and input setup and hold and output setup agree
   with the block within 1 ps, but the timing models' clock-to-output arcs
@@ -114,10 +121,14 @@ Open, each with its reason:
   example 496.2 against 475.7 ps at `phy_tx_data[0]`, SS), which would hide
   hold misses at the top, and the two reset inputs, timed by
   `set_max_delay` in the block, are not carried the same way.
+- `make views-check-selftest` (an abstract without a pin, a timing model
+  100 ps late) is written but has not run: it needs the views of a routed
+  run, and none was made in this round.
 - The review of the changed grid, floorplan and tree by a reviewer with no
   part in them has not been held: no such reviewer was available.
-- The one surviving mutant (a clock gate's clock inverted) has no test that
-  kills it. In zero-delay simulation the inverted gate captures at the
+- The one surviving mutant (a clock gate's clock inverted, at
+  `u_rx_steer.g_queue[3].u_queue.g_bank[2].g_row[0].u_gate.u_icg` in the
+  CI run of commit `df2e7b9`) has no test that kills it. In zero-delay simulation the inverted gate captures at the
   falling edge the data that the row would take at the next rising edge,
   and no queue row is read at the edge that writes it, so no port
   sequence tells the two apart; the interface specification does not
