@@ -199,3 +199,39 @@ router cannot resume. The attempt was stopped in its second pass, and the
 route runs again with a limit of two passes (``ROUTE_PASSES=2``), so that
 the ECO, the finishing steps and a whole sign-off run measure the new grid
 and tree on a routed database, with the routing violations left open.
+
+Detailed route, second attempt
+------------------------------
+
+The second attempt repeated the first pass exactly (61,323 violations,
+48.2 minutes). The router's ``-droute_end_iter 2`` ends after its
+iteration 2, so the limit of "two" gives three passes; the third was
+still running when this record was written. Per pass
+(``scripts/route_passes.py``; peak is the router's figure, and the
+machine used up to 6 GB of swap in the second pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Minutes
+     - Peak, GB
+   * - 1
+     - 61,323
+     - 48.2
+     - 45.5
+   * - 2
+     - 13,611
+     - 72.1
+     - 46.7
+
+After the second pass (run 11: 13,300)::
+
+    Viol/Layer      M1     M2    V2     M3    V3     M4    V4    M5   V5   M6  V6  M7
+    CutSpcTbl        0      0     0      0   420      0   250     0   15    0  12   0
+    EOL              0    895     0    205     0    262     0    39    0    1   0   0
+    Metal Spacing  493    261     0   1705     0    434     0    77    0   22   0   2
+    Recheck         13    485     0    317     0     29     0     0    0    0   0   0
+    Short            0    582     8    330     7    410     3    44    0   13   0   0
+    eolKeepOut       0   3993     0    719     0   1351     0   189    0    6   0   0
