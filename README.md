@@ -17,7 +17,8 @@ frozen RTL through the redesigned power grid, padded placement, a clock
 tree on SLVT buffers and scan chains ordered by clock leaf after the tree:
 its tree stage needs 7,517 hold buffers where run 13 needed 13,664, and its
 global route has no overflow; its detailed route is the open problem, with
-61,323 violations after the first pass, as in run 11
+61,323 violations after the first pass and 13,611 after the second, as in
+run 11
 (`runs/14_scan_order_and_slvt_tree.rst`). See Status below.
 
 ![Run 14 after the clock tree](runs/layout_14_tree.png)
@@ -64,7 +65,7 @@ final database of run 11 with its extracted parasitics.
 | Gate-level runs | bench passes on the netlists | 24 of 24 from three random starts and all ones, synthesised and final netlists | sign-off after run 11 |
 | Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at 1.25 times the workload: 6.40% VDD, 6.12% VSS (`make ir`); at the workload: 5.38% VDD, 5.13% VSS (sign-off); estimates, SRAM power assumed; with run 13's grid on run 11's database (own solve with sign-off's resistances): 1.88% VDD, 2.18% VSS at the workload | runs 11, 12; `runs/ir_run11.tsv`, `runs/12_grid_and_tree_trials.rst` |
 | Scan shift | every chain | 32 of 32 chains pass on the final netlist | run 11, `make scan-shift` |
-| Routing | no overflow, no DRC violation | run 14: global route without overflow after four extra iterations; 61,323 violations after the first detailed pass (48 min, 46.6 GB at 10 threads); run 11: 11,809 after three passes | runs 14, 11 |
+| Routing | no overflow, no DRC violation | run 14: global route without overflow after four extra iterations; 61,323 and 13,611 violations after detailed passes 1 and 2 (48 and 72 min, 45.5 and 46.7 GB at 10 threads); run 11: 59,944, 13,300 and 11,809 after three passes | runs 14, 11 |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | run whole on run 11, see `runs/signoff_run11.rst`; misses in `signoff/pending` | sign-off |
 
 ## Status
@@ -99,8 +100,9 @@ Open, each with its reason:
   and spacing and cut spacing on M3 and M4), as many as run 11's 59,944
   without cell padding: the padding did not reach the cause. At 48 to 90
   minutes a pass at 10 threads and 47 GB, a route to zero does not fit a
-  session, so run 14 is bounded to two passes to reach sign-off, and
-  routing, DRC and LVS stay open. The cause of the M2 keep-outs is not
+  session, so run 14 is bounded to three passes (13,611 violations after
+  the second, as run 11's 13,300) to reach sign-off, and routing, DRC and
+  LVS stay open. The cause of the M2 keep-outs is not
   yet found.
 - Slow setup. Run 14 after the tree: -91.5 ps (TNS -8.9 ns) on placement
   parasitics; the worst paths are the `link_rst_n` input under its
