@@ -12,9 +12,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/lunette_ll/route_layers.tcl
 # are only the pass limit and the report step. At about 140,000 cells one
 # pass takes 30 to 50 minutes at 12 threads, so the pass limit is set per
 # run (ROUTE_PASSES); the flow's own limit is 64.
+# The router counts its iterations from 0 and ends after -droute_end_iter,
+# so ROUTE_PASSES passes end after iteration ROUTE_PASSES - 1 (run 14 set
+# the end at 2 and got three passes).
 ROUTE_PASSES ?= 64
-export DETAILED_ROUTE_ARGS = -droute_end_iter $(ROUTE_PASSES) -drc_report_iter_step 1
-export LUNETTE_ECO_ROUTE_PASSES = $(ROUTE_PASSES)
+ROUTE_END_ITER := $(shell expr $(ROUTE_PASSES) - 1)
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(ROUTE_END_ITER) -drc_report_iter_step 1
+export LUNETTE_ECO_ROUTE_END_ITER = $(ROUTE_END_ITER)
 
 # Antenna repair after detailed routing reruns the detailed router up to
 # five times; antennas are checked and reported instead, and repaired at

@@ -235,3 +235,44 @@ After the second pass (run 11: 13,300)::
     Recheck         13    485     0    317     0     29     0     0    0    0   0   0
     Short            0    582     8    330     7    410     3    44    0   13   0   0
     eolKeepOut       0   3993     0    719     0   1351     0   189    0    6   0   0
+
+The third pass took 61.5 minutes and left 11,847 violations (run 11:
+11,809); the detailed-route step took 3:03:50 in all, at a peak of 48.96
+GB by ``time`` (with swap)::
+
+    Viol/Layer      M1     M2    V2     M3    V3     M4    V4    M5   V5   M6  V6
+    CutSpcTbl        0      0     0      0   339      0   246     0   20    0   4
+    EOL              0    800     0    188     0    249     0    29    0    1   0
+    Metal Spacing  460    224     0   1548     0    354     0    78    0    3   0
+    Recheck         11    399     0    244     0     29     0     4    0    1   0
+    Short            0    511    16    327     3    302     0    21    0    2   0
+    eolKeepOut       0   3534     0    638     0   1117     0   129    0    3   0
+
+ECO and finishing
+-----------------
+
+For time, the ECO stage ran without repair (``LUNETTE_ECO_REPAIR=0``): it
+extracted the routed wires and handed the database on. Its slacks on the
+extracted parasitics of the routed design, with its open violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS, ps
+     - Setup TNS, ns
+     - Hold WNS, ps
+     - Hold TNS, ns
+   * - SS
+     - -188.7
+     - -102.6
+     - +7.3
+     - 0.0
+   * - FF
+     - +158.9
+     - 0.0
+     - -41.1
+     - -1.9
+
+Setup is 97 ps worse than after the tree on placement parasitics
+(-91.5 ps), and hold at FF misses by 41 ps with no routed hold repair.

@@ -34,7 +34,9 @@ def main():
             if count:
                 current["violations"] = int(count.group(1))
             figures = re.search(r"elapsed time = ([0-9:]+), memory = [0-9.]+ \(MB\), peak = ([0-9.]+) \(MB\)", line)
-            if figures:
+            # The first figures after a pass's count are the pass's own;
+            # the router's closing line for the whole command comes later.
+            if figures and current["violations"] is not None and current["elapsed"] is None:
                 current["elapsed"] = clock_minutes(figures.group(1))
                 current["peak"] = float(figures.group(2)) / 1024
     if not passes:

@@ -111,9 +111,10 @@ if { $eco_repair } {
     exit 0
   }
   global_route -end_incremental
-  # The pass limit follows the routing stage's (ROUTE_PASSES in flow/route.mk)
-  set eco_passes [expr { [info exists ::env(LUNETTE_ECO_ROUTE_PASSES)] ? $::env(LUNETTE_ECO_ROUTE_PASSES) : 64 }]
-  detailed_route -output_drc $eco_results/eco_drc.rpt -droute_end_iter $eco_passes -drc_report_iter_step 1 -verbose 1
+  # The last iteration follows the routing stage's (ROUTE_PASSES in
+  # flow/route.mk); the router counts its iterations from 0.
+  set eco_end_iter [expr { [info exists ::env(LUNETTE_ECO_ROUTE_END_ITER)] ? $::env(LUNETTE_ECO_ROUTE_END_ITER) : 63 }]
+  detailed_route -output_drc $eco_results/eco_drc.rpt -droute_end_iter $eco_end_iter -drc_report_iter_step 1 -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
