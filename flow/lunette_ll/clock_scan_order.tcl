@@ -82,35 +82,6 @@ proc lunette_scan_port_net {name} {
   return $net
 }
 
-# Whether a net reaches another through buffers only
-proc lunette_scan_reaches {term target} {
-  set inst [$term getInst]
-  for {set depth 0} {$depth < 50} {incr depth} {
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
-      return 0
-    }
-    set output [lindex [lmap other [$inst getITerms] { expr { [$other isOutputSignal] ? $other : [continue] } }] 0]
-    set net [$output getNet]
-    if { $net eq "NULL" } {
-      return 0
-    }
-    if { $net eq $target } {
-      return 1
-    }
-    set next ""
-    foreach other [$net getITerms] {
-      if { [$other isInputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]] } {
-        set next [$other getInst]
-      }
-    }
-    if { $next eq "" } {
-      return 0
-    }
-    set inst $next
-  }
-  return 0
-}
-
 proc lunette_scan_reorder {} {
   set block [lunette_block]
   set scan_in [lunette_bus scan_in]
@@ -139,19 +110,23 @@ proc lunette_scan_reorder {} {
         error "scan chain of $in_port does not end"
       }
     }
-    # The scan output's sink on the last flop's net: the port, or the
-    # first buffer on the way to it
+    # The scan output's sink: walking back from the port, the input of the
+    # last buffer whose output net serves the scan output alone, or else
+    # the port itself. A buffer whose output also feeds logic stays where
+    # it is (run 14 moved such buffers with the chain's end, which gave 157
+    # registers and fab_irq other logic).
     set out_term [$block findBTerm $out_port]
-    set out_net [$out_term getNet]
-    set sink ""
-    if { $out_net eq $end_net } {
-      set sink $out_term
-    } else {
-      foreach term [$end_net getITerms] {
-        if { [$term isInputSignal] && [lunette_scan_reaches $term $out_net] } {
-          set sink $term
-        }
+    set sink $out_term
+    set net [$out_term getNet]
+    while { $net ne $end_net } {
+      set driver [lunette_driver $net]
+      set loads [llength [lmap term [$net getITerms] { expr { [$term isInputSignal] ? $term : [continue] } }]]
+      set ports [llength [$net getBTerms]]
+      if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || $loads + $ports != 1 } {
+        break
       }
+      set sink [lindex [lunette_inputs [$driver getInst]] 0]
+      set net [$sink getNet]
     }
     if { $sink eq "" || [llength $flops] < 2 } {
       error "scan chain of $in_port does not reach $out_port ([llength $flops] flops)"
@@ -228,4 +203,7 @@ proc lunette_scan_reorder {} {
   puts "Scan order by clock leaf: $steps_before steps between leaves before, $steps_after after; $removed repeaters between flops taken out"
 }
 
-lunette_scan_reorder
+# tests/flow/scan_order_test.tcl reads the procedures alone
+if { ![info exists ::lunette_scan_order_test] } {
+  lunette_scan_reorder
+}
