@@ -147,6 +147,7 @@ ci:
 	$(MAKE) --no-print-directory global-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory scan-order-test SCAN_TEST_DB=$(RESULTS)/3_3_place_gp.odb
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -391,7 +391,14 @@ that alone feeds the next flop of the placed chain at its D input, as a
 synchronizer's first stage feeds its second, stays just ahead of it. The
 repeaters that placement put on long steps between flops are taken out
 with their steps; those from ``scan_in`` to the first flop and from the
-last flop to ``scan_out`` stay. The listing is written again with the new
+last flop to ``scan_out`` stay. The new last flop takes over the buffers
+that serve the scan output alone; a buffer whose output also feeds logic
+stays on the net that it buffers, and the port is then moved on its own.
+Run 14 moved such a buffer with the chain's end (at ``scan_out[31]`` a
+buffer also fed the ``fab_irq`` logic), and sign-off's equivalence check
+failed on 157 registers, ``fab_irq`` and two retry SRAM inputs; the fix is
+tested by ``make scan-order-test`` (``tests/flow/scan_order_test.tcl``),
+which the run 14 script fails. The listing is written again with the new
 first and last flops.
 
 Constraints

@@ -1,6 +1,6 @@
 # Lunette-LL own checks
 
-.PHONY: scan-shift xcheck slvt clock-skew check-floorplan-final own-checks
+.PHONY: scan-shift xcheck slvt clock-skew check-floorplan-final own-checks scan-order-test
 
 FINAL_DB ?= $(or $(FINAL),$(RESULTS))/6_final.odb
 SCAN_DB ?= $(FINAL_DB)
@@ -38,3 +38,15 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS, all five passed"
+
+# Test of the tree stage's scan order (flow/lunette_ll/clock_scan_order.tcl)
+# on a placed database: the chains keep their flops and every net its logic
+# loads. The placed database has the repair buffers on the scan outputs;
+# the landing checks run it on the global placement, which has none.
+SCAN_TEST_DB ?= $(RESULTS)/3_place.odb
+scan-order-test:
+	@test -f $(SCAN_TEST_DB) || { echo "scan-order-test: FAIL, $(SCAN_TEST_DB) is missing"; exit 1; }
+	@mkdir -p $(CHECKS_WORK)/scan_order
+	cd $(CHECKS_WORK)/scan_order && SCAN_TEST_DB=$(SCAN_TEST_DB) LUNETTE_FLOW=$(CURDIR)/flow RESULTS_DIR=$(CHECKS_WORK)/scan_order \
+		openroad -no_init -no_splash -exit $(CURDIR)/tests/flow/scan_order_test.tcl 2>&1 | tee $(CHECKS_WORK)/scan_order/test.log
+	@grep -q "^scan-order test: PASS" $(CHECKS_WORK)/scan_order/test.log

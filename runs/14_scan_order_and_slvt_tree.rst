@@ -276,3 +276,32 @@ extracted parasitics of the routed design, with its open violations:
 
 Setup is 97 ps worse than after the tree on placement parasitics
 (-91.5 ps), and hold at FF misses by 41 ps with no routed hold repair.
+
+The routed tree (``make clock-skew`` on the final database with its
+extracted parasitics): link-clock insertion 320.1 ps minimum, 362.5 ps
+mean, 434.3 ps maximum at SS, skew 114.2 ps; at FF 225.4, 259.7 and
+335.9 ps, skew 110.4 ps. ``fab_clk`` skew 33.2 ps at SS and 29.8 ps at FF.
+
+Sign-off, stopped: equivalence failed
+--------------------------------------
+
+The whole ``signoff run signoff/lunette_ll.toml -j 12 --record`` on the
+GDS of run 14 passed design, placement and bench, and failed equivalence:
+157 registers, the ``fab_irq`` output and two retry SRAM write-data inputs
+no longer matched the RTL (run 11 passed equivalence on the same RTL). The
+run stopped with the session before its end, and its results were lost
+with the build folder, so no run 14 sign-off figures are recorded.
+
+The cause is the new scan order: the script moved the buffer that fed a
+chain's ``scan_out`` with the chain's end, also when that buffer's output
+fed logic as well. At ``scan_out[31]`` the buffer ``wire39906`` on the
+``fab_irq`` register's output also drove the repeater toward ``fab_irq``,
+so after the new order ``fab_irq`` and the logic behind it took another
+register's value. The script now walks back from the port and moves only
+buffers that serve the scan output alone, or else the port by itself
+(commit after ``2fa9349``). ``tests/flow/scan_order_test.tcl`` (``make
+scan-order-test``) orders the chains of a placed database on stand-in
+leaves and checks that every net keeps its logic loads and every chain its
+flops: on run 15's placed database the fixed script passes, and the
+script of commit ``c378cb0`` fails, with 36 nets changed (for example
+``_000317_``, the ``fab_irq`` register's output, loses ``wire39906/A``).

@@ -157,7 +157,7 @@ project's sign-off and the only source of a SIGNOFF PASS.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: sign-off of lock, design, bench, mutants and coverage beside the flow through global placement, then the early sign-off checks and the floorplan check |
+| `bash .ci/run` | the landing checks: sign-off of lock, design, bench, mutants and coverage beside the flow through global placement, then the early sign-off checks, the floorplan check and the scan-order test on the global placement |
 | `make bench` | the testbench, all twelve runs, with Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan and placement |
