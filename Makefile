@@ -24,6 +24,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/lunette_ll.toml
+# The whole sign-off run of make signoff records its figures in runs/signoff.csv
+SIGNOFF_ARGS ?= -j $(NUM_CORES) --record
 EARLY_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_ARGS ?= --starting
@@ -127,7 +129,7 @@ model:
 # fail at the end if any of them failed
 signoff: finish
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for target in own-checks views ir; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

@@ -45,12 +45,18 @@ Routing is the stock stage with the settings of ``flow/route.mk``, an
 input of the route stage only: global routing reserves 45% of M2 and 35%
 of M3 for pin access (25% of M4, 15% of M5 to M7;
 ``flow/lunette_ll/route_layers.tcl``), the detailed router reports its
-violations at every pass and stops after ``ROUTE_PASSES`` passes (64 by
-default; run 11 used 2, which gives three passes), and antenna repair after
-detailed routing is left out, since each round reruns the router. At
-about 140,000 cells one detailed pass takes 30 to 50 minutes at 12 threads
-and the router peaks near 48 GB, so a machine of 48 GB needs swap or fewer
-threads (run 11).
+violations at every pass and stops after ``ROUTE_PASSES`` passes, two by
+default, and the ECO's incremental route after ``ECO_ROUTE_PASSES``, one
+by default (runs 11 and 14 set an end iteration of 2, which gave three
+passes), and antenna repair after detailed routing is left out, since each
+round reruns the router. At about 135,000 cells one detailed pass takes 48
+to 72 minutes at 10 threads and the router peaks near 47 GB, so a machine
+of 48 GB needs swap or fewer threads (runs 11 and 14). The route does not
+converge to zero violations within those passes (runs 11 and 14: about
+13,500 after the second pass), so the default bounds the build's run time
+and routing, DRC and LVS stay open; ``ROUTE_PASSES=64`` is the flow's own
+limit. ``make signoff`` passes ``SIGNOFF_ARGS`` (``-j NUM_CORES --record``)
+to the whole sign-off run.
 
 Synthesis
 ---------

@@ -8,13 +8,16 @@ violation types and layers asked for:
 - the position of each violation's centre within its placement row (the
   row pitch is 0.27 um, rails at 0): near a rail or inside the row;
 - what the violation is between: the supply nets, signal nets, cell
-  obstructions or pins, and with --masters, the cell masters named;
-- a coarse map of the die, in bins of --bin um.
-It fails on a report with no violation, on an unparsed violation and on a
-missing masters file.
+  obstructions or pins, and with --cells, the cell masters named;
+- a coarse map of the die, in bins of --bin um;
+- with --cells, the violations per bin against the bin's standard-cell
+  density (cell area over bin area, macros left out).
+It fails on a report with no violation, on an unparsed line and on an
+unreadable cells file.
 
-usage: drc_classes.py REPORT [--type eolKeepOut] [--layer M2] [--masters FILE] [--bin 20]
-FILE holds one instance name and master name a line, tab-separated.
+usage: drc_classes.py REPORT [--type eolKeepOut] [--layer M2] [--cells FILE] [--bin 20]
+FILE holds a line a cell, tab-separated: instance name, master name, and
+the lower left x and y, width and height in um (scripts/cell_list.tcl).
 """
 
 import argparse
@@ -66,7 +69,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--type", action="append", default=[])
     parser.add_argument("--layer", action="append", default=[])
-    parser.add_argument("--masters")
+    parser.add_argument("--cells")
     parser.add_argument("--bin", type=float, default=20.0)
     args = parser.parse_args()
 
@@ -97,11 +100,13 @@ def main():
 
     # What each violation is between
     masters = {}
-    if args.masters:
-        with open(args.masters) as stream:
+    places = []
+    if args.cells:
+        with open(args.cells) as stream:
             for line in stream:
-                name, master = line.rstrip("\n").split("\t")
+                name, master, x, y, width, height = line.rstrip("\n").split("\t")
                 masters[name] = master
+                places.append((master, float(x), float(y), float(width), float(height)))
     kinds = collections.Counter()
     cells = collections.Counter()
     for v in chosen:
@@ -114,7 +119,7 @@ def main():
                 parts.append("signal")
             else:
                 parts.append(kind)
-            if kind in ("inst", "instTerm", "iterm") or (kind == "net" and False):
+            if kind in ("inst", "iterm"):
                 instance = name.split("/")[0]
                 if masters:
                     cells[masters.get(instance, "unknown")] += 1
@@ -137,6 +142,28 @@ def main():
     print(f"\nmap in {args.bin:g} um bins, north at the top")
     for row in reversed(range(rows)):
         print(" ".join(f"{grid[(column, row)]:5d}" for column in range(columns)))
+
+    # Violations against standard-cell density, bin by bin
+    if places:
+        area = collections.Counter()
+        macro = collections.Counter()
+        for master, x, y, width, height in places:
+            key = (int((x + width / 2) / args.bin), int((y + height / 2) / args.bin))
+            if master.startswith("fake"):
+                macro[key] += width * height
+            else:
+                area[key] += width * height
+        bands = collections.defaultdict(lambda: [0, 0])
+        for key, cell_area in area.items():
+            if macro[key]:
+                continue
+            band = min(int(cell_area / (args.bin * args.bin) * 20), 19)
+            bands[band][0] += 1
+            bands[band][1] += grid[key]
+        print("\nstandard-cell density of the bin (bins without macros), bins, violations, per bin")
+        for band in sorted(bands):
+            count, total = bands[band]
+            print(f"  {band * 5:3d}-{band * 5 + 5:3d}%\t{count}\t{total}\t{total / count:.1f}")
 
 
 if __name__ == "__main__":
