@@ -299,7 +299,7 @@ fed logic as well. At ``scan_out[31]`` the buffer ``wire39906`` on the
 so after the new order ``fab_irq`` and the logic behind it took another
 register's value. The script now walks back from the port and moves only
 buffers that serve the scan output alone, or else the port by itself
-(commit after ``2fa9349``). ``tests/flow/scan_order_test.tcl`` (``make
+(commit ``58f360b``). ``tests/flow/scan_order_test.tcl`` (``make
 scan-order-test``) orders the chains of a placed database on stand-in
 leaves and checks that every net keeps its logic loads and every chain its
 flops: on run 15's placed database the fixed script passes, and the

@@ -10,6 +10,6 @@ run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gp_overflow,drc_count,ar
 09,detailed placement,-6.7,-14.5,-8.7,0.194,,22402,"RTL with the D12 gate enables (commit 1da3de0); 115,729 cells at synthesis, 122,113 placed; hold at the fast corner with ideal clocks"
 10,clock tree,-55.3,-11921.9,0.9,,,,"area not reported after repair; tree on the D12 RTL; 10,370 hold buffers; 139,794 cells, SLVT 3.0%; worst paths end at output slot registers through gated-to-free skew"
 11,detailed routing (3 passes),-106.4,-47700.0,-40.2,,11809,,"D12 tree of run 10 routed with M2/M3 reserved; 59,944 / 13,300 / 11,809 violations after passes 1 to 3; no ECO; slacks from the whole sign-off run at SS; hold misses at scan_in ports"
-12,trials on run 11's databases,,,,,,,"grid trials with sign-off's layer resistances and the workload's power: worst drop 37.7/35.9 mV (run 11 grid) to 13.2/15.2 mV on VDD/VSS; tree trials on run 11's placement: link_clk 554/165 ps to 472/100 ps insertion/skew at SS (placement estimate)"
+12,trials on run 11's databases,,,,,,,grid trials with sign-off's layer resistances and the workload's power: worst drop 37.7/35.9 mV (run 11 grid) to 13.2/15.2 mV on VDD/VSS; tree trials on run 11's placement: link_clk 554/165 ps to 472/100 ps insertion/skew at SS (placement estimate)
 13,global route (first attempt stopped with overflow),-171.8,-40177.8,5.8,0.0995,,,"new grid and padded placement (commits 40ee377 to 0157dda); 139,364 cells after the tree, 13,664 hold buffers, SLVT 3.9%; setup and hold at SS after the tree on placement parasitics; link_clk tree 477/93 ps insertion/skew at SS (estimate); 1,165 gcells over capacity in the north-east corner after 30 extra iterations"
-14,detailed routing (3 passes; ECO and sign-off pending),-91.5,-8879.8,13.4,0.0995,13611,,"SLVT tree buffers and scan order by clock leaf (commits 1d91608, c378cb0); 133,221 cells after the tree, 7,517 hold buffers, SLVT 4.9%; setup and hold at SS after the tree on placement parasitics; link_clk tree 434/85 ps insertion/skew at SS (estimate); global route without overflow; 61,323 / 13,611 violations after detailed passes 1 and 2"
+14,finish (3 detailed passes; ECO without repair); sign-off stopped at a failed equivalence check,-91.5,-8879.8,13.4,0.0995,11847,,"SLVT tree buffers and scan order by clock leaf (commits 1d91608, c378cb0); 133,221 cells after the tree, 7,517 hold buffers, SLVT 4.9%; setup and hold at SS after the tree on placement parasitics; link_clk tree 434/85 ps insertion/skew at SS (estimate), routed 434/114 ps; global route without overflow; 61,323 / 13,611 / 11,847 violations after detailed passes 1 to 3; routed without ECO repair: setup -188.7 ps SS, hold -41.1 ps FF; equivalence failed (scan order moved a buffer that also fed logic, fixed in commit 58f360b)"
