@@ -40,8 +40,11 @@ models=(tb/macros/*.sv)
 if compgen -G "tb/cells/*.sv" > /dev/null; then
   models+=(tb/cells/*.sv)
 fi
-bench=(tb/lunette_tb_pkg.sv tb/lunette_tb_scoreboard.sv tb/lunette_tb_lanes.sv tb/lunette_tb_far_end.sv
-       tb/lunette_tb_tx_source.sv tb/lunette_tb_rx_sink.sv tb/lunette_tb_ahb.sv tb/lunette_tb.sv)
+mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+if [ "${#bench[@]}" -eq 0 ]; then
+  echo "run_bench: no bench files found in design.json"
+  exit 1
+fi
 for file in "${rtl[@]}" "${models[@]}" "${bench[@]}"; do
   if [ ! -f "$file" ]; then
     echo "run_bench: missing $file"
