@@ -369,6 +369,23 @@ The trunk nets, from the port to the first branch point, get a rule of
 double width and spacing on M5 to M7. ``fab_clk`` has 572 sinks and its own
 tree from the east edge.
 
+Reset synchronizers
+-------------------
+
+Each reset input is timed by a ``set_max_delay`` of one cycle from its
+port, and its input delay already takes 40% of the period after the
+registers' mean clock arrival, so the wire from the pin to the
+synchronizer's first stage has a few tens of picoseconds. Global placement
+put the link reset synchronizer 264 um from its pin (runs 14 and 15:
+first stage at (267.1, 5.7) um, pin at (2.9, 0.0) um), and that flight
+missed setup by 139 ps after the tree (run 14). After global placement,
+``place_sync.tcl`` (sourced by ``scan_stitch.tcl``) moves both stages of
+each reset synchronizer next to its pin, a row apart, and detailed
+placement legalizes them there. On run 15's global placement it moved the
+link stages to (2.9, 2.4) and (2.9, 2.7) um and the fabric stages from
+(285.7, 119.0) to (285.1, 141.8) um; it lands after run 15 and has not yet
+run through the flow.
+
 Scan
 ----
 

@@ -1,6 +1,8 @@
 # Lunette-LL scan stitch
 
 source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
+# The reset synchronizers go beside their pins before the chains are stitched
+source $::env(LUNETTE_FLOW)/lunette_ll/place_sync.tcl
 
 # Clock port behind a clock net, through clock gates, buffers and inverters
 proc lunette_clock_root {net} {
