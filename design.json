@@ -63,7 +63,6 @@
       "tb/lunette_tb_tx_source.sv",
       "tb/lunette_tb_rx_sink.sv",
       "tb/lunette_tb_ahb.sv",
-      "tb/lunette_tb_clock_gate_check.sv",
       "tb/lunette_tb.sv"
     ],
     "inc": [],

@@ -11,10 +11,8 @@ discard window, the retry timer, replay, owed increments and running
 totals, and the credits of a 512-flit pool and of VN0 and VN1 queues of 8
 flits. A lane model sits between the two ends, a
 transmit source and a receive sink stand in for the protocol layer, and an
-AHB-Lite manager drives the register file. Apart from the clock gate
-check, which is bound into every ``lunette_clock_gate`` wrapper and reads
-its two clock ports, nothing in the testbench reads a signal inside
-``dut``.
+AHB-Lite manager drives the register file. Nothing in the testbench reads a
+signal inside ``dut``.
 
 Running the testbench
 ---------------------
@@ -259,14 +257,6 @@ Every run applies these checks all the time.
        laid-out netlist it is the state of each chain's last flip-flop. The
        first whole sign-off run failed every netlist run on the earlier
        forms of these two rules (runs, run 11).
-   * - clock gates
-     - Bound into every ``lunette_clock_gate`` (``tb/lunette_tb_clock_gate_check.sv``):
-       the gated clock is the clock with disabled pulses left out
-       (specification, Clock gating), so each rising edge of
-       ``gated_clk`` comes while ``clk`` is high. The check has no
-       target in a flattened netlist. With every wrapper's clock inverted
-       (a trial outside the repository) the ``workload`` run fails with
-       889 such messages; the unchanged bench passes all twelve runs.
 
 Figures
 -------
@@ -343,13 +333,15 @@ the bench time is the Verilator build, and the twelve runs simulate for
 What is not covered
 -------------------
 
-- The mutant that survived the sign-off runs up to run 11 inverts the
-  clock into one clock gate of a VN0 queue row. In zero-delay simulation
-  the row then loads half a cycle early with the same value, and no port
-  changes. The clock gate check above is aimed at it; whether sign-off's
-  mutant runs, which build the mutated RTL as Yosys writes it, keep the
-  wrapper that the check is bound into is shown by the next whole
-  sign-off run, not yet by this document.
+- The mutant that survives inverts the clock into one clock gate of a
+  VN0 queue row. In zero-delay simulation the row then loads half a cycle
+  early with the same value, and no port changes. A check bound into every
+  ``lunette_clock_gate`` (a gated clock edge only while the clock is high)
+  failed the bench with every gate's clock inverted, but run 15's sign-off
+  failed it on the rule that the bench must not reach inside the design,
+  and the mutant still survived there: the check did not act on the
+  design as sign-off mutates it. The check was taken out again. No test from
+  the ports kills the mutant.
 - BIST never finds a fault in a pool macro, because a pool macro with a
   fault that BIST finds would hide faults of that macro's own BIST path.
   The pool-fail branch of the BIST compare stays uncovered.
