@@ -416,12 +416,20 @@ repeaters that placement put on long steps between flops are taken out
 with their steps; those from ``scan_in`` to the first flop and from the
 last flop to ``scan_out`` stay. The new last flop takes over the buffers
 that serve the scan output alone; a buffer whose output also feeds logic
-stays on the net that it buffers, and the port is then moved on its own.
+stays on the net that it buffers, and the port then moves on its own to a
+``BUFx2`` of its own on the new last flop, on a net named after the port,
+while the net that it leaves is renamed. Run 15 moved the port without
+renaming that net, so the written netlist gave ``scan_out[N]`` a second
+driver beside the port's assign: sign-off found 26 fighting drivers and
+loops through ``scan_out``, and its equivalence check 899 registers and
+``fab_irq`` that differ.
 Run 14 moved such a buffer with the chain's end (at ``scan_out[31]`` a
 buffer also fed the ``fab_irq`` logic), and sign-off's equivalence check
 failed on 157 registers, ``fab_irq`` and two retry SRAM inputs; the fix is
 tested by ``make scan-order-test`` (``tests/flow/scan_order_test.tcl``),
-which the run 14 script fails. The listing is written again with the new
+which the scripts of runs 14 and 15 fail: every net keeps its logic
+loads, every scan output sits alone on a net driven by one buffer, and no
+net carries the name of a port that it does not hold. The listing is written again with the new
 first and last flops.
 
 Constraints

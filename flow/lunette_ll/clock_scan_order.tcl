@@ -82,6 +82,52 @@ proc lunette_scan_port_net {name} {
   return $net
 }
 
+# A scan output port moved to a new last flop gets a buffer of its own
+# there, on a net named after the port that carries the port alone. The
+# net that the port leaves keeps its driver and loads under another name:
+# run 15 left it named after the port, so that the written netlist had a
+# second driver of scan_out[N] beside the port's assign, which sign-off
+# read as fighting drivers and loops, and its equivalence check as 899
+# registers and fab_irq that differ.
+proc lunette_scan_port_buffer {out_term end_net} {
+  set block [lunette_block]
+  set port [$out_term getName]
+  set old [$out_term getNet]
+  $out_term disconnect
+  if { $old ne "NULL" && [$old getName] eq $port } {
+    set suffix 0
+    while { [$block findNet "${port}_logic$suffix"] ne "NULL" } {
+      incr suffix
+    }
+    if { ![$old rename "${port}_logic$suffix"] } {
+      error "cannot rename the net that $port leaves"
+    }
+  }
+  if { [$block findNet $port] ne "NULL" } {
+    error "a net named $port is left after the port moved"
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if { $master eq "NULL" } {
+    error "no BUFx2_ASAP7_75t_L for the scan output buffers"
+  }
+  set name "scan_out_buffer_[string map {[ _ ] {}} $port]"
+  if { [$block findInst $name] ne "NULL" } {
+    error "an instance $name exists already"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $port]
+  [$buffer findITerm A] connect $end_net
+  [$buffer findITerm Y] connect $net
+  $out_term connect $net
+  # Beside the port, inside the core; the tree stage's legalization places it
+  lassign [lunette_core] core_x0 core_y0 core_x1 core_y1
+  set box [$out_term getBBox]
+  set x [expr { min(max([lunette_um [$box xMin]], $core_x0), $core_x1 - 1.0) }]
+  set y [expr { min(max([lunette_um [$box yMin]], $core_y0), $core_y1 - 0.27) }]
+  $buffer setLocation [lunette_dbu $x] [lunette_dbu $y]
+  $buffer setPlacementStatus PLACED
+}
+
 proc lunette_scan_reorder {} {
   set block [lunette_block]
   set scan_in [lunette_bus scan_in]
@@ -91,6 +137,7 @@ proc lunette_scan_reorder {} {
   set steps_before 0
   set steps_after 0
   set removed 0
+  set port_buffers 0
   foreach in_port $scan_in out_port $scan_out {
     # Trace the chain
     # The scan input's path to the first flop and the last flop's path to
@@ -183,8 +230,13 @@ proc lunette_scan_reorder {} {
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    $sink disconnect
-    $sink connect $previous
+    if { $sink eq $out_term } {
+      lunette_scan_port_buffer $out_term $previous
+      incr port_buffers
+    } else {
+      $sink disconnect
+      $sink connect $previous
+    }
     # Take out the repeaters that now drive nothing, the last of each step first
     foreach repeater [lreverse $middle] {
       set output [lindex [lmap term [$repeater getITerms] { expr { [$term isOutputSignal] ? $term : [continue] } }] 0]
@@ -200,7 +252,9 @@ proc lunette_scan_reorder {} {
     puts $listing "$in_port\t$chain_before\t$chain_after\t[llength $order]\t[[lindex $order 0] getName]\t[[lindex $order end] getName]"
   }
   close $listing
-  puts "Scan order by clock leaf: $steps_before steps between leaves before, $steps_after after; $removed repeaters between flops taken out"
+  # Supply pins of the new buffers
+  global_connect
+  puts "Scan order by clock leaf: $steps_before steps between leaves before, $steps_after after; $removed repeaters between flops taken out; $port_buffers scan outputs on buffers of their own"
 }
 
 # tests/flow/scan_order_test.tcl reads the procedures alone

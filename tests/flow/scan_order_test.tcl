@@ -5,7 +5,9 @@
 # as a tree would. It then orders the chains by leaf and checks that the
 # logic is untouched: every net keeps the same loads and ports, SI pins,
 # clock pins and the removed repeaters aside, and every chain still runs
-# from its scan_in to its scan_out through the same flops.
+# from its scan_in to its scan_out through the same flops. Every scan
+# output must end alone on a net driven by one buffer, and no net may carry
+# the name of a port that it does not hold.
 # usage: openroad -exit tests/flow/scan_order_test.tcl (SCAN_TEST_DB, LUNETTE_FLOW, RESULTS_DIR set)
 
 read_db $::env(SCAN_TEST_DB)
@@ -48,7 +50,8 @@ proc logic_connections {} {
       if { [string match scan_out* [$term getName]] } { continue }
       lappend pins "port:[$term getName]"
     }
-    dict set result [$net getName] [lsort $pins]
+    # keyed by the net's id, which a rename keeps
+    dict set result [$net getId] [lsort $pins]
   }
   return $result
 }
@@ -114,13 +117,34 @@ proc kept_pins {pins skip} {
   }
 }
 
+# Every scan output must sit alone on its net, with one buffer driving it,
+# and no other net may carry a port's name (the written netlist would give
+# that name two drivers)
+set port_faults 0
+foreach out_port [lunette_bus scan_out] {
+  set net [[$block findBTerm $out_port] getNet]
+  set loads [lmap term [$net getITerms] { expr { [$term isInputSignal] ? $term : [continue] } }]
+  set driver [lunette_driver $net]
+  if { [llength $loads] || [llength [$net getBTerms]] != 1 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    incr port_faults
+    if { $port_faults <= 5 } { puts "scan-order test: $out_port shares its net [$net getName] with [llength $loads] loads" }
+  }
+}
+foreach term [$block getBTerms] {
+  set named [$block findNet [$term getName]]
+  if { $named ne "NULL" && $named ne [$term getNet] } {
+    incr port_faults
+    if { $port_faults <= 10 } { puts "scan-order test: net [$named getName] is named after a port that it does not carry" }
+  }
+}
+
 set differ 0
 dict for {net pins} $before {
   if { ![dict exists $after $net] } {
     # a removed repeater's net may have held scan loads alone
     if { [llength [kept_pins $pins $skip]] } {
       incr differ
-      puts "scan-order test: $net was removed with logic loads [kept_pins $pins $skip]"
+      puts "scan-order test: net $net (id) was removed with logic loads [kept_pins $pins $skip]"
     }
     continue
   }
@@ -128,11 +152,15 @@ dict for {net pins} $before {
   set old [kept_pins $pins $skip]
   if { $kept ne $old } {
     incr differ
-    if { $differ <= 5 } { puts "scan-order test: $net: before $old, after $kept" }
+    if { $differ <= 5 } { puts "scan-order test: net [[odb::dbNet_getNet $block $net] getName]: before $old, after $kept" }
   }
 }
 if { $chains_before ne $chains_after } {
   puts "scan-order test: FAIL, the chains no longer hold the same flops"
+  exit 1
+}
+if { $port_faults } {
+  puts "scan-order test: FAIL, $port_faults scan outputs not alone on a buffered net of their own, or nets named after ports they do not carry"
   exit 1
 }
 if { $differ } {
