@@ -124,6 +124,30 @@ if { $eco_repair } {
   lunette_slacks "After the ECO"
 }
 
+# Nets named after a port that they do not carry
+# The netlist writer names a port's net after the port. A net that keeps a
+# port's name after the port left it (the scan order of run 15, before
+# commit aaf92be) gives the written netlist a second driver of that name,
+# which sign-off read as fighting drivers and loops, and as 899 registers
+# and fab_irq that differ from the synthesised netlist. Such nets are
+# renamed; the routing is untouched.
+set renamed 0
+foreach term [[lunette_block] getBTerms] {
+  set port [$term getName]
+  set named [[lunette_block] findNet $port]
+  if { $named ne "NULL" && $named ne [$term getNet] } {
+    set suffix 0
+    while { [[lunette_block] findNet "${port}_logic$suffix"] ne "NULL" } {
+      incr suffix
+    }
+    if { ![$named rename "${port}_logic$suffix"] } {
+      error "cannot rename the net $port that port $port does not carry"
+    }
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets named after ports that they do not carry renamed"
+
 # Hand the database to the finishing steps
 write_db $eco_results/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_results/5_route.sdc
