@@ -39,12 +39,15 @@ decided something has a record:
    * - ``13_padded_placement_new_grid.rst``
      - padded placement and the new grid through the tree; the tree stage's hook legalizes leftover repair cells without padding; global routing needs less reserve on M4 to M7 in the north-east corner
    * - ``14_scan_order_and_slvt_tree.rst``
-     - SLVT tree buffers; scan chains ordered by clock leaf after the tree, which halves the tree stage's hold buffers; global route then has no overflow; the first detailed pass still leaves about 61,000 violations, led by M2 end-of-line keep-outs, so the route is bounded to two passes to reach sign-off
+     - SLVT tree buffers; scan chains ordered by clock leaf after the tree, which halves the tree stage's hold buffers; global route then has no overflow; the first detailed pass still leaves about 61,000 violations, led by M2 end-of-line keep-outs, so the route is bounded to two passes to reach sign-off; its sign-off failed equivalence, from a scan output buffer moved with logic on it
+   * - ``15_fixed_scan_order_bounded_route.rst``
+     - the build from an empty folder with the scan order fixed, two detailed passes (14,573 violations) and the routed ECO: its repair brings setup from -224.5 to -8.6 ps before rerouting but the reroute runs out of memory in the ECO process; the M2 end-of-line keep-outs are signal to signal inside dense rows, not at the rails; the scan outputs' old nets kept the ports' names, which sign-off saw as fighting drivers and failed equivalence, fixed in the script and renamed by the ECO
 
 ``signoff.csv`` holds the figures of the whole sign-off run on run 11
 (written by ``signoff run --record``), ``ir_run11.tsv`` the static drop of
 ``make ir`` on that run, ``layout_routed.png`` its GDS (drawn by
 ``scripts/gds_picture.py``) and ``layout_placed.png`` the placement of run
 05, ``layout_13_tree.png`` and ``layout_14_tree.png`` runs 13 and 14 after
-the tree (``scripts/layout_picture.py --mesh``). Figures of runs 11 and later that come from sign-off are at the corner
+the tree and ``layout_15_final.png`` run 15's final database
+(``scripts/layout_picture.py --mesh``). Figures of runs 11 and later that come from sign-off are at the corner
 that sign-off names, with extracted parasitics.

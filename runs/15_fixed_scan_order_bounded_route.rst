@@ -1,0 +1,205 @@
+Run 15: the fixed scan order, a bounded route, the routed ECO and a whole sign-off
+===================================================================================
+
+Run 15 builds the frozen RTL (commit ``1da3de0``) from an empty build
+folder with run 14's settings and three changes: the scan order after the
+tree moves only the buffers that serve a scan output alone (commit
+``58f360b``, the cause of run 14's failed equivalence), the build bounds
+detailed routing to two passes and the ECO's incremental route to one
+(commit ``0438942``), and the routed ECO repairs slew, capacitance,
+fanout, setup and hold for the first time on a routed design. Placement
+and the tree ran as ``make place`` (commit ``2fa9349``, whose placement
+inputs are unchanged to this day) and ``make cts`` (commit ``58f360b``),
+then ``make signoff NUM_CORES=10 SIGNOFF_ARGS="-j 14 --record"`` (commit
+``0438942``; the bench check of commit ``aef8f07`` was committed before
+the sign-off run read the bench).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Minutes
+     - Peak memory, GB
+   * - synthesis
+     - 1
+     - 5:14
+     - 0.7
+   * - floorplan (with the grid)
+     - 8
+     - 2:30
+     - 2.4
+   * - global placement
+     - 8
+     - 13:41
+     - 2.4
+   * - placement repair
+     - 8
+     - 7:47
+     - 1.5
+   * - detailed placement
+     - 8
+     - 4:04
+     - 3.2
+   * - clock tree, scan order and repair
+     - 12
+     - 16:44
+     - 3.5
+   * - global route
+     - 10
+     - 3:23
+     - 4.4
+
+Placement repeats runs 13 and 14 (122,780 cells; the pin access of the
+router on ``3_place.odb`` finds 711 unique instances and an access point
+for every pin). The tree stage ordered the chains by leaf (12,381 steps
+between leaves before, 3,550 after) and then gave, on placement
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS before repair, ps
+     - Hold WNS before repair, ps
+     - Setup WNS after, ps
+     - Setup TNS after, ns
+     - Hold WNS after, ps
+   * - SS
+     - -138.0
+     - -59.4
+     - -110.7
+     - -12.0
+     - +6.3
+   * - FF
+     - +51.9
+     - -70.1
+     - +51.9
+     - 0.0
+     - +5.0
+
+with 7,355 hold buffers (run 14: 7,517), 133,059 cells and SLVT 4.3%. The
+worst setup endpoint during repair is the link reset synchronizer's first
+stage (``u_link_reset.rst_n_meta``), as in run 14: global placement puts
+it at (267.1, 5.7) um, 264 um from its pin at (2.9, 0.0).
+
+Global route: no overflow after the extra iterations, 1,616,755 um::
+
+    M2  64.19%   M3  60.50%   M4  48.96%   M5  31.81%   M6  31.14%   M7  10.23%
+    Total  2,325,490 of 5,641,094 (41.22%), overflow 0
+
+Detailed route
+--------------
+
+Two passes at 10 threads (``scripts/route_passes.py`` on the stage's log),
+1:56:09 for the step, 48.96 GB at its peak by ``time`` (with up to 6 GB
+of swap)::
+
+    pass  violations  minutes  peak GB (router)
+    0     63,402      44.9     45.8
+    1     14,573      69.3     46.7
+
+against 61,323 and 13,611 in run 14. What the second pass left, by type
+and layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    378      0    274      0     24      0     15      0
+    EOL                  0    951      0    237      0    323      0     45      0      2      0      2
+    Metal Spacing      486    299      0   1805      0    448      0     95      0     19      0      2
+    Recheck             26    522      0    300      0     26      0      0      0      0      0      0
+    Rect Only            0      0      0      0      0      0      0      6      0      0      0      0
+    Short                0    650     18    419      3    414      5     36      0      6      0      2
+    eolKeepOut           0   4350      0    756      0   1407      0    207      0     12      0      3
+
+Where the M2 end-of-line keep-outs sit
+--------------------------------------
+
+``scripts/drc_classes.py`` on the router's final report, with the cells
+of the global-route database (``scripts/cell_list.tcl``), for the 4,350
+M2 keep-outs:
+
+- 4,218 are between two signal nets and 81 on one signal net; 51 name a
+  scan flop (``SDFHx1``); none names VDD or VSS. Their centres lie inside
+  the rows (from 0.1 to 0.9 of the row height, most between 0.3 and 0.6),
+  none at a rail. So they are pin-access wires of neighbouring cells
+  meeting end to end in the row, not the grid's followpins.
+- Bins of 20 um: below 40% standard-cell density a bin holds 1 to 33 of
+  them; from 40% up it holds 40 to 100. The worst bins are three beside
+  each other at x = 200 to 260 um, y = 20 to 40 um (339, 243 and 162),
+  just above the transmit lane band on the south edge; the west column
+  (x below 60 um) holds 60 to 120 a bin.
+
+This is the first measured lead on the cause that runs 11 and 14 left
+open: local cell density, with the transmit lanes' hot spot, rather than
+the power grid. It points at the placement density and the lane band's
+density for the next run; no change was made for it in run 15.
+
+The routed ECO with repair, stopped for memory
+----------------------------------------------
+
+The ECO stage (``flow/lunette_ll/eco.tcl``) extracted the routed wires and
+read, before any repair::
+
+    Routed, corner slow: setup WNS -224.5 ps, TNS -82692.1 ps, hold WNS -7.1 ps, TNS -11.7 ps
+    Routed, corner fast: setup WNS 171.5 ps, TNS 0.0 ps, hold WNS -20.7 ps, TNS -690.2 ps
+
+Its repair then worked on the routed design for the first time: 113 slew
+violations fixed by 120 buffers and 19 resized cells; setup from -224.5 ps
+to -8.6 ps at SS on the extracted parasitics of the untouched nets, by
+3,772 resized cells (146 up, 3,626 to SLVT) and 9 clones, with 39
+endpoints left (the worst at a retry SRAM's ``wd_in[14]``); hold at 393
+endpoints by 469 buffers. 4,249 cells were new or changed and 9,533 nets
+were to be routed again.
+
+The incremental detailed route then ran out of memory: the ECO process
+already held the timing graph and the extracted parasitics (9.2 GB when
+the router started), and the router grows to about 46 GB on this design,
+so after 18 minutes the process was at 43.8 GB resident with 12.6 GB in
+swap, the kernel's swap daemon busier than the router, and the pass at
+20%. It was stopped (``build/logs/eco15_repair_attempt.log`` kept outside
+the repository), and the ECO ran again without repair
+(``LUNETTE_ECO_REPAIR=0``), so that the finishing steps and the whole
+sign-off run measure run 15's routed design. The fix is to route the ECO's
+changed nets in a process of its own, which loads only the database, as
+the routing stage does; it is not yet written.
+
+A first restart of ``make signoff`` began global placement again, since
+the reset synchronizer change (commit ``4f2b153``) had by then changed the
+placement inputs: it was stopped within a minute, before any placement
+result was rewritten except the two short steps before global placement
+(``3_1``, ``3_2``), and the build ran on with the placement inputs of run
+15 in the working tree (those of commit ``0438942``).
+
+First sign-off attempt, stopped
+-------------------------------
+
+The first whole sign-off run on the routed design without ECO repair
+(started 10:05 by ``make signoff``) was stopped after its first twelve
+groups, 11 minutes in, once these had shown two faults of the build::
+
+    PASS  lock, size, bench, coverage, grid, mutants, crossings, placement
+    FAIL  design     bench/inside: the bench's clock gate check (commit aef8f07) binds into lunette_clock_gate
+    FAIL  structure  9 combinational loops; 26 nets with drivers that can fight: scan_out[10] and 25 more
+    FAIL  equiv      fab_irq; 899 of 16,977 registers; 3 retry SRAM wd_in pins; loops through scan_out
+    FAIL  gatesim    12 of 24: every final-netlist run, "fab_irq high with every cause disabled"
+    FAIL  lvs        667 shorts; 16 wires missing from the GDS
+    FAIL  rtl        3 of 7 items
+
+- The bench's clock gate check was taken out again (commit ``be8f984``):
+  sign-off does not let the bench reach inside the design, and the mutant
+  it was aimed at still survived.
+- The fighting drivers, the loops, the failed equivalence and the netlist
+  runs have one cause. Where the scan order moved a port on its own, the
+  port's old net kept the port's name, so the written netlist had
+  ``assign scan_out[10] = _005552_`` and also a buffer driving a net
+  ``scan_out[10]`` that fed logic (``load_slew39845``), 26 times; at
+  ``scan_out[31]`` that logic is ``fab_irq``. The scan order now gives a
+  moved port a buffer of its own and renames the net that it leaves
+  (commit ``aaf92be``; ``make scan-order-test`` fails the run 15 script
+  with 58 faults and passes the fix), and for run 15's routed database
+  the ECO renames every net named after a port that it does not carry
+  (commit ``419486c``: 26 nets, routing untouched). The sign-off run was
+  then made again on that database.
