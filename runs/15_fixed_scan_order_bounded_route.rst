@@ -203,3 +203,49 @@ groups, 11 minutes in, once these had shown two faults of the build::
   the ECO renames every net named after a port that it does not carry
   (commit ``419486c``: 26 nets, routing untouched). The sign-off run was
   then made again on that database.
+
+Whole sign-off run
+------------------
+
+``make signoff`` (``LUNETTE_ECO_REPAIR=0``, ECO of commit ``419486c``)
+ran ``signoff run signoff/lunette_ll.toml -j 14 --record`` on the final
+database, 63 minutes::
+
+    SIGNOFF FAIL lunette_ll (not signed off): 21 passed; failed: ir, lvs, clocks, electrical;
+    open: routing, drc, slack
+
+Passed: lock, size, design, structure, bench, placement, coverage, grid,
+equiv (against the synthesised netlist and, in ``rtl``, the RTL; 201 of
+52,794 compare points rest on 20,000 random cycles), crossings, mutants
+(29 of 30 and 20 of 20; the survivor is the inverted clock into one queue
+row's gate), gatesim (24 of 24), power (145.5 mW at the workload, an
+estimate), macros, parasitics, corners, rtl, exceptions, constrained, sdc
+and goals. The figures are in ``runs/signoff.csv``.
+
+- ir: the drop at the workload is 1.95% on VDD and 2.01% on VSS (worst
+  13.7 and 14.1 mV) against 2.4%, with the redesigned grid, so nothing
+  fails under the pending row, which sign-off then fails: the row is
+  removed. Run 11's grid gave 5.38% and 5.13%.
+- slack: setup -224.5 ps at SS (2,177 endpoints, TNS -82.7 ns; worst
+  ``u_tx_assemble.ack_owed[0]`` to ``u_tx_assemble.assembled_flit[108]``),
+  hold -12.9 ps at SS (3 endpoints, ``scan_in[25]`` into a scan flop) and
+  -20.7 ps at FF (167 endpoints), all with no routed repair.
+- electrical: 1,649 pins over slew at SS (worst 0.94 ns), 9 to 11 over
+  capacitance, and the 32 ``scan_out`` ports on the last flops' nets with
+  logic (the scan order's ports without buffers, fixed in the script for
+  the next run).
+- clocks: 39 clock pins over 60 ps of slew at TT (worst 111.7 ps), and
+  the port skew at FF of 50.3 ps against 47.1 ps.
+- lvs: 667 shorts, and 16 M2 wires of the database missing from the GDS,
+  at the routing violations.
+- routing and drc: the open route (sign-off's own count of the router's
+  markers, and the deck's sampled windows).
+
+Own checks (``make own-checks`` on the final database): scan shift 32 of
+32 chains (16,977 flops), the four-state reset check, the SLVT share
+(4.5% of 127,682 instances) and the floorplan targets pass; ``make
+clock-skew`` fails::
+
+    link_clk slow insertion 414 ps max, 366 ps mean, skew 95 ps;
+    fast insertion 319 ps max, 263 ps mean, skew 96 ps (limits 350 ps and 80 ps)
+    fab_clk slow 258.6 to 297.2 ps, skew 38.6 ps
