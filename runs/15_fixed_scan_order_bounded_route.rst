@@ -249,3 +249,23 @@ clock-skew`` fails::
     link_clk slow insertion 414 ps max, 366 ps mean, skew 95 ps;
     fast insertion 319 ps max, 263 ps mean, skew 96 ps (limits 350 ps and 80 ps)
     fab_clk slow 258.6 to 297.2 ps, skew 38.6 ps
+
+Scaled drop and views
+---------------------
+
+``make ir`` at 1.25 times the workload's power (181.9 mW, an estimate
+that rests on the SRAM figure): worst 16.25 mV (2.32%) on VDD at
+``clkbuf_sram_5`` (91.2, 87.2) um and 16.42 mV (2.35%) on VSS at a pool
+clock buffer (76.2, 64.8) um, against 3% (``runs/ir_run15.tsv``; run 11:
+6.40% and 6.12%).
+
+``make views`` wrote every view from the final database. ``make
+views-check`` read the abstract and the netlist back (1,403 pins joined
+to top ports, 127,682 instances) and failed the timing comparison: input
+setup and hold and most output setup agree within 1 ps, but the models'
+output hold at ``phy_tx_data`` and ``pl_rx_flit`` (and ``ahb_hrdata``,
+``pl_tx_credit`` at some corners) is on average 17 ps more optimistic
+than the block (1,508 port checks over the 10 ps tolerance), and the
+reset inputs, which the block times by ``set_max_delay``, differ by up to
+318 ps (``link_rst_n`` setup at SS). ``make views-check-selftest`` was not
+run.

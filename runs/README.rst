@@ -43,9 +43,10 @@ decided something has a record:
    * - ``15_fixed_scan_order_bounded_route.rst``
      - the build from an empty folder with the scan order fixed, two detailed passes (14,573 violations) and the routed ECO: its repair brings setup from -224.5 to -8.6 ps before rerouting but the reroute runs out of memory in the ECO process; the M2 end-of-line keep-outs are signal to signal inside dense rows, not at the rails; the scan outputs' old nets kept the ports' names, which sign-off saw as fighting drivers and failed equivalence, fixed in the script and renamed by the ECO
 
-``signoff.csv`` holds the figures of the whole sign-off run on run 11
-(written by ``signoff run --record``), ``ir_run11.tsv`` the static drop of
-``make ir`` on that run, ``layout_routed.png`` its GDS (drawn by
+``signoff.csv`` holds the figures of the whole sign-off run on run 15
+(written by ``signoff run --record``), ``ir_run11.tsv`` and
+``ir_run15.tsv`` the static drop of ``make ir`` on runs 11 and 15 (copies
+of ``build/ir/ir_summary.tsv``, written by ``scripts/ir_drop.py``), ``layout_routed.png`` its GDS (drawn by
 ``scripts/gds_picture.py``) and ``layout_placed.png`` the placement of run
 05, ``layout_13_tree.png`` and ``layout_14_tree.png`` runs 13 and 14 after
 the tree and ``layout_15_final.png`` run 15's final database

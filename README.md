@@ -67,7 +67,7 @@ parasitics.
 | Instances | about 50,000 | 127,682 in the final netlist, taps and fillers aside (122,780 placed) | run 15 |
 | Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900) | runs 13 to 15 |
 | SLVT share | at most 25% | 4.5% of 127,682 instances | run 15, `make slvt` |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.95% VDD, 2.01% VSS (sign-off); at 1.25 times: IR_SCALED (`make ir`); estimates, SRAM power assumed | sign-off, run 15 |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.95% VDD, 2.01% VSS (sign-off); at 1.25 times: 2.32% VDD, 2.35% VSS (`make ir`, `runs/ir_run15.tsv`); estimates, SRAM power assumed | sign-off, run 15 |
 | Scan shift | every chain | 32 of 32 chains pass on the final netlist | run 15, `make scan-shift` |
 | Routing | no overflow, no DRC violation | global route without overflow; 63,402 and 14,573 violations after detailed passes 1 and 2 (45 and 69 min, 45.8 and 46.7 GB at 10 threads); LVS: 667 shorts | run 15, sign-off |
 | Electrical | slew 0.32 ns, capacitance | 1,649 pins over slew at SS (worst 0.94 ns), 9 over capacitance, no routed repair | sign-off, run 15 |
@@ -81,9 +81,9 @@ and retry pipeline (`make model`); a Python reference model; the full RTL
 at `VN_QUEUE_DEPTH` = 8 with unit tests under `tests/unit/`; the
 self-checking bench (twelve runs, all passing, mutants and coverage over
 their bars and in CI); constraints for both modes; the whole flow to a GDS
-(run 11), with a routed ECO stage that has not yet run on a routed design;
-the project's own checks (`make own-checks`) and the hand-off views (`make
-views`, `make ir`); a first whole sign-off run on the GDS of run 11.
+with a routed ECO stage; the project's own checks (`make own-checks`) and
+the hand-off views (`make views`, `make ir`); whole sign-off runs on the
+GDS of run 11 and of run 15.
 
 Landed this round (run 15, `runs/15_fixed_scan_order_bounded_route.rst`):
 a build from an empty folder to a GDS and a whole sign-off run; the scan
@@ -127,7 +127,14 @@ Open, each with its reason:
   tree) have missed it; the tree builder balances the clock gates' own
   tree against the registers by adding delay to the registers' tree, and
   the budget in `doc/physical.rst` needs a tree built to it.
-- Hand-off: VIEWS_CHECK_STATUS
+- Hand-off: `make views` wrote every view from run 15's final database,
+  and `make views-check` reads the abstract and netlist back (1,403 pins
+  joined, 127,682 instances), but its timing comparison fails: input setup
+  and hold and most output setup agree with the block within 1 ps, while
+  the models' output hold at `phy_tx_data` and `pl_rx_flit` is about 11 to
+  17 ps more optimistic than the block (1,508 port checks over the 10 ps
+  tolerance), and the two reset inputs, timed by `set_max_delay` in the
+  block, differ by up to 318 ps. `make views-check-selftest` has not run.
 - Release 1.0 is not made: run 15 ran as `make place`, `make cts` and
   `make signoff` on three commits, with the ECO restarted twice, not as
   one `make signoff` from a clean checkout, and its sign-off fails.
