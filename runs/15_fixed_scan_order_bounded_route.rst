@@ -265,7 +265,8 @@ to top ports, 127,682 instances) and failed the timing comparison: input
 setup and hold and most output setup agree within 1 ps, but the models'
 output hold at ``phy_tx_data`` and ``pl_rx_flit`` (and ``ahb_hrdata``,
 ``pl_tx_credit`` at some corners) is on average 17 ps more optimistic
-than the block (1,508 port checks over the 10 ps tolerance), and the
+than the block (1,993 port slacks over the 10 ps tolerance in all, 1,508
+of them output hold at ``phy_tx_data`` and ``pl_rx_flit``), and the
 reset inputs, which the block times by ``set_max_delay``, differ by up to
 318 ps (``link_rst_n`` setup at SS). ``make views-check-selftest`` was not
 run.

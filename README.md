@@ -132,8 +132,8 @@ Open, each with its reason:
   joined, 127,682 instances), but its timing comparison fails: input setup
   and hold and most output setup agree with the block within 1 ps, while
   the models' output hold at `phy_tx_data` and `pl_rx_flit` is about 11 to
-  17 ps more optimistic than the block (1,508 port checks over the 10 ps
-  tolerance), and the two reset inputs, timed by `set_max_delay` in the
+  17 ps more optimistic than the block (1,993 port slacks over the 10 ps
+  tolerance in all, 1,508 of them output hold at those two buses), and the two reset inputs, timed by `set_max_delay` in the
   block, differ by up to 318 ps. `make views-check-selftest` has not run.
 - Release 1.0 is not made: run 15 ran as `make place`, `make cts` and
   `make signoff` on three commits, with the ECO restarted twice, not as
