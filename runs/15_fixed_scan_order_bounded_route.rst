@@ -268,5 +268,12 @@ output hold at ``phy_tx_data`` and ``pl_rx_flit`` (and ``ahb_hrdata``,
 than the block (1,993 port slacks over the 10 ps tolerance in all, 1,508
 of them output hold at ``phy_tx_data`` and ``pl_rx_flit``), and the
 reset inputs, which the block times by ``set_max_delay``, differ by up to
-318 ps (``link_rst_n`` setup at SS). ``make views-check-selftest`` was not
-run.
+318 ps (``link_rst_n`` setup at SS). ``make views-check-selftest`` then
+failed: the abstract without ``phy_tx_valid`` is caught, but the slow
+functional model with its 1,368 delay table lines made 100 ps later fails
+at 677 ports, as many as the true model, so the comparison did not see
+the change. The cause is not yet found.
+
+``make signoff`` ended ``make signoff: FAIL: signoff own-checks`` after
+1:29:00 (the ECO without repair, the finishing steps, sign-off, the own
+checks, the views and the scaled drop).
