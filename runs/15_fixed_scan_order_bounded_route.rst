@@ -270,9 +270,11 @@ of them output hold at ``phy_tx_data`` and ``pl_rx_flit``), and the
 reset inputs, which the block times by ``set_max_delay``, differ by up to
 318 ps (``link_rst_n`` setup at SS). ``make views-check-selftest`` then
 failed: the abstract without ``phy_tx_valid`` is caught, but the slow
-functional model with its 1,368 delay table lines made 100 ps later fails
-at 677 ports, as many as the true model, so the comparison did not see
-the change. The cause is not yet found.
+functional model with its 1,368 delay table lines "made 100 ps later"
+failed at 677 ports, as many as the true model. The self-test added 0.1
+to the tables, whose unit is 1 ps, so the model was 0.1 ps late; it now
+reads the model's ``time_unit``, and on the same views the late model
+fails at 1,362 ports against 677, and the self-test passes.
 
 ``make signoff`` ended ``make signoff: FAIL: signoff own-checks`` after
 1:29:00 (the ECO without repair, the finishing steps, sign-off, the own

@@ -73,7 +73,13 @@ rm "$work/late/lunette_ll_slow_func.lib"
 python3 - "$views/lunette_ll_slow_func.lib" "$work/late/lunette_ll_slow_func.lib" <<'EOF' || fail "could not write the late timing model"
 import re
 import sys
-lines = open(sys.argv[1]).read().split("\n")
+text = open(sys.argv[1]).read()
+# 100 ps in the model's own time unit (OpenSTA writes the libraries' 1ps)
+unit = re.search(r'time_unit\s*:\s*"1(ps|ns)"', text)
+if not unit:
+    sys.exit("the model states no time_unit of 1ps or 1ns")
+late = 100.0 if unit.group(1) == "ps" else 0.1
+lines = text.split("\n")
 inside = False
 changed = 0
 out = []
@@ -81,7 +87,7 @@ for line in lines:
     if re.match(r"\s*(cell_rise|cell_fall)\s*\(", line):
         inside = True
     if inside and "values" in line or (inside and re.match(r'\s*"', line)):
-        line = re.sub(r"-?\d+\.\d+(?:e[-+]?\d+)?", lambda m: f"{float(m.group(0)) + 0.1:.6f}", line)
+        line = re.sub(r"-?\d+\.\d+(?:e[-+]?\d+)?", lambda m: f"{float(m.group(0)) + late:.6f}", line)
         changed += 1
     if inside and line.strip().startswith("}"):
         inside = False

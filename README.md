@@ -134,13 +134,11 @@ Open, each with its reason:
   the models' output hold at `phy_tx_data` and `pl_rx_flit` is about 11 to
   17 ps more optimistic than the block (1,993 port slacks over the 10 ps
   tolerance in all, 1,508 of them output hold at those two buses), and the two reset inputs, timed by `set_max_delay` in the
-  block, differ by up to 318 ps. `make views-check-selftest` fails: the
-  abstract without a pin is caught, but a slow functional model with all
-  1,368 delay table lines made 100 ps later fails at the same 677 ports as
-  the true model, so the comparison does not see that change; the cause
-  (the spoilt model not being the one compared, or the spoilt lines not
-  being the arcs used) is not yet found, and the timing comparison of
-  `make views-check` is not to be trusted until it is.
+  block, differ by up to 318 ps. `make views-check-selftest` passes on
+  run 15's views: the abstract without a pin is caught, and a slow
+  functional model 100 ps late fails at 1,362 ports against 677 for the
+  true model (its first run added 0.1 to the tables, which are in ps, and
+  saw no change; the self-test now reads the model's time unit).
 - Release 1.0 is not made: run 15 ran as `make place`, `make cts` and
   `make signoff` on three commits, with the ECO restarted twice, not as
   one `make signoff` from a clean checkout, and its sign-off fails.
