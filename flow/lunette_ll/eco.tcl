@@ -111,17 +111,6 @@ if { $eco_repair } {
     exit 0
   }
   global_route -end_incremental
-  # The last iteration follows the routing stage's (ROUTE_PASSES in
-  # flow/route.mk); the router counts its iterations from 0.
-  set eco_end_iter [expr { [info exists ::env(LUNETTE_ECO_ROUTE_END_ITER)] ? $::env(LUNETTE_ECO_ROUTE_END_ITER) : 63 }]
-  detailed_route -output_drc $eco_results/eco_drc.rpt -droute_end_iter $eco_end_iter -drc_report_iter_step 1 -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  check_antennas -report_file $eco_results/eco_antennas.log
-
-  lunette_extract
-  lunette_slacks "After the ECO"
 }
 
 # Nets named after a port that they do not carry
@@ -148,6 +137,16 @@ foreach term [[lunette_block] getBTerms] {
 }
 puts "ECO: $renamed nets named after ports that they do not carry renamed"
 
-# Hand the database to the finishing steps
-write_db $eco_results/5_route.odb
+# Hand the database on
+# With repair, the changed nets are routed by eco_route.tcl in a process of
+# its own: this one holds the timing graph and the routed wires' parasitics
+# (9.2 GB in run 15), and the router grows to about 46 GB on this design, so
+# in one process the two ran out of the machine's memory (run 15). Without
+# repair the routed database goes straight to the finishing steps.
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_results/5_route.sdc
+if { $eco_repair } {
+  write_db $eco_results/5_3_eco_repaired.odb
+  puts "ECO: wrote $eco_results/5_3_eco_repaired.odb for eco_route.tcl"
+} else {
+  write_db $eco_results/5_route.odb
+}
