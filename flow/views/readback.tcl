@@ -88,7 +88,13 @@ if { $side eq "abstract" } {
   set out {}
   foreach line [split $text "\n"] {
     if { [regexp {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> command value middle pin rest] } {
-      set late [string match {* -max *} " $middle "]
+      # OpenSTA takes the reference pin's late arrival for an output's
+      # budget in both checks, and for an input's the arrival of the
+      # check's own kind (run 15's views: with the early arrival for an
+      # output's -min, 1,508 output hold slacks of the models read 11 to
+      # 18 ps better than the block's, by the pin's late minus early
+      # arrival).
+      set late [expr { $command eq "set_output_delay" || [string match {* -max *} " $middle "] }]
       set arrival [get_property [get_pins $pin] [expr { $late ? "arrival_max_rise" : "arrival_min_rise" }]]
       if { ![string is double -strict $arrival] } {
         error "no clock arrival at $pin"
