@@ -81,16 +81,12 @@ route:
 ECO_RESULTS := $(WORK_HOME)/results/asap7/lunette_ll/eco
 FINAL := $(ECO_RESULTS)
 
-# With repair (the default; LUNETTE_ECO_REPAIR=0 leaves it out), the
-# changed nets are routed in a second process (flow/lunette_ll/eco_route.tcl).
+# The ECO swaps thresholds on the routed database (flow/lunette_ll/eco.tcl);
+# LUNETTE_ECO_REPAIR=0 leaves it out.
 eco: route
-	rm -f $(ECO_RESULTS)/5_3_eco_repaired.odb $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/5_route.odb
 	LUNETTE_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lunette_ll/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
-	if [ "$${LUNETTE_ECO_REPAIR:-1}" != 0 ]; then \
-	  LUNETTE_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lunette_ll/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=5_5_eco_route; \
-	fi
 	test -f $(ECO_RESULTS)/5_route.odb
 
 finish: eco

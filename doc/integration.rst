@@ -33,6 +33,34 @@ latency at zero, so that the top sets the latency of the clock that drives
 the block and its own input drivers. The models carry nominal delays: the
 top applies its own derates.
 
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` loads the abstract under a top that instantiates the
+block and the netlist against the cells' and SRAMs' LEF in OpenROAD, and
+compares, for each corner and mode, every port's worst setup and hold
+slack under the timing model with the block's own from its netlist and
+SPEF, in OpenSTA. The tolerance is 10 ps a port. The block's budgets
+count from a register's clock arrival (``-reference_pin``), which a model
+has no pin for, so the read-back restates each budget against the clock
+port: an input's with that register's late arrival for setup and early
+arrival for hold, an output's with its late arrival for both, as OpenSTA
+times the block.
+
+Two limits of the models are known, with figures from run 15's views:
+
+- The reset inputs ``link_rst_n`` and ``fab_rst_n`` are timed in the
+  block by ``set_max_delay -ignore_clock_latency``. Liberty has no form
+  for a delay that ignores the clock's latency, so the models' setup arcs
+  on the two resets count the clock's insertion delay and read 96 to
+  318 ps better than the block. Time the resets at the top from the
+  hand-off SDC, not from the models.
+- A port whose driver is slow (run 15's ``scan_out`` ports, without a
+  buffer of their own, at up to 640 ps of slew) reads up to 37 ps
+  off in the models, whose tables are indexed by the load alone; one
+  more output, ``ahb_hreadyout`` in ``shift`` at SS, reads 12.7 ps better
+  in hold. 114 port slacks of the 8,280 are over the tolerance.
+
 Outline and pins
 ----------------
 

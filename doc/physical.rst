@@ -40,14 +40,20 @@ the first stage whose inputs changed.
      - the landing checks
 
 The flow runs with ``NUM_CORES=8``. The clock tree (``make cts``) runs the project's own hooks,
-and ``make finish`` runs the routed ECO before the finishing steps.
+and ``make finish`` runs the routed ECO before the finishing steps. The
+ECO (``flow/lunette_ll/eco.tcl``) extracts the routed wires, reports the
+slacks and swaps cells on failing setup paths to their faster-threshold
+twins, which have the same outline and pins, so that no wire changes. It
+adds and resizes no cell: a router started on a routed database of this
+design routes every net again (the release run: a full track assignment,
+2,207,611 violations read at 30% of the pass, 46 GB and 11 GB of swap),
+so buffers for hold, slew and capacitance would cost a full route.
 Routing is the stock stage with the settings of ``flow/route.mk``, an
 input of the route stage only: global routing reserves 45% of M2 and 35%
 of M3 for pin access (25% of M4, 15% of M5 to M7;
 ``flow/lunette_ll/route_layers.tcl``), the detailed router reports its
 violations at every pass and stops after ``ROUTE_PASSES`` passes, two by
-default, and the ECO's incremental route after ``ECO_ROUTE_PASSES``, one
-by default (runs 11 and 14 set an end iteration of 2, which gave three
+default (runs 11 and 14 set an end iteration of 2, which gave three
 passes), and antenna repair after detailed routing is left out, since each
 round reruns the router. At about 135,000 cells one detailed pass takes 48
 to 72 minutes at 10 threads and the router peaks near 47 GB, so a machine

@@ -18,14 +18,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/lunette_ll/route_layers.tcl
 # The route does not converge within a session at this size (runs 11 and
 # 14: 13,300 and 13,611 violations after the second pass, 11,809 and 11,847
 # after the third, at 60 to 70 minutes a pass), and the router cannot
-# resume a stopped run, so the build bounds it to two passes, and the ECO's
-# incremental route to one (ECO_ROUTE_PASSES). A build that routes to zero
-# sets ROUTE_PASSES=64, the flow's own limit.
+# resume a stopped run, so the build bounds it to two passes. A build that
+# routes to zero sets ROUTE_PASSES=64, the flow's own limit.
 ROUTE_PASSES ?= 2
-ECO_ROUTE_PASSES ?= 1
 ROUTE_END_ITER := $(shell expr $(ROUTE_PASSES) - 1)
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(ROUTE_END_ITER) -drc_report_iter_step 1
-export LUNETTE_ECO_ROUTE_END_ITER = $(shell expr $(ECO_ROUTE_PASSES) - 1)
 
 # Antenna repair after detailed routing reruns the detailed router up to
 # five times; antennas are checked and reported instead, and repaired at

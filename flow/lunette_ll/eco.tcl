@@ -36,11 +36,16 @@ proc lunette_slacks {label} {
 lunette_extract
 set worst_hold [lunette_slacks "Routed"]
 
-# Repair what routing left: slew, capacitance and fanout, then hold
-# Fillers come out so that new cells find room, every placed cell keeps its
-# place, and only the nets of cells that changed are routed again. Setup is
-# repaired by sizing and by taking buffers out, in a bounded pass, with no
-# new buffers, which would need their own hold check.
+# Repair setup by threshold voltage alone
+# A faster-threshold twin of a cell has the same outline and pins, so the
+# swap needs no new wire, and the routed wires stay as the router left
+# them. New or resized cells would need their nets routed again, and on
+# this design the router routes every net again when it starts from a
+# database (release run: with 3,745 repaired cells and 8,587 nets to
+# route, a router in a process of its own began with a full track
+# assignment, read 2,207,611 violations at 30% of its pass and held 46 GB
+# with 11 GB of swap; it was stopped). Slew, capacitance and hold, which
+# need buffers, are therefore left to sign-off's figures.
 # LUNETTE_ECO_REPAIR = 0 reports the slacks and hands the routed database on
 # unchanged; a run that does so says it in its record.
 set eco_repair [expr { ![info exists ::env(LUNETTE_ECO_REPAIR)] || $::env(LUNETTE_ECO_REPAIR) }]
@@ -48,69 +53,33 @@ if { !$eco_repair } {
   puts "ECO: repair left out (LUNETTE_ECO_REPAIR = 0)"
 }
 if { $eco_repair } {
-  remove_fillers
-  set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  set_placement_padding -global -left $pad -right $pad
   set before [dict create]
   foreach inst [[lunette_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -max_iterations 200 -verbose
 
-  global_route -start_incremental
-  repair_design -verbose
-  # The tree stage's hold repair put buffers on setup paths (run 13: three
-  # BUFx2 on a path that missed setup by 172 ps at SS); the setup pass may
-  # take them out again, and the hold pass after it puts back only what
-  # hold needs.
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_pin_swap -max_iterations 200 -verbose
-  repair_timing -hold -hold_margin 4 -verbose
-
-  # Legalize the new cells only
-  set locked {}
-  foreach inst [[lunette_block] getInsts] {
-    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  # Check legality without padding: the tree stage placed some of its
-  # repair cells without it (flow/route.mk)
-  set_placement_padding -global -left 0 -right 0
-
-  # Reroute the nets of changed cells
-  set touched [dict create]
-  set changed 0
+  # Only masters may change, each to a cell of the same outline
+  set swapped 0
   foreach inst [[lunette_block] getInsts] {
     set name [$inst getName]
-    if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      continue
+    if { ![dict exists $before $name] } {
+      error "the ECO added $name, which would need routing"
     }
-    incr changed
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set touched [$net getName] $net
+    set old [[ord::get_db] findMaster [dict get $before $name]]
+    set new [$inst getMaster]
+    if { $old ne $new } {
+      if { [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] } {
+        error "the ECO resized $name from [$old getName] to [$new getName]"
       }
+      incr swapped
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
+  if { [llength [[lunette_block] getInsts]] != [dict size $before] } {
+    error "the ECO removed cells"
   }
-  puts "ECO: $changed cells new or changed, [dict size $touched] nets to route again"
-  # LUNETTE_ECO_TRIAL = 1 stops here, to try the repair on a database
-  # without routing it again; the flow never sets it.
-  if { [info exists ::env(LUNETTE_ECO_TRIAL)] && $::env(LUNETTE_ECO_TRIAL) } {
-    lunette_slacks "ECO trial, before routing (placement parasitics on the new nets)"
-    exit 0
-  }
-  global_route -end_incremental
+  puts "ECO: $swapped cells swapped to a faster threshold, no wire changed"
+  lunette_slacks "After the ECO (routed parasitics)"
 }
 
 # Nets named after a port that they do not carry
@@ -137,16 +106,6 @@ foreach term [[lunette_block] getBTerms] {
 }
 puts "ECO: $renamed nets named after ports that they do not carry renamed"
 
-# Hand the database on
-# With repair, the changed nets are routed by eco_route.tcl in a process of
-# its own: this one holds the timing graph and the routed wires' parasitics
-# (9.2 GB in run 15), and the router grows to about 46 GB on this design, so
-# in one process the two ran out of the machine's memory (run 15). Without
-# repair the routed database goes straight to the finishing steps.
+# Hand the database to the finishing steps
+write_db $eco_results/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_results/5_route.sdc
-if { $eco_repair } {
-  write_db $eco_results/5_3_eco_repaired.odb
-  puts "ECO: wrote $eco_results/5_3_eco_repaired.odb for eco_route.tcl"
-} else {
-  write_db $eco_results/5_route.odb
-}
