@@ -57,7 +57,12 @@ if { $eco_repair } {
   foreach inst [[lunette_block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  # The global router watches every swap once the database has routes, and
+  # without its incremental mode a swap crashed it (GlobalRouter::addDirtyNet,
+  # release run); its guides are brought up to date and the wires untouched.
+  global_route -start_incremental
   repair_timing -setup -setup_margin 0 -sequence vt_swap -max_iterations 200 -verbose
+  global_route -end_incremental
 
   # Only masters may change, each to a cell of the same outline
   set swapped 0
