@@ -81,12 +81,16 @@ route:
 ECO_RESULTS := $(WORK_HOME)/results/asap7/lunette_ll/eco
 FINAL := $(ECO_RESULTS)
 
-# The ECO swaps thresholds on the routed database (flow/lunette_ll/eco.tcl);
-# LUNETTE_ECO_REPAIR=0 leaves it out.
+# The ECO chooses threshold swaps on the routed design (flow/lunette_ll/eco.tcl)
+# and makes them on the routed database (flow/lunette_ll/eco_apply.tcl);
+# LUNETTE_ECO_REPAIR=0 leaves the swaps out.
 eco: route
 	rm -f $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/vt_swaps.tsv
 	LUNETTE_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lunette_ll/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
+	LUNETTE_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lunette_ll/eco_apply.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_apply
 	test -f $(ECO_RESULTS)/5_route.odb
 
 finish: eco

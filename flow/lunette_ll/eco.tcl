@@ -57,15 +57,19 @@ if { $eco_repair } {
   foreach inst [[lunette_block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
-  # The global router watches every swap once the database has routes, and
-  # without its incremental mode a swap crashed it (GlobalRouter::addDirtyNet,
-  # release run); its guides are brought up to date and the wires untouched.
+  # The global router watches every swap once the database has routes:
+  # without its incremental mode the first swap crashed it
+  # (GlobalRouter::addDirtyNet), and with it the wires of the swapped
+  # cells' nets were gone from the written database (release run: 8,063
+  # nets without wires, which sign-off read as nets without parasitics).
+  # This process therefore only chooses the swaps and writes them out;
+  # eco_apply.tcl makes them on the routed database in a process of its
+  # own, without the global router.
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -sequence vt_swap -max_iterations 200 -verbose
-  global_route -end_incremental
 
   # Only masters may change, each to a cell of the same outline
-  set swapped 0
+  set swaps {}
   foreach inst [[lunette_block] getInsts] {
     set name [$inst getName]
     if { ![dict exists $before $name] } {
@@ -77,40 +81,22 @@ if { $eco_repair } {
       if { [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] } {
         error "the ECO resized $name from [$old getName] to [$new getName]"
       }
-      incr swapped
+      lappend swaps [list $name [$old getName] [$new getName]]
     }
   }
   if { [llength [[lunette_block] getInsts]] != [dict size $before] } {
     error "the ECO removed cells"
   }
-  puts "ECO: $swapped cells swapped to a faster threshold, no wire changed"
-  lunette_slacks "After the ECO (routed parasitics)"
-}
-
-# Nets named after a port that they do not carry
-# The netlist writer names a port's net after the port. A net that keeps a
-# port's name after the port left it (the scan order of run 15, before
-# commit aaf92be) gives the written netlist a second driver of that name,
-# which sign-off read as fighting drivers and loops, and as 899 registers
-# and fab_irq that differ from the synthesised netlist. Such nets are
-# renamed; the routing is untouched.
-set renamed 0
-foreach term [[lunette_block] getBTerms] {
-  set port [$term getName]
-  set named [[lunette_block] findNet $port]
-  if { $named ne "NULL" && $named ne [$term getNet] } {
-    set suffix 0
-    while { [[lunette_block] findNet "${port}_logic$suffix"] ne "NULL" } {
-      incr suffix
-    }
-    if { ![$named rename "${port}_logic$suffix"] } {
-      error "cannot rename the net $port that port $port does not carry"
-    }
-    incr renamed
+  set channel [open $eco_results/vt_swaps.tsv w]
+  puts $channel "instance\tfrom\tto"
+  foreach swap $swaps {
+    puts $channel [join $swap "\t"]
   }
+  close $channel
+  puts "ECO: [llength $swaps] cells to swap to a faster threshold, in $eco_results/vt_swaps.tsv"
+  lunette_slacks "After the swaps (routed parasitics)"
+} else {
+  set channel [open $eco_results/vt_swaps.tsv w]
+  puts $channel "instance\tfrom\tto"
+  close $channel
 }
-puts "ECO: $renamed nets named after ports that they do not carry renamed"
-
-# Hand the database to the finishing steps
-write_db $eco_results/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_results/5_route.sdc
