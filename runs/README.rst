@@ -43,12 +43,16 @@ decided something has a record:
    * - ``15_fixed_scan_order_bounded_route.rst``
      - the build from an empty folder with the scan order fixed, two detailed passes (14,573 violations) and the routed ECO: its repair brings setup from -224.5 to -8.6 ps before rerouting but the reroute runs out of memory in the ECO process; the M2 end-of-line keep-outs are signal to signal inside dense rows, not at the rails; the scan outputs' old nets kept the ports' names, which sign-off saw as fighting drivers and failed equivalence, fixed in the script and renamed by the ECO
 
-``signoff.csv`` holds the figures of the whole sign-off run on run 15
-(written by ``signoff run --record``), ``ir_run11.tsv`` and
-``ir_run15.tsv`` the static drop of ``make ir`` on runs 11 and 15 (copies
+   * - ``16_release_1_0.rst``
+     - release 1.0 from a clean checkout: the reset synchronizers beside their pins take setup after the tree from -110.7 to -29.3 ps; an ECO that adds cells costs a full route on this design, so the routed ECO swaps thresholds only (setup -86.4 to -9.4 ps at SS, no wire changed)
+
+``signoff.csv`` holds the figures of the whole sign-off run on run 16
+(written by ``signoff run --record``; run 15's figures are in its
+record and in the history of the file), ``ir_run11.tsv``, ``ir_run15.tsv`` and
+``ir_run16.tsv`` the static drop of ``make ir`` on runs 11, 15 and 16 (copies
 of ``build/ir/ir_summary.tsv``, written by ``scripts/ir_drop.py``), ``layout_routed.png`` its GDS (drawn by
 ``scripts/gds_picture.py``) and ``layout_placed.png`` the placement of run
 05, ``layout_13_tree.png`` and ``layout_14_tree.png`` runs 13 and 14 after
-the tree and ``layout_15_final.png`` run 15's final database
+the tree and ``layout_15_final.png`` and ``layout_16_release.png`` the final databases of runs 15 and 16
 (``scripts/layout_picture.py --mesh``). Figures of runs 11 and later that come from sign-off are at the corner
 that sign-off names, with extracted parasitics.
