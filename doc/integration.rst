@@ -47,19 +47,22 @@ port: an input's with that register's late arrival for setup and early
 arrival for hold, an output's with its late arrival for both, as OpenSTA
 times the block.
 
-Two limits of the models are known, with figures from run 15's views:
+On release 1.0's views (run 16), 8,271 of the 8,284 port slacks agree
+within the tolerance. The other 13:
 
-- The reset inputs ``link_rst_n`` and ``fab_rst_n`` are timed in the
-  block by ``set_max_delay -ignore_clock_latency``. Liberty has no form
-  for a delay that ignores the clock's latency, so the models' setup arcs
-  on the two resets count the clock's insertion delay and read 96 to
-  318 ps better than the block. Time the resets at the top from the
-  hand-off SDC, not from the models.
-- A port whose driver is slow (run 15's ``scan_out`` ports, without a
-  buffer of their own, at up to 640 ps of slew) reads up to 37 ps
-  off in the models, whose tables are indexed by the load alone; one
-  more output, ``ahb_hreadyout`` in ``shift`` at SS, reads 12.7 ps better
-  in hold. 114 port slacks of the 8,280 are over the tolerance.
+- The reset inputs ``link_rst_n`` and ``fab_rst_n``, setup in every
+  corner and mode (8). The block times them by ``set_max_delay
+  -ignore_clock_latency``. Liberty has no form for a delay that ignores
+  the clock's latency, so the models' setup arcs on the two resets count
+  the clock's insertion delay and read 93 to 416 ps better than the
+  block. Time the resets at the top from the hand-off SDC, not from the
+  models.
+- Output hold at ``scan_out[24]`` and ``scan_out[27]`` at SS in both
+  modes, and at ``ahb_hreadyout`` in ``shift`` at SS: 10.1 to 12.8 ps
+  better in the models than in the block. On run 15's views, where the
+  ``scan_out`` ports had no buffer of their own and slews up to 640 ps,
+  such differences reached 37 ps; the models' tables are indexed by the
+  load alone.
 
 Outline and pins
 ----------------

@@ -42,8 +42,12 @@ the first stage whose inputs changed.
 The flow runs with ``NUM_CORES=8``. The clock tree (``make cts``) runs the project's own hooks,
 and ``make finish`` runs the routed ECO before the finishing steps. The
 ECO (``flow/lunette_ll/eco.tcl``) extracts the routed wires, reports the
-slacks and swaps cells on failing setup paths to their faster-threshold
-twins, which have the same outline and pins, so that no wire changes. It
+slacks and chooses swaps of cells on failing setup paths to their
+faster-threshold twins, which have the same outline and pins, so that no
+wire changes; a second process (``flow/lunette_ll/eco_apply.tcl``) makes
+the swaps on the routed database without the global router, whose
+incremental mode took the wires off the swapped cells' nets (release run:
+8,063 nets), and stops if a net loses its wires. It
 adds and resizes no cell: a router started on a routed database of this
 design routes every net again (the release run: a full track assignment,
 2,207,611 violations read at 30% of the pass, 46 GB and 11 GB of swap),

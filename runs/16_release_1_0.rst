@@ -189,3 +189,56 @@ routed database alone, with neither timing nor the global router
 net has fewer wires after the swaps than before. On a list of five
 swaps it kept every wire, and on a list whose cell name was wrong it
 stopped.
+
+The third ECO (commit ``093efd9``) chose the same 3,477 swaps, and its
+second process made them on the routed database::
+
+    ECO: 3477 cells swapped to a faster threshold; nets without wires: 0 before and after
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/lunette_ll.toml -j 14 --record`` on the final
+database, 32 minutes::
+
+    SIGNOFF FAIL lunette_ll (not signed off): 21 passed; failed: lvs, clocks, electrical; open: routing, drc, slack
+
+Passed: size, placement, structure, design, grid, bench, coverage,
+crossings, equiv (against the synthesised netlist and, in ``rtl``, the
+RTL; 203 of 52,794 compare points rest on 20,000 random cycles), mutants
+(29 of 30 and 20 of 20; the survivor is the inverted clock into one queue
+row's gate), macros, parasitics, corners, gatesim (24 of 24), power
+(144.6 mW at the workload, an estimate), ir (1.85% VDD and 1.98% VSS at
+the workload against 2.4%), rtl, exceptions, constrained, sdc and goals.
+The figures are in ``runs/signoff.csv``.
+
+- slack: setup -9.4 ps at SS (32 endpoints, TNS -0.11 ns; worst
+  ``u_rx_steer.u_staging.class_count[12]`` to
+  ``u_rx_steer.u_pool.stage_bits[96]``); hold -1.0 ps at SS (1
+  endpoint), -10.1 ps at TT (5) and -19.2 ps at FF (67 endpoints, worst
+  ``u_rx_steer.u_output.g_slot[3].flit_q[36]`` into the scan input of
+  ``u_rx_steer.u_pool.stage_bits[123]``), in both modes.
+- electrical: 1,152 pins over slew at SS (1,968 at FF), worst 0.85 ns at
+  ``scan_out_buffer_scan_out_10/A``: the scan order's port buffers stand
+  at the ports on the east edge, and the wire from the chain's last flop
+  to the buffer is long; 3 flop outputs over capacitance (worst 62.8 fF
+  against 46.1 fF). The ``scan_out`` port-buffer rule, which failed in
+  run 15, passes, and its pending row is removed.
+- clocks: 9 of 16,977 clock pins over 60 ps of slew at TT (worst
+  66.3 ps), and the port skew of ``link_clk`` at TT 47.4 ps and at FF
+  50.9 ps against 47.05 ps, at ``u_tx_assemble.assembled_flit``.
+- lvs: 619 shorts (run 15: 667); the GDS now carries every wire of the
+  database, and the pending row for missing wires is removed.
+- routing and drc: the open route.
+
+Own checks (``make own-checks``): scan shift passes on 32 of 32 chains
+(16,977 flops), the four-state reset check passes (no unknown control
+output in 532 link cycles), the SLVT share is 6.8% of 127,849 instances,
+and the floorplan targets pass (utilization 59.7% from a start of 54%);
+``make clock-skew`` fails::
+
+    corner clock       pins    min ps   mean ps    max ps   skew ps
+    slow   link_clk   16420     317.8     359.6     410.3      92.5
+    slow   fab_clk      572     252.2     273.2     287.3      35.1
+    fast   link_clk   16420     222.1     256.9     314.2      92.2
+    fast   fab_clk      572     170.2     186.9     201.6      31.4
