@@ -242,3 +242,33 @@ and the floorplan targets pass (utilization 59.7% from a start of 54%);
     slow   fab_clk      572     252.2     273.2     287.3      35.1
     fast   link_clk   16420     222.1     256.9     314.2      92.2
     fast   fab_clk      572     170.2     186.9     201.6      31.4
+
+Scaled drop and views
+---------------------
+
+``make ir`` at 1.25 times the workload's power (180.8 mW, an estimate
+that rests on the SRAM figure): worst 14.94 mV (2.13%) on VDD at
+``clkbuf_sram_5`` (91.2, 87.2) um and 16.10 mV (2.30%) on VSS at
+(76.2, 67.0) um, against 3% (``runs/ir_run16.tsv``; run 15: 2.32% and
+2.35%).
+
+``make views`` wrote every view from the final database. ``make
+views-check`` (read-back of commit ``acd9c78``, run after ``make
+signoff`` in the same clone) read the abstract and the netlist back and
+compared 8,284 port slacks of the four timing models with the block's:
+13 differ by more than 10 ps, the two reset inputs' setup in every corner
+and mode (93 to 416 ps, which Liberty cannot carry, see the integration
+notes) and output hold at ``scan_out[24]``, ``scan_out[27]`` and
+``ahb_hreadyout`` (10.1 to 12.8 ps). Run 15's views had 1,993 over the
+tolerance before the read-back's fix and 114 after it. ``make
+views-check-selftest`` was not run on these views. ``make pin-table``
+on them gives the same pin order as before (``doc/pin_order.rst``, only
+its source line changes).
+
+``make signoff`` (the last of its runs, from the ECO on) took 1:10:25 and
+ended ``make signoff: FAIL: signoff own-checks``: sign-off failed and
+``make clock-skew`` failed; the views and the scaled drop passed. The
+whole release, counted stage by stage, took about 5 hours of machine
+time without the stopped ECO attempts: synthesis to global route 59
+minutes, detailed route 1:55, the ECO 10 minutes, the finishing steps 8,
+sign-off 32, the own checks, views and scaled drop 33.
