@@ -268,7 +268,7 @@ its source line changes).
 ``make signoff`` (the last of its runs, from the ECO on) took 1:10:25 and
 ended ``make signoff: FAIL: signoff own-checks``: sign-off failed and
 ``make clock-skew`` failed; the views and the scaled drop passed. The
-whole release, counted stage by stage, took about 5 hours of machine
-time without the stopped ECO attempts: synthesis to global route 59
+whole release, counted stage by stage, took about 4 hours 15 minutes of machine
+time without the stopped ECO attempts: synthesis to global route 58
 minutes, detailed route 1:55, the ECO 10 minutes, the finishing steps 8,
 sign-off 32, the own checks, views and scaled drop 33.
