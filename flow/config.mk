@@ -65,6 +65,11 @@ export POST_RESIZE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_check.tcl
 export HOLD_SLACK_MARGIN = 5
+# repair_design fixes slew and capacitance to 20% inside their limits, since
+# run 16's routed wires put 1,152 pins over the slew limit that placement
+# estimates had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 10
 

@@ -1,0 +1,41 @@
+# Lunette-LL slew, capacitance and hold repair on global-route parasitics
+#
+# Run 16 repaired slew and capacitance only on placement estimates and hold
+# only after the tree. Its routed design then had 1,152 pins over the slew
+# limit at SS (flop outputs on long queue-row nets, and the scan_out
+# buffers' inputs) and hold misses of up to 19.2 ps at FF, 49 of them at scan
+# inputs, where the routed clock wires moved capture clocks later than the
+# tree stage's estimate. On this design a buffer added after detailed
+# routing costs a full detailed route, so both are repaired here, on the
+# global route's wires, before detailed routing starts. Setup is left to the
+# tree stage and to the routed threshold-swap ECO: an open-ended setup pass
+# over the clock gate enables holds up routing for an hour (run 08).
+
+source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
+
+proc lunette_route_state {label} {
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    puts [format "%s, corner %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  puts "$label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance\
+    and [sta::max_fanout_violation_count] fanout violations"
+}
+
+lunette_route_state "Before global-route repair"
+global_route -start_incremental
+repair_design_helper
+repair_timing -hold -hold_margin $::env(LUNETTE_ROUTE_HOLD_MARGIN) -verbose
+# Legalize the new cells as the tree stage does, without padding for those
+# that find no padded place
+if { [catch { detailed_placement } message] } {
+  puts "Legalization with padding failed: $message"
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  puts "Legalized without padding"
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
+lunette_route_state "After global-route repair"
+lunette_report_vt
