@@ -19,8 +19,10 @@ proc lunette_route_state {label} {
     puts [format "%s, corner %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
       [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
   }
-  puts "$label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance\
-    and [sta::max_fanout_violation_count] fanout violations"
+  # The fanout count is left out: sta::max_fanout_violation_count stopped
+  # with a segmentation fault here on run 16's database.
+  puts "$label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+    capacitance violations"
 }
 
 lunette_route_state "Before global-route repair"
