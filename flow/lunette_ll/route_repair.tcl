@@ -28,11 +28,13 @@ proc lunette_route_state {label} {
 lunette_route_state "Before global-route repair"
 global_route -start_incremental
 repair_design_helper
-# The pass is bounded: on run 16's database it fixed all but one endpoint
-# within 210 moves, then went on adding buffers at that one endpoint
-# (u_tx_assemble.assembled_flit[279], 1.4 ps short of the margin) past 800
-# moves without gain.
-repair_timing -hold -hold_margin $::env(LUNETTE_ROUTE_HOLD_MARGIN) -max_iterations 300 -verbose
+# The repair is bounded by its passes and its buffers: on run 16's database
+# it fixed all but one endpoint within 210 moves, then went on adding a
+# buffer a pass at that one endpoint (u_tx_assemble.assembled_flit[279],
+# 1.4 ps short of the margin) past 800 moves without gain. A bound on moves
+# (-max_iterations 300) did not stop it; one on passes stopped a trial on
+# the same database at 40 passes.
+repair_timing -hold -hold_margin $::env(LUNETTE_ROUTE_HOLD_MARGIN) -max_passes 100 -max_buffer_percent 5 -verbose
 # Legalize the new cells as the tree stage does, without padding for those
 # that find no padded place
 if { [catch { detailed_placement } message] } {
