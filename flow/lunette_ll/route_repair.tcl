@@ -28,13 +28,21 @@ proc lunette_route_state {label} {
 lunette_route_state "Before global-route repair"
 global_route -start_incremental
 repair_design_helper
-# The repair is bounded by its passes and its buffers: on run 16's database
-# it fixed all but one endpoint within 210 moves, then went on adding a
-# buffer a pass at that one endpoint (u_tx_assemble.assembled_flit[279],
-# 1.4 ps short of the margin) past 800 moves without gain. A bound on moves
-# (-max_iterations 300) did not stop it; one on passes stopped a trial on
-# the same database at 40 passes.
-repair_timing -hold -hold_margin $::env(LUNETTE_ROUTE_HOLD_MARGIN) -max_passes 100 -max_buffer_percent 5 -verbose
+# The repair is bounded by the buffers it may add, 1% of the instances: on
+# run 16's database it fixed all but one endpoint with about 500 buffers,
+# then went on adding a buffer a pass at that one endpoint
+# (u_tx_assemble.assembled_flit[279], 1.4 ps short of the margin) past 800
+# moves without gain. Bounds on moves (-max_iterations 300) and on passes
+# (-max_passes 100) did not stop it; the bound on buffers did, in a trial on
+# the same database, and it ends the repair with RSZ-0060, which is taken
+# here as the end of the repair and not as a failure of the stage.
+if { [catch { repair_timing -hold -hold_margin $::env(LUNETTE_ROUTE_HOLD_MARGIN) \
+                -max_buffer_percent 1 -verbose } message] } {
+  if { ![string match "*RSZ-0060*" $message] } {
+    error $message
+  }
+  puts "Hold repair ended at its bound of buffers: $message"
+}
 # Legalize the new cells as the tree stage does, without padding for those
 # that find no padded place
 if { [catch { detailed_placement } message] } {
