@@ -52,17 +52,18 @@ adds and resizes no cell: a router started on a routed database of this
 design routes every net again (the release run: a full track assignment,
 2,207,611 violations read at 30% of the pass, 46 GB and 11 GB of swap),
 so buffers for hold, slew and capacitance would cost a full route.
-They are therefore added before detailed routing, on the global route's
-wires (``flow/lunette_ll/route_repair.tcl``, from commit ``ff3d3f1``):
+Slew and capacitance buffers are therefore added before detailed routing,
+on the global route's wires (``flow/lunette_ll/route_repair.tcl``):
 ``repair_design`` with the flow's margins of 20% on slew and capacitance,
-then hold repair at a margin of 10 ps (``LUNETTE_ROUTE_HOLD_MARGIN``),
-bounded at 100 passes and 5% of the instances in buffers, then
-legalization and an incremental global route. On run 16's database the
-global route read hold at -14.8 ps at FF (-19.2 ps in sign-off after
-detailed routing, +4.8 ps after the tree on placement estimates) and 820
-slew violations; ``repair_design`` added 214 buffers, and the hold repair
-fixed all but one endpoint within about 400 buffers, then kept adding a
-buffer a pass at that endpoint until stopped, which is why it is bounded.
+then legalization and an incremental global route. On run 16's database
+the global route read 820 slew violations, and ``repair_design`` added 214
+buffers. Hold is not repaired there: the global route read hold at
+-14.8 ps at FF on that database (-19.2 ps in sign-off after detailed
+routing, +4.8 ps after the tree on placement estimates), and a hold repair
+at a margin of 10 ps fixed all but one endpoint with about 500 buffers,
+then kept adding a buffer a move at that endpoint without gain; bounds on
+its moves, passes and buffers did not stop it within 1,800 moves. Hold
+margin is left to the tree stage (``HOLD_SLACK_MARGIN``).
 Routing is the stock stage with the settings of ``flow/route.mk``, an
 input of the route stage only: global routing reserves 45% of M2 and 35%
 of M3 for pin access (15% of M4, 5% of M5 to M7;

@@ -5,12 +5,9 @@
 # and passes its variables to the flow through the environment.
 
 export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/lunette_ll/route_layers.tcl
-# Slew, capacitance and hold are repaired once more on the global route's
-# wires, before detailed routing (flow/lunette_ll/route_repair.tcl). The
-# hold margin in ps covers the clock wires' change from global to detailed
-# routing.
+# Slew and capacitance are repaired once more on the global route's wires,
+# before detailed routing (flow/lunette_ll/route_repair.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/lunette_ll/route_repair.tcl
-export LUNETTE_ROUTE_HOLD_MARGIN = 10
 
 # Detailed routing passes
 # The router writes its violations at every pass, so that a run's progress
