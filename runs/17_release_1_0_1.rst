@@ -1,0 +1,175 @@
+Run 17: release 1.0.1, slew repaired on global-route wires
+==========================================================
+
+Run 17 is the second release run: the frozen RTL (commit ``1da3de0``)
+built by ``make signoff NUM_CORES=10 SIGNOFF_ARGS="-j 14 --record"`` in a
+fresh clone with an empty build folder. Against run 16 it repairs slew
+and capacitance with margins of 20% (``SLEW_MARGIN``, ``CAP_MARGIN`` in
+``flow/config.mk``) and a second time on the global route's wires, before
+detailed routing (``flow/lunette_ll/route_repair.tcl``), since run 16's
+routed design had 1,152 pins over the slew limit at SS and a buffer
+added after detailed routing costs a full route on this design.
+
+How the run went
+----------------
+
+The global-route repair was first written with a hold repair at a
+margin of 10 ps as well, and tried on run 16's tree-stage database
+(``4_cts.odb``) through the flow's own global-route step, beside the
+release run. Three trials failed, and each failure stopped the release
+run that carried the failing script:
+
+- commit ``38c862a``: the state report's count of fanout violations
+  (``sta::max_fanout_violation_count``) stops OpenROAD with a
+  segmentation fault on this design; the count is left out (commit
+  ``ff3d3f1``). The release run was stopped in placement.
+- commit ``ff3d3f1``: the hold repair fixed 2,297 of 2,298 endpoints with
+  about 500 buffers, then went on adding a buffer a move at
+  ``u_tx_assemble.assembled_flit[279]/D``, 1.4 ps short of the margin,
+  with no gain, past 800 moves. ``-max_iterations 300`` (commit
+  ``0c7b67c``) did not stop it; ``-max_passes 100`` with
+  ``-max_buffer_percent 5`` (commit ``20a6f9a``) did not either, nor did
+  ``-max_buffer_percent 1`` (1,800 moves, commit ``f2a68ff``), although a
+  bound on buffers does stop the repair (RSZ-0060) in a trial on
+  placement estimates where no endpoint stuck. The release runs of
+  ``ff3d3f1`` and ``0c7b67c`` were stopped in placement.
+- The hold repair was taken out of the stage (commit ``2f6c85b``); the
+  stage then ran to its end on run 16's database: 820 slew and 2
+  capacitance violations before, 214 buffers and 30 resized cells, 7 and
+  0 after, legalization without failures, in 5 minutes.
+
+The release run of commit ``20a6f9a`` (started in a fresh clone with an
+empty build folder) had built synthesis, floorplan, placement and the
+tree, and started global routing, whose last step would have run the
+hold repair that does not end. It was stopped in global routing, the
+clone was brought to commit ``2f6c85b`` with ``git pull``, and ``make
+signoff`` was started again in the same clone; it went on from the
+tree's results. The two commits differ only in
+``flow/lunette_ll/route_repair.tcl``, ``flow/route.mk`` (both inputs of
+the route stage alone) and the physical design notes, so every stage of
+the release has the inputs of commit ``2f6c85b``; but it is two
+commands, not one.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Minutes
+     - Peak memory, GB
+   * - synthesis
+     - 1
+     - 5:58
+     - 0.7
+   * - floorplan (with the grid)
+     - 10
+     - 2:29
+     - 2.4
+   * - global placement
+     - 10
+     - 16:32
+     - 2.4
+   * - placement repair
+     - 10
+     - 9:32
+     - 1.5
+   * - detailed placement
+     - 10
+     - 4:02
+     - 3.3
+   * - clock tree, scan order and repair
+     - 10
+     - 28:16
+     - 3.7
+   * - global route and its repair
+     - 10
+     - 11:02
+     - 5.3
+   * - detailed route, two passes
+     - 10
+     - 1:47:20
+     - 47.8 (with 4 GB of swap)
+
+Global placement ran beside the global-route trials (5 threads), which
+accounts for its 2.5 minutes over run 16; it gives the same positions
+(``Global placement finished at iteration 831``, final area 22,444.82
+um2, as in run 16).
+
+Placement and tree
+------------------
+
+Placement repair with the 20% margins buffered 111 nets (416 buffers,
+38 resized cells) against run 16's 68 nets (318 buffers). The tree
+stage, on placement parasitics::
+
+    Scan order by clock leaf: 12497 steps between leaves before, 3536 after; 6 repeaters between flops taken out; 32 scan outputs on buffers of their own
+    Before repair, corner slow: setup WNS -166.3 ps, hold WNS -55.5 ps
+    Before repair, corner fast: setup WNS 18.1 ps, hold WNS -63.2 ps
+    [INFO RSZ-0032] Inserted 8016 hold buffers.
+    After repair, corner slow: setup WNS -54.2 ps, TNS -15147.1 ps, hold WNS 7.5 ps
+    After repair, corner fast: setup WNS 32.1 ps, TNS 0.0 ps, hold WNS 3.1 ps
+    Vt mix: 133866 cells, LVT 95.7%, SLVT 4.3%, RVT 0.0%
+
+Setup after the tree is 24.9 ps worse than run 16's (-29.3 ps), before
+repair 36.9 ps better than run 16's -203.2 ps; the tree stage's setup
+repair is bounded at 300 moves and ended further from zero this time.
+
+Global route and its repair
+---------------------------
+
+No overflow, 1,559,267 um::
+
+    M2  63.24%   M3  59.16%   M4  48.06%   Total 39.71% (run 16: 39.74%), overflow 0
+    Before global-route repair, corner slow: setup WNS -100.2 ps, hold WNS -14.0 ps
+    Before global-route repair, corner fast: setup WNS 70.6 ps, hold WNS -13.4 ps
+    Before global-route repair: 118 slew and 0 capacitance violations
+    [INFO RSZ-0038] Inserted 110 buffers in 83 nets.
+    After global-route repair, corner slow: setup WNS -100.3 ps, hold WNS -13.9 ps
+    After global-route repair, corner fast: setup WNS 70.6 ps, hold WNS -13.3 ps
+    After global-route repair: 7 slew and 0 capacitance violations
+
+The margins at placement took the slew misses at global route from 820
+(run 16's database) to 118, and the repair there to 7.
+
+Detailed route
+--------------
+
+``scripts/route_passes.py`` on the stage's log::
+
+    pass  violations  minutes  peak GB (router)
+    0     63,138      45.0     45.5
+    1     14,031      62.3     46.7
+
+against 62,066 and 13,413 in run 16. The second pass left, by type and
+layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    378      0    287      0     21      0     11      0
+    EOL                  0    903      0    206      0    268      0     38      0      3      0      0
+    Metal Spacing      443    281      0   1734      0    488      0     94      0     20      0      4
+    Recheck             26    497      0    357      0     47      0      1      0      0      0      0
+    Rect Only            0      0      0      0      0      0      0     21      0      0      0      0
+    Short                0    578     16    430      5    405      4     45      0      8      1      4
+    eolKeepOut           0   4248      0    734      0   1247      0    168      0     10      0      0
+
+The mix is run 16's: M2 end-of-line keep-outs lead, then M3 spacing.
+
+Routed ECO
+----------
+
+The ECO (threshold swaps only, as in run 16) read, on the extracted
+routed wires::
+
+    Routed, corner slow: setup WNS -127.5 ps, TNS -202351.6 ps, hold WNS -4.9 ps, TNS -4.9 ps
+    Routed, corner fast: setup WNS 141.7 ps, TNS 0.0 ps, hold WNS -9.5 ps, TNS -139.4 ps
+    [INFO RSZ-0051] Resized 3534 instances: 0 up, 0 up match, 0 down, 3534 VT
+    After the swaps (routed parasitics), corner slow: setup WNS -27.3 ps, TNS -2073.6 ps, hold WNS -4.9 ps, TNS -4.9 ps
+    After the swaps (routed parasitics), corner fast: setup WNS 141.7 ps, TNS 0.0 ps, hold WNS -9.5 ps, TNS -141.3 ps
+    ECO: 3534 cells swapped to a faster threshold; nets without wires: 0 before and after
+
+Routed setup is 41.1 ps worse than run 16's (-86.4 ps) and the swaps
+leave -27.3 ps (run 16: -9.4 ps); routed hold at FF is -9.5 ps against
+run 16's -19.2 ps.
