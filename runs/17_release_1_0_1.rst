@@ -173,3 +173,49 @@ routed wires::
 Routed setup is 41.1 ps worse than run 16's (-86.4 ps) and the swaps
 leave -27.3 ps (run 16: -9.4 ps); routed hold at FF is -9.5 ps against
 run 16's -19.2 ps.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/lunette_ll.toml -j 14 --record`` on the final
+database, 36 minutes::
+
+    SIGNOFF FAIL lunette_ll (not signed off): 21 passed; failed: clocks, electrical; open: routing, drc, lvs, slack
+
+Passed: size, placement, structure, design, grid, bench, coverage,
+crossings, equiv (against the synthesised netlist and, in ``rtl``, the
+RTL; 207 of 52,794 compare points rest on 20,000 random cycles), mutants
+(the same survivor as before, the inverted clock into one queue row's
+gate), macros, parasitics, corners, gatesim (24 of 24), power (145.0 mW
+at the workload, an estimate), ir (1.86% VDD and 2.25% VSS at the
+workload against 2.4%), rtl, exceptions, constrained, sdc and goals. The
+figures are in ``runs/signoff.csv``.
+
+- clocks: every check passes (clock pins' slew at TT, port skew at TT
+  and FF); the group failed only because three pending rows had nothing
+  left under them (run 16: 9 pins over 60 ps, port skew 50.9 ps at FF).
+  The rows were taken out after the run.
+- electrical: slew, 47 pins over 0.32 ns at SS (worst 0.334 ns at
+  ``_176947_/A2``), 41 at TT and 91 at FF (worst 0.358 ns at the scan
+  enable inputs of ``u_rx_steer.g_queue[3]`` rows); capacitance passes
+  (its pending row was taken out after the run).
+- slack: setup -27.3 ps at SS (258 of 34,889 endpoints, TNS -2.08 ns;
+  worst ``u_rx_steer.u_staging.head_tag[12]`` to
+  ``u_rx_steer.u_output.g_slot[0].flit_q[58]``); hold -4.4 ps at SS and
+  -3.5 ps at TT (one endpoint, ``scan_in[13]`` into the scan input of a
+  queue row) and -9.5 ps at FF (51 endpoints, worst
+  ``u_rx_steer.g_queue[11]`` row into the scan input of a
+  ``u_rx_steer.g_queue[7]`` row), in both modes.
+- lvs: 626 shorts (run 16: 619); routing and drc: the open route.
+
+Own checks (``make own-checks``): scan shift passes on 32 of 32 chains
+(16,977 flops), the four-state reset check passes (no unknown control
+output in 532 link cycles), the SLVT share is 7.2% of 128,599
+instances, and the floorplan targets pass (utilization 59.9% from a
+start of 54%); ``make clock-skew`` fails::
+
+    corner clock       pins    min ps   mean ps    max ps   skew ps
+    slow   link_clk   16420     315.5     354.9     405.7      90.2
+    slow   fab_clk      572     249.3     270.3     282.2      32.9
+    fast   link_clk   16420     219.5     252.9     294.3      74.8
+    fast   fab_clk      572     169.1     184.6     195.1      26.1

@@ -45,14 +45,16 @@ decided something has a record:
 
    * - ``16_release_1_0.rst``
      - release 1.0 from a clean checkout: the reset synchronizers beside their pins take setup after the tree from -110.7 to -29.3 ps; an ECO that adds cells costs a full route on this design, so the routed ECO swaps thresholds only (setup -86.4 to -9.4 ps at SS, no wire changed)
+   * - ``17_release_1_0_1.rst``
+     - release 1.0.1: slew and capacitance repaired with 20% margins at placement and again on the global route's wires (slew misses at SS 1,152 to 47, capacitance, clock slew and port skew pass, hold at FF -19.2 to -9.5 ps, setup after the ECO -9.4 to -27.3 ps); a hold repair on global-route wires did not end whatever its bound, and was taken out
 
-``signoff.csv`` holds the figures of the whole sign-off run on run 16
-(written by ``signoff run --record``; run 15's figures are in its
-record and in the history of the file), ``ir_run11.tsv``, ``ir_run15.tsv`` and
-``ir_run16.tsv`` the static drop of ``make ir`` on runs 11, 15 and 16 (copies
+``signoff.csv`` holds the figures of the whole sign-off run on run 17
+(written by ``signoff run --record``; earlier runs' figures are in their
+records and in the history of the file), ``ir_run11.tsv``, ``ir_run15.tsv``,
+``ir_run16.tsv`` and ``ir_run17.tsv`` the static drop of ``make ir`` on runs 11, 15, 16 and 17 (copies
 of ``build/ir/ir_summary.tsv``, written by ``scripts/ir_drop.py``), ``layout_routed.png`` its GDS (drawn by
 ``scripts/gds_picture.py``) and ``layout_placed.png`` the placement of run
 05, ``layout_13_tree.png`` and ``layout_14_tree.png`` runs 13 and 14 after
-the tree and ``layout_15_final.png`` and ``layout_16_release.png`` the final databases of runs 15 and 16
+the tree and ``layout_15_final.png``, ``layout_16_release.png`` and ``layout_17_release.png`` the final databases of runs 15, 16 and 17
 (``scripts/layout_picture.py --mesh``). Figures of runs 11 and later that come from sign-off are at the corner
 that sign-off names, with extracted parasitics.
