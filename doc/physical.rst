@@ -188,6 +188,16 @@ them as hard blockages and then finds no room for the cells and taps under
 them, so they are removed after global placement, when they have done
 their work (``place_legalize.tcl``).
 
+``flow/config.mk`` pads every cell by one site on each side in global and
+detailed placement. A build from an empty folder (``make signoff``) runs
+``make route`` first, whose single flow call builds every stage and
+carries the route stage's ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0``
+(``flow/route.mk``) into detailed placement and the tree stage as well:
+the flow's processes in run 17 show it. Runs 15 to 17 were therefore
+legalized without the padding, while global placement kept it; a build
+stage by stage (``make place``, ``make cts``) keeps it. The effect on the
+router's end-of-line violations has not been measured.
+
 Pins
 ~~~~
 

@@ -219,3 +219,18 @@ start of 54%); ``make clock-skew`` fails::
     slow   fab_clk      572     249.3     270.3     282.2      32.9
     fast   link_clk   16420     219.5     252.9     294.3      74.8
     fast   fab_clk      572     169.1     184.6     195.1      26.1
+
+Scaled drop and views
+---------------------
+
+``make ir`` at 1.25 times the workload's power (181.3 mW, an estimate
+that rests on the SRAM figure): worst 15.15 mV (2.16%) on VDD at
+``clkbuf_sram_5`` (91.2, 87.2) um and 18.55 mV (2.65%) on VSS at
+``clkbuf_4_5__f_link_clk_regs`` (76.1, 59.4) um, against 3%
+(``runs/ir_run17.tsv``; run 16: 2.13% and 2.30%). The VSS figure is the
+closest to its limit so far; its worst point is a clock buffer of the
+register tree, where run 16's was a filler near it.
+
+``make views`` wrote every view from the final database; ``make
+pin-table`` on them gives the same pin order as before
+(``doc/pin_order.rst``, only its source line changes).
