@@ -47,22 +47,22 @@ port: an input's with that register's late arrival for setup and early
 arrival for hold, an output's with its late arrival for both, as OpenSTA
 times the block.
 
-On release 1.0's views (run 16), 8,271 of the 8,284 port slacks agree
-within the tolerance. The other 13:
+On release 1.0.1's views (run 17), 8,275 of the 8,284 port slacks agree
+within the tolerance. The other 9:
 
 - The reset inputs ``link_rst_n`` and ``fab_rst_n``, setup in every
   corner and mode (8). The block times them by ``set_max_delay
   -ignore_clock_latency``. Liberty has no form for a delay that ignores
   the clock's latency, so the models' setup arcs on the two resets count
-  the clock's insertion delay and read 93 to 416 ps better than the
+  the clock's insertion delay and read 92 to 306 ps better than the
   block. Time the resets at the top from the hand-off SDC, not from the
   models.
-- Output hold at ``scan_out[24]`` and ``scan_out[27]`` at SS in both
-  modes, and at ``ahb_hreadyout`` in ``shift`` at SS: 10.1 to 12.8 ps
-  better in the models than in the block. On run 15's views, where the
-  ``scan_out`` ports had no buffer of their own and slews up to 640 ps,
-  such differences reached 37 ps; the models' tables are indexed by the
-  load alone.
+- Output hold at ``scan_out[27]`` in ``shift`` at SS: 11.0 ps better in
+  the model than in the block. On release 1.0's views such rows reached
+  12.8 ps (``scan_out[24]``, ``scan_out[27]``, ``ahb_hreadyout``), and on
+  run 15's, where the ``scan_out`` ports had no buffer of their own and
+  slews up to 640 ps, 37 ps; the models' tables are indexed by the load
+  alone.
 
 Outline and pins
 ----------------

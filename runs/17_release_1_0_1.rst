@@ -90,8 +90,8 @@ Stages
      - 5.3
    * - detailed route, two passes
      - 10
-     - 1:47:20
-     - 47.8 (with 4 GB of swap)
+     - 1:53:03
+     - 48.9 (with 4 GB of swap)
 
 Global placement ran beside the global-route trials (5 threads), which
 accounts for its 2.5 minutes over run 16; it gives the same positions
@@ -234,3 +234,28 @@ register tree, where run 16's was a filler near it.
 ``make views`` wrote every view from the final database; ``make
 pin-table`` on them gives the same pin order as before
 (``doc/pin_order.rst``, only its source line changes).
+
+``make views-check`` (run after ``make signoff`` in the same clone) read
+the abstract back under a top (1,403 pins joined) and linked the
+netlist, and compared 8,284 port slacks of the four timing models with
+the block's: 9 differ by more than 10 ps, the two reset inputs' setup in
+every corner and mode (92 to 306 ps, which Liberty cannot carry, see the
+integration notes) and output hold at ``scan_out[27]`` in ``shift`` at
+SS (11.0 ps); run 16's views had 13. ``make views-check-selftest`` on
+these views passed: the read-back failed on an abstract without a pin
+and on a model made 100 ps late (1,362 port slacks over the tolerance
+against 2 with the true model).
+
+Run time
+--------
+
+The first command (commit ``20a6f9a``) took 67 minutes from synthesis to
+the end of the tree stage, beside the global-route trials. The second,
+``make signoff`` of commit ``2f6c85b`` from the tree's results, took
+3:23:21 and ended ``make signoff: FAIL: signoff own-checks``: sign-off
+failed and ``make clock-skew`` failed; the views and the scaled drop
+passed. Global route and its repair took 11 minutes, detailed routing
+1:53 (48.9 GB peak, 4 GB of it swap, at 10 threads), the ECO 12, the
+finishing steps 8 and their report 7, sign-off 36, the own checks, views
+and scaled drop 19. The release, counted stage by stage, took about 4
+hours 30 minutes of machine time.
