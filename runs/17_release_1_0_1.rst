@@ -259,3 +259,20 @@ passed. Global route and its repair took 11 minutes, detailed routing
 finishing steps 8 and their report 7, sign-off 36, the own checks, views
 and scaled drop 19. The release, counted stage by stage, took about 4
 hours 30 minutes of machine time.
+
+What the run points to
+----------------------
+
+- Hold: the tree stage repairs hold at a 5 ps margin on placement
+  estimates, and routed hold at FF ends 9.5 ps short (run 16: 19.2 ps);
+  the global-route hold repair does not end on this design. A larger
+  tree-stage margin (``HOLD_SLACK_MARGIN``) is the next try; its cost in
+  hold buffers and routing has not been measured.
+- Setup: the margins' extra buffers left the tree stage's bounded setup
+  repair at -54.2 ps (run 16: -29.3 ps), and the routed design 41 ps
+  worse; the threshold swaps recover about 100 ps, so the tree stage
+  needs to end within about 80 ps for the routed ECO to close.
+- Routing: clean builds legalize without the detailed-placement padding
+  (physical notes, Placement); running the tree stage as its own flow
+  call restores it, and its effect on the end-of-line keep-outs is
+  untried.
