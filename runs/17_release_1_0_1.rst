@@ -270,8 +270,10 @@ What the run points to
   hold buffers and routing has not been measured.
 - Setup: the margins' extra buffers left the tree stage's bounded setup
   repair at -54.2 ps (run 16: -29.3 ps), and the routed design 41 ps
-  worse; the threshold swaps recover about 100 ps, so the tree stage
-  needs to end within about 80 ps for the routed ECO to close.
+  worse. Routed setup read 57 and 73 ps worse than the tree stage's
+  (runs 16 and 17) and the threshold swaps recovered 77 and 100 ps, so
+  the tree stage needs to end within about 20 ps of zero for the routed
+  ECO to close setup.
 - Routing: clean builds legalize without the detailed-placement padding
   (physical notes, Placement); running the tree stage as its own flow
   call restores it, and its effect on the end-of-line keep-outs is
