@@ -71,8 +71,13 @@ cts:
 	$(ORFS) cts
 	for stage in synth floorplan place cts; do $(STAMPS) record --stage $$stage; done
 
+# The tree is built by a call of its own, so that the route stage's
+# override of the detailed-placement padding (flow/route.mk) reaches the
+# routing steps only: in one call it would also reach detailed placement and
+# the tree's legalization (runs 15 to 17 were built so from empty folders).
 route:
 	$(STAMPS) restore
+	$(ORFS) cts
 	$(ORFS) route $(ROUTE_ORFS_ARGS)
 	for stage in synth floorplan place cts route; do $(STAMPS) record --stage $$stage; done
 

@@ -174,16 +174,23 @@ Runs
        while they change, and a configuration mismatch.
      - R14, m4, register map
    * - ``bist``
-     - Runs with three SRAM faults: a bridge from a parity bit to its
-       neighbour in every row of pool macro 1 and of retry macro 6, and a
-       coupling fault in retry macro 8 whose aggressor is the top row, so
-       that only the descending March elements find it. A pool backlog
-       and a long replay must count parity errors, set the ``parity``
-       cause and raise ``fab_irq``, with every payload delivered intact.
-       Then a commit with ``link_enable`` clear and ``bist_run`` set runs
-       memory BIST on all ten macros. ``BIST_RESULT`` must be exactly
-       0x100, ``bist_done`` set, the state-kept flag clear, and the next
-       link init must reset state on both ends.
+     - Runs with five SRAM faults: a bridge from a parity bit to its
+       neighbour in every row of pool macro 1 and of retry macro 6, a
+       parity bit (bit 24) that reads 1 in every row of pool macro 2, a
+       coupling fault in pool macro 3 (raising bit 40 of row 5 raises it
+       in row 17), and a coupling fault in retry macro 8 whose aggressor
+       is the top row, so that only the descending March elements find
+       it. A pool backlog and a long replay must count parity errors, set
+       the ``parity`` cause and raise ``fab_irq``, with every payload
+       delivered intact. Then a commit with ``link_enable`` clear and
+       ``bist_run`` set runs memory BIST on all ten macros.
+       ``BIST_RESULT`` must be exactly 0x10C (pool macros 2 and 3, retry
+       macro 8; BIST does not see the two bridges), ``bist_done`` set,
+       the state-kept flag clear, and the next link init must reset state
+       on both ends. The run is seen to fail when a fault is planted where
+       BIST cannot reach it: a stuck bit in row 200 of pool macro 3, a row
+       the 128-row macro does not have, left ``BIST_RESULT`` at 0x100
+       against the expected 0x108 (``BENCH FAIL``).
      - m6, BIST and parity rules
    * - ``mixed``
      - Random soak over VN0, VN1 and VNA and all classes with random rates,
@@ -342,12 +349,8 @@ What is not covered
   and the mutant still survived there: the check did not act on the
   design as sign-off mutates it. The check was taken out again. No test from
   the ports kills the mutant.
-- BIST never finds a fault in a pool macro, because a pool macro with a
-  fault that BIST finds would hide faults of that macro's own BIST path.
-  The pool-fail branch of the BIST compare stays uncovered.
 - The bench holds ``scan_mode`` low, so the scan-mode bypass of the reset
-  synchronizers is not reached. With the pool-fail branch it is all that
-  coverage leaves.
+  synchronizers is not reached.
 - The 16-bit counters are not driven to saturation.
 - Verilator has no unknown values, so the check for unknown control
   outputs only acts in a four-state simulator.

@@ -40,7 +40,9 @@ export SKIP_REPORT_METRICS = 1
 # The tree stage legalizes the cells that its repair adds without padding
 # where they find no padded place (48 cells next to the protocol pins in
 # run 14), so the global-route stage's placement check, which applies the
-# detailed-placement padding, stops on them (DPL-0033). Placement is final
-# by then and the routing stage adds no cells (the platform has no antenna
-# diode), so the routing stage checks legality without padding.
+# detailed-placement padding, stops on them (DPL-0033). The routing stage
+# adds only the global-route repair's buffers, which route_repair.tcl
+# legalizes itself (the platform has no antenna diode), so the routing stage
+# checks legality without padding. The Makefile builds the tree in a call of
+# its own, so that this override reaches only the routing steps.
 ROUTE_ORFS_ARGS := CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0
