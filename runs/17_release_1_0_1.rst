@@ -260,6 +260,26 @@ finishing steps 8 and their report 7, sign-off 36, the own checks, views
 and scaled drop 19. The release, counted stage by stage, took about 4
 hours 30 minutes of machine time.
 
+Gate-level BIST after the run
+-----------------------------
+
+Release 1.0.1's bench planted no fault that BIST could see in a pool
+macro. Commit ``8511de6`` adds two to the ``bist`` run (a parity bit
+stuck at 1 in every row of pool macro 2, and a coupling fault in pool
+macro 3), and ``signoff run signoff/lunette_ll.toml --only gatesim -j 4``
+was run with that bench on this run's netlists, in the same clone::
+
+    PASS  gatesim      24 of 24 items passed, 369 s
+
+The final netlist's ``bist`` runs (three random starts and all ones) each
+print::
+
+    bist: faults for BIST in macros 0100001100, on parity bits in 0001000110
+    BENCH PASS
+
+so ``BIST_RESULT`` read exactly 0x10C, the value the bench expects from
+the planted faults.
+
 What the run points to
 ----------------------
 

@@ -108,14 +108,18 @@ from fresh clones with empty build folders.
 
 Exit criteria, run on release 1.0.1's final netlist:
 
-- Memory BIST in gate-level simulation: sign-off's gate-level runs (24 of
-  24 pass, the final netlist among them) include the `bist` run, which
-  plants a bridge in pool macro 1 and in retry macro 6 and a coupling
-  fault in retry macro 8, and wants `BIST_RESULT` exactly 0x100: the
-  retry macro type's planted fault fails BIST, and the other nine macros
-  pass. No planted fault is seen to fail BIST in the pool macro type:
-  BIST never reports a pool macro (`doc/verification.rst`, What is not
-  covered), so that part of the criterion is not met.
+- Memory BIST in gate-level simulation: `signoff run --only gatesim` with
+  the bench of commit `8511de6` on release 1.0.1's synthesised and final
+  netlists passed 24 of 24 runs (369 s). Its `bist` run plants a stuck
+  parity bit in every row of pool macro 2, a coupling fault in pool macro
+  3 and one in retry macro 8, and a bridge in pool macro 1 and in retry
+  macro 6, which BIST cannot see. On the final netlist, from three random
+  starts and from all ones, `BIST_RESULT` reads exactly 0x10C (pool
+  macros 2 and 3, retry macro 8), so a planted fault of each macro type
+  fails BIST, and the seven macros without a fault BIST can see pass
+  (`runs/17_release_1_0_1.rst`, Gate-level BIST after the run). The run
+  fails when a planted fault lies where BIST cannot reach it
+  (`doc/verification.rst`).
 - Scan shift: 32 of 32 chains (`make scan-shift`).
 - Four-state reset check: passes, no unknown control output in 532 link
   cycles (`make xcheck`).
