@@ -14,6 +14,13 @@ set percent [expr { round(100 * $::lunette_lane_density) }]
 create_blockage -region [list $core_x0 $core_y0 $centre $lane_top] -max_density $percent
 create_blockage -region [list $centre $core_y0 $core_x1 $lane_top] -max_density $percent
 
+# Cap the transmit lane-map logic above its band
+# The AND-OR trees in front of the phy_tx_data registers sit just above the
+# band at 20 to 22 pins a um2 against a median of 15. Run 17's router left
+# 1,203 markers (8.6%) in x 200 to 230 um, y 20 to 40 um, where global
+# routing used 93% of M2 and 87% of M3 at a cell density of only 0.45 to 0.5.
+create_blockage -region [list 195 $lane_top 260 40] -max_density 40
+
 # Keep the pin channels open for the SRAM hold buffers
 set channel $::lunette_channel
 set channels {}

@@ -28,11 +28,15 @@ set m8_offset [expr { fmod($first_y - $core_y0 - $strap / 2.0 + 100 * $mesh_pitc
 # Core grid
 # M5 and M6 keep the platform's 5.4 um pitch: at 10.8 um the M2-to-M5 via
 # stacks were half as many, but the drop at the pool row rose by 2.3 mV.
-# M6 straps are 0.416 um wide.
+# M6 straps are 0.416 um wide. The M5 straps sit where the 90 nm M3 pads of
+# their via stacks are centred on M3 tracks: at an offset of 0.3 um and a
+# spacing of 0.072 um the pads left the next track 3 nm (VDD) and 15 nm (VSS)
+# of the 18 nm spacing, under 1,265 of run 17's 1,734 M3 spacing markers.
+# The M5 track 21 nm beside each strap is then too close to use.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.078 -pitch 5.4 -offset 0.297
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M7 lands the vias from M8 to M6: the widest M7 strap, under every M9
 # strap. At every second M9 strap the drop rose by 1.4 mV.
