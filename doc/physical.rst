@@ -63,7 +63,7 @@ routing, +4.8 ps after the tree on placement estimates), and a hold repair
 at a margin of 10 ps fixed all but one endpoint with about 500 buffers,
 then kept adding a buffer a move at that endpoint without gain; bounds on
 its moves, passes and buffers did not stop it within 1,800 moves. Hold
-margin is left to the tree stage (``HOLD_SLACK_MARGIN``).
+margin is left to the tree stage (``HOLD_SLACK_MARGIN``, 15 ps).
 Routing is the stock stage with the settings of ``flow/route.mk``, an
 input of the route stage only: global routing reserves 45% of M2 and 35%
 of M3 for pin access (15% of M4, 5% of M5 to M7;
@@ -92,6 +92,17 @@ can only tie the test enable of a new gate, so the script moves it onto
 ``scan_en``, as the RTL's own ``lunette_clock_gate`` wrapper does. Flops map
 to ``DFFHQNx*``, because ``DFFHQx4`` has no scan twin and is barred on the
 make command line.
+
+Five cells are barred as well, because the router cannot reach their pins
+cleanly: ``AO221x1``, ``AO32x1``, ``OA33x2`` and ``OA222x2`` held 11.5% of
+run 17's signal pins and 59% of its M2 end-of-line keep-out markers after
+the second detailed pass. Nearly all of those markers (89%) lie between two
+pins of the same cell, whose M1 inputs are 54 nm apart and reach only three
+or four M2 tracks, and 10 to 22% of these cells had one, against 0.6% for
+``AO21x1``. Padding does not help against a conflict inside one cell, and
+run 14, padded in both placements, had as many markers after its first
+pass as the unpadded runs. ``OAI22x1`` is barred for its 430 M1 spacing
+markers inside the cell.
 
 The floorplan step removes any clock gate whose enable synthesis folded to
 a constant 1. Such a gate passes the clock unchanged, and OpenSTA clocks
@@ -183,20 +194,24 @@ tracks per um, about 34.5 after the M6 straps. At half of those tracks the
 320 bits need 18.6 um, so the band is 18.9 um (70 rows) high and its cell
 density is capped at 50% during global placement.
 
+A second cap of 40% covers the transmit lane map's AND-OR trees just above
+the band, in front of the ``phy_tx_data`` registers (x = 195 to 260 um, up
+to y = 40 um). They reach 20 to 22 pins a um\ :sup:`2` at a cell density
+of only 0.45 to 0.5, and run 17's router left 8.6% of its markers there,
+where global routing had used 93% of M2 and 87% of M3.
+
 The density caps are partial placement blockages. The detailed placer reads
 them as hard blockages and then finds no room for the cells and taps under
 them, so they are removed after global placement, when they have done
 their work (``place_legalize.tcl``).
 
 ``flow/config.mk`` pads every cell by one site on each side in global and
-detailed placement. A build from an empty folder (``make signoff``) runs
-``make route`` first, whose single flow call builds every stage and
-carries the route stage's ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0``
-(``flow/route.mk``) into detailed placement and the tree stage as well:
-the flow's processes in run 17 show it. Runs 15 to 17 were therefore
-legalized without the padding, while global placement kept it; a build
-stage by stage (``make place``, ``make cts``) keeps it. The effect on the
-router's end-of-line violations has not been measured.
+detailed placement. ``make route`` builds the tree in a flow call of its
+own and then routes with ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0``
+(``flow/route.mk``), so the override reaches only the routing steps. Until
+commit ``8511de6`` one call built every stage, and a build from an empty
+folder (runs 15 to 17) legalized without the padding while global
+placement kept it.
 
 Pins
 ~~~~
@@ -254,7 +269,7 @@ layer resistances that sign-off uses (``runs/12_grid_and_tree_trials.rst``).
      - rails on every row, 0.018 um
      - 0.54 um
    * - M5
-     - pairs of 0.12 um, 0.072 um apart
+     - pairs of 0.12 um, 0.078 um apart, from 0.297 um, so that the M3 pads of the stacks below sit on M3 tracks
      - 5.4 um
    * - M6
      - pairs of 0.416 um, 0.096 um apart
