@@ -309,3 +309,136 @@ Found during design
      - steering and transmit unit tests (``no_overflow``,
        ``slot_open_cover`` and the issued-row assertions), bench; the clock
        tree on this RTL and sign-off ``slack`` are still to be run
+
+Review of the changed physical plan
+-----------------------------------
+
+The grid, floorplan and clock tree of runs 12 to 17 change the plan, so
+they were reviewed in the same way: from the requirements and the
+physical design notes alone, without run results, by working cases with
+the kit's tech LEF, Liberty tables and layer resistances. The grid was
+built by ``macros.tcl`` and ``pdn.tcl`` in the frozen die with the ten
+macros only and solved as a sheet fed at the flow's bump points, at 1.25
+times the plan's 144.5 mW and 0.7 V (limit 21.0 mV a rail); the far
+clock path was timed in OpenSTA from the plan's own tree. G, T and F
+number grid, tree and floorplan findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 40 26 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The table of bumps and straps at the block boundary in the physical
+       notes described an earlier grid (first bump at 18.1, 21.55 um, 1.6 um
+       straps under the bump rows and columns only, five feed points on one
+       strap). With that feed model the pool row's drop in M8 and M9 rises
+       from 12.8 to 16.0 to 16.9 mV, and with the 5.2 mV below M8 it is over
+       21.0 mV.
+     - The table now gives the built mesh and the eight-point feed on every
+       strap under a pad, and the integration notes the strap positions
+       measured on run 18's floorplan.
+     - physical notes and integration notes (commit of this table); sign-off
+       ``ir`` and ``make ir`` of each run use the built feed
+   * - G2
+     - serious
+     - The pool row's drop at 1.25 times power is 18.0 mV (2.57%), and
+       19.6 mV (2.80%) at sign-off's 0.4 ohm a square on M8 and M9, 1.4 mV
+       inside the limit. The per-layer table of falls adds to 27.8 and
+       37.9 mV against totals of 13.2 and 15.2 mV, so it is not a budget.
+       About 70% of the drop is the spread in M8 and M9 between a VDD and a
+       VSS bump; below M8 the 0.288 um M6 straps over the SRAMs select the
+       bar-via rule, 2 cuts a crossing against 12 in the core (2.7 of the
+       5.2 mV).
+     - M6 over the SRAMs at 0.416 um (V5 then 0.44 mV); a series budget
+       per layer at sign-off's resistances.
+     - open; run 17's ``make ir`` read 2.16% and 2.65%
+   * - G3
+     - minor
+     - The plan adds 3.5 mW to each SRAM's Liberty power, so a pool macro
+       draws 9.4 mW, 2.7 times the requirement's figure, and the M6, M7
+       landings and SRAM straps were sized for it (20%, 24% and 76% of
+       those layers' tracks over the macros). On the requirement's figure
+       the pool row drops 8.1 mV (1.16%).
+     - Record the drop on the requirement's figure as well and keep the
+       present one as a stress case; revisit the M7 landings.
+     - open
+   * - G4
+     - minor
+     - No M8 or M9 strap is centred on a bump: the offsets in ``pdn.tcl``
+       come out one strap width east and north of the intent. Every bump
+       still covers two or three straps of its rail. The notes gave the M8
+       and M9 resistances as mohm per square where they are ohm per um.
+     - Notes and comment corrected to the built positions and units; the
+       offset itself is unchanged.
+     - open (offset); notes corrected
+   * - T1
+     - serious
+     - The plan's tree (BUFx24 root, three BUFx16f over 214 um, four H
+       levels, a BUFx12f leaf, the ICGx1 and its leaf) gives 364 ps to a
+       gated register in the north-east corner at SS on M5, 383 ps with the
+       5% late derate, against 350 ps. The H levels break it: the plan's
+       0.45 ps a um holds for one load a stage, but an H level carries 1.3
+       to 2.6 um of wire a um of path (157 ps against 110).
+     - Trunk and top two levels on M7 with the wide rule, ICGx2 SLVT
+       gates, a budget of 333 ps nominal (model: 316 ps, 332 ps derated).
+     - open; ``make clock-skew`` of runs 13 to 17 (406 ps in run 17)
+   * - T2
+     - minor
+     - The tree is estimated on M5 wire (``clock_prepare.tcl`` and the
+       skew check before extraction), but only the trunk nets get the
+       routing rule and the leaf nets route on M2 to M4, whose resistance
+       is 1.9 to 2.4 times M5's, so figures before routing are optimistic.
+     - Estimate leaf nets on M3.
+     - open
+   * - F1
+     - serious
+     - The lane-map band is sized on 13.7 M6 tracks a um, which 0.288 um
+       straps would leave; the 0.416 um straps leave 12.4. The M2-to-M5
+       stacks put an M4 pad on every rail, mostly off the M4 grid, which
+       leaves 13.9 usable horizontal tracks a um for long wires. At half
+       the tracks the 320 bits need 24.3 um (27.1 um after the reserves)
+       against the band's 18.9 um.
+     - A band of 100 rows (27 um), or no M5 straps and stacks in the band.
+     - open; run 18 adds a 40% cap over the transmit trees above the band
+   * - F2
+     - minor
+     - The core stacks inside each pin channel block the straight M4
+       escape of 68 of the 210 pins of pool macro 0 and 45 of the 139 pins
+       of each retry macro, 1.1 to 3.9 um from the pins.
+     - Widen the SRAM grid's halo to the channel on the pin side, or keep
+       the core grid off M3 to M5 over the channels.
+     - open
+   * - F3
+     - minor
+     - The macro table gave positions that ``macros.tcl`` no longer places
+       (pool at 64.152 + 13.76 *k*, retry from 189.594 um); the script
+       places them at 65.772 + 13.76 *k* and 192.834 um, the receive part is
+       about 185 um wide, and the last retry macro ends 0.046 um inside the
+       core.
+     - Table taken from run 18's floorplan.
+     - physical notes
+   * - F4
+     - minor
+     - A build from an empty folder legalized without the cell padding
+       that ``config.mk`` sets for pin access.
+     - The tree is built in its own flow call (commit ``8511de6``).
+     - run 18
+
+Cases that showed no fault: the die, core and 54.4% starting utilization;
+the channels' hold-buffer shares (34.5% and 28.4%); M8 and M9 straps and
+M7 landings within the kit's width and spacing rules; every bump inside
+the die, on its rail's parity and over two or three of its rail's straps;
+V7 and V8 at 182 and 306 cuts a crossing; logic away from the macro rows
+at most 4.2 mV in M8 and M9; one BUFx16f or BUFx24 stage with its wire at
+27 to 34 ps; gated and free branches within about 5 ps at FF once
+balanced at SS; SRAM pins on the M4 tracks; about 1,700 vertical tracks
+over the retry row for 1,000 to 1,300 crossing wires. Not checked: the
+tree that the builder actually makes, how sign-off's solver counts bar
+vias and injects macro current, metal resistance at 100 C, and local
+routing demand, which needs the netlist.

@@ -142,10 +142,12 @@ pads: rows at y = 22.36, 72.36 and 122.36 um, columns at x = 22.47 + 50
 *k* um for *k* = 0 to 5, VDD where column and row numbers (from 0 at the
 south-west bump) add to an even number, so VDD at (22.47, 22.36). The
 block's top supply layer is M9. M9 (vertical) and M8 (horizontal) carry
-2.0 um straps, VDD and VSS alternating 1.0 um apart, a VDD M9 strap
-centred at x = 22.47 um and a VDD M8 strap at y = 22.36 um, so that each
-rail repeats every 6.0 um. Each bump lands on the two or three straps of
-its rail wholly under its pad.
+2.0 um straps, VDD and VSS alternating 1.0 um apart, so that each rail
+repeats every 6.0 um: VDD M9 straps are centred at x = 6.472 + 6 *k* um
+and VDD M8 straps at y = 6.36 + 6 *k* um, the VSS straps 3 um below
+those. No strap is centred on a bump. Each bump lands on the two or three
+straps of its rail wholly under its pad, and sign-off feeds each of them
+at eight points 2 um apart.
 
 At the workload (144.5 mW at TT, an estimate that rests on the SRAM
 figure of 3.5 mW each), the block draws about 206 mA, some 23 mA on

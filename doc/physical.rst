@@ -160,7 +160,7 @@ The retry row stands against the east edge, with one macro alone and two
 mirrored pairs that share a channel: from west to east a channel, R0, MY, a
 channel, R0, MY, a channel and R0. It is 5 x 16.72 + 3 x 5.4 = 99.8 um wide.
 The receive part lies west of the retry row's first channel and takes the
-rest of the width, 182.0 um or 65% of the core. The five pool macros stand
+rest of the width, about 185 um or 65% of the core. The five pool macros stand
 in R0, each with its own channel to its west, 5 x (8.36 + 5.4) = 68.8 um
 in all, centred in the receive part.
 
@@ -173,20 +173,24 @@ in all, centred in the receive part.
      - y
    * - VNA pool 0 to 4
      - R0
-     - 64.152 + 13.76 *k*
-     - 54.576
+     - 65.772 + 13.76 *k*
+     - 55.392
    * - Retry 0, 1
      - R0, MY
-     - 189.594, 206.314
-     - 50.496
+     - 192.834, 209.554
+     - 51.312
    * - Retry 2, 3
      - R0, MY
-     - 228.434, 245.154
-     - 50.496
+     - 231.674, 248.394
+     - 51.312
    * - Retry 4
      - R0
-     - 267.274
-     - 50.496
+     - 270.514
+     - 51.312
+
+The positions are those of run 18's floorplan (``macros.tcl`` in the
+frozen outline; ``place_macro`` puts the pins on the M4 track grid). The
+last retry macro ends 0.046 um inside the core's east edge.
 
 The lane maps fill the band above the PHY pins. Each one moves 320 bits
 across half the die's width, and M4 and M6 give 20.8 and 15.6 horizontal
@@ -290,9 +294,12 @@ runs along the macro rows. Columns are set so that a VDD bump and a VSS
 bump of the middle row stand half a pitch either side of the VNA pool
 row's centre: x = 22.47 + 50 *k* um for *k* = 0 to 5, VDD at (72.47,
 72.36). A bump is VDD where its column and row numbers add to an even
-number, counting from 0 at the south-west bump. A VDD M9 strap is centred on
-the first bump column and an M8 strap on the first row; two or three
-straps of each rail lie wholly under every pad, and each bump feeds every
+number, counting from 0 at the south-west bump. The mesh was meant to
+centre a VDD M9 strap on the first bump column and an M8 strap on the
+first row, but the offsets that ``pdn.tcl`` computes put the straps one
+strap width (2.0 um) east and north of that: VDD M9 straps are centred at
+x = 6.472 + 6 *k* um and VDD M8 straps at y = 6.36 + 6 *k* um. Two or
+three straps of each rail still lie wholly under every pad, and each bump feeds every
 one of them at eight points 2 um apart, each a square as wide as the
 strap, so that together they cover the 16 um under the pad. The flow
 writes these points to ``power_sources.toml`` beside its results, and the
@@ -355,7 +362,8 @@ one group away lets current spread in the others):
 The M6 to M7 cuts are at a pitch of 0.34 by 0.08 um, since pdngen's default
 array breaks the V6 spacing rule, and the M8 to M9 cuts at 0.114 um. The
 platform gives M8 and M9 no resistance, so the grid check sets them to the
-extraction rules' 8.4 and 8.9 mohm per square.
+extraction rules' 8.4 and 8.9 ohm per um of wire (``set_layer_rc``
+defaults for the layer's own width).
 
 Clock tree
 ----------
@@ -723,11 +731,11 @@ integrator must keep the bumps where the grid expects them.
    * - Rail of a bump
      - VDD where its column and row numbers add up to an even number, counted from the lower-left bump
    * - Bumps over this die
-     - six columns by three rows, the lower-left bump at (18.1, 21.55) um and on VDD
-   * - Straps under the bumps
-     - an M9 pair under every bump column and an M8 pair under every bump row, VDD then VSS, 1.6 um wide and 2.0 um apart
+     - six columns by three rows, columns at x = 22.47 + 50 *k* um and rows at y = 22.36, 72.36 and 122.36 um, the lower-left bump on VDD
+   * - Straps
+     - a full mesh of 2.0 um straps 1.0 um apart, VDD and VSS alternating, each rail every 6.0 um: VDD M9 centred at x = 6.472 + 6 *k* um, VSS M9 at 3.472 + 6 *k*, VDD M8 at y = 6.36 + 6 *k*, VSS M8 at 3.36 + 6 *k*
    * - Feed model
-     - each bump feeds its rail at five points 3 um apart on the M9 strap of that rail under its pad, as listed in the sign-off configuration
+     - each bump feeds the two or three M9 straps of its rail that lie under its pad, at eight points 2 um apart on each, as the flow writes them to ``power_sources.toml`` and the sign-off configuration lists them
    * - Supply pins of the abstract
      - the whole grid of each rail, M1 to M9
 

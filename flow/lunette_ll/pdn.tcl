@@ -11,10 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Align the M8 and M9 meshes with the bump array
 # M9 (vertical) and M8 (horizontal) alternate VDD and VSS straps of 2.0 um,
 # the layers' widest, 1.0 um apart, the spacing that wide straps need, so
-# that each rail has a strap every 6.0 um. A VDD strap is centred under the
-# first bump column and row, and two or three straps of each rail pass under
-# every 16 um pad. M8 and M9 carry supply only, so the mesh covers two
-# thirds of each.
+# that each rail has a strap every 6.0 um. Two or three straps of each rail
+# pass under every 16 um pad. The offsets below were meant to centre a VDD
+# strap under the first bump column and row, and place it one strap width
+# east and north of them. M8 and M9 carry supply only, so the mesh covers
+# two thirds of each.
 lassign [lunette_core] core_x0 core_y0 core_x1 core_y1
 set bumps [lunette_bumps]
 set first_x [tcl::mathfunc::min {*}[lmap bump $bumps { lindex $bump 1 }]]
