@@ -14,13 +14,14 @@ OBJECTS := $(WORK_HOME)/objects/asap7/lunette_ll/base
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can extend it.
 # DFFHQx4 has no scan twin. Synthesis bars SDF* itself, so that repair may resize scan flops.
-# The router cannot reach the inputs of AO221x1, AO32x1, OA33x2 and OA222x2
-# without end-of-line conflicts between two pins of the same cell: they held
-# 11.5% of the signal pins and 59% of run 17's M2 end-of-line keep-out
-# markers, and 10 to 22% of their instances had one. OAI22x1 left 430 M1
-# spacing markers inside the cell.
+# The router reaches the inputs of AO221x1 and AO32x1 only with end-of-line
+# conflicts between two pins of the same cell (22% and 11% of their
+# instances in run 17), and OAI22x1 left 430 M1 spacing markers inside the
+# cell. OA222x2 and OA33x2 have the same conflict at 10 to 13%, but barring
+# them as well adds 1.7% to the cell area and takes the starting
+# utilization of the frozen die to 57%.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
-	AO221x1_ASAP7* AO32x1_ASAP7* OA33x2_ASAP7* OA222x2_ASAP7* OAI22x1_ASAP7*
+	AO221x1_ASAP7* AO32x1_ASAP7* OAI22x1_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

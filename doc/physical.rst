@@ -93,16 +93,21 @@ can only tie the test enable of a new gate, so the script moves it onto
 to ``DFFHQNx*``, because ``DFFHQx4`` has no scan twin and is barred on the
 make command line.
 
-Five cells are barred as well, because the router cannot reach their pins
-cleanly: ``AO221x1``, ``AO32x1``, ``OA33x2`` and ``OA222x2`` held 11.5% of
+Three more cells are barred, because the router cannot reach their pins
+cleanly. ``AO221x1``, ``AO32x1``, ``OA33x2`` and ``OA222x2`` held 11.5% of
 run 17's signal pins and 59% of its M2 end-of-line keep-out markers after
 the second detailed pass. Nearly all of those markers (89%) lie between two
 pins of the same cell, whose M1 inputs are 54 nm apart and reach only three
-or four M2 tracks, and 10 to 22% of these cells had one, against 0.6% for
+or four M2 tracks, and 22% of the ``AO221x1``, 11% of the ``AO32x1``, 12.5%
+of the ``OA33x2`` and 10.4% of the ``OA222x2`` had one, against 0.6% for
 ``AO21x1``. Padding does not help against a conflict inside one cell, and
 run 14, padded in both placements, had as many markers after its first
-pass as the unpadded runs. ``OAI22x1`` is barred for its 430 M1 spacing
-markers inside the cell.
+pass as the unpadded runs. ``AO221x1`` and ``AO32x1`` are barred, and
+``OAI22x1`` for its 430 M1 spacing markers inside the cell; the three cost
+0.2% of cell area at synthesis (20,482 against 20,438 um\ :sup:`2`).
+Barring ``OA33x2`` and ``OA222x2`` too gave 20,821 um\ :sup:`2` and a
+starting utilization of 57.0% at global placement, over the floorplan
+check's 56%, so they stay in use.
 
 The floorplan step removes any clock gate whose enable synthesis folded to
 a constant 1. Such a gate passes the clock unchanged, and OpenSTA clocks
