@@ -63,7 +63,8 @@ routing, +4.8 ps after the tree on placement estimates), and a hold repair
 at a margin of 10 ps fixed all but one endpoint with about 500 buffers,
 then kept adding a buffer a move at that endpoint without gain; bounds on
 its moves, passes and buffers did not stop it within 1,800 moves. Hold
-margin is left to the tree stage (``HOLD_SLACK_MARGIN``, 15 ps).
+margin is left to the tree stage (``HOLD_SLACK_MARGIN``, 5 ps; at 15 ps
+run 18's global route did not converge).
 Routing is the stock stage with the settings of ``flow/route.mk``, an
 input of the route stage only: global routing reserves 45% of M2 and 35%
 of M3 for pin access (15% of M4, 5% of M5 to M7;
@@ -220,7 +221,12 @@ own and then routes with ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0``
 (``flow/route.mk``), so the override reaches only the routing steps. Until
 commit ``8511de6`` one call built every stage, and a build from an empty
 folder (runs 15 to 17) legalized without the padding while global
-placement kept it.
+placement kept it. With the padding, the tree stage's legalization of its
+repair cells fails (``DPL-0036``, on hold buffers by the protocol pins) and
+falls back to no padding, and in run 18 setup at SS fell from -37.0 ps at
+the end of the setup repair to -85.8 ps after the hold repair and the
+legalization, where run 17 lost nothing; which of the two takes it has not
+been separated.
 
 Pins
 ~~~~

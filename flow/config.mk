@@ -64,10 +64,10 @@ export POST_GLOBAL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/scan_stitch.tcl
 export POST_RESIZE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(LUNETTE_FLOW)/lunette_ll/place_check.tcl
-# Hold is repaired after the tree to 15 ps: run 17's tree stage ended at
-# +3.1 ps at FF with a margin of 5 ps, and its routed wires left -9.5 ps
-# (51 endpoints), 12.6 ps less; the routed design takes no hold buffers.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired after the tree to 5 ps. At 15 ps (run 18) the tree stage
+# added 12,478 hold buffers against 7,602, setup fell to -134.7 ps, and
+# global routing could not clear the north-east corner by the protocol pins.
+export HOLD_SLACK_MARGIN = 5
 # repair_design fixes slew and capacitance to 20% inside their limits, since
 # run 16's routed wires put 1,152 pins over the slew limit that placement
 # estimates had passed.
