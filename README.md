@@ -32,6 +32,13 @@ passes that fit a session), setup, hold and the slew limit, and the
 project's own clock check fails on insertion and skew at SS. Each open
 item is listed under Status with its figure and cause.
 
+After the release, run 18 (`runs/18_cells_grid_and_margin.rst`, commits
+`35fc79f` and `71678f2`) tried the fixes that a map of run 17's router
+markers points to: three cells whose pins the router cannot reach cleanly
+are barred, and the M5 straps are moved onto the M3 track grid. Its first
+detailed pass left 60,553 violations against run 17's 63,138, M3 spacing
+fell from 3,490 to 1,271; it was not routed further and is not a release.
+
 ![Run 17, final database](runs/layout_17_release.png)
 
 The picture is run 17's final database (`6_final.def` of commit
@@ -50,9 +57,10 @@ signoff/lunette_ll.toml -j 14 --record` of run 17's `make signoff`
 the same `make signoff` of commit `2f6c85b` (its ECO stage, `make
 own-checks`, `make ir`, `make views`) and from `make views-check` run
 after it in the same clone. "bench" is `signoff run
-signoff/lunette_ll.toml --only lock,design,bench,mutants,coverage` on
-commit `741eeea` (all five passed); run 17's sign-off repeats the bench,
-mutant and coverage figures.
+signoff/lunette_ll.toml --only lock,design,bench,mutants,coverage` in the
+landing run (`bash .ci/run`) of commit `35fc79f`, whose bench plants the
+pool faults that release 1.0.1's did not (all four passed); run 17's
+sign-off gave the same mutant figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -67,7 +75,7 @@ mutant and coverage figures.
 | Receive latency | at most 8 cycles | 6 | bench `workload` |
 | Transmit latency | at most 8 cycles | 6 full, 6 half, 6 quarter | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off, run 17 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | bench |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | bench |
 | Equivalence | final netlist equals the RTL | passes, against the RTL and the synthesised netlist (207 of 52,794 compare points by 20,000 random cycles) | sign-off, run 17 |
 | Gate-level runs | bench passes on the netlists | 24 of 24, synthesised and final netlists, memory BIST among them | sign-off, run 17 |
 | Instances | about 50,000 (the requirement's estimate) | 128,599 in the final netlist, taps and fillers aside (115,719 after synthesis; the corrected size in the architecture is the frozen die below) | run 17 |
@@ -130,19 +138,20 @@ Open, each with its figure and cause:
 - Routing, DRC and LVS. Two detailed passes leave 14,031 violations
   (run 17; 63,138 after the first), and sign-off's LVS finds 626 shorts.
   A pass takes 45 to 67 minutes at 10 threads and the router peaks at
-  47 GB with swap on a machine of 48 GB, so a route to zero does not fit
-  a session; three well-founded attempts (runs 11, 14 and 15 with
-  padding, reserves and the grid's via landings; runs 16 and 17 repeat
-  run 15's placement) have missed it. The M2 end-of-line keep-outs that
-  lead (4,248 after the second pass) lie between signal wires inside the
-  rows, with a hot spot above the transmit lanes at x = 200 to 260 um,
-  y = 20 to 40 um, where cell density is only 44 to 48%: the lane maps'
-  wiring, not density alone, is the next lead. A build from an empty
-  folder also places and builds the tree without the site of padding
-  that `flow/config.mk` sets for detailed placement, because the route
-  stage's override (`CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0`) reaches
-  every stage that the route target builds (seen in run 17's processes;
-  runs 15 to 17 were built so); this is not yet changed or measured.
+  47 GB on a machine of 48 GB, so a route to zero does not fit a session;
+  runs 11, 14, 15 and 18 (padding, reserves, the grid's via landings,
+  barred cells and strap positions) have missed it. A map of run 17's
+  markers found 89% of the M2 end-of-line markers between two pins of one
+  cell, 59% of them at four cell types that hold 11.5% of the pins, and
+  most M3 spacing markers beside supply via pads that sat off the M3
+  grid. Run 18 bars two of those cell types and `OAI22x1` and moves the
+  straps: after one pass M3 spacing fell from 3,490 to 1,271 and M1
+  spacing from 720 to 24, but the M2 end-of-line keep-outs did not fall
+  (18,996), since `OA222x2` and `OA33x2` stay in use: barring them takes
+  the frozen die's starting utilization to 57.0%, over the floorplan
+  check's 56%. The second pass of run 18 was not run. A build from an
+  empty folder now keeps the detailed-placement padding (the tree is
+  built in its own flow call).
 - Setup and hold after routing. Routed, setup missed by 127.5 ps at SS
   (run 16: 86.4 ps; the tree stage ended at -54.2 ps against run 16's
   -29.3 ps, its setup repair bounded at 300 moves). The routed ECO can
@@ -153,7 +162,11 @@ Open, each with its figure and cause:
   scan inputs of queue rows) and by 4.4 ps at SS; it needs buffers,
   which would cost a full route, and a hold repair on the global route's
   wires did not end (it kept adding buffers at one endpoint whatever its
-  bound; `runs/17_release_1_0_1.rst`).
+  bound; `runs/17_release_1_0_1.rst`). A tree-stage margin of 15 ps
+  (run 18) added 12,478 hold buffers against 7,602, put hold buffers on
+  setup's worst paths (setup -134.7 ps after the tree) and left the
+  protocol-pin corner over capacity at global routing, so the margin
+  stays at 5 ps.
 - Electrical: 47 pins over 0.32 ns of slew at SS (worst 0.334 ns), 91 at
   FF (worst 0.358 ns at the scan enable inputs of queue-row flops), after
   repair with 20% margins at placement and on the global route's wires
@@ -162,8 +175,12 @@ Open, each with its figure and cause:
 - Clock tree: insertion 406 ps and skew 90 ps at SS against 350 and
   80 ps (75 ps at FF passes). Five attempts (runs 13 to 17) have missed
   it; the tree builder balances the clock gates' own tree against the
-  registers by adding delay to the registers' tree, and the budget in
-  `doc/physical.rst` needs a tree built to it.
+  registers by adding delay to the registers' tree. The review of the
+  changed plan (finding T1) timed the plan's own tree at 364 ps to the
+  far corner at SS, 383 ps with the late derate, since the H levels carry
+  more wire than the budget allows; it proposes the trunk and top levels
+  on M7 and SLVT `ICGx2` gates. Swapping the gates to SLVT alone moved
+  the estimate by 4 ps (run 18's trials).
 - Hand-off views: `make views` wrote every view from release 1.0.1's
   final database, and `make views-check` reads them back: the abstract
   under a top (1,403 pins joined) and the netlist linked in OpenROAD, and
@@ -186,8 +203,14 @@ Open, each with its figure and cause:
   port sequence tells the two apart. A bench check bound into the clock
   gate wrapper was tried and taken out: sign-off does not allow a bench
   that reaches inside the design, and the mutant survived it.
-- The review of the changed grid, floorplan and tree by a reviewer with no
-  part in them has not been held: no such reviewer was available.
+- Review of the changed grid, floorplan and tree: worked from the
+  requirements and the physical notes alone, it found ten faults, four
+  serious (`doc/design_review.rst`, Review of the changed physical plan).
+  The stale bump and strap table (G1) and the macro table (F3) are
+  corrected, and the padding (F4) is restored; the thin drop margin at
+  the pool row (G2, 2.80% at 1.25 times on sign-off's resistances in the
+  review's model), the tree budget (T1) and the lane band sized on stale
+  track counts (F1) are open.
 - Size: 128,599 instances in the final netlist against the requirement's
   estimate of about 50,000, at the smallest queue depth. Receive steering
   alone maps to about 68,700 cells, mostly the shared staging store and
