@@ -347,8 +347,11 @@ What is not covered
   failed the bench with every gate's clock inverted, but run 15's sign-off
   failed it on the rule that the bench must not reach inside the design,
   and the mutant still survived there: the check did not act on the
-  design as sign-off mutates it. The check was taken out again. No test from
-  the ports kills the mutant.
+  design as sign-off mutates it. The check was taken out again. No
+  stimulus that the specification allows kills the mutant from the ports.
+  A pulse on ``scan_en`` while both clocks are high would, since the
+  normal gate's latch is closed then and the inverted one's is open, but
+  ``scan_en`` is 0 in functional mode.
 - The bench holds ``scan_mode`` low, so the scan-mode bypass of the reset
   synchronizers is not reached.
 - The 16-bit counters are not driven to saturation.

@@ -200,9 +200,12 @@ Open, each with its figure and cause:
   edge; the row's data and enable come from registers and stay steady
   through the cycle, and no queue row is read at the edge that writes it
   (a row is loaded only while free, and the head row holds a flit), so no
-  port sequence tells the two apart. A bench check bound into the clock
-  gate wrapper was tried and taken out: sign-off does not allow a bench
-  that reaches inside the design, and the mutant survived it.
+  port sequence that the specification allows tells the two apart. A
+  pulse on `scan_en` while both clocks are high would (the normal gate's
+  latch is closed then, the inverted one's open), but `scan_en` is 0 in
+  functional mode, so no bench run drives it. A bench check bound into
+  the clock gate wrapper was tried and taken out: sign-off does not allow
+  a bench that reaches inside the design, and the mutant survived it.
 - Review of the changed grid, floorplan and tree: worked from the
   requirements and the physical notes alone, it found ten faults, four
   serious (`doc/design_review.rst`, Review of the changed physical plan).
