@@ -6,8 +6,8 @@ markers points to, built from an empty folder in a fresh clone of commit
 ``35fc79f`` (frozen RTL of commit ``1da3de0``). It was meant as release
 1.0.2 through ``make signoff``, but global routing did not converge with
 the larger hold margin of the same commit, so the tree was built again
-with the old margin and the route was judged at its first detailed pass.
-It is not a release.
+with the old margin and the route was judged after its first and second
+detailed passes. It is not a release.
 
 What changed against run 17
 ---------------------------
@@ -197,15 +197,66 @@ against 1,304,669 um after the pass) on about as many cells (134,368
 against 133,976 after global routing). M3 shorts rose by half. The markers of the first pass
 are not those that stay: run 17's M3 spacing markers were 1,734 of the
 14,031 left after its second pass, so the second pass is where the strap
-shift is to be judged, and no second pass was run.
+shift is to be judged.
+
+Second detailed pass
+--------------------
+
+The route was then run again from the same global route with two passes
+(``make route ROUTE_PASSES=2``, the same first pass, 60,553). The second
+pass took 64:09 at 10 threads, peak 47.8 GB with 8 GB of swap::
+
+    [INFO DRT-0199]   Number of violations = 11521.
+
+.. list-table:: Violations after the second pass, runs 17 and 18
+   :header-rows: 1
+
+   * - Class
+     - Run 17
+     - Run 18
+   * - all
+     - 14,031
+     - 11,521
+   * - M3 metal spacing
+     - 1,734
+     - 447
+   * - M1 metal spacing
+     - 443
+     - 8
+   * - M2 end-of-line keep-out
+     - 4,248
+     - 3,729
+   * - M2 end-of-line
+     - 903
+     - 847
+   * - M3 end-of-line keep-out
+     - 734
+     - 615
+   * - M4 end-of-line keep-out
+     - 1,247
+     - 1,176
+   * - M2 short
+     - 578
+     - 547
+   * - M3 short
+     - 430
+     - 719
+   * - V3 cut spacing
+     - 378
+     - 357
+
+11,521 is the fewest of any two-pass route (runs 11 and 14 to 17: 13,300
+to 14,573). M3 spacing fell by 74%, as the map predicted for the strap
+shift (1,265 of 1,734 beside the pads), and M1 spacing went with
+``OAI22x1``. The M2 end-of-line keep-outs fell by 12% only, in line with
+barring two of the four cell types. M3 shorts rose by 289.
 
 Not run or not checked
 ----------------------
 
-- The second detailed pass, the routed ECO, the finishing steps and
-  sign-off: the route was bounded to one pass so that the session could
-  end with the records, and there is no final database, GDS or picture
-  of this run.
+- The routed ECO, the finishing steps and sign-off: there is no final
+  database, GDS or picture of this run, so LVS, DRC and timing after
+  routing were not read.
 - The marker map of this first pass against run 17's, class by class in
   space: run 17 kept no first-pass marker file.
 - Which part of the tree stage's setup loss (-37.0 to -85.8 ps) comes from
@@ -214,7 +265,8 @@ Not run or not checked
 What the run points to
 ----------------------
 
-- Routing: keep the strap shift and the barred ``OAI22x1``. The M2
+- Routing: keep the strap shift and the barred cells (11,521 against
+  14,031 after two passes). The M2
   end-of-line keep-outs need ``OA222x2`` and ``OA33x2`` out of use too,
   which needs room: the frozen die takes them only above the floorplan
   check's 56% (57.0%).

@@ -48,7 +48,7 @@ decided something has a record:
    * - ``17_release_1_0_1.rst``
      - release 1.0.1: slew and capacitance repaired with 20% margins at placement and again on the global route's wires (slew misses at SS 1,152 to 47, capacitance, clock slew and port skew pass, hold at FF -19.2 to -9.5 ps, setup after the ECO -9.4 to -27.3 ps); a hold repair on global-route wires did not end whatever its bound, and was taken out
    * - ``18_cells_grid_and_margin.rst``
-     - AO221x1, AO32x1 and OAI22x1 barred and the core M5 straps moved onto the M3 track grid, from a map of run 17's markers: M3 spacing after the first pass 3,490 to 1,271, all violations 63,138 to 60,553; a tree-stage hold margin of 15 ps adds 4,500 hold buffers and global routing no longer converges, so the margin stays at 5 ps
+     - AO221x1, AO32x1 and OAI22x1 barred and the core M5 straps moved onto the M3 track grid, from a map of run 17's markers: after two detailed passes 11,521 violations against 14,031 (M3 spacing 1,734 to 447); a tree-stage hold margin of 15 ps adds 4,500 hold buffers and global routing no longer converges, so the margin stays at 5 ps
 
 ``signoff.csv`` holds the figures of the whole sign-off run on run 17
 (written by ``signoff run --record``; earlier runs' figures are in their

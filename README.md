@@ -35,9 +35,10 @@ item is listed under Status with its figure and cause.
 After the release, run 18 (`runs/18_cells_grid_and_margin.rst`, commits
 `35fc79f` and `71678f2`) tried the fixes that a map of run 17's router
 markers points to: three cells whose pins the router cannot reach cleanly
-are barred, and the M5 straps are moved onto the M3 track grid. Its first
-detailed pass left 60,553 violations against run 17's 63,138, M3 spacing
-fell from 3,490 to 1,271; it was not routed further and is not a release.
+are barred, and the M5 straps are moved onto the M3 track grid. Its two
+detailed passes left 11,521 violations against run 17's 14,031, the
+fewest of any run (M3 spacing 1,734 to 447); it had no ECO or sign-off
+and is not a release.
 
 ![Run 17, final database](runs/layout_17_release.png)
 
@@ -145,11 +146,11 @@ Open, each with its figure and cause:
   cell, 59% of them at four cell types that hold 11.5% of the pins, and
   most M3 spacing markers beside supply via pads that sat off the M3
   grid. Run 18 bars two of those cell types and `OAI22x1` and moves the
-  straps: after one pass M3 spacing fell from 3,490 to 1,271 and M1
-  spacing from 720 to 24, but the M2 end-of-line keep-outs did not fall
-  (18,996), since `OA222x2` and `OA33x2` stay in use: barring them takes
-  the frozen die's starting utilization to 57.0%, over the floorplan
-  check's 56%. The second pass of run 18 was not run. A build from an
+  straps: after two passes 11,521 violations remain (run 17: 14,031), M3
+  spacing fell from 1,734 to 447 and M1 spacing from 443 to 8, but the M2
+  end-of-line keep-outs only from 4,248 to 3,729, since `OA222x2` and
+  `OA33x2` stay in use: barring them takes the frozen die's starting
+  utilization to 57.0%, over the floorplan check's 56%. A build from an
   empty folder now keeps the detailed-placement padding (the tree is
   built in its own flow call).
 - Setup and hold after routing. Routed, setup missed by 127.5 ps at SS
