@@ -69,17 +69,21 @@ Routing is the stock stage with the settings of ``flow/route.mk``, an
 input of the route stage only: global routing reserves 45% of M2 and 35%
 of M3 for pin access (15% of M4, 5% of M5 to M7;
 ``flow/lunette_ll/route_layers.tcl``), the detailed router reports its
-violations at every pass and stops after ``ROUTE_PASSES`` passes, two by
-default (runs 11 and 14 set an end iteration of 2, which gave three
-passes), and antenna repair after detailed routing is left out, since each
-round reruns the router. At about 135,000 cells one detailed pass takes 48
-to 72 minutes at 10 threads and the router peaks near 47 GB, so a machine
-of 48 GB needs swap or fewer threads (runs 11 and 14). The route does not
-converge to zero violations within those passes (runs 11 and 14: about
-13,500 after the second pass), so the default bounds the build's run time
-and routing, DRC and LVS stay open; ``ROUTE_PASSES=64`` is the flow's own
-limit. ``make signoff`` passes ``SIGNOFF_ARGS`` (``-j NUM_CORES --record``)
-to the whole sign-off run.
+violations at every pass and stops after ``ROUTE_PASSES`` passes, 64 by
+default, the flow's own limit, or once none is left, and antenna repair
+after detailed routing is left out, since each round reruns the router. At
+about 135,000 cells the first three passes take 43 to 66 minutes each at
+10 threads, use every thread and leave about 10,000 violations; the fourth
+takes the count to a few hundred in half the time (run 19: 60,553, 11,521
+and 9,581, then 421, 38, 17, 16 and 16 in passes of 33, 6, 8, 5 and 4
+minutes). The routes of runs 11 to 18 stopped after two or three passes,
+so they never reached the fourth and ended with 11,000 to 14,600
+violations, which sign-off's DRC and LVS then found. The router peaks near
+47 GB, so a machine of 48 GB needs swap or fewer threads, and nothing else
+of size can run beside it. A stopped route cannot be resumed:
+``detailed_route`` on a routed database routes every net again from its
+guides (run 19). ``make signoff`` passes ``SIGNOFF_ARGS`` (``-j NUM_CORES
+--record``) to the whole sign-off run.
 
 Synthesis
 ---------

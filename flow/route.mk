@@ -12,18 +12,18 @@ export POST_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/lunette_ll/route_repair.tcl
 # Detailed routing passes
 # The router writes its violations at every pass, so that a run's progress
 # can be read while it goes. These arguments replace the flow's own, which
-# are only the pass limit and the report step. At about 140,000 cells one
-# pass takes 30 to 50 minutes at 12 threads, so the pass limit is set per
-# run (ROUTE_PASSES); the flow's own limit is 64.
-# The router counts its iterations from 0 and ends after -droute_end_iter,
-# so ROUTE_PASSES passes end after iteration ROUTE_PASSES - 1 (run 14 set
-# the end at 2 and got three passes).
-# The route does not converge within a session at this size (runs 11 and
-# 14: 13,300 and 13,611 violations after the second pass, 11,809 and 11,847
-# after the third, at 60 to 70 minutes a pass), and the router cannot
-# resume a stopped run, so the build bounds it to two passes. A build that
-# routes to zero sets ROUTE_PASSES=64, the flow's own limit.
-ROUTE_PASSES ?= 2
+# are only the pass limit and the report step. The router counts its
+# iterations from 0 and ends after -droute_end_iter, or earlier once no
+# violation is left, so ROUTE_PASSES passes end after iteration
+# ROUTE_PASSES - 1 (run 14 set the end at 2 and got three passes).
+# The first three passes took 43 to 66 minutes each at 10 threads and left
+# about 10,000 violations (runs 11, 14 and 19). From the fourth pass on the
+# count falls steeply and the passes are shorter: run 19 went from 9,581 to
+# 421 violations in its fourth pass (33 minutes) and to 38 in its fifth
+# (6 minutes). Earlier builds stopped after two or three passes and never
+# reached the fourth. The router cannot resume a stopped run, so the build
+# keeps the flow's own limit of 64 passes.
+ROUTE_PASSES ?= 64
 ROUTE_END_ITER := $(shell expr $(ROUTE_PASSES) - 1)
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(ROUTE_END_ITER) -drc_report_iter_step 1
 

@@ -36,9 +36,16 @@ After the release, run 18 (`runs/18_cells_grid_and_margin.rst`, commits
 `35fc79f` and `71678f2`) tried the fixes that a map of run 17's router
 markers points to: three cells whose pins the router cannot reach cleanly
 are barred, and the M5 straps are moved onto the M3 track grid. Its two
-detailed passes left 11,521 violations against run 17's 14,031, the
-fewest of any run (M3 spacing 1,734 to 447); it had no ECO or sign-off
-and is not a release.
+detailed passes left 11,521 violations against run 17's 14,031. Run 19
+(`runs/19_route_past_the_third_pass.rst`) routed run 18's global route
+again with the flow's own limit of 64 passes: the first three passes
+repeat the slow, whole-design passes of every earlier run (60,553, 11,521
+and 9,581 violations), and the fourth, which no earlier run reached, took
+the count to 421, the fifth to 38 and the eighth to 16, in 3 hours 39
+minutes. The routing, DRC and LVS misses of every release so far come
+from routes stopped after two or three passes; the build now keeps the
+limit of 64 (`flow/route.mk`). Neither run had an ECO or sign-off, and
+neither is a release.
 
 ![Run 17, final database](runs/layout_17_release.png)
 
@@ -85,7 +92,7 @@ sign-off gave the same mutant figures.
 | Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.86% VDD, 2.25% VSS (sign-off); at 1.25 times: 2.16% VDD (15.2 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.65% VSS (18.5 mV at `clkbuf_4_5__f_link_clk_regs`, 76.1, 59.4 um) (`make ir`, `runs/ir_run17.tsv`); estimates, SRAM power assumed | sign-off, run 17 |
 | Power | | 145.0 mW at the workload (estimate) | sign-off, run 17 |
 | Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 17, `make scan-shift` |
-| Routing | no overflow, no DRC violation | global route without overflow; 63,138 and 14,031 violations after detailed passes 1 and 2 (45.0 and 62.3 min, 45.5 and 46.7 GB at 10 threads); LVS: 626 shorts | run 17, sign-off |
+| Routing | no overflow, no DRC violation | global route without overflow; 63,138 and 14,031 violations after detailed passes 1 and 2 (45.0 and 62.3 min, 45.5 and 46.7 GB at 10 threads); LVS: 626 shorts. Run 19, run 18's global route with the 64-pass limit and no sign-off: 9,581 after pass 3, 421 after pass 4, 16 after pass 8, stopped at pass 9 | run 17, sign-off; run 19 |
 | Electrical | slew 0.32 ns, capacitance | 47 pins over slew at SS (worst 0.334 ns), 41 at TT, 91 at FF (worst 0.358 ns, scan enable inputs of queue rows); capacitance passes | sign-off, run 17 |
 | Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked); 9 of 8,284 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (92 to 306 ps), and `scan_out[27]` hold in `shift` at SS, 11.0 ps; the read-back is seen to fail on spoilt views (`make views-check-selftest`) | run 17, `make views-check` |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | SIGNOFF FAIL; misses in `signoff/pending` | sign-off, run 17 |
@@ -136,23 +143,25 @@ Exit criteria, run on release 1.0.1's final netlist:
 
 Open, each with its figure and cause:
 
-- Routing, DRC and LVS. Two detailed passes leave 14,031 violations
-  (run 17; 63,138 after the first), and sign-off's LVS finds 626 shorts.
-  A pass takes 45 to 67 minutes at 10 threads and the router peaks at
-  47 GB on a machine of 48 GB, so a route to zero does not fit a session;
-  runs 11, 14, 15 and 18 (padding, reserves, the grid's via landings,
-  barred cells and strap positions) have missed it. A map of run 17's
-  markers found 89% of the M2 end-of-line markers between two pins of one
-  cell, 59% of them at four cell types that hold 11.5% of the pins, and
-  most M3 spacing markers beside supply via pads that sat off the M3
-  grid. Run 18 bars two of those cell types and `OAI22x1` and moves the
-  straps: after two passes 11,521 violations remain (run 17: 14,031), M3
-  spacing fell from 1,734 to 447 and M1 spacing from 443 to 8, but the M2
-  end-of-line keep-outs only from 4,248 to 3,729, since `OA222x2` and
-  `OA33x2` stay in use: barring them takes the frozen die's starting
-  utilization to 57.0%, over the floorplan check's 56%. A build from an
-  empty folder now keeps the detailed-placement padding (the tree is
-  built in its own flow call).
+- Routing, DRC and LVS. Release 1.0.1's route stopped after two detailed
+  passes with 14,031 violations (run 17; 63,138 after the first), and
+  sign-off's LVS finds 626 shorts. Run 19 found the cause: every route
+  so far stopped after two or three passes, and the route converges only
+  from the fourth. On run 18's global route the passes left 60,553,
+  11,521 and 9,581 violations (43 to 66 minutes each at 10 threads), then
+  421, 38, 17, 16 and 16 (33, 6, 8, 5 and 4 minutes). It was stopped at
+  pass 9, 3 hours 39 minutes in, since the passes to the limit would not
+  have ended in the session; the 16 left (nine M5 rectangle-only markers
+  on two nets, one of them `link_clk` at its pin) were not seen to go. The
+  router peaks at 47 GB on a machine of 48 GB and cannot resume a stopped
+  route. The build now keeps the flow's limit of 64 passes, which makes
+  `make signoff` from an empty folder about 6.5 hours, over the six-hour
+  aim. The M2 conflicts inside high-pin-count cells that run 18 barred
+  cells for are repaired by pass 4 (`OA222x2`: 25.0 markers per 100
+  instances after pass 2, 1.4 after pass 4), so no further cell is
+  barred; barring four more would take the starting utilization to 56.8%,
+  over the floorplan check's 56%. Run 18's strap move stays (M3 spacing
+  after pass 2: 1,734 to 447).
 - Setup and hold after routing. Routed, setup missed by 127.5 ps at SS
   (run 16: 86.4 ps; the tree stage ended at -54.2 ps against run 16's
   -29.3 ps, its setup repair bounded at 300 moves). The routed ECO can
