@@ -69,8 +69,8 @@ Routing is the stock stage with the settings of ``flow/route.mk``, an
 input of the route stage only: global routing reserves 45% of M2 and 35%
 of M3 for pin access (15% of M4, 5% of M5 to M7;
 ``flow/lunette_ll/route_layers.tcl``), the detailed router reports its
-violations at every pass and stops after ``ROUTE_PASSES`` passes, 64 by
-default, the flow's own limit, or once none is left, and antenna repair
+violations at every pass and stops after ``ROUTE_PASSES`` passes, eight by
+default (the flow's own limit is 64), or once none is left, and antenna repair
 after detailed routing is left out, since each round reruns the router. At
 about 135,000 cells the first three passes take 43 to 66 minutes each at
 10 threads, use every thread and leave about 10,000 violations; the fourth

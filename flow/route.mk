@@ -20,10 +20,13 @@ export POST_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/lunette_ll/route_repair.tcl
 # about 10,000 violations (runs 11, 14 and 19). From the fourth pass on the
 # count falls steeply and the passes are shorter: run 19 went from 9,581 to
 # 421 violations in its fourth pass (33 minutes) and to 38 in its fifth
-# (6 minutes). Earlier builds stopped after two or three passes and never
-# reached the fourth. The router cannot resume a stopped run, so the build
-# keeps the flow's own limit of 64 passes.
-ROUTE_PASSES ?= 64
+# (6 minutes), and passes 6 to 8 left 17, 16 and 16 at 4 to 8 minutes
+# each. Earlier builds stopped after two or three passes and never reached
+# the fourth. The router cannot resume a stopped run, and the 56 passes
+# after the eighth that the flow's own limit of 64 allows could add about
+# seven hours, so the build ends after eight passes (about 3.6 hours at 10
+# threads); ROUTE_PASSES=64 routes to the flow's limit.
+ROUTE_PASSES ?= 8
 ROUTE_END_ITER := $(shell expr $(ROUTE_PASSES) - 1)
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(ROUTE_END_ITER) -drc_report_iter_step 1
 

@@ -164,8 +164,10 @@ gave a figure. Its only output is the tree's state before repair: setup
 What follows
 ------------
 
-- ``flow/route.mk`` keeps the flow's own limit: ``ROUTE_PASSES`` is 64 by
-  default. With run 19's passes, detailed routing of this design takes
-  about 3.5 hours at 10 threads to reach 16 violations, and
-  ``make signoff`` from an empty folder about 6.5 hours, over the six
-  hours that the build aims at.
+- ``flow/route.mk`` ends the route after eight passes (``ROUTE_PASSES``
+  is 8 by default, 2 before): with run 19's passes that takes about 3.6
+  hours at 10 threads and leaves about 16 violations. The flow's own
+  limit of 64 could add about seven hours of passes at 4 to 8 minutes
+  each, and whether they clear the last 16 was not seen. ``make signoff``
+  from an empty folder then takes about 6.5 hours, over the six hours that
+  the build aims at.

@@ -43,8 +43,8 @@ repeat the slow, whole-design passes of every earlier run (60,553, 11,521
 and 9,581 violations), and the fourth, which no earlier run reached, took
 the count to 421, the fifth to 38 and the eighth to 16, in 3 hours 39
 minutes. The routing, DRC and LVS misses of every release so far come
-from routes stopped after two or three passes; the build now keeps the
-limit of 64 (`flow/route.mk`). Neither run had an ECO or sign-off, and
+from routes stopped after two or three passes; the build now routes
+eight passes (`flow/route.mk`). Neither run had an ECO or sign-off, and
 neither is a release.
 
 ![Run 17, final database](runs/layout_17_release.png)
@@ -154,9 +154,10 @@ Open, each with its figure and cause:
   have ended in the session; the 16 left (nine M5 rectangle-only markers
   on two nets, one of them `link_clk` at its pin) were not seen to go. The
   router peaks at 47 GB on a machine of 48 GB and cannot resume a stopped
-  route. The build now keeps the flow's limit of 64 passes, which makes
-  `make signoff` from an empty folder about 6.5 hours, over the six-hour
-  aim. The M2 conflicts inside high-pin-count cells that run 18 barred
+  route. The build now routes eight passes (about 3.6 hours, about 16
+  violations left) instead of two, which makes `make signoff` from an
+  empty folder about 6.5 hours, over the six-hour aim; the flow's limit
+  of 64 could add about seven hours. The M2 conflicts inside high-pin-count cells that run 18 barred
   cells for are repaired by pass 4 (`OA222x2`: 25.0 markers per 100
   instances after pass 2, 1.4 after pass 4), so no further cell is
   barred; barring four more would take the starting utilization to 56.8%,
