@@ -161,6 +161,58 @@ the trial was stopped in its first setup repair, 25 minutes in, before it
 gave a figure. Its only output is the tree's state before repair: setup
 -232.8 ps and hold -145.2 ps at FF, on placement estimates.
 
+A shorter schedule
+------------------
+
+After run 19 was stopped, the same global route was routed in a scratch
+session with the router's single-step mode (``detailed_route
+-single_step_dr``, then ``drt::step_dr`` a pass): one pass with the
+arguments ``7 0 3 8 0 8 0.95 1 true`` (size, offset, maze bound,
+shape, marker and fixed-shape costs, marker decay, rip-up mode, guides),
+then ``7 OFFSET 8 8 32 8 0.95 0 true`` with offsets 0, -1, -2 and so on:
+passes meant to be of the kind that the flow starts at its fourth (rip-up
+at the markers, marker cost 32), leaving out the flow's passes 2 and 3.
+The arguments are not documented; only the first pass was checked
+against the flow's, and it gave 60,553 violations, exactly the flow's.
+Passes at 10 threads, by the router's lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+     - Minutes so far
+     - Flow's schedule at the same pass
+   * - 1
+     - 60,553
+     - 44.5
+     - 44.5
+     - 60,553 at 42.8
+   * - 2
+     - 21,997
+     - 81.2
+     - 125.7
+     - 11,521 at 108.8
+   * - 3
+     - 1,926
+     - 45.9
+     - 171.6
+     - 9,581 at 162.6
+   * - 4
+     - 268
+     - 16.2
+     - 187.8
+     - 421 at 195.5
+
+The first marker-driven pass after the first pass is slower than the
+flow's second and leaves twice as many violations; the schedule reaches a
+few hundred about 8 minutes sooner than the flow's (268 after 188 minutes
+against 421 after 196, and 38 after 201). That is no gain worth a
+schedule of the project's own, so the build keeps the flow's. The scratch
+session was stopped in its fifth pass for time, so this schedule has no
+database and its last passes were not seen.
+
 What follows
 ------------
 

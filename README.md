@@ -44,7 +44,10 @@ and 9,581 violations), and the fourth, which no earlier run reached, took
 the count to 421, the fifth to 38 and the eighth to 16, in 3 hours 39
 minutes. The routing, DRC and LVS misses of every release so far come
 from routes stopped after two or three passes; the build now routes
-eight passes (`flow/route.mk`). Neither run had an ECO or sign-off, and
+eight passes (`flow/route.mk`). A schedule that leaves out the flow's
+second and third passes reached a few hundred violations only 8 minutes
+sooner (268 after 188 minutes against 421 after 196), so the flow's
+schedule stays. Neither run had an ECO or sign-off, and
 neither is a release.
 
 ![Run 17, final database](runs/layout_17_release.png)
