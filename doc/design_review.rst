@@ -367,7 +367,9 @@ number grid, tree and floorplan findings.
        the pool row drops 8.1 mV (1.16%).
      - Record the drop on the requirement's figure as well and keep the
        present one as a stress case; revisit the M7 landings.
-     - open
+     - drop recorded on both bases (``make ir IR_MACRO_BASIS=total`` on
+       run 17: 1.82% VDD, 2.00% VSS at 1.25 times, against 2.16% and
+       2.65%; ``runs/ir_run17_sram_total.tsv``); M7 landings open
    * - G4
      - minor
      - No M8 or M9 strap is centred on a bump: the offsets in ``pdn.tcl``

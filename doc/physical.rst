@@ -787,7 +787,7 @@ recorded figure is the solve at 1.25 times.
    * - Power
      - the table that sign-off's power check leaves in ``build/signoff/lunette_ll/power/instances.tsv``, or another named in ``IR_POWER``, or else the timer's power with every input at ``IR_ACTIVITY`` transitions per cycle (0.5) and the rest propagated
    * - SRAM power
-     - 3.5 mW for each SRAM on top of its Liberty power, from the sign-off limits, as sign-off adds it
+     - 3.5 mW for each SRAM on top of its Liberty power, from the sign-off limits, as sign-off adds it (``IR_MACRO_BASIS=added``); ``IR_MACRO_BASIS=total`` takes 3.5 mW as each SRAM's whole power, as the specification states it
    * - Layer resistance
      - the platform's ``setRC.tcl``, and 8.4e-3 and 8.9e-3 for M8 and M9 from the extraction rules
    * - Parasitics
@@ -795,7 +795,19 @@ recorded figure is the solve at 1.25 times.
    * - Limit
      - 3% of the corner's supply, on each rail
 
-Results are written to ``build/ir/``: ``ir_summary.tsv`` with the power,
+The two bases differ by the macros' Liberty power: at the workload a
+pool macro's Liberty power is 5.9 mW and a retry macro's 3.0 mW, so the
+judged basis gives 9.4 and 6.5 mW against the specification's 3.5 mW, and
+the block 145.0 mW against 100.5 mW. The judged figure is therefore a
+stress case. On run 17's final database, with sign-off's workload table,
+``make ir IR_MACRO_BASIS=total`` reads 1.82% on VDD (12.75 mV at
+``clkbuf_leaf_6_u_tx_credit.input_clk``, 268.8, 142.3 um) and 2.00% on
+VSS (13.99 mV at ``clkbuf_4_5__f_link_clk_regs``, 76.1, 59.4 um) at 1.25
+times, against 2.16% and 2.65% on the judged basis
+(``runs/ir_run17_sram_total.tsv`` and ``runs/ir_run17.tsv``). Both rest on
+the SRAM power figure and are estimates.
+
+Results are written to ``IR_OUT`` (``build/ir/``): ``ir_summary.tsv`` with the power,
 worst drop, its instance and place and the verdict per rail and scale, the
 voltage of every instance pin per rail and scale, and the logs. Sign-off
 empties its folder at each run, so you run ``make ir`` after the sign-off

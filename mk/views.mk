@@ -10,6 +10,11 @@ IR_DB ?= $(VIEWS_DB)
 IR_CORNER ?= typical
 IR_SCALE ?= 1.25
 IR_ACTIVITY ?= 0.5
+# added: the SRAM figure on top of each macro's Liberty power, as sign-off
+# counts it; total: the figure as each macro's whole power, as the
+# specification states it (a second figure, not the judged one)
+IR_MACRO_BASIS ?= added
+IR_OUT ?= build/ir
 IR_POWER ?= $(wildcard build/signoff/lunette_ll/power/instances.tsv)
 IR_SPEF ?= $(if $(filter $(VIEWS_DB),$(IR_DB)),$(VIEWS)/lunette_ll_slow.spef)
 
@@ -81,7 +86,7 @@ ir_libs = $(if $(filter slow,$(IR_CORNER)),$(call views_setting,SLOW_LIB_FILES),
 ir: $$(IR_DB) $$(IR_SPEF)
 	python3 scripts/ir_drop.py --db $(IR_DB) --config $(SIGNOFF_CONFIG) --corner $(IR_CORNER) \
 	  --libs "$(call ir_libs)" --layer-rc "$(call views_setting,SET_RC_TCL)" \
-	  --spef "$(IR_SPEF)" --power-table "$(IR_POWER)" --scale $(IR_SCALE) --input-activity $(IR_ACTIVITY) --threads $(VIEWS_THREADS) --out build/ir
+	  --spef "$(IR_SPEF)" --power-table "$(IR_POWER)" --scale $(IR_SCALE) --input-activity $(IR_ACTIVITY) --macro-basis $(IR_MACRO_BASIS) --threads $(VIEWS_THREADS) --out $(IR_OUT)
 
 # Read the views back as an integrator would: the abstract under a top, the
 # netlist against the cells' LEF, and each timing model against the block

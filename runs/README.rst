@@ -55,8 +55,10 @@ decided something has a record:
 ``signoff.csv`` holds the figures of the whole sign-off run on run 17
 (written by ``signoff run --record``; earlier runs' figures are in their
 records and in the history of the file), ``ir_run11.tsv``, ``ir_run15.tsv``,
-``ir_run16.tsv`` and ``ir_run17.tsv`` the static drop of ``make ir`` on runs 11, 15, 16 and 17 (copies
-of ``build/ir/ir_summary.tsv``, written by ``scripts/ir_drop.py``), ``layout_routed.png`` its GDS (drawn by
+``ir_run16.tsv`` and ``ir_run17.tsv`` the static drop of ``make ir`` on runs 11, 15, 16 and 17, and
+``ir_run17_sram_total.tsv`` that of ``make ir IR_MACRO_BASIS=total`` on run 17's final database
+with each SRAM at the specification's 3.5 mW in all, run at commit ``3badd09`` with the basis option of the next commit (copies
+of ``ir_summary.tsv``, written by ``scripts/ir_drop.py``), ``layout_routed.png`` its GDS (drawn by
 ``scripts/gds_picture.py``) and ``layout_placed.png`` the placement of run
 05, ``layout_13_tree.png`` and ``layout_14_tree.png`` runs 13 and 14 after
 the tree and ``layout_15_final.png``, ``layout_16_release.png`` and ``layout_17_release.png`` the final databases of runs 15, 16 and 17

@@ -118,6 +118,9 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--input-activity", type=float, default=0.5)
+    parser.add_argument("--macro-basis", choices=["added", "total"], default="added",
+                        help="the SRAM figure added to each macro's Liberty power (as sign-off counts it), "
+                             "or each macro's whole power (as the specification states it)")
     parser.add_argument("--out", default="build/ir")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
@@ -135,13 +138,14 @@ def main():
     print(f"ir_drop: {args.db} at the {args.corner} corner, {supply:g} V, scales {' and '.join(scales)}")
     print(f"ir_drop: feed points from {args.config}: {len(sources['VDD'])} on VDD, {len(sources['VSS'])} on VSS")
     print(f"ir_drop: power from {args.power_table or f'the timer with inputs at {args.input_activity:g} transitions per cycle'}")
-    print(f"ir_drop: SRAM power {', '.join(f'{name} {mw:g} mW' for name, mw in macro_mw.items()) or 'none'}")
+    print(f"ir_drop: SRAM power {', '.join(f'{name} {mw:g} mW' for name, mw in macro_mw.items()) or 'none'}, "
+          + ("each macro's whole power" if args.macro_basis == "total" else "added to each macro's Liberty power"))
 
     # Compute the power with Liberty, then solve without it
     env = dict(os.environ, IR_DB=args.db, IR_LIBS=" ".join(libs), IR_SDC=args.sdc, IR_SPEF=args.spef,
                IR_POWER_TABLE=args.power_table,
                IR_LAYER_RC=args.layer_rc, IR_INPUT_ACTIVITY=f"{args.input_activity:g}",
-               IR_MACRO_MW=" ".join(f"{name} {mw}" for name, mw in macro_mw.items()),
+               IR_MACRO_MW=" ".join(f"{name} {mw}" for name, mw in macro_mw.items()), IR_MACRO_BASIS=args.macro_basis,
                IR_VOLTAGE=f"{supply:g}", IR_OUT=str(out), IR_NETS="VDD VSS", IR_SCALES=" ".join(scales))
     for net, points in sources.items():
         env[f"IR_SOURCES_{net}"] = " ".join(f"{layer} {x} {y}" for layer, x, y in points)

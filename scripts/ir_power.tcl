@@ -75,9 +75,15 @@ if { [info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne "" } {
 }
 
 # Write the power of every instance
-# Each SRAM draws the fixed figure of the specification on top of its
-# Liberty power, because the macros have no power model.
+# The sign-off limits add the SRAM figure of the specification to each
+# macro's Liberty power (IR_MACRO_BASIS = added, as sign-off counts it).
+# The specification takes each SRAM at that figure in all
+# (IR_MACRO_BASIS = total), so that basis replaces the Liberty power.
 set macro_mw [ir_input IR_MACRO_MW]
+set macro_basis [ir_input IR_MACRO_BASIS]
+if { $macro_basis ni {added total} } {
+  error "IR_MACRO_BASIS is $macro_basis, not added or total"
+}
 set scene [sta::cmd_scene]
 set leaves [sta::network_leaf_instances]
 if { [dict size $table] && [dict size $table] != [llength $leaves] } {
@@ -103,7 +109,11 @@ foreach inst $leaves {
   }
   if { [dict exists $macro_mw $master] } {
     set extra [expr { [dict get $macro_mw $master] * 1e-3 }]
-    set power [expr { $power + $extra }]
+    if { $macro_basis eq "total" } {
+      set power $extra
+    } else {
+      set power [expr { $power + $extra }]
+    }
     set macro_total [expr { $macro_total + $extra }]
   }
   if { $power > 0 } {
@@ -116,8 +126,9 @@ close $channel
 if { $cell_total <= 0 } {
   error "the instances draw no power"
 }
-puts [format "IR: power %.4f W over %d instances, of which %.4f W is the SRAM figure" \
-  $cell_total $powered $macro_total]
+puts [format "IR: power %.4f W over %d instances, of which %.4f W is the SRAM figure (%s)" \
+  $cell_total $powered $macro_total \
+  [expr { $macro_basis eq "total" ? "each macro's whole power" : "added to each macro's Liberty power" }]]
 
 # Write the resistance of every layer
 # The platform gives M8 and M9 no resistance, which stops the solver

@@ -92,7 +92,7 @@ sign-off gave the same mutant figures.
 | Instances | about 50,000 (the requirement's estimate) | 128,599 in the final netlist, taps and fillers aside (115,719 after synthesis; the corrected size in the architecture is the frozen die below) | run 17 |
 | Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900); 59.9% at the end | runs 13 to 17 |
 | SLVT share | at most 25% | 7.2% of 128,599 instances | run 17, `make slvt` |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.86% VDD, 2.25% VSS (sign-off); at 1.25 times: 2.16% VDD (15.2 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.65% VSS (18.5 mV at `clkbuf_4_5__f_link_clk_regs`, 76.1, 59.4 um) (`make ir`, `runs/ir_run17.tsv`); estimates, SRAM power assumed | sign-off, run 17 |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.86% VDD, 2.25% VSS (sign-off); at 1.25 times: 2.16% VDD (15.2 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.65% VSS (18.5 mV at `clkbuf_4_5__f_link_clk_regs`, 76.1, 59.4 um) (`make ir`, `runs/ir_run17.tsv`), with each SRAM at its Liberty power plus 3.5 mW as the sign-off limits count it; with 3.5 mW as each SRAM's whole power, as the specification states it: 1.82% VDD, 2.00% VSS at 1.25 times (`make ir IR_MACRO_BASIS=total`, `runs/ir_run17_sram_total.tsv`); estimates, SRAM power assumed | sign-off, run 17 |
 | Power | | 145.0 mW at the workload (estimate) | sign-off, run 17 |
 | Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 17, `make scan-shift` |
 | Routing | no overflow, no DRC violation | global route without overflow; 63,138 and 14,031 violations after detailed passes 1 and 2 (45.0 and 62.3 min, 45.5 and 46.7 GB at 10 threads); LVS: 626 shorts. Run 19, run 18's global route with the 64-pass limit and no sign-off: 9,581 after pass 3, 421 after pass 4, 16 after pass 8, stopped at pass 9 | run 17, sign-off; run 19 |
