@@ -51,6 +51,8 @@ decided something has a record:
      - AO221x1, AO32x1 and OAI22x1 barred and the core M5 straps moved onto the M3 track grid, from a map of run 17's markers: after two detailed passes 11,521 violations against 14,031 (M3 spacing 1,734 to 447); a tree-stage hold margin of 15 ps adds 4,500 hold buffers and global routing no longer converges, so the margin stays at 5 ps
    * - ``19_route_past_the_third_pass.rst``
      - run 18's global route routed again with the flow's 64-pass limit: the fourth pass, which no earlier run reached, takes the count from 9,581 to 421 and the eighth to 16, so the routes stopped after two or three passes were the cause of every routing, DRC and LVS miss; the build routes eight passes; a stopped route cannot be resumed
+   * - ``20_eco_route_trial.rst``
+     - an ECO's route on a routed database routes only the nets that keep their guides, but its first pass walks the whole die at the pace of a full pass and grew by about 16 GB a tenth of it, so the routed ECO stays the threshold swap and hold, slew and setup are to be met before detailed routing
 
 ``signoff.csv`` holds the figures of the whole sign-off run on run 17
 (written by ``signoff run --record``; earlier runs' figures are in their
