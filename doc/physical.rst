@@ -57,13 +57,20 @@ on the global route's wires (``flow/lunette_ll/route_repair.tcl``):
 ``repair_design`` with the flow's margins of 20% on slew and capacitance,
 then legalization and an incremental global route. On run 16's database
 the global route read 820 slew violations, and ``repair_design`` added 214
-buffers. Hold is not repaired there: the global route read hold at
--14.8 ps at FF on that database (-19.2 ps in sign-off after detailed
-routing, +4.8 ps after the tree on placement estimates), and a hold repair
-at a margin of 10 ps fixed all but one endpoint with about 500 buffers,
-then kept adding a buffer a move at that endpoint without gain; bounds on
-its moves, passes and buffers did not stop it within 1,800 moves. Hold
-margin is left to the tree stage (``HOLD_SLACK_MARGIN``, 5 ps; at 15 ps
+buffers. Hold is repaired there too, to a margin of 10 ps at both
+corners, since the tree stage's legalization moves cells after its hold
+repair and the global route's wires read hold at -13.4 to -29.2 ps at FF
+(runs 17 and 21), which routed designs then missed (run 17: -9.5 ps). The
+flow's hold repair stalls at one endpoint on this design: it fixes the
+others within a few hundred moves and then adds buffers at that one
+without gain, and only a bound on buffers stops it (RSZ-0060). The stage
+therefore repairs in rounds of at most 0.8% of the cells in buffers, and
+puts one buffer (``BUFx2``, about 10 ps at FF) by hand at each endpoint
+still below zero after a round. On run 18's global route, in a scratch
+session with the same loop: FF hold -25.9 ps, then 1,076 buffers and one by
+hand (+2.6 ps), then a second round that ended by itself with 1,007
+buffers (+10.0 ps), 5 minutes in all; setup at SS stayed at -125.0 ps.
+The tree stage keeps its own margin (``HOLD_SLACK_MARGIN``, 5 ps; at 15 ps
 run 18's global route did not converge).
 Routing is the stock stage with the settings of ``flow/route.mk``, an
 input of the route stage only: global routing reserves 45% of M2 and 35%

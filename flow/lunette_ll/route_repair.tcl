@@ -1,13 +1,14 @@
-# Lunette-LL slew and capacitance repair on global-route parasitics
+# Lunette-LL slew, capacitance and hold repair on global-route parasitics
 #
 # Run 16 repaired slew and capacitance only on placement estimates and hold
 # only after the tree. Its routed design then had 1,152 pins over the slew
 # limit at SS (flop outputs on long queue-row nets, and the scan_out
 # buffers' inputs). On this design a buffer added after detailed routing
-# costs a full detailed route, so slew and capacitance are repaired here,
-# on the global route's wires, before detailed routing starts. Setup is left to the
-# tree stage and to the routed threshold-swap ECO: an open-ended setup pass
-# over the clock gate enables holds up routing for an hour (run 08).
+# costs a full detailed route (runs 16 and 20), so slew, capacitance and
+# hold are repaired here, on the global route's wires, before detailed
+# routing starts. Setup is left to the tree stage and to the routed
+# threshold-swap ECO: an open-ended setup pass over the clock gate enables
+# holds up routing for an hour (run 08).
 
 source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
 
@@ -26,14 +27,46 @@ proc lunette_route_state {label} {
 lunette_route_state "Before global-route repair"
 global_route -start_incremental
 repair_design_helper
-# Hold is not repaired here. On run 16's database a hold repair at a margin
-# of 10 ps fixed all but one endpoint with about 500 buffers, then went on
-# adding a buffer a move at that one endpoint
-# (u_tx_assemble.assembled_flit[279], 1.4 ps short of the margin) without
-# gain; bounds on its moves (-max_iterations 300), passes (-max_passes 100)
-# and buffers (-max_buffer_percent 1) did not stop it within 1,800 moves.
-# A bound on buffers did stop a trial on placement estimates, where no
-# endpoint stuck. Hold margin is therefore left to the tree stage.
+# Hold on the global route's wires
+# The tree stage repairs hold on placement estimates, and its legalization
+# moves cells after that repair; on the global route's wires release runs
+# read -13.4 to -29.2 ps at FF, and routed hold then missed (run 17: -9.5 ps
+# at FF, 51 endpoints), where a buffer after detailed routing costs a full
+# route. Hold is therefore repaired here, to a margin for the change from
+# global-route to routed wires. The flow's repair stalls at one endpoint on
+# this design: it fixes every other endpoint within a few hundred moves and
+# then adds buffers without gain at that one (run 16's database:
+# u_tx_assemble.assembled_flit[279]/D; run 18's global route:
+# wdata_in[16] of pool macro 4, 7.6 ps short, where two of its buffers
+# stand). No bound on moves or passes stops it; a bound on buffers does,
+# with RSZ-0060. So the repair runs in rounds under a buffer bound, and each
+# endpoint still below zero after a round gets one buffer by hand, which
+# adds about 10 ps at FF (three by hand took that pin from -7.6 to +21.7 ps).
+set hold_margin 10
+set hold_buffer_percent 0.8
+set hold_rounds 3
+set hold_buffer [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
+for { set round 1 } { $round <= $hold_rounds } { incr round } {
+  set stopped [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent } message]
+  if { $stopped && ![string match "*RSZ-0060*" $message] } {
+    error "hold repair: $message"
+  }
+  set by_hand 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [[$path_end vertex] pin]
+    puts [format "Hold round %d: a buffer by hand at %s, hold slack %.1f ps" $round [get_full_name $pin] \
+      [expr { [$path_end slack] * 1e12 }]]
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name lunette_hold_${round}_$by_hand \
+      -net_name lunette_hold_net_${round}_$by_hand
+    incr by_hand
+  }
+  estimate_parasitics -global_routing
+  puts "Hold round $round: repair [expr { $stopped ? {stopped at its buffer bound} : {ended} }],\
+    $by_hand buffers by hand"
+  if { !$stopped && $by_hand == 0 } {
+    break
+  }
+}
 # Legalize the new cells as the tree stage does, without padding for those
 # that find no padded place
 if { [catch { detailed_placement } message] } {
