@@ -50,6 +50,19 @@ sooner (268 after 188 minutes against 421 after 196), so the flow's
 schedule stays. Neither run had an ECO or sign-off, and
 neither is a release.
 
+Run 20 (`runs/20_eco_route_trial.rst`) showed that a buffer ECO cannot
+be routed on the routed design here: with guides only on the ECO's nets
+the router routes just those, but its first pass walks the whole die at
+a full pass's pace and its memory grew by about 16 GB a tenth of the
+pass. Hold is therefore now repaired on the global route's wires, in
+rounds that get past the flow's repair stalling at one endpoint (commit
+`6b9b9dd`). Run 21 (`runs/21_release_1_0_2.rst`) is the release run of
+that flow, from a fresh clone: its eight detailed passes left 15
+violations, all M5 rectangle-only markers on the two trunk nets that
+carry the double-width rule, and the routed design read hold at FF at
+-3.5 ps before the ECO (release 1.0.1: -9.5 ps) but setup at SS at
+-198.9 ps (release 1.0.1: -127.5 ps).
+
 ![Run 17, final database](runs/layout_17_release.png)
 
 The picture is run 17's final database (`6_final.def` of commit
@@ -95,7 +108,7 @@ sign-off gave the same mutant figures.
 | Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.86% VDD, 2.25% VSS (sign-off); at 1.25 times: 2.16% VDD (15.2 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.65% VSS (18.5 mV at `clkbuf_4_5__f_link_clk_regs`, 76.1, 59.4 um) (`make ir`, `runs/ir_run17.tsv`), with each SRAM at its Liberty power plus 3.5 mW as the sign-off limits count it; with 3.5 mW as each SRAM's whole power, as the specification states it: 1.82% VDD, 2.00% VSS at 1.25 times (`make ir IR_MACRO_BASIS=total`, `runs/ir_run17_sram_total.tsv`); estimates, SRAM power assumed | sign-off, run 17 |
 | Power | | 145.0 mW at the workload (estimate) | sign-off, run 17 |
 | Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 17, `make scan-shift` |
-| Routing | no overflow, no DRC violation | global route without overflow; 63,138 and 14,031 violations after detailed passes 1 and 2 (45.0 and 62.3 min, 45.5 and 46.7 GB at 10 threads); LVS: 626 shorts. Run 19, run 18's global route with the 64-pass limit and no sign-off: 9,581 after pass 3, 421 after pass 4, 16 after pass 8, stopped at pass 9 | run 17, sign-off; run 19 |
+| Routing | no overflow, no DRC violation | global route without overflow; 63,138 and 14,031 violations after detailed passes 1 and 2 (45.0 and 62.3 min, 45.5 and 46.7 GB at 10 threads); LVS: 626 shorts. Run 19, run 18's global route with the 64-pass limit and no sign-off: 9,581 after pass 3, 421 after pass 4, 16 after pass 8, stopped at pass 9. Run 21: 61,696 / 12,038 / 10,073 / 424 / 37 / 16 / 16 / 15 after passes 1 to 8 (3 h 31 min at 10 threads, 47.8 GB), the 15 all M5 rectangle-only markers on the two trunk nets | run 17, sign-off; run 19; run 21 |
 | Electrical | slew 0.32 ns, capacitance | 47 pins over slew at SS (worst 0.334 ns), 41 at TT, 91 at FF (worst 0.358 ns, scan enable inputs of queue rows); capacitance passes | sign-off, run 17 |
 | Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked); 9 of 8,284 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (92 to 306 ps), and `scan_out[27]` hold in `shift` at SS, 11.0 ps; the read-back is seen to fail on spoilt views (`make views-check-selftest`) | run 17, `make views-check` |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | SIGNOFF FAIL; misses in `signoff/pending` | sign-off, run 17 |
@@ -158,7 +171,10 @@ Open, each with its figure and cause:
   on two nets, one of them `link_clk` at its pin) were not seen to go. The
   router peaks at 47 GB on a machine of 48 GB and cannot resume a stopped
   route. The build now routes eight passes (about 3.6 hours, about 16
-  violations left) instead of two, which makes `make signoff` from an
+  violations left) instead of two (run 21: 15 left after eight passes,
+  all M5 rectangle-only markers on the trunk nets `link_clk` and
+  `net38967`, whose rule of double width reaches M5; the rule on M6 and
+  M7 only is untried), which makes `make signoff` from an
   empty folder about 6.5 hours, over the six-hour aim; the flow's limit
   of 64 could add about seven hours. The M2 conflicts inside high-pin-count cells that run 18 barred
   cells for are repaired by pass 4 (`OA222x2`: 25.0 markers per 100
@@ -180,7 +196,10 @@ Open, each with its figure and cause:
   (run 18) added 12,478 hold buffers against 7,602, put hold buffers on
   setup's worst paths (setup -134.7 ps after the tree) and left the
   protocol-pin corner over capacity at global routing, so the margin
-  stays at 5 ps.
+  stays at 5 ps. The build now repairs hold on the global route's wires
+  instead (commit `6b9b9dd`): in run 21 FF hold went from -29.2 ps there
+  to +7.0 ps with 1,826 buffers and 13 by hand, and the routed design
+  read -3.5 ps at FF (TNS -39.5 ps) and +6.5 ps at SS before its ECO.
 - Electrical: 47 pins over 0.32 ns of slew at SS (worst 0.334 ns), 91 at
   FF (worst 0.358 ns at the scan enable inputs of queue-row flops), after
   repair with 20% margins at placement and on the global route's wires
