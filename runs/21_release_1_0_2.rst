@@ -28,6 +28,14 @@ option of ``make ir``, whose default is the earlier behaviour), a trial
 script and the records. So every stage has the inputs of commit
 ``6b9b9dd``, but the release is two commands, as release 1.0.1 was.
 
+Once the final database was written, ``make own-checks`` and ``make
+views``, ``make ir`` and ``make views-check`` were started by hand in the
+same clone while sign-off ran, so that their figures would be in before
+the session's end; when sign-off had ended, ``make signoff`` was stopped
+before its own loop ran the same targets again. So the sign-off figures
+come from ``make signoff`` and the rest from those targets, all on the
+same final database of commit ``6b9b9dd``.
+
 Hold on the global route: the trial
 -----------------------------------
 
@@ -151,5 +159,118 @@ passes; setup at SS is 71.4 ps worse than release 1.0.1's -127.5 ps. The
 tree stage had ended at -102.1 ps (run 17: -54.2 ps) and the global route
 at -154.0 ps.
 
-This section was written while the run's ECO stage was going; the swaps,
-sign-off and the own checks follow below when they have ended.
+The threshold swaps of the ECO::
+
+    [INFO RSZ-0051] Resized 3180 instances: 0 up, 0 up match, 0 down, 3180 VT
+    After the swaps (routed parasitics), corner slow: setup WNS -8.2 ps, TNS -175.6 ps, hold WNS 6.6 ps, TNS 0.0 ps
+    After the swaps (routed parasitics), corner fast: setup WNS 224.6 ps, TNS 0.0 ps, hold WNS -3.5 ps, TNS -39.4 ps
+
+recover 190.7 ps: setup at SS ends at -8.2 ps (release 1.0.1: -27.3 ps
+after 3,534 swaps), with no wire changed. The SLVT share after the swaps
+is given by ``make slvt`` below.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/lunette_ll.toml -j 10 --record`` on the final
+database, 58 minutes (3,489 s to its last group, routing)::
+
+    SIGNOFF FAIL lunette_ll (not signed off): 21 passed; failed: lvs, clocks; open: routing, drc, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+- lvs: 7 of 8 items; the one that failed is the pending row for shorts,
+  under which nothing fails any more (``nothing fails under the pending
+  row lunette_ll:lvs:shorts: remove the row``). The row was taken out
+  after the run.
+- clocks: clock pins' slew at TT in both modes, 30 of 16,977 pins over
+  60 ps, worst 103.35 ps at ``u_tx_credit.checked_flit[277]$_DFF_P_/CLK``
+  (release 1.0.1 passed). A pending row was added after the run.
+- routing: ``Rect_Only/M5`` 15 (``link_clk`` at its pin, ``net38967``),
+  ``Lef58EolKeepOut/M4`` 1 and ``Metal_Spacing/M4`` 1, both between VDD
+  and ``_015143_`` at (132.204, 110.955) um.
+- drc: ``M5.AUX.3`` ('M5 may not bend') 4 and ``M5.W.3`` ('M5 horizontal
+  width may not be an even integer multiple of its minimum width') 2, at
+  (102.8, 54.2) and (107.1, 54.2) um on ``net38967``, in the 87 of 435
+  windows that the deck ran on.
+- slack: setup -8.2 ps at SS (51 of 34,889 endpoints, TNS -0.1756 ns;
+  ``u_rx_steer.g_queue[9].u_queue.read_bank[1]`` to
+  ``u_rx_steer.u_output.g_slot[3].flit_q[34]``); hold -3.5 ps at FF in
+  both modes (25 endpoints, ``u_rx_check.remote_vna_value[5]`` to the
+  scan input of ``u_rx_check.held_payload[39]``).
+- electrical: slew, 30 pins over 0.32 ns at SS (worst 0.4872 ns at
+  ``_107431_/A``), 25 at TT and 114 at FF (worst 0.3436 ns at the scan
+  enable of ``u_rx_steer.g_queue[9]`` rows); capacitance passes.
+
+Passed: size, structure, placement, design, grid, bench, equiv (200 of
+52,794 compare points rest on 20,000 random cycles), coverage, crossings,
+gatesim (24 of 24), parasitics, power (146.2 mW at the workload, an
+estimate), corners, macros, mutants (the same survivor, the inverted
+clock into one queue row's gate), ir (1.84% VDD and 1.76% VSS at the
+workload against 2.4%), rtl, exceptions, constrained, sdc and goals. The
+figures are in ``runs/signoff.csv``.
+
+Own checks
+----------
+
+``make own-checks`` in the same clone, beside the sign-off run: scan
+shift passes on 32 of 32 chains (16,977 flops), the four-state reset
+check passes (no unknown control output in 532 link cycles), the SLVT
+share is 7.0% of 131,252 instances, the floorplan targets pass
+(utilization 60.3% from a start of 54%), and ``make clock-skew`` fails::
+
+    corner clock       pins    min ps   mean ps    max ps   skew ps
+    slow   link_clk   16420     317.0     363.8     409.9      92.9
+    slow   fab_clk      572     225.7     244.6     254.9      29.2
+    fast   link_clk   16420     226.8     264.9     319.4      92.6
+    fast   fab_clk      572     152.3     164.8     171.1      18.8
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Minutes
+     - Peak memory, GB
+   * - synthesis
+     - 1
+     - 6:11
+     - 0.7
+   * - floorplan (with the grid)
+     - 10
+     - 2:42
+     - 2.4
+   * - global placement (beside run 20's trial)
+     - 10
+     - 11:12
+     - 2.4
+   * - placement repair
+     - 10
+     - 6:54
+     - 1.5
+   * - detailed placement
+     - 10
+     - 4:02
+     - 3.3
+   * - clock tree, scan order and repair
+     - 10
+     - 26:00
+     - 3.7
+   * - global route and its repair (after the pull)
+     - 10
+     - 26:17
+     - 5.5
+   * - detailed route, eight passes
+     - 10
+     - 3:32:38
+     - 49.0 (the machine's 48 GB full, 6 GB of swap)
+   * - sign-off
+     - 10
+     - 58
+     -
+
+Peak memory is the stage's own ``Peak memory`` line in KB, given here in
+GB of 10^6 KB. From the first start to the end of sign-off the run took
+6 hours 28 minutes of wall time, of which about 15 minutes were the
+stopped global-route stage and the pull.

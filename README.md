@@ -11,26 +11,28 @@ back through its own lane map. It is one flat ASAP7 block, `lunette_ll`,
 with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
-**Release 1.0.1 is commit `2f6c85b`, version 1.0.1, and it is not
-signed off.** Its GDS, views and figures come from run 17, `make signoff`
-in a fresh clone with an empty build folder (`runs/17_release_1_0_1.rst`),
-from the best routed database this machine makes in a session: sign-off
-gives SIGNOFF FAIL. The run was not one command: it was started on commit
-`20a6f9a`, stopped in global routing, brought to `2f6c85b` by `git pull`
-and started again in the same clone, where it went on from the tree's
-results; the two commits differ only in inputs of the route stage (the
-record says why). Against release 1.0 (commit `093efd9`, run 16) it
-repairs slew and capacitance with margins at placement and again on the
-global route's wires: the slew misses fall from 1,152 pins to 47 at SS,
-capacitance passes, the clock pins' slew and the port skew pass, and hold
-at FF improves from -19.2 to -9.5 ps; setup at SS after the ECO is worse,
--27.3 ps against -9.4 ps. Sign-off passes equivalence with the RTL and
-the synthesised netlist, structure, all 24 gate-level runs, the
-crossings, the power grid and the static drop at the workload; it fails
-routing, DRC and LVS (14,031 router violations after the two detailed
-passes that fit a session), setup, hold and the slew limit, and the
-project's own clock check fails on insertion and skew at SS. Each open
-item is listed under Status with its figure and cause.
+**Release 1.0.2 is commit `6b9b9dd`, version 1.0.2, and it is not
+signed off.** Its GDS, views and figures come from run 21, `make signoff
+NUM_CORES=10` in a fresh clone with an empty build folder
+(`runs/21_release_1_0_2.rst`). The run was not one command: it was
+started on commit `3badd09`, stopped in global routing, brought to
+`6b9b9dd` by `git pull` and started again in the same clone, where it
+went on from the tree's results; the two commits differ in the route
+stage's hold repair, an option of `make ir` whose default is unchanged,
+a trial script and the records. The own checks, the views and the scaled
+drop were run by `make own-checks`, `make views`, `make ir` and `make
+views-check` in the same clone while the sign-off run of `make signoff`
+was still going. Against release 1.0.1 (commit `2f6c85b`, run 17) the
+route runs eight detailed passes instead of two and converges to 15
+violations, all on the two clock trunk nets; sign-off's LVS fails only
+on its pending row for shorts, under which nothing fails any more (626
+shorts before); hold is repaired on the global route's wires, so
+routed hold at FF is -3.5 ps (-9.5 before) and passes at SS; setup at SS
+after the ECO is -8.2 ps (-27.3 before). Each miss is listed under
+Status with its figure and cause.
+
+Release 1.0.1 (commit `2f6c85b`, run 17) and release 1.0 (commit
+`093efd9`, run 16) are described in their records.
 
 After the release, run 18 (`runs/18_cells_grid_and_margin.rst`, commits
 `35fc79f` and `71678f2`) tried the fixes that a map of run 17's router
@@ -63,10 +65,10 @@ carry the double-width rule, and the routed design read hold at FF at
 -3.5 ps before the ECO (release 1.0.1: -9.5 ps) but setup at SS at
 -198.9 ps (release 1.0.1: -127.5 ps).
 
-![Run 17, final database](runs/layout_17_release.png)
+![Run 21, final database](runs/layout_21_release.png)
 
-The picture is run 17's final database (`6_final.def` of commit
-`2f6c85b`), drawn by `scripts/layout_picture.py --mesh`: SRAM macros in
+The picture is run 21's final database (`6_final.def` of commit
+`6b9b9dd`), drawn by `scripts/layout_picture.py --mesh`: SRAM macros in
 black (the VNA pool row in the west half, the retry row in the east),
 receive steering blue, the receive lanes and checks cyan, transmit and
 retry red, control green, other cells (buffers, hold buffers, clock tree,
@@ -76,55 +78,55 @@ violet.
 ## Targets and results
 
 Every figure names its source. "sign-off" is the whole `signoff run
-signoff/lunette_ll.toml -j 14 --record` of run 17's `make signoff`
-(`runs/signoff.csv`, recorded by that run); "run 17" figures come from
-the same `make signoff` of commit `2f6c85b` (its ECO stage, `make
-own-checks`, `make ir`, `make views`) and from `make views-check` run
-after it in the same clone. "bench" is `signoff run
+signoff/lunette_ll.toml -j 10 --record` of run 21's `make signoff`
+(`runs/signoff.csv`, recorded by that run); "run 21" figures come from
+the same clone and commit `6b9b9dd`: its ECO stage, and `make
+own-checks`, `make views`, `make ir` and `make views-check` run there
+beside the sign-off run. "bench" is `signoff run
 signoff/lunette_ll.toml --only lock,design,bench,mutants,coverage` in the
-landing run (`bash .ci/run`) of commit `35fc79f`, whose bench plants the
-pool faults that release 1.0.1's did not (all four passed); run 17's
-sign-off gave the same mutant figures.
+landing run (`bash .ci/run`) of commit `35fc79f`; run 21's sign-off gave
+the same bench and mutant figures. Rows that still name run 17 were not
+measured again.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Link clock, SS | 0.941 ns | -27.3 ps, 258 of 34,889 endpoints, TNS -2.08 ns, after the ECO's 3,534 threshold swaps (routed, before them: -127.5 ps) | sign-off, run 17 |
-| Fast corner setup | met | +141.7 ps | run 17, ECO stage |
-| Hold | met | -4.4 ps at SS and -3.5 ps at TT (1 endpoint, `scan_in[13]`), -9.5 ps at FF (51 endpoints, scan inputs of queue rows); no routed hold repair | sign-off, run 17 |
-| Link-clock insertion | at most 350 ps | 405.7 ps max, 354.9 ps mean at SS; 294.3 ps max, 252.9 ps mean at FF | run 17, `make clock-skew` |
-| Link-clock skew | within 80 ps | 90.2 ps at SS, 74.8 ps at FF; `fab_clk` 32.9 ps at SS | run 17, `make clock-skew` |
-| Clock pin slew | 60 ps at TT | passes; port skew passes at TT and FF | sign-off, run 17 |
-| Full-width throughput | 4 flits/cycle each way | 4.000 rx, 4.000 tx | bench `workload`; sign-off, run 17 |
+| Link clock, SS | 0.941 ns | -8.2 ps, 51 of 34,889 endpoints, TNS -0.176 ns, after the ECO's 3,180 threshold swaps (routed, before them: -198.9 ps) | sign-off, run 21 |
+| Fast corner setup | met | +224.6 ps | run 21, ECO stage |
+| Hold | met | passes at SS; -3.5 ps at FF (25 endpoints in each mode, worst into the scan input of `u_rx_check.held_payload[39]`), after hold repair on the global route's wires | sign-off, run 21 |
+| Link-clock insertion | at most 350 ps | 409.9 ps max, 363.8 ps mean at SS; 319.4 ps max, 264.9 ps mean at FF | run 21, `make clock-skew` |
+| Link-clock skew | within 80 ps | 92.9 ps at SS, 92.6 ps at FF; `fab_clk` 29.2 ps at SS | run 21, `make clock-skew` |
+| Clock pin slew | 60 ps at TT | 30 of 16,977 clock pins over, worst 103.35 ps at `u_tx_credit.checked_flit[277]` (release 1.0.1 passed) | sign-off, run 21 |
+| Full-width throughput | 4 flits/cycle each way | 4.000 rx, 4.000 tx | bench `workload`; sign-off, run 21 |
 | Half, quarter width | 2 and 1 flits/cycle | 2.000 / 2.000, 1.000 / 1.000 | bench `half`, `quarter` |
 | Receive latency | at most 8 cycles | 6 | bench `workload` |
 | Transmit latency | at most 8 cycles | 6 full, 6 half, 6 quarter | bench |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off, run 17 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off, run 21 |
 | Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | bench |
-| Equivalence | final netlist equals the RTL | passes, against the RTL and the synthesised netlist (207 of 52,794 compare points by 20,000 random cycles) | sign-off, run 17 |
-| Gate-level runs | bench passes on the netlists | 24 of 24, synthesised and final netlists, memory BIST among them | sign-off, run 17 |
-| Instances | about 50,000 (the requirement's estimate) | 128,599 in the final netlist, taps and fillers aside (115,719 after synthesis; the corrected size in the architecture is the frozen die below) | run 17 |
-| Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900); 59.9% at the end | runs 13 to 17 |
-| SLVT share | at most 25% | 7.2% of 128,599 instances | run 17, `make slvt` |
+| Equivalence | final netlist equals the RTL | passes, against the RTL and the synthesised netlist (200 of 52,794 compare points by 20,000 random cycles) | sign-off, run 21 |
+| Gate-level runs | bench passes on the netlists | 24 of 24, synthesised and final netlists, memory BIST among them | sign-off, run 21 |
+| Instances | about 50,000 (the requirement's estimate) | 131,252 in the final netlist, taps and fillers aside (116,379 after synthesis; the corrected size in the architecture is the frozen die below) | run 21 |
+| Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900); 60.3% at the end | runs 13 to 21 |
+| SLVT share | at most 25% | 7.0% of 131,252 instances | run 21, `make slvt` |
 | Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.86% VDD, 2.25% VSS (sign-off); at 1.25 times: 2.16% VDD (15.2 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.65% VSS (18.5 mV at `clkbuf_4_5__f_link_clk_regs`, 76.1, 59.4 um) (`make ir`, `runs/ir_run17.tsv`), with each SRAM at its Liberty power plus 3.5 mW as the sign-off limits count it; with 3.5 mW as each SRAM's whole power, as the specification states it: 1.82% VDD, 2.00% VSS at 1.25 times (`make ir IR_MACRO_BASIS=total`, `runs/ir_run17_sram_total.tsv`); estimates, SRAM power assumed | sign-off, run 17 |
-| Power | | 145.0 mW at the workload (estimate) | sign-off, run 17 |
-| Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 17, `make scan-shift` |
-| Routing | no overflow, no DRC violation | global route without overflow; 63,138 and 14,031 violations after detailed passes 1 and 2 (45.0 and 62.3 min, 45.5 and 46.7 GB at 10 threads); LVS: 626 shorts. Run 19, run 18's global route with the 64-pass limit and no sign-off: 9,581 after pass 3, 421 after pass 4, 16 after pass 8, stopped at pass 9. Run 21: 61,696 / 12,038 / 10,073 / 424 / 37 / 16 / 16 / 15 after passes 1 to 8 (3 h 31 min at 10 threads, 47.8 GB), the 15 all M5 rectangle-only markers on the two trunk nets | run 17, sign-off; run 19; run 21 |
-| Electrical | slew 0.32 ns, capacitance | 47 pins over slew at SS (worst 0.334 ns), 41 at TT, 91 at FF (worst 0.358 ns, scan enable inputs of queue rows); capacitance passes | sign-off, run 17 |
+| Power | | 146.2 mW at the workload (estimate) | sign-off, run 21 |
+| Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 21, `make scan-shift` |
+| Routing | no overflow, no DRC violation | global route without overflow; 61,696 / 12,038 / 10,073 / 424 / 37 / 16 / 16 / 15 violations after detailed passes 1 to 8 (3 h 31 min at 10 threads, router peak 47.8 GB), the 15 all M5 rectangle-only markers on the trunk nets `link_clk` and `net38967`; sign-off's check: those 15 and two M4 markers between VDD and one signal net; DRC: 6 markers (M5.AUX.3, M5.W.3) on `net38967`, the same cause; LVS: no short | sign-off, run 21 |
+| Electrical | slew 0.32 ns, capacitance | 30 pins over slew at SS (worst 0.487 ns at `_107431_/A`), 25 at TT, 114 at FF (worst 0.344 ns, scan enable inputs of queue rows); capacitance passes | sign-off, run 21 |
 | Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked); 9 of 8,284 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (92 to 306 ps), and `scan_out[27]` hold in `shift` at SS, 11.0 ps; the read-back is seen to fail on spoilt views (`make views-check-selftest`) | run 17, `make views-check` |
-| Sign-off | SIGNOFF PASS at SS and FF, both modes | SIGNOFF FAIL; misses in `signoff/pending` | sign-off, run 17 |
+| Sign-off | SIGNOFF PASS at SS and FF, both modes | SIGNOFF FAIL; misses in `signoff/pending` | sign-off, run 21 |
 
 ## Status
 
-Signed off: nothing; sign-off's verdict on release 1.0.1 is SIGNOFF FAIL
-with 21 groups passed (size, placement, structure, design, grid, bench,
-coverage, crossings, equiv, mutants, macros, parasitics, corners,
-gatesim, power, ir, rtl, exceptions, constrained, sdc, goals), two failed
-(clocks, electrical) and four open (routing, drc, lvs, slack). Clocks
-failed only on three pending rows that nothing fails under any more (the
-clock pins' slew and the port skew pass), and electrical on the slew
-limit and a capacitance row that now passes; those rows were taken out
-of `signoff/pending` after the run. Each miss is a row of
-`signoff/pending` with its figure and cause.
+Signed off: nothing; sign-off's verdict on release 1.0.2 is SIGNOFF FAIL
+with 21 groups passed (size, structure, placement, design, grid, bench,
+equiv, coverage, crossings, gatesim, parasitics, power, corners, macros,
+mutants, ir, rtl, exceptions, constrained, sdc, goals), two failed (lvs,
+clocks) and four open (routing, drc, slack, electrical). LVS failed only
+on its pending row for shorts, under which nothing fails any more: no
+short and no open was found, and the row was taken out after the run.
+Clocks failed on the clock pins' slew at TT (30 of 16,977 pins over 60
+ps), which release 1.0.1 passed; a row for it was added after the run.
+Each miss is a row of `signoff/pending` with its figure and cause.
 
 Landed: the specification, interface, microarchitecture and review table
 in `doc/`; Murphi models of the link protocol and of the transmit credit
@@ -135,85 +137,81 @@ their bars and in CI); constraints for both modes; the whole flow to a GDS
 with slew repair on the global route's wires and a routed ECO stage; the
 project's own checks (`make own-checks`); the hand-off views (`make
 views`, `make ir`, `make views-check`) and the integration notes
-(`doc/integration.rst`); release 1.0 (run 16) and release 1.0.1 (run 17)
-from fresh clones with empty build folders.
+(`doc/integration.rst`); release 1.0 (run 16), release 1.0.1 (run 17)
+and release 1.0.2 (run 21) from fresh clones with empty build folders.
 
-Exit criteria, run on release 1.0.1's final netlist:
+Exit criteria, run on release 1.0.2's final netlist (run 21):
 
-- Memory BIST in gate-level simulation: `signoff run --only gatesim` with
-  the bench of commit `8511de6` on release 1.0.1's synthesised and final
-  netlists passed 24 of 24 runs (369 s). Its `bist` run plants a stuck
-  parity bit in every row of pool macro 2, a coupling fault in pool macro
-  3 and one in retry macro 8, and a bridge in pool macro 1 and in retry
-  macro 6, which BIST cannot see. On the final netlist, from three random
-  starts and from all ones, `BIST_RESULT` reads exactly 0x10C (pool
-  macros 2 and 3, retry macro 8), so a planted fault of each macro type
-  fails BIST, and the seven macros without a fault BIST can see pass
-  (`runs/17_release_1_0_1.rst`, Gate-level BIST after the run). The run
-  fails when a planted fault lies where BIST cannot reach it
-  (`doc/verification.rst`).
-- Scan shift: 32 of 32 chains (`make scan-shift`).
+- Memory BIST in gate-level simulation: the sign-off run's `gatesim`
+  passed 24 of 24 runs on the synthesised and final netlists. Its `bist`
+  run plants a stuck parity bit in every row of pool macro 2, a coupling
+  fault in pool macro 3 and one in retry macro 8, and a bridge in pool
+  macro 1 and in retry macro 6, which BIST cannot see. On the final
+  netlist, from three random starts and from all ones, each log prints
+  `bist: faults for BIST in macros 0100001100, on parity bits in
+  0001000110` and `BENCH PASS`, so `BIST_RESULT` reads the value that the
+  planted faults give (pool macros 2 and 3, retry macro 8): a planted
+  fault of each macro type fails BIST, and the seven macros without a
+  fault BIST can see pass. The run fails when a planted fault lies where
+  BIST cannot reach it (`doc/verification.rst`).
+- Scan shift: 32 of 32 chains, 16,977 flops (`make scan-shift`).
 - Four-state reset check: passes, no unknown control output in 532 link
   cycles (`make xcheck`).
 - Static drop at 1.25 times the workload's power, per rail: 2.16% on VDD (15.15 mV) and 2.65% on VSS (18.55 mV) against 3% (`make ir`, `runs/ir_run17.tsv`; an estimate that rests on the SRAM power figure of 3.5 mW a macro).
 
 Open, each with its figure and cause:
 
-- Routing, DRC and LVS. Release 1.0.1's route stopped after two detailed
-  passes with 14,031 violations (run 17; 63,138 after the first), and
-  sign-off's LVS finds 626 shorts. Run 19 found the cause: every route
-  so far stopped after two or three passes, and the route converges only
-  from the fourth. On run 18's global route the passes left 60,553,
-  11,521 and 9,581 violations (43 to 66 minutes each at 10 threads), then
-  421, 38, 17, 16 and 16 (33, 6, 8, 5 and 4 minutes). It was stopped at
-  pass 9, 3 hours 39 minutes in, since the passes to the limit would not
-  have ended in the session; the 16 left (nine M5 rectangle-only markers
-  on two nets, one of them `link_clk` at its pin) were not seen to go. The
-  router peaks at 47 GB on a machine of 48 GB and cannot resume a stopped
-  route. The build now routes eight passes (about 3.6 hours, about 16
-  violations left) instead of two (run 21: 15 left after eight passes,
-  all M5 rectangle-only markers on the trunk nets `link_clk` and
-  `net38967`, whose rule of double width reaches M5; the rule on M6 and
-  M7 only is untried), which makes `make signoff` from an
-  empty folder about 6.5 hours, over the six-hour aim; the flow's limit
-  of 64 could add about seven hours. The M2 conflicts inside high-pin-count cells that run 18 barred
-  cells for are repaired by pass 4 (`OA222x2`: 25.0 markers per 100
-  instances after pass 2, 1.4 after pass 4), so no further cell is
-  barred; barring four more would take the starting utilization to 56.8%,
-  over the floorplan check's 56%. Run 18's strap move stays (M3 spacing
-  after pass 2: 1,734 to 447).
-- Setup and hold after routing. Routed, setup missed by 127.5 ps at SS
-  (run 16: 86.4 ps; the tree stage ended at -54.2 ps against run 16's
-  -29.3 ps, its setup repair bounded at 300 moves). The routed ECO can
-  only swap thresholds on this design, because a router started from a
-  routed database routes every net again (run 16: 2,207,611 violations at
-  30% of the pass, 46 GB and 11 GB of swap): 3,534 swaps bring setup to
-  -27.3 ps (258 endpoints). Hold misses by 9.5 ps at FF (51 endpoints,
-  scan inputs of queue rows) and by 4.4 ps at SS; it needs buffers,
-  which would cost a full route, and a hold repair on the global route's
-  wires did not end (it kept adding buffers at one endpoint whatever its
-  bound; `runs/17_release_1_0_1.rst`). A tree-stage margin of 15 ps
-  (run 18) added 12,478 hold buffers against 7,602, put hold buffers on
-  setup's worst paths (setup -134.7 ps after the tree) and left the
-  protocol-pin corner over capacity at global routing, so the margin
-  stays at 5 ps. The build now repairs hold on the global route's wires
-  instead (commit `6b9b9dd`): in run 21 FF hold went from -29.2 ps there
-  to +7.0 ps with 1,826 buffers and 13 by hand, and the routed design
-  read -3.5 ps at FF (TNS -39.5 ps) and +6.5 ps at SS before its ECO.
-- Electrical: 47 pins over 0.32 ns of slew at SS (worst 0.334 ns), 91 at
-  FF (worst 0.358 ns at the scan enable inputs of queue-row flops), after
-  repair with 20% margins at placement and on the global route's wires
-  (run 16: 1,152 at SS, worst 0.85 ns). The rest needs buffers, as hold
-  does.
-- Clock tree: insertion 406 ps and skew 90 ps at SS against 350 and
-  80 ps (75 ps at FF passes). Five attempts (runs 13 to 17) have missed
-  it; the tree builder balances the clock gates' own tree against the
-  registers by adding delay to the registers' tree. The review of the
-  changed plan (finding T1) timed the plan's own tree at 364 ps to the
-  far corner at SS, 383 ps with the late derate, since the H levels carry
-  more wire than the budget allows; it proposes the trunk and top levels
-  on M7 and SLVT `ICGx2` gates. Swapping the gates to SLVT alone moved
-  the estimate by 4 ps (run 18's trials).
+- Routing and DRC. Release 1.0.2's route (run 21) ran the build's eight
+  detailed passes at 10 threads in 3 hours 31 minutes: 61,696, 12,038,
+  10,073, 424, 37, 16, 16 and 15 violations. The 15 are M5
+  rectangle-only markers on the two clock trunk nets `link_clk` and
+  `net38967`, which carry the tree's rule of double width and spacing on
+  M5 to M7; the deck forbids an M5 horizontal width of an even multiple of
+  the minimum (M5.W.3) and M5 bends (M5.AUX.3), and its 6 markers sit on
+  the same net. Sign-off's router check finds those 15 and two M4
+  markers between VDD and one signal net at (132.2, 111.0) um. The trunk
+  rule on M6 and M7 only is the fix that this points to; it is untried.
+  Sign-off's LVS finds no short or open (release 1.0.1: 626 shorts from
+  its two-pass route). The router peaks at 47.8 GB on a machine of 48 GB
+  and cannot resume a stopped route (run 19), and a buffer ECO cannot be
+  routed on the routed design (run 20). `make signoff` from an empty
+  folder takes about 6.5 hours, over the six-hour aim.
+- Setup at SS: -8.2 ps (51 endpoints, TNS -0.176 ns) after the ECO's
+  3,180 threshold swaps, from -198.9 ps routed; the tree stage ended at
+  -102.1 ps (its setup repair bounded at 10% of the failing endpoints)
+  and the global route at -154.0 ps. The rest needs sizing or buffers,
+  which cost a full route here; the tree stage's setup loss between its
+  repair and its end is not yet separated into hold buffers and
+  legalization.
+- Hold: -3.5 ps at FF (25 endpoints in each mode), passes at SS. The tree
+  stage repairs hold at a 5 ps margin on placement estimates, but its
+  padded legalization failed (`DPL-0036`, 75 cells by `u_tx_credit`) and
+  the unpadded one moved cells, so the global route's wires read -29.2
+  ps at FF. The build now repairs hold there in rounds to a 10 ps margin
+  (commit `6b9b9dd`; 1,826 buffers and 13 by hand, +7.0 ps after
+  legalization), since the flow's repair stalls at one endpoint, and the
+  worst hold slack fell by 10.5 ps from the global route's wires to the
+  routed ones. A larger margin
+  there is the next step; its cost in buffers and routing is not known.
+- Electrical: 30 pins over 0.32 ns of slew at SS (worst 0.487 ns at
+  `_107431_/A`), 114 at FF (worst 0.344 ns at the scan enable inputs of
+  queue-row flops), after repair with 20% margins at placement and on the
+  global route's wires. The rest needs buffers, as hold does.
+- Clock pins' slew at TT: 30 of 16,977 clock pins over 60 ps, worst
+  103.35 ps at `u_tx_credit.checked_flit[277]`, in the corner where the
+  tree's padded legalization failed and the global route's hold repair
+  put its buffers by hand; release 1.0.1 passed. The leaf nets there were
+  not yet read.
+- Clock tree: insertion 409.9 ps and skew 92.9 ps at SS, 319.4 and 92.6
+  ps at FF, against 350 and 80 ps (run 21, `make clock-skew`). Six
+  attempts (runs 13 to 17, 21) have missed it; the tree builder balances
+  the clock gates' own tree against the registers by adding delay to the
+  registers' tree. The review of the changed plan (finding T1) timed the
+  plan's own tree at 364 ps to the far corner at SS, 383 ps with the late
+  derate, since the H levels carry more wire than the budget allows; it
+  proposes the trunk and top levels on M7 and SLVT `ICGx2` gates.
+  Swapping the gates to SLVT alone moved the estimate by 4 ps (run 18's
+  trials).
 - Hand-off views: `make views` wrote every view from release 1.0.1's
   final database, and `make views-check` reads them back: the abstract
   under a top (1,403 pins joined) and the netlist linked in OpenROAD, and
@@ -247,14 +245,18 @@ Open, each with its figure and cause:
   the pool row (G2, 2.80% at 1.25 times on sign-off's resistances in the
   review's model), the tree budget (T1) and the lane band sized on stale
   track counts (F1) are open.
-- Size: 128,599 instances in the final netlist against the requirement's
+- Size: 131,252 instances in the final netlist against the requirement's
   estimate of about 50,000, at the smallest queue depth. Receive steering
   alone maps to about 68,700 cells, mostly the shared staging store and
   the twelve VN0/VN1 queues. Sign-off's size check passes.
-- Release 1.0.1 is not one unbroken `make signoff`: it was stopped in
+- Release 1.0.2 is not one unbroken `make signoff`: it was stopped in
   global routing and started again in the same clone after `git pull`
-  from `20a6f9a` to `2f6c85b`, which differ only in the route stage's
-  inputs and the physical design notes (`runs/17_release_1_0_1.rst`).
+  from `3badd09` to `6b9b9dd`, which differ in the route stage's inputs,
+  an option of `make ir` whose default is unchanged, a trial script and
+  records; and its own checks, views and scaled drop were run as their
+  own make targets in the same clone beside the sign-off run, whose
+  `make signoff` was then stopped before it ran them again
+  (`runs/21_release_1_0_2.rst`).
 
 RTL freeze is declared at commit `1da3de0` (the D12 gate enables): the RTL
 of every run since run 11. Later RTL changes need a reason from a report,
