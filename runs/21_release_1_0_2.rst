@@ -274,3 +274,15 @@ Peak memory is the stage's own ``Peak memory`` line in KB, given here in
 GB of 10^6 KB. From the first start to the end of sign-off the run took
 6 hours 28 minutes of wall time, of which about 15 minutes were the
 stopped global-route stage and the pull.
+
+Scaled drop and views
+---------------------
+
+``make ir`` at 1.25 times the workload's power (182.7 mW, an estimate
+that rests on the SRAM figure): worst 15.27 mV (2.18%) on VDD at
+``clkbuf_sram_5`` (91.2, 87.2) um and 14.12 mV (2.02%) on VSS at pool
+macro 1 (83.7, 72.0) um, against 3% (``runs/ir_run21.tsv``; run 17: 2.16%
+and 2.65%).
+
+``make views`` wrote every view from the final database; the pin list is
+byte for byte release 1.0.1's, so ``doc/pin_order.rst`` is unchanged.

@@ -56,15 +56,15 @@ decided something has a record:
    * - ``21_release_1_0_2.rst``
      - the release run of the global-route hold repair and eight detailed passes: the route converges to 15 violations, all M5 rectangle-only markers on the two trunk nets with the double-width rule, and routed FF hold is -3.5 ps; routed setup at SS is -198.9 ps and -8.2 ps after the threshold swaps; LVS finds no short; SIGNOFF FAIL with 21 groups passed (release 1.0.2)
 
-``signoff.csv`` holds the figures of the whole sign-off run on run 17
+``signoff.csv`` holds the figures of the whole sign-off run on run 21
 (written by ``signoff run --record``; earlier runs' figures are in their
 records and in the history of the file), ``ir_run11.tsv``, ``ir_run15.tsv``,
-``ir_run16.tsv`` and ``ir_run17.tsv`` the static drop of ``make ir`` on runs 11, 15, 16 and 17, and
+``ir_run16.tsv``, ``ir_run17.tsv`` and ``ir_run21.tsv`` the static drop of ``make ir`` on runs 11, 15, 16, 17 and 21, and
 ``ir_run17_sram_total.tsv`` that of ``make ir IR_MACRO_BASIS=total`` on run 17's final database
 with each SRAM at the specification's 3.5 mW in all, run at commit ``3badd09`` with the basis option of the next commit (copies
 of ``ir_summary.tsv``, written by ``scripts/ir_drop.py``), ``layout_routed.png`` its GDS (drawn by
 ``scripts/gds_picture.py``) and ``layout_placed.png`` the placement of run
 05, ``layout_13_tree.png`` and ``layout_14_tree.png`` runs 13 and 14 after
-the tree and ``layout_15_final.png``, ``layout_16_release.png`` and ``layout_17_release.png`` the final databases of runs 15, 16 and 17
+the tree and ``layout_15_final.png``, ``layout_16_release.png``, ``layout_17_release.png`` and ``layout_21_release.png`` the final databases of runs 15, 16, 17 and 21
 (``scripts/layout_picture.py --mesh``). Figures of runs 11 and later that come from sign-off are at the corner
 that sign-off names, with extracted parasitics.

@@ -107,7 +107,7 @@ measured again.
 | Instances | about 50,000 (the requirement's estimate) | 131,252 in the final netlist, taps and fillers aside (116,379 after synthesis; the corrected size in the architecture is the frozen die below) | run 21 |
 | Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900); 60.3% at the end | runs 13 to 21 |
 | SLVT share | at most 25% | 7.0% of 131,252 instances | run 21, `make slvt` |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.86% VDD, 2.25% VSS (sign-off); at 1.25 times: 2.16% VDD (15.2 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.65% VSS (18.5 mV at `clkbuf_4_5__f_link_clk_regs`, 76.1, 59.4 um) (`make ir`, `runs/ir_run17.tsv`), with each SRAM at its Liberty power plus 3.5 mW as the sign-off limits count it; with 3.5 mW as each SRAM's whole power, as the specification states it: 1.82% VDD, 2.00% VSS at 1.25 times (`make ir IR_MACRO_BASIS=total`, `runs/ir_run17_sram_total.tsv`); estimates, SRAM power assumed | sign-off, run 17 |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.84% VDD, 1.76% VSS (sign-off); at 1.25 times: 2.18% VDD (15.3 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.02% VSS (14.1 mV at pool macro 1, 83.7, 72.0 um) (`make ir`, `runs/ir_run21.tsv`), with each SRAM at its Liberty power plus 3.5 mW as the sign-off limits count it; with 3.5 mW as each SRAM's whole power, as the specification states it, run 17's database read 1.82% VDD, 2.00% VSS at 1.25 times (`make ir IR_MACRO_BASIS=total`, `runs/ir_run17_sram_total.tsv`); estimates, SRAM power assumed | sign-off, run 21; run 17 |
 | Power | | 146.2 mW at the workload (estimate) | sign-off, run 21 |
 | Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 21, `make scan-shift` |
 | Routing | no overflow, no DRC violation | global route without overflow; 61,696 / 12,038 / 10,073 / 424 / 37 / 16 / 16 / 15 violations after detailed passes 1 to 8 (3 h 31 min at 10 threads, router peak 47.8 GB), the 15 all M5 rectangle-only markers on the trunk nets `link_clk` and `net38967`; sign-off's check: those 15 and two M4 markers between VDD and one signal net; DRC: 6 markers (M5.AUX.3, M5.W.3) on `net38967`, the same cause; LVS: no short | sign-off, run 21 |
@@ -157,7 +157,7 @@ Exit criteria, run on release 1.0.2's final netlist (run 21):
 - Scan shift: 32 of 32 chains, 16,977 flops (`make scan-shift`).
 - Four-state reset check: passes, no unknown control output in 532 link
   cycles (`make xcheck`).
-- Static drop at 1.25 times the workload's power, per rail: 2.16% on VDD (15.15 mV) and 2.65% on VSS (18.55 mV) against 3% (`make ir`, `runs/ir_run17.tsv`; an estimate that rests on the SRAM power figure of 3.5 mW a macro).
+- Static drop at 1.25 times the workload's power, per rail: 2.18% on VDD (15.27 mV) and 2.02% on VSS (14.12 mV) against 3% (`make ir`, `runs/ir_run21.tsv`; an estimate that rests on the SRAM power figure of 3.5 mW a macro).
 
 Open, each with its figure and cause:
 
