@@ -286,3 +286,11 @@ and 2.65%).
 
 ``make views`` wrote every view from the final database; the pin list is
 byte for byte release 1.0.1's, so ``doc/pin_order.rst`` is unchanged.
+
+``make views-check`` read the abstract back under a top (1,403 pins
+joined) and linked the netlist (131,252 instances), and compared 8,280
+port slacks of the four timing models with the block's: 9 differ by more
+than 10 ps, the two reset inputs' setup in every corner and mode (101.6
+to 355.1 ps, which Liberty cannot carry, see the integration notes) and
+output hold at ``ahb_hreadyout`` in ``shift`` at SS (10.65 ps).
+``make views-check-selftest`` was not run on these views.

@@ -112,7 +112,7 @@ measured again.
 | Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 21, `make scan-shift` |
 | Routing | no overflow, no DRC violation | global route without overflow; 61,696 / 12,038 / 10,073 / 424 / 37 / 16 / 16 / 15 violations after detailed passes 1 to 8 (3 h 31 min at 10 threads, router peak 47.8 GB), the 15 all M5 rectangle-only markers on the trunk nets `link_clk` and `net38967`; sign-off's check: those 15 and two M4 markers between VDD and one signal net; DRC: 6 markers (M5.AUX.3, M5.W.3) on `net38967`, the same cause; LVS: no short | sign-off, run 21 |
 | Electrical | slew 0.32 ns, capacitance | 30 pins over slew at SS (worst 0.487 ns at `_107431_/A`), 25 at TT, 114 at FF (worst 0.344 ns, scan enable inputs of queue rows); capacitance passes | sign-off, run 21 |
-| Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked); 9 of 8,284 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (92 to 306 ps), and `scan_out[27]` hold in `shift` at SS, 11.0 ps; the read-back is seen to fail on spoilt views (`make views-check-selftest`) | run 17, `make views-check` |
+| Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked with 131,252 instances); 9 of 8,280 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (102 to 355 ps), and `ahb_hreadyout` hold in `shift` at SS, 10.65 ps | run 21, `make views-check` |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | SIGNOFF FAIL; misses in `signoff/pending` | sign-off, run 21 |
 
 ## Status
@@ -212,18 +212,19 @@ Open, each with its figure and cause:
   proposes the trunk and top levels on M7 and SLVT `ICGx2` gates.
   Swapping the gates to SLVT alone moved the estimate by 4 ps (run 18's
   trials).
-- Hand-off views: `make views` wrote every view from release 1.0.1's
+- Hand-off views: `make views` wrote every view from release 1.0.2's
   final database, and `make views-check` reads them back: the abstract
   under a top (1,403 pins joined) and the netlist linked in OpenROAD, and
   each timing model against the block port by port in OpenSTA, where
-  8,275 of 8,284 port slacks agree within 10 ps. It fails on the other 9:
-  the reset inputs' setup in every corner and mode (8; the block times
-  them by `set_max_delay -ignore_clock_latency`, which Liberty cannot
-  carry, so the models read 92 to 306 ps better: time the resets from
-  the SDC), and output hold at `scan_out[27]` in `shift` at SS, 11.0 ps
-  better in the model. `make views-check-selftest` on these views fails
+  8,271 of 8,280 port slacks agree within 10 ps (run 21). It fails on
+  the other 9: the reset inputs' setup in every corner and mode (8; the
+  block times them by `set_max_delay -ignore_clock_latency`, which
+  Liberty cannot carry, so the models read 102 to 355 ps better: time
+  the resets from the SDC), and output hold at `ahb_hreadyout` in
+  `shift` at SS, 10.65 ps better in the model. `make
+  views-check-selftest` was run on release 1.0.1's views, where it failed
   the read-back on an abstract without a pin and on a model 100 ps late,
-  as it should.
+  as it should; it was not run on release 1.0.2's.
 - The one surviving mutant (a clock gate's clock inverted, at
   `u_rx_steer.g_queue[3].u_queue.g_bank[2].g_row[0].u_gate.u_icg`) has no
   test that kills it. In zero-delay simulation the inverted gate captures
