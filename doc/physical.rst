@@ -443,7 +443,12 @@ shortened so that no balancing buffers are needed, which the builder's
 settings do not give (runs 12 and 13).
 
 The trunk nets, from the port to the first branch point, get a rule of
-double width and spacing on M5 to M7. ``fab_clk`` has 572 sinks and its own
+double spacing on M6 and M7, at the default width. Run 21 had double width
+and spacing on M5 to M7; the kit's width tables admit no double width on
+these layers (M5: 0.024, 0.12, 0.216 um and up; M6 and M7: 0.032, 0.16,
+0.288 um and up), the routed trunk kept the default width, and its 48 nm
+shapes on M5 gave the deck's 6 markers (M5.W.3, M5.AUX.3) and the router's
+last 15 (M5 rectangle-only). ``fab_clk`` has 572 sinks and its own
 tree from the east edge.
 
 Reset synchronizers

@@ -1,5 +1,7 @@
 # Lunette-LL clock tree completion
 
+source $::env(LUNETTE_FLOW)/lunette_ll/clock_leaves.tcl
+lunette_recentre_leaves
 source $::env(LUNETTE_FLOW)/lunette_ll/clock_hookup.tcl
 source $::env(LUNETTE_FLOW)/lunette_ll/clock_scan_order.tcl
 

@@ -105,10 +105,17 @@ foreach entry $::lunette_sram_clocks {
 }
 global_connect
 
-# Give the trunk double width and spacing
+# Give the trunk double spacing on M6 and M7
 # The trunk is the chain of single-load nets from the port to the first
-# branch point of the tree.
-create_ndr -name lunette_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# branch point of the tree. The kit's width tables admit only 0.024, 0.12,
+# 0.216 um and up on M5 and 0.032, 0.16, 0.288 um and up on M6 and M7, so
+# a double width is no legal width there: run 21's rule of double width and
+# spacing on M5 to M7 left the trunk's routed wires at the default width,
+# with 48 nm shapes on M5 that the deck flags (M5.W.3, M5.AUX.3) and 15
+# rectangle-only markers, the router's last. The rule keeps the default
+# width and doubles the spacing on M6 and M7, where the trunk runs its
+# length; on M5 and below the trunk is routed as any other net.
+create_ndr -name lunette_trunk -width {M6:M7 *1} -spacing {M6:M7 *2}
 set net [$block findNet link_clk]
 set trunk {}
 while { $net ne "NULL" } {
@@ -134,5 +141,5 @@ lappend trunk [$net getName]
 foreach name $trunk {
   assign_ndr -ndr lunette_trunk -net $name
 }
-puts "Trunk nets with double width and spacing: [join $trunk {, }]"
+puts "Trunk nets with double spacing on M6 and M7: [join $trunk {, }]"
 
