@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # Inputs of each stage, cumulative, and the results that the stage writes
 STAGES = [
     ("synth", ["rtl/*.sv", "flow/config.mk", "flow/synth.tcl", "flow/constraints/*.sdc"],
-     ["1_*"]),
+     ["clock_period.txt", "1_*"]),
     ("floorplan", ["flow/lunette_ll/setup.tcl", "flow/lunette_ll/floorplan.tcl", "flow/lunette_ll/pins.tcl",
                    "flow/lunette_ll/macros.tcl", "flow/lunette_ll/keepouts.tcl", "flow/lunette_ll/pdn.tcl",
                    "flow/lunette_ll/pdn_check.tcl", "flow/lunette_ll/scan_swap.tcl"],
@@ -82,8 +82,11 @@ def main():
             return
         # In step order, which the names give (3_1, 3_2, ..., 3_place), so
         # that a result written again by a stopped run does not date a
-        # later step's result as stale
-        files = sorted(path for pattern in outputs for path in args.results.glob(pattern))
+        # later step's result as stale. The flow derives clock_period.txt
+        # from the constraints and synthesis reads it, so it comes first; a
+        # new checkout dates the constraints after it, and without it the
+        # flow ran synthesis and every later stage again.
+        files = [path for pattern in outputs for path in sorted(args.results.glob(pattern))]
         for path in files:
             step += 1
             os.utime(path, (now + step * 0.01, now + step * 0.01))
