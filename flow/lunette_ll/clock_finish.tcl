@@ -45,6 +45,19 @@ if { [catch { detailed_placement } message] } {
 } else {
   check_placement -verbose
 }
+# The legalization above can carry a leaf buffer away from its registers
+# (run 21: the credit-check leaf buffer that the builder had put beside its
+# registers ended 51 um away after the padded attempt failed), so the leaf
+# buffers are looked at again and any moved back is legalized on its own
+# pass, without padding.
+if { [lunette_recentre_leaves] > 0 } {
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  check_placement -verbose
+  set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $pad -right $pad
+  lunette_recentre_leaves
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
   puts [format "After repair, corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \

@@ -4,16 +4,17 @@
 # credit check (clknet_leaf_7_u_tx_credit.checked_clk, 30 registers along
 # the north edge at x 260 to 284 um, y 138 to 141 um) at (253.4, 113.9) um,
 # 51 um (x plus y) from their middle, after the legalization that follows
-# the builder; that leaf's 30 clock pins were then 81 to 103 ps at TT against
-# sign-off's 60 ps, the only clock pins over. Each buffer that drives at
-# least lunette_leaf_registers registers and stands more than
-# lunette_leaf_reach from their middle (the median in x and in y) is
-# therefore put back at that middle; the tree stage's legalization then
-# finds it the nearest free site. On run 21's tree database this moves five
-# buffers: that leaf (50.5 um), two register leaves of link_clk whose pins
-# were at 55 and 58 ps (15.5 and 15.2 um), a pool staging leaf (13.3 um)
-# and a fab_clk leaf (24.5 um). Smaller branches are left where the builder
-# put them: with 8 to 12 registers their pins were within 50 ps.
+# the repair (the padded attempt failed there, DPL-0036); that leaf's 30
+# clock pins were then 81 to 103 ps at TT against sign-off's 60 ps, the only
+# clock pins over. Each buffer that drives at least lunette_leaf_registers
+# registers and stands more than lunette_leaf_reach from their middle (the
+# median in x and in y) is therefore put back at that middle, before the
+# tree stage's repair and again after its legalization, and legalized to the
+# nearest free site. On run 21's tree database this moves five buffers: that
+# leaf (50.5 um), two register leaves of link_clk whose pins were at 55 and
+# 58 ps (15.5 and 15.2 um), a pool staging leaf (13.3 um) and a fab_clk leaf
+# (24.5 um). Smaller branches are left where the builder put them; every
+# clock pin off that one leaf was at 58 ps or less at TT.
 
 source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
 
