@@ -66,10 +66,31 @@ if { $eco_repair } {
   # eco_apply.tcl makes them on the routed database in a process of its
   # own, without the global router.
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -sequence vt_swap -max_iterations 200 -verbose
+  # One call of the repair stops short: on release 1.0.2's routed database
+  # it swapped 3,180 cells and stopped at -8.2 ps with 51 endpoints, where
+  # the worst path still had a dozen LVT cells; a second call on its result
+  # ended at +0.1 ps, TNS 0 (a trial on run 21's final database, recorded
+  # with run 22).
+  # The repair is therefore called again while setup fails and the last
+  # call gained, up to five calls.
+  set last_wns [sta::worst_slack -max]
+  for { set call 1 } { $call <= 5 } { incr call } {
+    repair_timing -setup -setup_margin 0 -sequence vt_swap -max_iterations 200 -verbose
+    set wns [sta::worst_slack -max]
+    puts [format "ECO: threshold swap call %d: setup WNS %.1f ps" $call $wns]
+    if { $wns >= 0 || $wns <= $last_wns } {
+      break
+    }
+    set last_wns $wns
+  }
 
   # Only masters may change, each to a cell of the same outline
+  # The repair can size a cell up even with threshold swaps as its only
+  # move (the trial's second call: 43 swaps and 1 upsizing); a cell whose
+  # outline changed is set back to its routed master, since a new outline
+  # needs routing.
   set swaps {}
+  set set_back 0
   foreach inst [[lunette_block] getInsts] {
     set name [$inst getName]
     if { ![dict exists $before $name] } {
@@ -79,7 +100,10 @@ if { $eco_repair } {
     set new [$inst getMaster]
     if { $old ne $new } {
       if { [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] } {
-        error "the ECO resized $name from [$old getName] to [$new getName]"
+        puts "ECO: $name was resized from [$old getName] to [$new getName]; set back"
+        $inst swapMaster $old
+        incr set_back
+        continue
       }
       lappend swaps [list $name [$old getName] [$new getName]]
     }
@@ -93,7 +117,8 @@ if { $eco_repair } {
     puts $channel [join $swap "\t"]
   }
   close $channel
-  puts "ECO: [llength $swaps] cells to swap to a faster threshold, in $eco_results/vt_swaps.tsv"
+  puts "ECO: [llength $swaps] cells to swap to a faster threshold, in $eco_results/vt_swaps.tsv;\
+    $set_back resized cells set back"
   lunette_slacks "After the swaps (routed parasitics)"
 } else {
   set channel [open $eco_results/vt_swaps.tsv w]

@@ -26,7 +26,19 @@ proc lunette_route_state {label} {
 
 lunette_route_state "Before global-route repair"
 global_route -start_incremental
-repair_design_helper
+# Slew and capacitance
+# With scan_mode held at 0 the repair passes over the nets that carry it, as
+# constants, though sign-off times their slew: run 21's worst slew at SS,
+# 0.487 ns against 0.32 ns, was the inverted scan_mode on an INVx1 to six
+# reset muxes across the die, and all 7 pins left over after this repair in
+# run 21 were on it (on run 21's final database the repair took that pin
+# from 0.506 to 0.060 ns only with the port free). The other 23 pins over
+# at SS in run 21, the scan enables of the queue-row clock gates and scan
+# flops at 0.32 to 0.36 ns, were not flagged here with a margin of 20%, so
+# the slew margin is 35%.
+unset_case_analysis [get_ports scan_mode]
+repair_design -verbose -cap_margin 20 -slew_margin 35
+set_case_analysis 0 [get_ports scan_mode]
 # Hold on the global route's wires
 # The tree stage repairs hold on placement estimates, and its legalization
 # moves cells after that repair; on the global route's wires release runs
@@ -42,9 +54,12 @@ repair_design_helper
 # with RSZ-0060. So the repair runs in rounds under a buffer bound, and each
 # endpoint still below zero after a round gets one buffer by hand, which
 # adds about 10 ps at FF (three by hand took that pin from -7.6 to +21.7 ps).
-set hold_margin 10
+# The margin is 20 ps: in run 21, repaired to 10 ps, hold at FF went from
+# +7.0 ps on the global route's wires to -3.5 ps on the routed wires.
+set hold_margin 20
 set hold_buffer_percent 0.8
-set hold_rounds 3
+# A fourth round leaves room for the larger margin's buffers.
+set hold_rounds 4
 set hold_buffer [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
 for { set round 1 } { $round <= $hold_rounds } { incr round } {
   set stopped [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent } message]
