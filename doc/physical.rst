@@ -44,7 +44,12 @@ and ``make finish`` runs the routed ECO before the finishing steps. The
 ECO (``flow/lunette_ll/eco.tcl``) extracts the routed wires, reports the
 slacks and chooses swaps of cells on failing setup paths to their
 faster-threshold twins, which have the same outline and pins, so that no
-wire changes; a second process (``flow/lunette_ll/eco_apply.tcl``) makes
+wire changes. One call of the repair stops short of what the swaps can
+give (release 1.0.2: 3,180 swaps and -8.2 ps at SS; a second call on its
+result, tried on run 21's final database, gave +0.1 ps with 43 more), so
+the ECO calls it again while setup fails and the last call gained, up to
+five times, and sets back to its routed master any cell whose outline the
+repair changed (that second call sized one cell up); a second process (``flow/lunette_ll/eco_apply.tcl``) makes
 the swaps on the routed database without the global router, whose
 incremental mode took the wires off the swapped cells' nets (release run:
 8,063 nets), and stops if a net loses its wires. It
@@ -54,11 +59,18 @@ design routes every net again (the release run: a full track assignment,
 so buffers for hold, slew and capacitance would cost a full route.
 Slew and capacitance buffers are therefore added before detailed routing,
 on the global route's wires (``flow/lunette_ll/route_repair.tcl``):
-``repair_design`` with the flow's margins of 20% on slew and capacitance,
+``repair_design`` with margins of 35% on slew and 20% on capacitance,
 then legalization and an incremental global route. On run 16's database
 the global route read 820 slew violations, and ``repair_design`` added 214
-buffers. Hold is repaired there too, to a margin of 10 ps at both
-corners, since the tree stage's legalization moves cells after its hold
+buffers. The repair runs with ``scan_mode`` free: held at 0, as the flow's
+constraints hold it, its nets are constants that the repair passes over,
+though sign-off times their slew (run 21: 0.487 ns at SS on the inverted
+``scan_mode``, an ``INVx1`` to six reset muxes across the die, and all
+seven pins that the repair left over). The margin on slew is 35% since 23
+scan-enable pins that routed at 0.32 to 0.36 ns in run 21 were not flagged
+at 20%. Hold is repaired there too, to a margin of 20 ps at both corners
+(10 ps up to run 21, which lost 10.5 ps from the global route's wires to
+the routed ones), since the tree stage's legalization moves cells after its hold
 repair and the global route's wires read hold at -13.4 to -29.2 ps at FF
 (runs 17 and 21), which routed designs then missed (run 17: -9.5 ps). The
 flow's hold repair stalls at one endpoint on this design: it fixes the
@@ -441,6 +453,17 @@ builder's defaults. The register tree takes 240 ps over four levels after
 three balancing buffers of 85 ps; the budget above needs the gated branches
 shortened so that no balancing buffers are needed, which the builder's
 settings do not give (runs 12 and 13).
+
+Leaf buffers stay beside their registers
+(``flow/lunette_ll/clock_leaves.tcl``): each buffer that drives 16 or more
+registers and stands more than 12 um from their middle is put back there,
+before the tree stage's repair and again after its legalization, and
+legalized on a pass of its own. In run 21 the padded legalization after
+the repair failed near the credit check (``DPL-0036``), and the cells were
+legalized from where that attempt left them: one leaf buffer ended 51 um
+from its 30 registers, whose clock pins reached 103 ps at TT against
+sign-off's 60 ps. Run 22 found the same buffer 51.9 um away after that
+legalization and put it back.
 
 The trunk nets, from the port to the first branch point, get a rule of
 double spacing on M6 and M7, at the default width. Run 21 had double width
