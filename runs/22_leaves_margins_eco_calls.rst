@@ -1,0 +1,175 @@
+Run 22: leaf buffers, global-route margins and repeated ECO calls
+==================================================================
+
+Run 22 is a closure run of the frozen RTL (commit ``1da3de0``) with the
+flow of commit ``0a8b307``. It is not a release: it was built in a clone
+(``git clone`` of that commit) whose build folder was a copy of release
+1.0.2's (run 21), so synthesis, floorplan and placement are run 21's
+results, kept because their inputs' content is unchanged, and the tree,
+route, ECO and finishing stages ran again. Each change answers one of run
+21's misses; the figures that called for it are in the commit messages
+and the physical notes.
+
+What changed
+------------
+
+- Clock tree (``flow/lunette_ll/clock_leaves.tcl``, ``clock_finish.tcl``):
+  each buffer that drives 16 or more registers and stands more than 12 um
+  from their middle is put back there, before the tree stage's repair and
+  again after its legalization. Run 21's 30 clock pins over 60 ps at TT
+  (worst 103.35 ps) were all on one leaf of the credit check, whose buffer
+  stood 51 um from its registers.
+- Trunk rule (``clock_hookup.tcl``): double spacing on M6 and M7 at the
+  default width, in place of double width and spacing on M5 to M7. The
+  kit's width tables (LEF58_WIDTHTABLE) admit 0.024, 0.12, 0.216 um and up
+  on M5 and 0.032, 0.16, 0.288 um and up on M6 and M7, so a double width
+  is no legal width; run 21's routed trunk kept the default width (the
+  final DEF's segments of ``net38967`` are 24 nm on M5 and 32 nm on M6 and
+  M7), and its last 15 router markers and the deck's 6 sat on it.
+- Global-route repair (``route_repair.tcl``): ``repair_design`` with
+  ``scan_mode`` free and a slew margin of 35%; hold to a margin of 20 ps in
+  up to four rounds.
+- Routed ECO (``eco.tcl``): the threshold-swap repair is called again
+  while setup fails and the last call gained, up to five calls, and a cell
+  whose outline the repair changed is set back.
+- Stage stamps (``scripts/stage_stamps.py``): ``clock_period.txt`` is
+  dated with the synthesis results. The first start of this run, in the
+  new clone, ran synthesis again because the flow derives that file from
+  the constraints, which the clone had dated after it; it was stopped
+  after a minute.
+
+Trials on run 21's databases
+----------------------------
+
+All at 4 threads or fewer, in scratch sessions with the flow's libraries
+and constraints, beside this run.
+
+The leaf buffers, on run 21's tree database (``4_1_cts.odb``): of 237
+buffers with 16 or more registers, five stood more than 12 um from their
+registers' middle, the credit-check leaf at 50.5 um, two register leaves
+of ``link_clk`` whose pins were at 55 and 58 ps at 15.5 and 15.2 um, a pool
+staging leaf at 13.3 um and a ``fab_clk`` leaf at 24.5 um. In this run the
+first look (before the repair) found four, without the credit-check leaf,
+which then stood beside its registers; after the repair's legalization
+(whose padded attempt failed again, ``DPL-0036``) it stood 51.9 um away
+and was put back::
+
+    Clock leaves: 4 of 237 leaf buffers moved back beside their registers
+    Legalization with padding failed: DPL-0036
+    Legalized without padding
+    Clock leaf clknet_leaf_7_u_tx_credit.checked_clk: buffer clkbuf_leaf_7_u_tx_credit.checked_clk moved 51.9 um to its 30 registers' middle (278.8, 139.7)
+    Clock leaves: 1 of 237 leaf buffers moved back beside their registers
+    Clock leaves: 0 of 237 leaf buffers moved back beside their registers
+
+The ECO's second call, on run 21's final database with the ECO's own
+extraction (``eco.spef``) at both corners::
+
+    start slow: setup -8.2 tns -175.6 hold 6.6
+    start fast: setup 224.6 tns 0.0 hold -3.5
+    [INFO RSZ-0094] Found 51 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 44 instances: 1 up, 0 up match, 0 down, 43 VT
+    second call 120 s
+    after second slow: setup 0.1 tns 0.0 hold 6.6
+    after second fast: setup 224.6 tns 0.0 hold -3.5
+    third call 7 s ([INFO RSZ-0098] No setup violations found)
+
+The worst path of run 21's sign-off at SS still had a dozen LVT cells
+after the first call. The one cell sized up would have stopped the ECO,
+which then refused any change of outline; it is now set back instead.
+
+The slew repair with ``scan_mode`` held and free, on run 21's final
+database with placement parasitics (``repair_design -cap_margin 20
+-slew_margin 35``)::
+
+    net _047545_ slew at _107431_/A 505.613281
+    violations with scan_mode held: 14
+    [INFO RSZ-0034] Found 106 slew violations.
+    [INFO RSZ-0038] Inserted 172 buffers in 98 nets.
+    after repair (held): slew at _107431_/A 505.613281
+    violations with scan_mode free: 13
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+    after repair (free): slew at _107431_/A 60.152924
+    violations with scan_mode held again: 6
+
+The six left on placement parasitics were not read further.
+
+How the run went
+----------------
+
+``make cts NUM_CORES=8`` (26 min 22 s, 3.7 GB), then ``make finish
+NUM_CORES=10`` from 01:59 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Run 21
+     - Run 22
+   * - Tree stage, after repair: setup at SS / hold at FF
+     - -102.1 / -17.7 ps
+     - -99.7 / +3.0 ps
+   * - Global route, before repair: setup at SS / hold at FF
+     - -152.2 / -29.2 ps
+     - -172.8 / -10.6 ps
+   * - Global route: slew and capacitance violations before / after
+     - 134 and 3 / 7 and 0
+     - 188 and 3 / 0 and 0
+   * - Global-route repair: buffers
+     - 107 for slew; 1,826 for hold and 13 by hand
+     - 449 for slew (54 resized); 4,383 for hold in four rounds, each at
+       its bound, and 1 by hand
+   * - Global route, after repair: setup at SS / hold at FF
+     - -154.0 / +7.0 ps
+     - -173.3 / +8.1 ps
+   * - Global-route stage
+     - 26 min 17 s
+     - 68 min 34 s (the repair 66 min)
+
+With a margin of 20 ps, 11,959 endpoints were under the margin at FF, and
+each round of at most 0.8% of the cells in buffers took about 15 minutes
+and the count down by 400 to 1,100 (11,959, 11,572, 10,938, 9,851); the
+four rounds took the worst from -10.6 to +8.1 ps, short of the margin.
+The larger margin cost 42 minutes in this stage for 1.1 ps at FF over run
+21.
+
+Detailed routing
+----------------
+
+Eight passes at 10 threads, as in run 21. The router held about 48 GB
+against the machine's 47 GB of memory, and swap reached 9 GB by the third
+pass (run 21: 6 GB); an 8 GB swap file was added beside the 16 GB one
+during the second pass, so that the router would not be stopped for
+memory. The passes ran 17 to 19% slower than run 21's, with 2.2% more
+cells (139,676 against 136,629 at the end of the global-route stage, most
+of the difference the hold buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 21: violations, minutes
+     - Run 22: violations, minutes
+   * - 1
+     - 61,696, 43.2
+     - 62,387, 50.6
+   * - 2
+     - 12,038, 64.4
+     - 12,643, 76.8
+   * - 3
+     - 10,073, 55.0
+     - 10,436, 63.2
+
+No pass so far has a rectangle-only marker (run 21: 24 on M5 and 4 on M6
+after pass 1, 30 on M5 after pass 2, and the last 15 after pass 8). The
+fourth pass started at 06:24 UTC.
+
+State at this record's commit
+-----------------------------
+
+The route was in its fourth pass when this record was committed, with
+passes 5 to 8, the ECO, the finishing steps and sign-off still to come;
+sign-off cannot end inside this session (about 7 hours 50 minutes from
+its start, against 8 hours). What follows the fourth pass is added to
+this record if it ends in time.
+

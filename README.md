@@ -65,6 +65,25 @@ carry the double-width rule, and the routed design read hold at FF at
 -3.5 ps before the ECO (release 1.0.1: -9.5 ps) but setup at SS at
 -198.9 ps (release 1.0.1: -127.5 ps).
 
+Run 22 (`runs/22_leaves_margins_eco_calls.rst`, commit `0a8b307`) is a
+closure run, not a release: in a clone whose build folder is a copy of
+run 21's, it keeps release 1.0.2's synthesis, floorplan and placement
+(their inputs' content is unchanged) and builds the tree, route, ECO and
+finishing stages again with a fix for each of four of run 21's misses,
+each found in run 21's reports: the clock tree puts leaf buffers back
+beside their registers (run 21's 30 clock pins over 60 ps were all on one
+leaf whose buffer the tree stage's legalization left 51 um away); the
+trunk rule keeps the default width, since the kit's width tables admit no
+double width on M5 to M7 (run 21's last router and deck markers); the
+global-route repair times slew with `scan_mode` free (run 21's worst
+slew, 0.487 ns, was on a `scan_mode` net that the repair had passed over
+as a constant); and the routed ECO calls its threshold-swap repair again
+while it gains (a second call took run 21's final database from -8.2 to
++0.1 ps). At the session's end its route was in its fourth detailed pass
+(62,387, 12,643 and 10,436 violations after the first three, none of
+them a rectangle-only marker) and it had no ECO or sign-off yet; every
+other figure below is release 1.0.2's.
+
 ![Run 21, final database](runs/layout_21_release.png)
 
 The picture is run 21's final database (`6_final.def` of commit
@@ -169,8 +188,12 @@ Open, each with its figure and cause:
   M5 to M7; the deck forbids an M5 horizontal width of an even multiple of
   the minimum (M5.W.3) and M5 bends (M5.AUX.3), and its 6 markers sit on
   the same net. Sign-off's router check finds those 15 and two M4
-  markers between VDD and one signal net at (132.2, 111.0) um. The trunk
-  rule on M6 and M7 only is the fix that this points to; it is untried.
+  markers between VDD and one signal net at (132.2, 111.0) um, beside
+  a VDD via stack under an M5 strap. The kit's width tables admit no
+  double width on M5 to M7, and the routed trunk kept the default width
+  (final DEF); run 22 gives the trunk double spacing on M6 and M7 at the
+  default width, and its passes have shown no rectangle-only marker
+  (run 22's record).
   Sign-off's LVS finds no short or open (release 1.0.1: 626 shorts from
   its two-pass route). The router peaks at 47.8 GB on a machine of 48 GB
   and cannot resume a stopped route (run 19), and a buffer ECO cannot be
@@ -179,10 +202,11 @@ Open, each with its figure and cause:
 - Setup at SS: -8.2 ps (51 endpoints, TNS -0.176 ns) after the ECO's
   3,180 threshold swaps, from -198.9 ps routed; the tree stage ended at
   -102.1 ps (its setup repair bounded at 10% of the failing endpoints)
-  and the global route at -154.0 ps. The rest needs sizing or buffers,
-  which cost a full route here; the tree stage's setup loss between its
-  repair and its end is not yet separated into hold buffers and
-  legalization.
+  and the global route at -154.0 ps. A second call of the ECO's repair
+  on run 21's final database reached +0.1 ps (43 more swaps), and the
+  ECO now calls it again while it gains (run 22); the tree stage's
+  setup loss between its repair and its end is not yet separated into
+  hold buffers and legalization.
 - Hold: -3.5 ps at FF (25 endpoints in each mode), passes at SS. The tree
   stage repairs hold at a 5 ps margin on placement estimates, but its
   padded legalization failed (`DPL-0036`, 75 cells by `u_tx_credit`) and
@@ -191,17 +215,26 @@ Open, each with its figure and cause:
   (commit `6b9b9dd`; 1,826 buffers and 13 by hand, +7.0 ps after
   legalization), since the flow's repair stalls at one endpoint, and the
   worst hold slack fell by 10.5 ps from the global route's wires to the
-  routed ones. A larger margin
-  there is the next step; its cost in buffers and routing is not known.
+  routed ones. Run 22 tried a 20 ps margin: the four rounds stopped
+  at their buffer bound each time with about 10,000 endpoints under the
+  margin, and took 4,383 buffers and 66 minutes for +8.1 ps at FF on the
+  global route's wires (run 21: +7.0 ps), so the larger margin as set
+  costs more than it gives.
 - Electrical: 30 pins over 0.32 ns of slew at SS (worst 0.487 ns at
   `_107431_/A`), 114 at FF (worst 0.344 ns at the scan enable inputs of
   queue-row flops), after repair with 20% margins at placement and on the
-  global route's wires. The rest needs buffers, as hold does.
+  global route's wires. The worst seven pins at SS are on the inverted
+  `scan_mode` (an `INVx1` to six reset muxes), which the repair passed
+  over as a constant since the flow holds `scan_mode` at 0; run 22
+  repairs slew with `scan_mode` free and a 35% margin, and its global
+  route ended with no slew or capacitance violation (run 21: 7).
 - Clock pins' slew at TT: 30 of 16,977 clock pins over 60 ps, worst
   103.35 ps at `u_tx_credit.checked_flit[277]`, in the corner where the
   tree's padded legalization failed and the global route's hold repair
-  put its buffers by hand; release 1.0.1 passed. The leaf nets there were
-  not yet read.
+  put its buffers by hand; release 1.0.1 passed. All 30 are on one leaf
+  (`clknet_leaf_7_u_tx_credit.checked_clk`), whose buffer stood 51 um
+  from its registers after the tree stage's legalization; run 22 puts
+  such buffers back beside their registers (`flow/lunette_ll/clock_leaves.tcl`).
 - Clock tree: insertion 409.9 ps and skew 92.9 ps at SS, 319.4 and 92.6
   ps at FF, against 350 and 80 ps (run 21, `make clock-skew`). Six
   attempts (runs 13 to 17, 21) have missed it; the tree builder balances
