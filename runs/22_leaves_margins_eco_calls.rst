@@ -159,17 +159,35 @@ of the difference the hold buffers).
    * - 3
      - 10,073, 55.0
      - 10,436, 63.2
+   * - 4
+     - 424, 33.2
+     - 589, 40.3
+   * - 5
+     - 37, 6.7
+     - 32, 9.5
+   * - 6
+     - 16, 1.6
+     - 4, 3.5
+   * - 7
+     - 16, 1.4
+     - 4, 1.5
+   * - 8
+     - 15, 5.0
+     - 0, 9.6
+   * - route stage
+     - 3 h 31 min, 47.8 GB
+     - 4 h 15 min, 47.8 GB
 
-No pass so far has a rectangle-only marker (run 21: 24 on M5 and 4 on M6
-after pass 1, 30 on M5 after pass 2, and the last 15 after pass 8). The
-fourth pass started at 06:24 UTC.
+The eighth pass ended with no violation, the first route of this design
+that did. No pass had a rectangle-only marker (run 21: 24 on M5 and 4 on
+M6 after pass 1, 30 on M5 after pass 2, and its last 15). The 4 left
+after passes 6 and 7 were three M2 end-of-line keep-outs and one M3 short,
+which the eighth pass cleared.
 
 State at this record's commit
 -----------------------------
 
-The route was in its fourth pass when this record was committed, with
-passes 5 to 8, the ECO, the finishing steps and sign-off still to come;
-sign-off cannot end inside this session (about 7 hours 50 minutes from
-its start, against 8 hours). What follows the fourth pass is added to
-this record if it ends in time.
-
+The ECO and the finishing steps were running when this record was
+committed; sign-off of run 22 cannot end inside this session (it took 58
+minutes on run 21). What follows is added to this record if it ends in
+time.

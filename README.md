@@ -79,10 +79,11 @@ global-route repair times slew with `scan_mode` free (run 21's worst
 slew, 0.487 ns, was on a `scan_mode` net that the repair had passed over
 as a constant); and the routed ECO calls its threshold-swap repair again
 while it gains (a second call took run 21's final database from -8.2 to
-+0.1 ps). At the session's end its route was in its fourth detailed pass
-(62,387, 12,643 and 10,436 violations after the first three, none of
-them a rectangle-only marker) and it had no ECO or sign-off yet; every
-other figure below is release 1.0.2's.
++0.1 ps). Its detailed route converged to no violation after the eighth pass
+(62,387, 12,643, 10,436, 589, 32, 4, 4 and 0, in 4 hours 15 minutes at
+10 threads, none a rectangle-only marker), the first route of this
+design that did; it has no sign-off yet, and every other figure below is
+release 1.0.2's.
 
 ![Run 21, final database](runs/layout_21_release.png)
 
