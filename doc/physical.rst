@@ -48,8 +48,11 @@ wire changes. One call of the repair stops short of what the swaps can
 give (release 1.0.2: 3,180 swaps and -8.2 ps at SS; a second call on its
 result, tried on run 21's final database, gave +0.1 ps with 43 more), so
 the ECO calls it again while setup fails and the last call gained, up to
-five times, and sets back to its routed master any cell whose outline the
-repair changed (that second call sized one cell up); a second process (``flow/lunette_ll/eco_apply.tcl``) makes
+five times; a cell whose outline the repair changed (that second call
+sized one cell up, and so did run 22's) is put on the faster twin of its
+routed master after each call, so that the next call and the figures see
+it (run 22's ECO, which set it back to its master only after the last
+call, went from +0.1 to -50.0 ps at SS); a second process (``flow/lunette_ll/eco_apply.tcl``) makes
 the swaps on the routed database without the global router, whose
 incremental mode took the wires off the swapped cells' nets (release run:
 8,063 nets), and stops if a net loses its wires. It

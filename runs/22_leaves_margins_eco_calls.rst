@@ -184,6 +184,72 @@ M6 after pass 1, 30 on M5 after pass 2, and its last 15). The 4 left
 after passes 6 and 7 were three M2 end-of-line keep-outs and one M3 short,
 which the eighth pass cleared.
 
+The ECO
+-------
+
+On the routed wires (the ECO's own extraction at both corners), before
+any swap, and after the two calls of the threshold-swap repair::
+
+    Routed, corner slow: setup WNS -221.1 ps, TNS -89973.8 ps, hold WNS 17.3 ps, TNS 0.0 ps
+    Routed, corner fast: setup WNS 179.1 ps, TNS 0.0 ps, hold WNS -2.3 ps, TNS -3.3 ps
+    [INFO RSZ-0094] Found 3214 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 2668 instances: 0 up, 0 up match, 0 down, 2668 VT
+    ECO: threshold swap call 1: setup WNS -23.9 ps
+    [INFO RSZ-0094] Found 41 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 28 instances: 1 up, 0 up match, 0 down, 27 VT
+    ECO: threshold swap call 2: setup WNS 0.1 ps
+    ECO: u_tx_assemble.ack_owed\[0\]$_SDFF_PP0_ was resized from SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_SL; set back
+    ECO: 2694 cells to swap to a faster threshold, in .../eco/vt_swaps.tsv; 1 resized cells set back
+    After the swaps (routed parasitics), corner slow: setup WNS -50.0 ps, TNS -2014.9 ps, hold WNS 17.3 ps, TNS 0.0 ps
+    After the swaps (routed parasitics), corner fast: setup WNS 200.1 ps, TNS 0.0 ps, hold WNS -2.3 ps, TNS -3.3 ps
+
+The routed design read hold at FF at -2.3 ps with a TNS of -3.3 ps (run
+21: -3.5 ps, TNS -39.5 ps) and setup at SS at -221.1 ps (run 21: -198.9
+ps). The second call reached +0.1 ps, as the trial on run 21 did, but one
+of its moves sized up a flop, and setting that flop back to its routed
+master after the last call cost 50 ps: the final database holds -50.0 ps
+at SS (TNS -2.0 ns). The ECO of commit ``0a8b307`` thus set back a cell
+after the figures it had stopped on; the flow now puts such a cell on the
+faster twin of its routed master after every call, so that the next call
+and the figures see it (``flow/lunette_ll/eco.tcl``).
+
+That ECO was tried on run 22's routed database in a scratch session at 4
+threads, beside the finishing steps, with its results in a folder of its
+own (the final database keeps the first ECO's swaps)::
+
+    ECO: threshold swap call 1: setup WNS -23.9 ps
+    ECO: u_tx_assemble.ack_owed\[0\]$_SDFF_PP0_ was resized from SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_SL; put on SDFHx1_ASAP7_75t_SL
+    ECO: threshold swap call 2: setup WNS -23.9 ps
+    ECO: 2695 cells to swap to a faster threshold, in .../vt_swaps.tsv; 1 resized cells kept on their outline
+    After the swaps (routed parasitics), corner slow: setup WNS -23.9 ps, TNS -86.5 ps, hold WNS 17.3 ps, TNS 0.0 ps
+    After the swaps (routed parasitics), corner fast: setup WNS 200.1 ps, TNS 0.0 ps, hold WNS -2.3 ps, TNS -3.3 ps
+
+So on run 22's routes the threshold swaps reach -23.9 ps (TNS -0.09 ns)
+and no further: the worst path wants the flop ``ack_owed[0]`` sized up,
+which needs routing. The next build's ECO gives this figure; the
+database of this run holds -50.0 ps.
+
+Sign-off's DRC and LVS
+----------------------
+
+``signoff run signoff/lunette_ll.toml --only drc,lvs -j 10 --out
+build/signoff-22`` on the final database (a partial run, so no sign-off
+verdict)::
+
+    PASS  lvs          7 of 7 items passed, 234 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_128x64
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    FAIL  drc          3 of 4 items passed, 519 s
+            fail pending/*: nothing fails under the pending row lunette_ll:drc:*: remove the row
+            note: the deck ran on 87 of the die's 435 windows; --seed draws others
+            note: 133331 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The deck finds nothing in its 87 windows (run 21: 6 markers on the trunk
+net), and DRC failed only on its pending row, which was then taken out.
+LVS passes. The layout of the final database is
+``runs/layout_22_closure.png`` (``scripts/layout_picture.py --mesh`` on
+``6_final.def``).
+
 State at this record's commit
 -----------------------------
 

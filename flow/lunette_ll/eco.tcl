@@ -70,12 +70,48 @@ if { $eco_repair } {
   # it swapped 3,180 cells and stopped at -8.2 ps with 51 endpoints, where
   # the worst path still had a dozen LVT cells; a second call on its result
   # ended at +0.1 ps, TNS 0 (a trial on run 21's final database, recorded
-  # with run 22).
-  # The repair is therefore called again while setup fails and the last
-  # call gained, up to five calls.
+  # with run 22). The repair is therefore called again while setup fails
+  # and the last call gained, up to five calls.
+  #
+  # Only masters may change, each to a cell of the same outline. The
+  # repair can size a cell up even with threshold swaps as its only move
+  # (run 22's second call sized u_tx_assemble.ack_owed[0] from SDFHx1_L to
+  # SDFHx2_SL), and a new outline needs routing. Such a cell is put on the
+  # faster-threshold twin of its routed master, or on that master where
+  # there is no twin, after each call, so that the next call and the
+  # figures see what the routed database will hold. Run 22's first ECO set
+  # the cell back to its routed master after the last call, and its setup
+  # went from +0.1 to -50.0 ps.
+  proc lunette_keep_outlines {before} {
+    set kept 0
+    foreach inst [[lunette_block] getInsts] {
+      set name [$inst getName]
+      if { ![dict exists $before $name] } {
+        error "the ECO added $name, which would need routing"
+      }
+      set old [[ord::get_db] findMaster [dict get $before $name]]
+      set new [$inst getMaster]
+      if { $old eq $new } {
+        continue
+      }
+      if { [$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight] } {
+        continue
+      }
+      set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [$old getName] _ASAP7_75t_SL]]
+      if { $twin eq "NULL" || [$twin getWidth] != [$old getWidth] || [$twin getHeight] != [$old getHeight] } {
+        set twin $old
+      }
+      puts "ECO: $name was resized from [$old getName] to [$new getName]; put on [$twin getName]"
+      $inst swapMaster $twin
+      incr kept
+    }
+    return $kept
+  }
   set last_wns [sta::worst_slack -max]
+  set set_back 0
   for { set call 1 } { $call <= 5 } { incr call } {
     repair_timing -setup -setup_margin 0 -sequence vt_swap -max_iterations 200 -verbose
+    incr set_back [lunette_keep_outlines $before]
     set wns [sta::worst_slack -max]
     puts [format "ECO: threshold swap call %d: setup WNS %.1f ps" $call $wns]
     if { $wns >= 0 || $wns <= $last_wns } {
@@ -84,26 +120,14 @@ if { $eco_repair } {
     set last_wns $wns
   }
 
-  # Only masters may change, each to a cell of the same outline
-  # The repair can size a cell up even with threshold swaps as its only
-  # move (the trial's second call: 43 swaps and 1 upsizing); a cell whose
-  # outline changed is set back to its routed master, since a new outline
-  # needs routing.
   set swaps {}
-  set set_back 0
   foreach inst [[lunette_block] getInsts] {
     set name [$inst getName]
-    if { ![dict exists $before $name] } {
-      error "the ECO added $name, which would need routing"
-    }
     set old [[ord::get_db] findMaster [dict get $before $name]]
     set new [$inst getMaster]
     if { $old ne $new } {
       if { [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] } {
-        puts "ECO: $name was resized from [$old getName] to [$new getName]; set back"
-        $inst swapMaster $old
-        incr set_back
-        continue
+        error "the ECO resized $name from [$old getName] to [$new getName]"
       }
       lappend swaps [list $name [$old getName] [$new getName]]
     }
@@ -118,7 +142,7 @@ if { $eco_repair } {
   }
   close $channel
   puts "ECO: [llength $swaps] cells to swap to a faster threshold, in $eco_results/vt_swaps.tsv;\
-    $set_back resized cells set back"
+    $set_back resized cells kept on their outline"
   lunette_slacks "After the swaps (routed parasitics)"
 } else {
   set channel [open $eco_results/vt_swaps.tsv w]
