@@ -82,8 +82,21 @@ while it gains (a second call took run 21's final database from -8.2 to
 +0.1 ps). Its detailed route converged to no violation after the eighth pass
 (62,387, 12,643, 10,436, 589, 32, 4, 4 and 0, in 4 hours 15 minutes at
 10 threads, none a rectangle-only marker), the first route of this
-design that did; it has no sign-off yet, and every other figure below is
-release 1.0.2's.
+design that did. On its final GDS, sign-off's DRC finds nothing in the
+deck's windows (release 1.0.2: 6 markers) and its LVS passes
+(`signoff run --only drc,lvs`; the DRC pending row was then taken out).
+Its routed hold at FF is -2.3 ps (TNS -3.3 ps; release 1.0.2: -3.5 ps,
+TNS -39.5 ps); setup at SS is -50.0 ps after the ECO, whose second call
+had reached +0.1 ps before one flop that the repair had sized up was set
+back to its routed master; the ECO now keeps such a cell on its master's
+faster twin after every call, which gave -23.9 ps on run 22's routes in
+a trial. The rest of run 22's sign-off was not run in its session, and
+every other figure below is release 1.0.2's.
+
+![Run 22, final database](runs/layout_22_closure.png)
+
+The picture above is run 22's final database (`6_final.def` of commit
+`0a8b307`); the one below is release 1.0.2's, in the same colours.
 
 ![Run 21, final database](runs/layout_21_release.png)
 
