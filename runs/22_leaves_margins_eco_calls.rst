@@ -244,8 +244,18 @@ verdict)::
             note: the deck ran on 87 of the die's 435 windows; --seed draws others
             note: 133331 markers lie in 17 rules that stock blocks break too, and are not judged
 
-The deck finds nothing in its 87 windows (run 21: 6 markers on the trunk
-net), and DRC failed only on its pending row, which was then taken out.
+``signoff run signoff/lunette_ll.toml --only routing -j 5 --out
+build/signoff-22r``, beside it::
+
+    FAIL  routing      6 of 7 items passed, 905 s
+            fail pending/*: nothing fails under the pending row lunette_ll:routing:*: remove the row
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=1.3608e+06
+
+Sign-off's router check finds no marker (run 21: 17, among them the M4
+pair beside a VDD via stack), and its row was taken out. The deck finds
+nothing in its 87 windows (run 21: 6 markers on the trunk
+net), and DRC failed only on its pending row, which was then taken out too.
 LVS passes. The layout of the final database is
 ``runs/layout_22_closure.png`` (``scripts/layout_picture.py --mesh`` on
 ``6_final.def``).

@@ -82,9 +82,11 @@ while it gains (a second call took run 21's final database from -8.2 to
 +0.1 ps). Its detailed route converged to no violation after the eighth pass
 (62,387, 12,643, 10,436, 589, 32, 4, 4 and 0, in 4 hours 15 minutes at
 10 threads, none a rectangle-only marker), the first route of this
-design that did. On its final GDS, sign-off's DRC finds nothing in the
-deck's windows (release 1.0.2: 6 markers) and its LVS passes
-(`signoff run --only drc,lvs`; the DRC pending row was then taken out).
+design that did. On its final GDS, sign-off's router check finds no
+marker (release 1.0.2: 17), its DRC finds nothing in the deck's windows
+(release 1.0.2: 6 markers) and its LVS passes (`signoff run --only
+drc,lvs` and `--only routing`; the routing and DRC pending rows were then
+taken out).
 Its routed hold at FF is -2.3 ps (TNS -3.3 ps; release 1.0.2: -3.5 ps,
 TNS -39.5 ps); setup at SS is -50.0 ps after the ECO, whose second call
 had reached +0.1 ps before one flop that the repair had sized up was set
