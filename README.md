@@ -208,8 +208,10 @@ Open, each with its figure and cause:
   a VDD via stack under an M5 strap. The kit's width tables admit no
   double width on M5 to M7, and the routed trunk kept the default width
   (final DEF); run 22 gives the trunk double spacing on M6 and M7 at the
-  default width, and its passes have shown no rectangle-only marker
-  (run 22's record).
+  default width: its route converged to no violation after eight passes,
+  and on its final GDS sign-off's router check, DRC and LVS pass (partial
+  runs; run 22's record). These are closed for run 22's database, not
+  yet in a whole sign-off or a release.
   Sign-off's LVS finds no short or open (release 1.0.1: 626 shorts from
   its two-pass route). The router peaks at 47.8 GB on a machine of 48 GB
   and cannot resume a stopped route (run 19), and a buffer ECO cannot be
