@@ -260,10 +260,14 @@ LVS passes. The layout of the final database is
 ``runs/layout_22_closure.png`` (``scripts/layout_picture.py --mesh`` on
 ``6_final.def``).
 
-State at this record's commit
------------------------------
+State at the session's end
+--------------------------
 
-The ECO and the finishing steps were running when this record was
-committed; sign-off of run 22 cannot end inside this session (it took 58
-minutes on run 21). What follows is added to this record if it ends in
-time.
+``signoff run --only clocks -j 6 --out build/signoff-22c`` was started at
+08:03 UTC beside the routing check and had not ended when the session
+closed, so the clock pins' slew at TT, the check that the leaf fix aims
+at, has no figure for run 22. No whole sign-off of run 22 was run; the
+README's table keeps release 1.0.2's figures. The next build should put
+the global-route hold margin back near 10 to 15 ps (at 20 ps each round
+stopped at its buffer bound, with about 10,000 endpoints under the margin)
+and use the ECO of this record's last commit.

@@ -92,7 +92,8 @@ TNS -39.5 ps); setup at SS is -50.0 ps after the ECO, whose second call
 had reached +0.1 ps before one flop that the repair had sized up was set
 back to its routed master; the ECO now keeps such a cell on its master's
 faster twin after every call, which gave -23.9 ps on run 22's routes in
-a trial. The rest of run 22's sign-off was not run in its session, and
+a trial. A clocks-only sign-off run (the clock pins' slew) was still
+going at the session's end, the rest of sign-off was not run, and
 every other figure below is release 1.0.2's.
 
 ![Run 22, final database](runs/layout_22_closure.png)
