@@ -270,4 +270,4 @@ at, has no figure for run 22. No whole sign-off of run 22 was run; the
 README's table keeps release 1.0.2's figures. The next build should put
 the global-route hold margin back near 10 to 15 ps (at 20 ps each round
 stopped at its buffer bound, with about 10,000 endpoints under the margin)
-and use the ECO of this record's last commit.
+and use the ECO of commit ``76adb15``.
