@@ -90,7 +90,8 @@ asynchronous. Both resets are active-low asynchronous inputs, each
 synchronized by two flip-flops in its own domain and bypassed by
 ``scan_mode``. Each must stay low for at least 4 cycles of its own clock;
 either may be applied alone and in any order (``doc/specification.rst``,
-Clocks and resets).
+Clocks and resets). When the two overlap, release ``link_rst_n`` no
+earlier than ``fab_rst_n``.
 
 Port budgets count from the mean arrival of the clock at the registers
 inside the block, that is the block's mean insertion delay after the clock

@@ -124,7 +124,7 @@ it in any cycle in which ``pl_tx_ready`` is low. A valid bit at slot W or
 above is ignored and counted as a protocol error.
 
 Bits 71 to 69 of each presented payload are ignored, since the link layer
-owns them. ``vn`` = 3 is a protocol error.
+owns them. ``vn`` = 3, or a class of 6 or 7, is a protocol error.
 
 ``pl_tx_ready`` is low in reset, while the link is not up, from a
 ``RETRY_REQ`` until its replay has been read, while fewer than 48
@@ -138,8 +138,9 @@ presented in cycle t may hold a flit of type ``x`` only if
 ``pl_tx_credit[x]`` was high in cycle t-2. Type 0 is VNA, types 1 to 6
 are VN0 classes 0 to 5, types 7 to 12 are VN1 classes 0 to 5. A group may
 hold at most one flit of each VN0 and VN1 class. A flit that breaks either
-rule is a protocol error. It is sent as a null, counted in ``PROTO_ERRORS``
-and sets the ``proto`` interrupt cause.
+rule is a protocol error. It is sent as a null and sets the ``proto``
+cause. ``PROTO_ERRORS`` counts each accepted group that holds a protocol
+error once.
 
 The transmit latency is 6 cycles: a flit accepted in cycle t is on
 ``phy_tx_data`` in cycle t+6, in the same slot, when no replay intervenes.
@@ -163,9 +164,7 @@ the order is free.
 The receive latency is counted from the cycle in which the last phit of
 a flit, or of its CRC pair, is on ``phy_rx_data`` to the cycle in which the
 flit is on ``pl_rx_flit``, for a flit whose class was allowed, with the
-receive storage empty. It is 7 cycles,
-and at most 8 where pairs straddle cycles, as after a replay in the 16-bit
-mode.
+receive storage empty. It is 6 cycles, also where pairs straddle cycles.
 
 PHY
 ---
@@ -235,7 +234,8 @@ Registers
      - R
      - 0
      - 1:0 link state (0 down, 1 init, 2 up), 2 ``commit_busy``,
-       3 ``config_applied``, 4 ``bist_busy``, 5 ``bist_done``,
+       3 ``config_applied``, 4 ``bist_busy``, 5 ``bist_done`` (cleared
+       when the next commit is applied),
        6 ``state_kept``
    * - 0x010 to 0x01C
      - ``RX_MAP0`` to ``RX_MAP3``
@@ -267,12 +267,14 @@ Registers
      - ``REPLAYS``
      - R
      - 0
-     - replays sent, 16 bits, saturating
+     - replays started, counted when the replay starts, also if the link
+       then goes down before its ``RETRY_ACK`` is sent, 16 bits, saturating
    * - 0x048
      - ``PROTO_ERRORS``
      - R
      - 0
-     - protocol errors at ``pl_tx``, 16 bits, saturating
+     - accepted groups with a protocol error at ``pl_tx``, 16 bits,
+       saturating
    * - 0x04C
      - ``PARITY_ERRORS``
      - R
@@ -294,13 +296,15 @@ The identity lane map has logical lane ``l`` on physical lane ``l``.
    * - 0
      - ``state_lost``: the link came up with its state reset
    * - 1
-     - ``crc``: ``CRC_ERRORS`` increased
+     - ``crc``: ``CRC_ERRORS`` increased (not once it has saturated)
    * - 2
-     - ``proto``: ``PROTO_ERRORS`` increased
+     - ``proto``: ``PROTO_ERRORS`` increased (not once it has saturated)
    * - 3
-     - ``parity``: ``PARITY_ERRORS`` increased
+     - ``parity``: ``PARITY_ERRORS`` increased (not once it has
+       saturated)
    * - 4
-     - ``link_down``: the link left the up state
+     - ``link_down``: the link left the up state (a link reset does not set
+       it)
    * - 5
      - ``bist_done``: memory BIST finished
    * - 6
@@ -327,7 +331,8 @@ The link domain applies a commit by taking the link down and, with
 ``link_enable`` clear and ``bist_run`` set it runs memory BIST.
 ``config_applied`` is set once the link domain holds a committed
 configuration. After a reset of the link domain alone it clears, and the
-register file sends the last committed configuration again by itself.
+register file sends the last committed configuration again by itself
+(none after a fabric reset).
 
 Concurrent events
 -----------------
@@ -349,6 +354,9 @@ Concurrent events
      - the link goes down at once; flits held for replay stay in the retry
        buffer, and with ``kept`` set on both ends they are replayed after
        link init
+   * - ``COMMIT`` while BIST runs
+     - BIST stops, ``bist_busy`` and ``bist_done`` clear, ``BIST_RESULT``
+       keeps the fail bits found so far, and the commit is then applied
    * - ``RETRY_REQ`` received during a replay
      - the replay restarts from the new sequence number with a new
        ``RETRY_ACK``
@@ -364,6 +372,7 @@ Concurrent events
        the rest wait
    * - two flits of one VN0 or VN1 class in one group at ``pl_tx``
      - the second is a protocol error, the first is sent
-   * - ``link_rst_n`` and ``fab_rst_n`` together
+   * - ``link_rst_n`` and ``fab_rst_n`` together, with ``link_rst_n``
+       released no earlier than ``fab_rst_n``
      - both domains reset; the register file's reset values apply, and the
        link stays down until a commit

@@ -545,8 +545,8 @@ Constraints
 
 ``flow/constraints/lunette_ll.sdc`` serves the flow and both sign-off
 modes. Sign-off sets ``SIGNOFF_MODE`` to ``func`` or ``shift``. The flow
-leaves it unset and times the functional clocks with ``scan_en`` and
-``scan_mode`` free, so that shift paths get hold repair too. Times are in
+leaves it unset, holds ``scan_mode`` at 0 and times the functional clocks
+with ``scan_en`` free, so that shift paths get hold repair too. Times are in
 ps and capacitances in fF. The file stops on any name that matches no port.
 
 .. list-table:: Clocks
@@ -620,8 +620,10 @@ tree this is the ideal clock edge.
      - configuration and status cross as bundles held stable under a four-phase request and acknowledge, which pass 2-flop synchronizers in ``lunette_sync``. One link cycle bounds the skew within a bundle, well inside the two destination cycles that the synchronized request needs.
    * - ``set_max_delay`` of one period of its domain, and ``set_false_path -hold``, from ``link_rst_n`` and ``fab_rst_n``
      - both resets are asynchronous inputs, each taken by the 2-flop reset synchronizer of its own domain
-   * - ``set_false_path -setup`` from ``scan_en`` and ``scan_mode``, in the flow alone
-     - both are constant in functional mode, and at the 10 ns shift period their trees have nine tenths of the period to spare. The flow leaves them free only so that shift paths get hold repair, and sign-off times both modes with them held.
+   * - ``set_case_analysis 0`` on ``scan_mode``, in the flow alone
+     - the flow times functional mode with the reset synchronizers in use, as sign-off does
+   * - ``set_false_path -setup`` from ``scan_en``, in the flow alone
+     - it is constant in functional mode, and at the 10 ns shift period its tree has nine tenths of the period to spare. The flow leaves it free only so that shift paths get hold repair, and sign-off times both modes with it held.
 
 Checks in the flow
 ------------------

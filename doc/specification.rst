@@ -197,7 +197,7 @@ logical lane 0 in bits 15 to 0, and slot ``k`` of the cycle is bits
 
 At half and quarter width only slots 0 to W-1 are used, at the PHY and at
 both protocol ports. A physical lane that no logical lane maps to is driven
-with 0. A receive map entry of 20 or more feeds 0 into its logical lane.
+with 0, and so is one that only logical lanes above the width map to. A receive map entry of 20 or more feeds 0 into its logical lane.
 Mapping two logical lanes to one physical lane is a software error, and
 the lane then carries their OR.
 
@@ -260,8 +260,8 @@ Control flit actions
      - applied
      - ignored
 
-Receive errors inside the discard window are not counted, since every
-flit there is dropped anyway.
+Receive errors inside the discard window are not counted, nor are those
+of an end in link init, since every flit there is dropped anyway.
 
 Errors and the discard window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,7 +302,7 @@ taken when the ``RETRY_ACK`` leaves slot assembly, after the groups
 accepted before the request have been given their numbers. The rest of the last replay group is filled with null flits, and
 new flits follow. A request with ``s`` equal to ``tx_seq`` is valid and
 gives an empty replay, with the ``RETRY_ACK`` alone. An invalid request is
-ignored and counted.
+ignored and sets the ``bad_retry`` cause.
 
 A valid ``RETRY_REQ`` that arrives during a replay starts a new replay from
 its own sequence number, with its own ``RETRY_ACK``.
@@ -345,8 +345,9 @@ When to send control flits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Control flits are sent in this order of priority, each only where a new
-pair may start and never during a replay: ``INIT`` during link init,
-``RETRY_REQ``, ``RETRY_ACK`` (with its replay), ``ACK_VNA``, then
+pair may start and never during a replay: ``INIT`` during link init and
+``INIT`` answers while up, then ``RETRY_REQ``, ``RETRY_ACK`` (with its
+replay), ``ACK_VNA``, then
 ``CREDIT_VN0`` and ``CREDIT_VN1`` in turn. A control flit goes into a slot
 that would otherwise hold a null. An ``ACK_VNA`` is due when anything is
 owed, and a ``CREDIT_VN`` flit when its totals changed since it was last
@@ -358,6 +359,13 @@ never stalls, so a control flit that finds no
 null slot makes room by lowering ``pl_tx_ready`` for one cycle. This
 happens at once for a ``RETRY_REQ``, and after 32 cycles of waiting for
 the others, except for an ``ACK_VNA`` that owes fewer than 8 of each kind.
+The 32 cycles count from the later of the cycle in which the flit became
+due and the last control flit sent, so under full load ``CREDIT_VN0`` and
+``CREDIT_VN1`` go out in turn, each after its own 32 cycles. If the slot so
+freed cannot take the flit (at quarter width in the 16-bit mode, where a
+pair's second flit is due), ``pl_tx_ready`` falls again 5 cycles later. The
+flit may take an earlier null slot instead, and the freed slot then
+carries a null.
 A ``CREDIT_VN`` flit that has waited 32 cycles goes ahead of the next
 ``ACK_VNA``, since acknowledges also travel in protocol flits and credit
 totals do not.
@@ -400,7 +408,8 @@ VN1 class.
 
 A flit of a type whose flag was low two cycles before it was presented, or
 a second VN0 or VN1 flit of one class in a group, is a protocol error. It
-is replaced by a null, counted, and raises ``fab_irq``. VN0 and VN1 escape
+is replaced by a null and sets the ``proto`` cause, and ``PROTO_ERRORS``
+counts each accepted group that holds a protocol error once. VN0 and VN1 escape
 flits therefore always pass a VNA stream that has run out of credit.
 
 Receive storage and delivery
@@ -433,7 +442,8 @@ with rows and ready, round robin. A mixed cycle shows up to W flits of one
 stored stream (a queue, or the staged flits of a VNA class with no row
 ahead), followed by the flits just received that may bypass. Pool rows
 have priority, but after 32 pool cycles in a row one cycle goes to a
-waiting queue or to a staged class that has waited long. Order is kept
+waiting queue or to a staged class that has waited 32 cycles at full
+width, 64 at half or 128 at quarter width with its class ready. Order is kept
 within each virtual network and class, and only classes that
 ``pl_rx_ready`` allows are shown. At half and quarter width a row is read
 W flits at a time and freed after its last part. A received flit goes straight to the output when
@@ -441,7 +451,7 @@ nothing of its own network and class is ahead of it, so a group whose
 flits all find their classes empty and ready leaves whole in one cycle.
 
 Each flit is stored with 8 even parity bits, one for each 9 payload bits.
-A parity error on a pool read is counted, once per cycle, and raises ``fab_irq``. The flit
+A parity error on a pool read is counted, once per cycle, and sets the ``parity`` cause. The flit
 is delivered as read. Retry-buffer entries carry the same parity, checked
 on replay reads and counted in the same counter.
 
@@ -461,7 +471,7 @@ An end moves to up when it has received a good ``INIT`` with ``seen`` set
 and has itself sent at least one ``INIT`` with ``seen`` set. An end that is
 up and receives an ``INIT`` with ``seen`` set and ``answer`` clear answers
 with one ``INIT`` with ``seen`` and ``answer`` set, so that a lost one is
-replaced. Answers are never answered, or two ends that are up would
+replaced. ``INIT`` flits that arrive while an answer waits share it. Answers are never answered, or two ends that are up would
 answer each other for ever. An end that is up and
 receives an ``INIT`` with ``seen`` clear has lost its partner and starts
 link init again. So does an end whose ``phy_rx_valid`` stays low for 8
@@ -491,7 +501,7 @@ set, link init keeps the retry buffer, sequence numbers, credits and
 receive storage, so a failover loses no flit.
 
 Every end enters up with its discard flag set and sends
-``RETRY_REQ(rx_exp)`` as its first act. Flits that the other end sent
+``RETRY_REQ(rx_exp)`` as its first act after any ``INIT`` answers. Flits that the other end sent
 before this end came up are then replayed, and none is taken under a
 wrong sequence number. A request that reaches an end still in link init
 is dropped and sent again by the retry timer.
@@ -534,7 +544,8 @@ synchronizer. All flip-flops inside a domain reset synchronously.
      - Minimum length
      - Effect
    * - ``link_rst_n``
-     - 4 ``link_clk`` cycles
+     - 4 ``link_clk`` cycles, and while ``fab_rst_n`` is also low, until
+       ``fab_rst_n`` is released
      - Every link-domain register returns to its reset value, the link is
        down and the state-kept flag clear. ``pl_tx_ready``,
        ``pl_rx_valid`` and ``phy_tx_valid`` are low. After the reset the
@@ -546,13 +557,17 @@ synchronizer. All flip-flops inside a domain reset synchronously.
      - The register file returns to its reset values, and
        ``ahb_hreadyout`` is low. The link keeps its applied configuration
        and keeps running. A handshake in progress is abandoned on both
-       sides.
+       sides. A later link reset then leaves the link down until software
+       commits.
 
 The minimum length covers the two synchronizer stages, one cycle of
 synchronous reset and one cycle of margin. The link-domain pipelines clear
 in that one cycle because every pipeline register resets. The handshakes
 use four-phase request and acknowledge signals that both return to zero in
-reset, so no pending transfer survives on either side.
+reset, so no pending transfer survives on either side. The fabric domain
+withdraws a configuration request only when its own synchronized reset
+acts, up to 3 ``fab_clk`` cycles after ``fab_rst_n`` falls, so a link
+domain released earlier would still take that request and apply it.
 
 Clock gating
 ------------

@@ -3,9 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # Select the mode
-# Sign-off sets SIGNOFF_MODE to func or shift. The flow leaves it unset and
-# times the functional clocks with scan_en and scan_mode free, so that shift
-# paths get hold repair too.
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow leaves it unset,
+# holds scan_mode at 0 and times the functional clocks with scan_en free, so
+# that shift paths get hold repair too.
 set lunette_mode flow
 if { [info exists ::env(SIGNOFF_MODE)] } {
   set lunette_mode $::env(SIGNOFF_MODE)
