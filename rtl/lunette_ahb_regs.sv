@@ -111,8 +111,6 @@ module lunette_ahb_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       ahb_hreadyout <= 1'b0;
-    end else if (!ahb_hreadyout) begin
-      ahb_hreadyout <= 1'b1;
     end else begin
       ahb_hreadyout <= !(ahb_hready && ahb_hsel && ahb_htrans[1] && !ahb_hwrite);
     end
