@@ -23,12 +23,14 @@ OBJECTS := $(WORK_HOME)/objects/asap7/lunette_ll/base
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
 	AO221x1_ASAP7* AO32x1_ASAP7* OAI22x1_ASAP7*
 
+# Every setting that reaches the flow goes through FLOW_SETTINGS, which the
+# stage stamps hash with the stages' input files.
+FLOW_SETTINGS = DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ORFS_ARGS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	$(ORFS_ARGS)
+	$(FLOW_SETTINGS)
 
 SIGNOFF_CONFIG := signoff/lunette_ll.toml
 # The whole sign-off run of make signoff records its figures in runs/signoff.csv
@@ -51,7 +53,7 @@ include flow/route.mk
 # Flow stages
 # Each stage records a hash of its inputs, and results whose inputs are
 # unchanged are dated after the sources before make looks at them.
-STAMPS := python3 scripts/stage_stamps.py --results $(RESULTS)
+STAMPS = python3 scripts/stage_stamps.py --results $(RESULTS) --settings '$(FLOW_SETTINGS)'
 
 synth:
 	$(STAMPS) restore

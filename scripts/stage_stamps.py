@@ -39,12 +39,14 @@ def digest(patterns):
     return hasher.hexdigest()
 
 
-def stage_digests():
+def stage_digests(settings):
     patterns = []
     digests = []
     for name, inputs, _ in STAGES:
         patterns += inputs
-        digests.append((name, digest(patterns)))
+        hasher = hashlib.sha256(digest(patterns).encode())
+        hasher.update(settings.encode())
+        digests.append((name, hasher.hexdigest()))
     return digests
 
 
@@ -53,6 +55,8 @@ def main():
     parser.add_argument("action", choices=["record", "restore"])
     parser.add_argument("--results", required=True, type=Path)
     parser.add_argument("--stage", help="stage to record")
+    parser.add_argument("--settings", required=True,
+                        help="the variables that the Makefile passes to every stage")
     args = parser.parse_args()
     stamps = args.results / "stamps"
 
@@ -62,7 +66,7 @@ def main():
         if args.stage not in names:
             sys.exit(f"stage_stamps: unknown stage {args.stage}")
         stamps.mkdir(parents=True, exist_ok=True)
-        value = dict(stage_digests())[args.stage]
+        value = dict(stage_digests(args.settings))[args.stage]
         (stamps / f"{args.stage}.sha256").write_text(value + "\n")
         print(f"stage_stamps: recorded {args.stage}")
         return
@@ -75,7 +79,7 @@ def main():
         return
     now = time.time()
     step = 0
-    for (name, value), (_, _, outputs) in zip(stage_digests(), STAGES):
+    for (name, value), (_, _, outputs) in zip(stage_digests(args.settings), STAGES):
         stamp = stamps / f"{name}.sha256"
         if not stamp.is_file() or stamp.read_text().strip() != value:
             print(f"stage_stamps: {name} and later stages follow their dates")
