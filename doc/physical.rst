@@ -52,7 +52,9 @@ five times; a cell whose outline the repair changed (that second call
 sized one cell up, and so did run 22's) is put on the faster twin of its
 routed master after each call, so that the next call and the figures see
 it (run 22's ECO, which set it back to its master only after the last
-call, went from +0.1 to -50.0 ps at SS); a second process (``flow/lunette_ll/eco_apply.tcl``) makes
+call, went from +0.1 to -50.0 ps at SS). Then, while hold at FF fails,
+each SLVT cell on a missed hold path whose setup slack exceeds 25 ps is put
+on its LVT twin, in rounds that are undone if setup gets worse; a second process (``flow/lunette_ll/eco_apply.tcl``) makes
 the swaps on the routed database without the global router, whose
 incremental mode took the wires off the swapped cells' nets (release run:
 8,063 nets), and stops if a net loses its wires. It
@@ -71,9 +73,10 @@ though sign-off times their slew (run 21: 0.487 ns at SS on the inverted
 ``scan_mode``, an ``INVx1`` to six reset muxes across the die, and all
 seven pins that the repair left over). The margin on slew is 35% since 23
 scan-enable pins that routed at 0.32 to 0.36 ns in run 21 were not flagged
-at 20%. Hold is repaired there too, to a margin of 20 ps at both corners
-(10 ps up to run 21, which lost 10.5 ps from the global route's wires to
-the routed ones), since the tree stage's legalization moves cells after its hold
+at 20%. Hold is repaired there too, to a margin of 12 ps at both corners
+(run 21, at 10 ps, lost 10.5 ps from the global route's wires to the
+routed ones, and run 22's 20 ps stopped at every round's buffer bound and
+gained only 1.1 ps over it), since the tree stage's legalization moves cells after its hold
 repair and the global route's wires read hold at -13.4 to -29.2 ps at FF
 (runs 17 and 21), which routed designs then missed (run 17: -9.5 ps). The
 flow's hold repair stalls at one endpoint on this design: it fixes the

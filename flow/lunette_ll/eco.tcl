@@ -120,6 +120,61 @@ if { $eco_repair } {
     set last_wns $wns
   }
 
+  # Repair hold by threshold voltage
+  # Routed hold at FF missed by a few picoseconds on a few endpoints in runs
+  # 21 and 22 (-3.5 and -2.3 ps), and the setup swaps above make cells
+  # faster. A cell on a missed hold path that has setup slack to spare is
+  # put back on its LVT twin, which adds delay at every corner on the same
+  # outline. The swaps of a round are undone, and the repair stops, if setup
+  # got worse.
+  set hold_setup_guard 25.0
+  set hold_swapped 0
+  for { set round 1 } { $round <= 10 } { incr round } {
+    if { [sta::worst_slack -corner fast -min] >= 0 } {
+      break
+    }
+    set setup_before [sta::worst_slack -max]
+    # A slack query or a swap starts a new search, which frees the path
+    # ends (the second path end then crashed the trial in Path::minMax), so
+    # the output pins on the paths are collected first.
+    set outputs [dict create]
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if { ![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output" } {
+          dict set outputs [get_full_name $pin] 1
+        }
+      }
+    }
+    set round_swaps {}
+    foreach name [dict keys $outputs] {
+      set pin [get_pins $name]
+      set inst [$pin instance]
+      set master [get_property $inst ref_name]
+      set slower [regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L]
+      if { $slower ne $master && [get_property $pin slack_max] > $hold_setup_guard
+           && ![dict exists $round_swaps [get_full_name $inst]] } {
+        dict set round_swaps [get_full_name $inst] $master
+        replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+      }
+    }
+    if { [dict size $round_swaps] == 0 } {
+      puts "ECO: hold round $round: no SLVT cell with setup to spare on a missed path"
+      break
+    }
+    if { [sta::worst_slack -max] < min($setup_before, 0.0) } {
+      dict for {name master} $round_swaps {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      }
+      puts "ECO: hold round $round: [dict size $round_swaps] swaps undone, they cost setup"
+      break
+    }
+    incr hold_swapped [dict size $round_swaps]
+    puts [format "ECO: hold round %d: %d cells put on LVT, hold WNS at FF %.1f ps" $round \
+      [dict size $round_swaps] [sta::worst_slack -corner fast -min]]
+  }
+
   set swaps {}
   foreach inst [[lunette_block] getInsts] {
     set name [$inst getName]
@@ -141,8 +196,8 @@ if { $eco_repair } {
     puts $channel [join $swap "\t"]
   }
   close $channel
-  puts "ECO: [llength $swaps] cells to swap to a faster threshold, in $eco_results/vt_swaps.tsv;\
-    $set_back resized cells kept on their outline"
+  puts "ECO: [llength $swaps] cells to swap to another threshold, in $eco_results/vt_swaps.tsv;\
+    $set_back resized cells kept on their outline, $hold_swapped put on LVT for hold"
   lunette_slacks "After the swaps (routed parasitics)"
 } else {
   set channel [open $eco_results/vt_swaps.tsv w]

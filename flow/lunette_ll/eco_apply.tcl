@@ -54,7 +54,7 @@ foreach line [lrange $lines 1 end] {
 if { [lunette_unwired] != $unwired } {
   error "the swaps left [expr { [lunette_unwired] - $unwired }] more nets without wires"
 }
-puts "ECO: $swapped cells swapped to a faster threshold; nets without wires: $unwired before and after"
+puts "ECO: $swapped cells swapped to their twin of another threshold; nets without wires: $unwired before and after"
 
 # Nets named after a port that they do not carry
 # The netlist writer names a port's net after the port. A net that keeps a

@@ -54,12 +54,15 @@ set_case_analysis 0 [get_ports scan_mode]
 # with RSZ-0060. So the repair runs in rounds under a buffer bound, and each
 # endpoint still below zero after a round gets one buffer by hand, which
 # adds about 10 ps at FF (three by hand took that pin from -7.6 to +21.7 ps).
-# The margin is 20 ps: in run 21, repaired to 10 ps, hold at FF went from
-# +7.0 ps on the global route's wires to -3.5 ps on the routed wires.
-set hold_margin 20
+# The margin is 12 ps. Run 21, repaired to 10 ps, went from +7.0 ps at FF
+# on the global route's wires to -3.5 ps routed. Run 22, at 20 ps in four
+# rounds, stopped at every round's buffer bound with about 10,000 endpoints
+# under the margin and reached only +8.1 ps (-2.3 ps routed), for 4,383
+# buffers and 66 minutes. The routed ECO puts cells on missed hold paths
+# back on LVT for the last few picoseconds.
+set hold_margin 12
 set hold_buffer_percent 0.8
-# A fourth round leaves room for the larger margin's buffers.
-set hold_rounds 4
+set hold_rounds 3
 set hold_buffer [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
 for { set round 1 } { $round <= $hold_rounds } { incr round } {
   set stopped [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent } message]
