@@ -76,7 +76,8 @@ Units and files
    * - ``lunette_tx_lanes``
      - stage 6 of transmit
    * - ``lunette_link_ctrl``
-     - link init state machine, state-kept flag, state reset, BIST start
+     - link init state machine, configuration in use, state-kept flag,
+       state reset, BIST start
    * - ``lunette_bist``
      - March C- over the ten wrappers
    * - ``lunette_ahb_regs``
@@ -196,16 +197,21 @@ Control
      - From
      - To
      - Meaning
-   * - ``link_config``
+   * - ``captured_config``
      - ``link_config_t``
      - handshake
-     - link_ctrl, rx_lanes, tx_lanes, rx_check, tx units
-     - applied configuration (register)
+     - link_ctrl
+     - last committed configuration (capture register)
    * - ``config_apply``
      - ``logic``
      - handshake
      - link_ctrl
      - pulse: a commit arrived
+   * - ``link_config``
+     - ``link_config_t``
+     - link_ctrl
+     - rx_lanes, tx_lanes, rx_check, rx_steer, tx units
+     - configuration in use (register)
    * - ``link_state``
      - ``logic [1:0]``
      - link_ctrl
@@ -256,6 +262,18 @@ Control
 A BIST request takes the wrapper's port from the functional logic while
 ``enable`` is high. BIST runs only while the link is down.
 
+A commit takes the link down in the cycle after ``config_apply``, but the
+units go on with the old ``link_config``. It loads ``captured_config``
+only while the link is down with at most eight cycles of quiet time left.
+By then every group accepted at ``pl_tx`` before the link went down has
+been checked at the old width, numbered and written to the retry staging,
+and the transmit pipeline has sent its last valid group under the old lane
+map and CRC mode. A replay in progress stops when the link goes down, and
+retry-buffer entries carry no width, so they are replayed at the new width
+after link init. The eight cycles let the receive lanes and the stage 4
+registers refill under the new map and width, so link init never sees a
+group of the old settings.
+
 Clock gate enables
 ------------------
 
@@ -289,6 +307,9 @@ numbering) reach only valid bits and data inputs.
        arrive
    * - Replay start
      - a valid retry request arrived in the previous cycle
+   * - Configuration in use
+     - the link is down with at most eight cycles of quiet time left, or
+       the reset
    * - Status counter
      - its event, or the reset
 
@@ -322,7 +343,7 @@ Port conventions
 
 Every unit has the ports ``clk`` (``link_clk``) and ``rst`` (the
 synchronized link reset, active high), and takes the signals above under
-the names given, with ``link_config`` for the applied configuration.
+the names given, with ``link_config`` for the configuration in use.
 Units with clock gates also take ``scan_en``. Outputs to other units come
 from registers where the tables say so.
 

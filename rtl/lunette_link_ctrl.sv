@@ -5,12 +5,12 @@ module lunette_link_ctrl
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
-  // applied configuration, of which the lane maps are not used here
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  link_config_t link_config,
-  /* verilator lint_on UNUSEDSIGNAL */
+  // captured commit and the configuration in use
+  input  link_config_t captured_config,
   input  logic         config_apply,
+  output link_config_t link_config,
 
   // link init
   input  logic         init_rx_valid,
@@ -49,7 +49,7 @@ module lunette_link_ctrl
 
   assign come_up = (link_state == LINK_INIT) && rx_seen_set && tx_seen_sent;
   assign restart = (link_state == LINK_UP) && ((init_rx_valid && !init_rx.seen) || rx_lost);
-  assign start_bist = config_apply && !link_config.link_enable && link_config.bist_run;
+  assign start_bist = config_apply && !captured_config.link_enable && captured_config.bist_run;
 
   // quiet time before link init
   // An end that goes down keeps its lanes quiet for 128 cycles, so that its
@@ -62,7 +62,7 @@ module lunette_link_ctrl
       init_pending <= 1'b0;
       quiet_count <= '0;
     end else if (config_apply) begin
-      init_pending <= link_config.link_enable;
+      init_pending <= captured_config.link_enable;
       quiet_count <= 7'd127;
     end else if (restart) begin
       init_pending <= 1'b1;
@@ -71,6 +71,33 @@ module lunette_link_ctrl
       quiet_count <= quiet_count - 7'd1;
     end else begin
       init_pending <= 1'b0;
+    end
+  end
+
+  // configuration in use
+  // Hand a commit to the units only in the last eight cycles of the quiet
+  // time, when no pipeline holds a flit or a replay of the old settings.
+  // The receive lanes and CRC stages then refill under the new lane map and
+  // width before link init looks at them.
+  localparam logic [6:0] CONFIG_LEAD = 7'd8;
+
+  logic config_load;
+  logic config_clk;
+
+  assign config_load = (link_state == LINK_DOWN) && (quiet_count < CONFIG_LEAD);
+
+  lunette_clock_gate u_config_gate (
+    .clk (clk),
+    .enable (config_load || rst),
+    .test_enable (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (rst) begin
+      link_config <= '0;
+    end else begin
+      link_config <= captured_config;
     end
   end
 

@@ -108,7 +108,7 @@ module lunette_ll
   // The settle time of each source covers three destination cycles, the
   // longest that the destination can still act on a fallen request:
   // 2 x 2.0 ns against 3 x 0.941 ns, and 8 x 0.941 ns against 3 x 2.0 ns.
-  link_config_t link_config;
+  link_config_t captured_config;
   logic         config_apply;
 
   lunette_handshake #(
@@ -125,7 +125,7 @@ module lunette_ll
     .src_busy (commit_busy),
     .dst_clk (link_clk),
     .dst_rst (link_rst),
-    .dst_data (link_config),
+    .dst_data (captured_config),
     .dst_valid (config_apply)
   );
 
@@ -148,6 +148,7 @@ module lunette_ll
   );
 
   // link control
+  link_config_t link_config;
   logic [1:0]   link_state;
   logic         state_reset;
   logic         enter_up;
@@ -165,8 +166,10 @@ module lunette_ll
   lunette_link_ctrl u_link_ctrl (
     .clk (link_clk),
     .rst (link_rst),
-    .link_config (link_config),
+    .scan_en (scan_en),
+    .captured_config (captured_config),
     .config_apply (config_apply),
+    .link_config (link_config),
     .init_rx_valid (init_rx_valid),
     .init_rx (init_rx),
     .rx_lost (rx_lost),

@@ -223,4 +223,8 @@ module lunette_tx_credit
       vn_outstanding[t] <= 5'(VN_QUEUE_DEPTH));
   end
 
+  // check that the width never changes under a group in stage 1 or 2
+  assert property (@(posedge clk) disable iff (rst)
+    link_config == $past(link_config) || (!pl_tx_ready && input_valid == '0 && checked_valid == '0));
+
 endmodule

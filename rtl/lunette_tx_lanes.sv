@@ -54,4 +54,8 @@ module lunette_tx_lanes
     end
   end
 
+  // check that the map never changes under a finished group
+  assert property (@(posedge clk) disable iff (rst)
+    link_config == $past(link_config) || !finished_valid);
+
 endmodule
