@@ -328,11 +328,10 @@ flight.
 
 The link domain applies a commit by taking the link down and, with
 ``link_enable`` set, starting link init with the new settings. The new
-width, lane maps and CRC mode take effect in the last cycles of the quiet
-time. A group accepted before the link went down is therefore checked
-against the old width, numbered and kept for replay, and whatever the
-transmit side still sends after the commit leaves under the old lane map
-and CRC mode. With
+width, lane maps and CRC mode take effect three cycles after the link goes
+down. A group accepted before then is checked against the old width,
+numbered and kept for replay, and whatever the transmit side still sends
+after the commit leaves under the old lane map and CRC mode. With
 ``link_enable`` clear and ``bist_run`` set it runs memory BIST.
 ``config_applied`` is set once the link domain holds a committed
 configuration. After a reset of the link domain alone it clears, and the

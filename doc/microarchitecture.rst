@@ -263,16 +263,17 @@ A BIST request takes the wrapper's port from the functional logic while
 ``enable`` is high. BIST runs only while the link is down.
 
 A commit takes the link down in the cycle after ``config_apply``, but the
-units go on with the old ``link_config``. It loads ``captured_config``
-only while the link is down with at most eight cycles of quiet time left.
-By then every group accepted at ``pl_tx`` before the link went down has
-been checked at the old width, numbered and written to the retry staging,
-and the transmit pipeline has sent its last valid group under the old lane
-map and CRC mode. A replay in progress stops when the link goes down, and
-retry-buffer entries carry no width, so they are replayed at the new width
-after link init. The eight cycles let the receive lanes and the stage 4
-registers refill under the new map and width, so link init never sees a
-group of the old settings.
+units go on with the old ``link_config`` for three more cycles.
+``link_config`` loads ``captured_config`` at the end of every cycle in
+which the link is down, from the third cycle of the quiet time on. By then
+the last group accepted at ``pl_tx`` has been checked at the old width,
+and its flits are numbered and go to the retry staging, which needs no
+width. The transmit pipeline has mapped its last valid group onto the PHY
+lanes under the old lane map and CRC mode in the third cycle, so the load
+must not come earlier. A replay in progress stops when the link goes down,
+and the retry-buffer entries are replayed at the new width after link
+init. The receive lanes and CRC stages are ignored while the link is down
+and refill under the new settings long before link init.
 
 Clock gate enables
 ------------------
@@ -308,8 +309,7 @@ numbering) reach only valid bits and data inputs.
    * - Replay start
      - a valid retry request arrived in the previous cycle
    * - Configuration in use
-     - the link is down with at most eight cycles of quiet time left, or
-       the reset
+     - the link is down and in its third quiet cycle or later, or the reset
    * - Status counter
      - its event, or the reset
 

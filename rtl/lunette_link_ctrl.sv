@@ -75,16 +75,14 @@ module lunette_link_ctrl
   end
 
   // configuration in use
-  // Hand a commit to the units only in the last eight cycles of the quiet
-  // time, when no pipeline holds a flit or a replay of the old settings.
-  // The receive lanes and CRC stages then refill under the new lane map and
-  // width before link init looks at them.
-  localparam logic [6:0] CONFIG_LEAD = 7'd8;
-
+  // Load a commit for the units only after the link has been down for three
+  // cycles. The last valid transmit group is mapped onto the PHY lanes in
+  // the third, so an earlier load would send it under the new settings. The
+  // last group accepted at pl_tx and every replay read are done by then.
   logic config_load;
   logic config_clk;
 
-  assign config_load = (link_state == LINK_DOWN) && (quiet_count < CONFIG_LEAD);
+  assign config_load = (link_state == LINK_DOWN) && (quiet_count < 7'd126);
 
   lunette_clock_gate u_config_gate (
     .clk (clk),
