@@ -260,7 +260,10 @@ Control
      - one-cycle pulses, OR-ed per field at the top level
 
 A BIST request takes the wrapper's port from the functional logic while
-``enable`` is high. BIST runs only while the link is down.
+``enable`` is high. BIST runs only while the link is down. In every cycle
+in which ``bist_pool.enable`` is high, rx_steer empties its storage as it
+does on ``state_reset``, so that no row that BIST has written is read as
+flits.
 
 A commit takes the link down in the cycle after ``config_apply``, but the
 units go on with the old ``link_config`` for three more cycles.

@@ -522,8 +522,9 @@ One BIST controller on ``link_clk`` tests all ten SRAMs through their
 wrappers with a March C- algorithm, {w0, up(r0 w1), up(r1 w0), down(r0
 w1), down(r1 w0), r0}, on all bits of every word. It runs only while the
 link is down, when a commit sets ``bist_run`` with ``link_enable`` clear,
-and it clears the state-kept flag. It reports done and one fail bit per
-macro. The macros are numbered 0 to 4 for the pool and 5 to 9 for the
+and it clears the state-kept flag. It drops the flits held in receive
+storage, as a state-lost link init does. It reports done and one fail bit
+per macro. The macros are numbered 0 to 4 for the pool and 5 to 9 for the
 retry buffer.
 
 Clocks and resets

@@ -64,6 +64,7 @@ module lunette_rx_steer
   logic [11:0][1:0]       queue_read_bank;
   logic [11:0][3:0][63:0] queue_head;
   logic                   unused_config;
+  logic                   storage_clear;
 
   // register the ready bits first
   always_ff @(posedge clk) begin
@@ -88,6 +89,13 @@ module lunette_rx_steer
   end
 
   assign unused_config = ^{link_config.link_enable, link_config.crc16, link_config.bist_run, link_config.rx_map, link_config.tx_map};
+
+  // Empty the storage while BIST owns the pool macros, as a state-lost link
+  // init does. BIST overwrites every row, so the row lists and everything
+  // ordered behind them would otherwise deliver test patterns. BIST clears
+  // the state-kept flag, so the next link init also resets the credits of
+  // the flits dropped here.
+  assign storage_clear = state_reset || bist_pool.enable;
 
   // decode the stream of each arrival and its order within the stream
   assign delivered_valid = rx_deliver.valid;
@@ -119,7 +127,7 @@ module lunette_rx_steer
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .clear           (state_reset),
+    .clear           (storage_clear),
     .width_count     (width_count),
     .ready_middle    (ready_middle),
     .ready_late      (ready_late),
@@ -153,7 +161,7 @@ module lunette_rx_steer
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .clear          (state_reset),
+    .clear          (storage_clear),
     .arrival_valid  (arrival_vna),
     .arrival_class  (arrival_class),
     .arrival_index  (arrival_index),
@@ -173,7 +181,7 @@ module lunette_rx_steer
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .clear         (state_reset),
+    .clear         (storage_clear),
     .width_count   (width_count),
     .ready_early   (ready_early),
     .stream_waiting (stream_waiting),
@@ -204,7 +212,7 @@ module lunette_rx_steer
       .clk            (clk),
       .rst            (rst),
       .scan_en        (scan_en),
-      .clear          (state_reset),
+      .clear          (storage_clear),
       .arrival_hit    (hit),
       .arrival_index  (arrival_index),
       .arrival_stored (arrival_stored),
