@@ -278,6 +278,20 @@ and the retry-buffer entries are replayed at the new width after link
 init. The receive lanes and CRC stages are ignored while the link is down
 and refill under the new settings long before link init.
 
+Receive storage at a width change
+---------------------------------
+
+The pool plans a row read three cycles before the row is shown, and the
+output stage plans a stored count two cycles before, each at the width
+applied at that time. When the output register loads, a count planned
+before the width narrowed is cut to the width now applied. A queue or
+staging class removes only the flits shown, so it keeps the rest. A pool
+row is freed only after its last flit is shown. A cut row and the read
+behind it are therefore put back at the heads of their class lists, no
+row is granted in that cycle, and their flits are read again at the new
+width, in order and under the ready bits of that time. Credits are
+released only for the flits shown.
+
 Clock gate enables
 ------------------
 

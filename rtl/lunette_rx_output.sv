@@ -189,7 +189,9 @@ module lunette_rx_output
   end
 
   // Serve the chosen stream unless its VNA class now has a full row, which
-  // the staging store may be writing to the pool in this cycle.
+  // the staging store may be writing to the pool in this cycle. A count
+  // planned before the width narrowed is cut to the width, and the flits
+  // left over stay in their queue or staging class.
   always_comb begin
     for (int s = 0; s < 18; s++) begin
       stored_grant[s] = stored_choice[s];
@@ -197,7 +199,10 @@ module lunette_rx_output
         stored_grant[s] = stored_grant[s] && !((stream_count[s] >= 5'd4) && free_any);
       end
     end
-    stored_count = (|stored_grant) ? planned_count : 3'd0;
+    stored_count = '0;
+    if (|stored_grant) begin
+      stored_count = (planned_count < width_count) ? planned_count : width_count;
+    end
     grant_header = '0;
     for (int s = 0; s < 18; s++) begin
       grant_header = grant_header | (stored_choice[s] ? {2'(s / 6), 3'(s % 6)} : 5'd0);
@@ -354,6 +359,8 @@ module lunette_rx_output
   slot_open_cover: assert property (@(posedge clk) disable iff (rst || clear)
     (next_valid & ~slot_open) == 4'd0);
   width_limit: assert property (@(posedge clk) disable iff (rst || clear)
-    row_valid || ({1'b0, stored_count} + 4'($countones(bypass)) <= {1'b0, width_count}));
+    row_valid ? (row_count <= width_count) : ({1'b0, stored_count} + 4'($countones(bypass)) <= {1'b0, width_count}));
+  valid_within_width: assert property (@(posedge clk) disable iff (rst || clear)
+    4'($countones(next_valid)) <= {1'b0, width_count});
 
 endmodule

@@ -63,11 +63,25 @@ module lunette_rx_pool
   // read pipeline
   logic                   first_valid;
   logic [2:0]             first_class;
+  logic [6:0]             first_row;
   logic [1:0]             first_offset;
   logic [2:0]             first_count;
+  logic                   first_last;
   logic                   second_valid;
+  logic [2:0]             second_class;
+  logic [6:0]             second_row;
   logic [1:0]             second_offset;
   logic [2:0]             second_count;
+  logic                   second_last;
+
+  // rows cut short by a narrower width
+  logic                   shortened;
+  logic [5:0]             rewind_first;
+  logic [5:0]             rewind_second;
+  logic [1:0]             rewind_offset;
+  logic                   row_done;
+  logic [5:0]             row_freed;
+  logic [5:0]             held;
 
   // write stage
   logic [6:0]             alloc_row;
@@ -111,7 +125,7 @@ module lunette_rx_pool
   // still there when that cycle comes, because pool cycles cannot drain it
   // and the ready value used is the same.
   assign yield = stream_waiting && streak_full;
-  assign read_request = nonempty & ready_early & {6{!yield}};
+  assign read_request = nonempty & ready_early & {6{!yield && !shortened}};
 
   lunette_rx_arbiter #(
     .WIDTH (6)
@@ -158,6 +172,22 @@ module lunette_rx_pool
   assign read_last = |pop;
   assign pop_next = next_row[read_row];
 
+  // A row read at a wider width than the one now applied shows only the
+  // width's flits. Its rest and the read behind it go back to the heads of
+  // their lists, which still hold them, because rows are freed only after
+  // their last flit is shown.
+  assign shortened = second_valid && (second_count > width_count);
+  assign rewind_offset = second_offset + width_count[1:0];
+  assign row_done = second_valid && second_last && !shortened;
+
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      rewind_second[c] = shortened && (second_class == 3'(c));
+      rewind_first[c] = shortened && first_valid && (first_class == 3'(c));
+      row_freed[c] = row_done && (second_class == 3'(c));
+    end
+  end
+
   // count pool rows taken while other sources wait
   always_comb begin
     if (!stream_waiting || yield) begin
@@ -190,11 +220,27 @@ module lunette_rx_pool
     end
   end
 
-  // Link the new row behind the tail. When the list empties in the same
-  // cycle the link lands on a row that is being freed, which is harmless
-  // because a free row's link is rewritten before it is read.
+  // Link the new row behind the tail while the class holds any row, also
+  // one that has left the list but is not yet freed, so that a rewind finds
+  // the link. When the last row is freed in the same cycle the link lands
+  // on a row that is being freed, which is harmless because a free row's
+  // link is rewritten before it is read.
   assign stage_tail = tail[stage_class];
-  assign link_write = stage_valid && nonempty[stage_class];
+  assign link_write = stage_valid && held[stage_class];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      held <= '0;
+    end else begin
+      for (int c = 0; c < 6; c++) begin
+        if (append[c]) begin
+          held[c] <= 1'b1;
+        end else if (row_freed[c] && (second_row == tail[c])) begin
+          held[c] <= 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -202,12 +248,16 @@ module lunette_rx_pool
       offset <= '0;
     end else begin
       for (int c = 0; c < 6; c++) begin
-        if (append[c]) begin
+        if (append[c] || rewind_first[c] || rewind_second[c]) begin
           nonempty[c] <= 1'b1;
         end else if (pop[c] && single[c]) begin
           nonempty[c] <= 1'b0;
         end
-        if (pop[c]) begin
+        if (rewind_second[c]) begin
+          offset[c] <= rewind_offset;
+        end else if (rewind_first[c]) begin
+          offset[c] <= first_offset;
+        end else if (pop[c]) begin
           offset[c] <= '0;
         end else if (grant[c]) begin
           offset[c] <= offset[c] + width_count[1:0];
@@ -223,7 +273,11 @@ module lunette_rx_pool
       if (append[c]) begin
         tail[c] <= stage_row;
       end
-      if (append[c] && (!nonempty[c] || (pop[c] && single[c]))) begin
+      if (rewind_second[c]) begin
+        head[c] <= second_row;
+      end else if (rewind_first[c]) begin
+        head[c] <= first_row;
+      end else if (append[c] && (!nonempty[c] || (pop[c] && single[c]))) begin
         head[c] <= stage_row;
       end else if (pop[c]) begin
         head[c] <= pop_next;
@@ -234,7 +288,7 @@ module lunette_rx_pool
     end
   end
 
-  // take a free row for a write and return a row after its last read
+  // take a free row for a write and return a row after its last flit is shown
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       free_rows <= '1;
@@ -242,8 +296,8 @@ module lunette_rx_pool
       if (write_request) begin
         free_rows[alloc_row] <= 1'b0;
       end
-      if (read_last) begin
-        free_rows[read_row] <= 1'b1;
+      if (row_done) begin
+        free_rows[second_row] <= 1'b1;
       end
     end
   end
@@ -255,15 +309,15 @@ module lunette_rx_pool
       free_count <= 8'd128;
       free_any_q <= 1'b1;
     end else begin
-      free_count <= free_count + 8'(read_last) - 8'(write_request);
-      free_any_q <= read_last || (free_count >= 8'd2) || ((free_count == 8'd1) && !write_request);
+      free_count <= free_count + 8'(row_done) - 8'(write_request);
+      free_any_q <= row_done || (free_count >= 8'd2) || ((free_count == 8'd1) && !write_request);
     end
   end
 
   // busy classes, so that no later flit overtakes a row
   always_comb begin
     for (int c = 0; c < 6; c++) begin
-      class_busy[c] = nonempty[c] || (first_valid && (first_class == 3'(c))) || append[c];
+      class_busy[c] = nonempty[c] || (first_valid && (first_class == 3'(c))) || append[c] || rewind_second[c];
     end
   end
 
@@ -274,7 +328,7 @@ module lunette_rx_pool
       second_valid <= 1'b0;
     end else begin
       first_valid <= read_go;
-      second_valid <= first_valid;
+      second_valid <= first_valid && !shortened;
     end
   end
 
@@ -287,16 +341,21 @@ module lunette_rx_pool
 
   always_ff @(posedge clk) begin
     first_class <= grant_class;
+    first_row <= read_row;
     first_offset <= read_offset;
     first_count <= read_count;
+    first_last <= read_last;
+    second_class <= first_class;
+    second_row <= first_row;
     second_offset <= first_offset;
     second_count <= first_count;
+    second_last <= first_last;
   end
 
-  assign row_next = first_valid;
+  assign row_next = first_valid && !shortened;
   assign row_valid = second_valid;
   assign row_offset = second_offset;
-  assign row_count = second_count;
+  assign row_count = shortened ? width_count : second_count;
 
   // stage the row write
   always_ff @(posedge clk) begin
@@ -360,5 +419,9 @@ module lunette_rx_pool
     free_any == (|free_rows));
   staged_row_unread: assert property (@(posedge clk) disable iff (rst)
     !(read_go && stage_valid && (read_row == stage_row)));
+  freed_once: assert property (@(posedge clk) disable iff (rst || clear)
+    !(row_done && free_rows[second_row]));
+  listed_rows_held: assert property (@(posedge clk) disable iff (rst || clear)
+    (nonempty & ~held) == 6'd0);
 
 endmodule
