@@ -119,7 +119,20 @@ module lunette_tx_assemble
   choice_t          choice;
   logic             place;
 
-  assign hold_control = !link_up || replay_busy || replay_next;
+  // Hold control flits in the first cycle up as well. The RETRY_REQ is due
+  // only from the next cycle, and a state reset clears the totals, seq_ahead
+  // and rx_exp only at the end of this one.
+  logic link_up_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_up_before <= 1'b0;
+    end else begin
+      link_up_before <= link_up;
+    end
+  end
+
+  assign hold_control = !link_up || !link_up_before || replay_busy || replay_next;
   assign due_answer = answer_pending;
   assign due_request = retry_req_needed && !request_guard;
   assign urgent_ack_vna = ack_forced || ack_owed >= 11'(ACK_VNA_URGENT) || vna_owed >= 10'(ACK_VNA_URGENT);
