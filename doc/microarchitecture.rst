@@ -352,8 +352,8 @@ request register. When the request was valid, the request register serves
 as the replay start in the next cycle and is copied into the start register
 at the end of it, so the window check reaches only a data input. The row of
 each issued group's last entry is registered together with the group's
-base, and the first group's row span is taken from the start's offset in
-its row.
+base, and whether the first group with entries spans two rows is decided
+from the issue registers.
 
 Port conventions
 ----------------

@@ -307,10 +307,11 @@ ignored and sets the ``bad_retry`` cause.
 A valid ``RETRY_REQ`` that arrives during a replay starts a new replay from
 its own sequence number, with its own ``RETRY_ACK``.
 
-The ``RETRY_ACK`` goes in the first slot of the first replay group, so at
-full and half width the replay starts in an odd slot and its pairs
-straddle cycles. Control flits that are due during a replay wait until it
-ends.
+The ``RETRY_ACK`` goes in the first slot of the first replay group, or,
+where a pair is open there in the 16-bit mode, in the next slot after a
+null flit that closes the pair. At full and half width a replay without
+that null starts in an odd slot, and its pairs straddle cycles. Control
+flits that are due during a replay wait until it ends.
 
 Increments and cumulative values
 --------------------------------

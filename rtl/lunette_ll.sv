@@ -280,6 +280,7 @@ module lunette_ll
   logic                   retry_room;
   logic                   replay_next;
   logic                   replay_next_position;
+  logic                   pair_position;
   logic                   replay_valid;
   logic [SLOTS-1:0][71:0] replay_flit;
   logic                   replay_event;
@@ -334,6 +335,7 @@ module lunette_ll
     .replay_next (replay_next),
     .replay_next_position (replay_next_position),
     .replay_started (replay_event),
+    .pair_position (pair_position),
     .control_stall (control_stall),
     .assembled_valid (assembled_valid),
     .assembled_flit (assembled_flit)
@@ -353,6 +355,7 @@ module lunette_ll
     .retry_room (retry_room),
     .replay_next (replay_next),
     .replay_next_position (replay_next_position),
+    .pair_position (pair_position),
     .replay_valid (replay_valid),
     .replay_flit (replay_flit),
     .bist_retry (bist_retry),

@@ -27,9 +27,10 @@ module lunette_retry_buffer
   output logic                   replay_busy,
   output logic                   retry_room,
 
-  // to slot assembly
+  // to and from slot assembly
   output logic                   replay_next,
   output logic                   replay_next_position,
+  input  logic                   pair_position,
 
   // replay group into stage 4
   output logic                   replay_valid,
@@ -195,6 +196,7 @@ module lunette_retry_buffer
   logic [11:0] issue_base;
   logic [10:0] issue_remaining;
   logic        issue_first;
+  logic [1:0]  issue_lead;
   logic        issue_position;
   logic        row_loaded;
   logic [7:0]  row_last_read;
@@ -202,33 +204,41 @@ module lunette_retry_buffer
   logic [9:0]  issue_last;
   logic [7:0]  issue_row;
   logic        issue_has_entry;
-  logic        first_spans;
+  logic        entries_span;
   logic        issue_prime;
   logic        issue_read;
   logic        issue_group;
   logic        issue_done;
   logic        issue_end_position;
+  logic        start_open;
+  logic [1:0]  start_lead;
   logic        flush;
 
   // Each group needs the row of its last entry in the wrappers and the row
-  // before it in previous_row. Rows are read in order, each once, and a
-  // first group that spans two rows reads the first of them a cycle early.
-  // The pair position after a group is 1 at full and half width, since the
-  // RETRY_ACK restarts the count, and alternates at quarter width. A partly
-  // filled staging row is flushed to the RAM before the reads, and written
-  // again in full once it fills. The first group starts one entry before
-  // replay_start, so the start's offset in its row tells whether it spans.
+  // before it in previous_row. Rows are read in order, each once, and the
+  // first group with entries reads its first row a cycle early when its
+  // entries span two rows. A partly filled staging row is flushed to the
+  // RAM before the reads, and written again in full once it fills.
+  // The lead slots come before the entry at replay_start: the RETRY_ACK,
+  // and in the 16-bit mode a null ahead of it when a pair is open, so that
+  // the RETRY_ACK goes where a pair starts. At quarter width each lead slot
+  // is a group of its own. The pair position after the RETRY_ACK counts from
+  // it, and other groups change it at quarter width only.
   always_comb begin
     issue_last = issue_base[9:0] + 10'(slots_per_cycle) - 10'd1;
-    issue_has_entry = issue_first ? (slots_per_cycle != 3'd1 && issue_remaining > 11'd1)
-                                  : issue_remaining != 11'd0;
-    first_spans = (slots_per_cycle == 3'd4) ? replay_start[1] : ((slots_per_cycle == 3'd1) && (replay_start[1:0] == 2'd0));
-    issue_prime = issue_first && issue_has_entry && !row_loaded && first_spans;
+    issue_has_entry = 3'(issue_lead) < slots_per_cycle && 11'(issue_lead) < issue_remaining;
+    entries_span = 3'(issue_base[1:0]) + 3'(issue_lead) < 3'd4
+                && 3'(issue_base[1:0]) + slots_per_cycle > 3'd4;
+    issue_prime = issue_has_entry && !row_loaded && entries_span;
     issue_read = replay_state == REPLAY_READ && issue_has_entry
               && (!row_loaded || row_last_read != issue_row);
     issue_group = replay_state == REPLAY_READ && !issue_prime;
     issue_done = issue_group && issue_remaining <= 11'(slots_per_cycle);
-    issue_end_position = slots_per_cycle != 3'd1 || (!issue_first && !issue_position);
+    if (issue_lead == 2'd0) begin
+      issue_end_position = issue_position ^ (slots_per_cycle == 3'd1);
+    end else begin
+      issue_end_position = issue_lead == 2'd1 && slots_per_cycle != 3'd1;
+    end
     flush = replay_state == REPLAY_DRAIN && drained && write_seq[1:0] != 2'd0;
   end
 
@@ -281,15 +291,17 @@ module lunette_retry_buffer
   // which keeps the row adder off the enables of the issue registers.
   always_ff @(posedge clk) begin
     if (replay_state == REPLAY_DRAIN) begin
-      issue_base <= replay_start - 12'd1;
-      issue_row <= 8'((replay_start[9:0] + 10'(slots_per_cycle) - 10'd2) >> 2);
-      issue_remaining <= 11'(write_seq - replay_start) + 11'd1;
+      issue_base <= replay_start - 12'(start_lead);
+      issue_row <= 8'((replay_start[9:0] + 10'(slots_per_cycle) - 10'(start_lead) - 10'd1) >> 2);
+      issue_remaining <= 11'(write_seq - replay_start) + 11'(start_lead);
       issue_first <= 1'b1;
+      issue_lead <= start_lead;
     end else if (issue_group) begin
       issue_base <= issue_base + 12'(slots_per_cycle);
       issue_row <= 8'((issue_last + 10'(slots_per_cycle)) >> 2);
       issue_remaining <= issue_remaining - 11'(slots_per_cycle);
       issue_first <= 1'b0;
+      issue_lead <= 3'(issue_lead) > slots_per_cycle ? issue_lead - 2'(slots_per_cycle) : 2'd0;
     end
     if (issue_read) begin
       row_last_read <= issue_prime ? replay_start[9:2] : issue_row;
@@ -301,6 +313,7 @@ module lunette_retry_buffer
 
   // pick the source of each slot of the issued group
   logic [SLOTS-1:0]      issue_entry;
+  logic [SLOTS-1:0]      issue_ack;
   logic [SLOTS-1:0]      issue_from_previous;
   logic [SLOTS-1:0][1:0] issue_offset;
 
@@ -311,7 +324,8 @@ module lunette_retry_buffer
     for (int i = 0; i < SLOTS; i++) begin
       position = 3'(issue_base[1:0]) + 3'(i);
       issue_entry[i] = i < 32'(slots_per_cycle) && 11'(i) < issue_remaining
-                    && !(issue_first && i == 0);
+                    && i >= 32'(issue_lead);
+      issue_ack[i] = i < 32'(slots_per_cycle) && i + 1 == 32'(issue_lead);
       issue_from_previous[i] = spans && position < 3'd4;
       issue_offset[i] = position[1:0];
     end
@@ -376,7 +390,7 @@ module lunette_retry_buffer
 
   logic                  read_valid;
   logic                  read_group;
-  logic                  read_first;
+  logic [SLOTS-1:0]      read_ack;
   logic                  read_position;
   logic [11:0]           read_start;
   logic [SLOTS-1:0]      read_entry;
@@ -384,7 +398,7 @@ module lunette_retry_buffer
   logic [SLOTS-1:0][1:0] read_offset;
 
   logic                  form_group;
-  logic                  form_first;
+  logic [SLOTS-1:0]      form_ack;
   logic [11:0]           form_start;
   logic [SLOTS-1:0]      form_entry;
   logic [SLOTS-1:0]      form_from_previous;
@@ -403,13 +417,13 @@ module lunette_retry_buffer
   end
 
   always_ff @(posedge clk) begin
-    read_first <= issue_first;
+    read_ack <= issue_ack;
     read_position <= issue_end_position;
     read_start <= replay_start;
     read_entry <= issue_entry;
     read_from_previous <= issue_from_previous;
     read_offset <= issue_offset;
-    form_first <= read_first;
+    form_ack <= read_ack;
     form_start <= read_start;
     form_entry <= read_entry;
     form_from_previous <= read_from_previous;
@@ -418,6 +432,20 @@ module lunette_retry_buffer
 
   assign replay_next = read_group && link_up;
   assign replay_next_position = read_position;
+
+  // Find whether a pair is open where the first group starts. It issues in
+  // the cycle after the drain and reaches stage 4 behind two groups, the
+  // replay group in the read stage or the one that slot assembly makes now,
+  // and then a group of nulls. No control flit is placed during a drain, so
+  // only the quarter width changes the position across these groups.
+  always_comb begin
+    if (read_group) begin
+      start_open = read_position ^ (slots_per_cycle == 3'd1);
+    end else begin
+      start_open = pair_position;
+    end
+    start_lead = link_config.crc16 && start_open ? 2'd2 : 2'd1;
+  end
 
   // keep the tail of the row before the one in the wrappers
   logic [3:1][ENTRY_BITS-1:0] previous_row;
@@ -450,7 +478,7 @@ module lunette_retry_buffer
       end
       form_parity_error[i] = form_entry[i]
                           && parity8(form_source[i][71:0]) != form_source[i][79:72];
-      if (form_first && i == 0) begin
+      if (form_ack[i]) begin
         replay_flit[i] = control_payload(CTL_RETRY_ACK, {36'b0, form_start});
       end else if (form_entry[i]) begin
         replay_flit[i] = form_source[i][71:0];
@@ -480,7 +508,7 @@ module lunette_retry_buffer
   assert property (@(posedge clk) disable iff (rst)
     replay_state != REPLAY_READ || issue_row == 8'(issue_last >> 2));
   assert property (@(posedge clk) disable iff (rst)
-    replay_state != REPLAY_READ || !issue_first || (issue_base == replay_start - 12'd1));
+    replay_state != REPLAY_READ || !issue_first || (issue_base == replay_start - 12'(issue_lead)));
 
   // check that nothing is staged while a replay reads the RAM
   assert property (@(posedge clk) disable iff (rst)

@@ -33,6 +33,7 @@ module lunette_tx_assemble
   input  logic                   replay_next,
   input  logic                   replay_next_position,
   input  logic                   replay_started,
+  output logic                   pair_position,
 
   // to the credit check
   output logic                   control_stall,
@@ -77,7 +78,6 @@ module lunette_tx_assemble
   logic                 ack_forced;
   logic                 credit_turn;
   logic                 vn_turn;
-  logic                 pair_position;
   logic                 answer_pending;
   logic                 request_guard;
   logic [5:0]           control_wait;

@@ -93,6 +93,7 @@ module lunette_tx_crc
   logic [SLOTS-1:0]       group_role_second;
   logic                   pair_position;
   logic                   pair_position_next;
+  logic                   control_in_pair;
 
   assign group_valid = replay_valid || assembled_valid;
   assign group_flit = replay_valid ? replay_flit : assembled_flit;
@@ -115,6 +116,7 @@ module lunette_tx_crc
     logic control;
     logic restart;
     position = group_valid && pair_position;
+    control_in_pair = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
       control = group_flit[i][71];
       restart = group_flit[i][70:68] == CTL_INIT || group_flit[i][70:68] == CTL_RETRY_ACK;
@@ -122,6 +124,7 @@ module lunette_tx_crc
       group_role_second[i] = 1'b0;
       if (slot_used[i] && group_valid) begin
         if (control) begin
+          control_in_pair = control_in_pair || (link_config.crc16 && position);
           if (restart) begin
             position = 1'b0;
           end
@@ -134,6 +137,9 @@ module lunette_tx_crc
     end
     pair_position_next = position;
   end
+
+  // check that no control flit goes where a pair's second flit is due
+  assert property (@(posedge clk) disable iff (rst) !control_in_pair);
 
   logic                   stage4_valid;
   logic [SLOTS-1:0][71:0] stage4_flit;
