@@ -162,6 +162,27 @@ Runs
        the 16-bit mode, where every pair straddles cycles. No flit may be
        lost or repeated.
      - R7, m5, lane-map and width rules
+   * - ``commit``
+     - Commits that change the configuration while the link is up. The
+       far end is given the same settings once it has seen the link drop,
+       as software reconfigures both ends. Lane-map changes, with slots 0
+       and 1 swapped and then random maps, are made while four flits of one
+       class are accepted every cycle. Full width changes to quarter width
+       with four flits accepted every cycle, and quarter width back to full
+       width with valid bits in slots 1 to 3 of every group, each of which
+       must be counted in ``PROTO_ERRORS``. The receive side narrows with
+       flits stored in held classes, once with the link up and once during
+       the quiet time after a loss of signal, with the ``COMMIT`` write
+       placed from 8 cycles before to 6 cycles after ``pl_rx_ready`` rises.
+       Commits of the CRC mode alone must leave ``CRC_ERRORS`` at 0 and the
+       ``crc`` cause clear. In the 16-bit mode the width changes between
+       quarter and half with only nulls on the link. During a long replay
+       of the block at quarter width, widening commits are aimed at every
+       cycle from two before its ``RETRY_ACK`` to 20 after it. No flit may
+       be lost, repeated or sent under settings that the far end was not
+       given, and no state may be lost. ``+part=a`` to ``+part=g`` runs one
+       group alone (``b`` and ``c`` together, ``d`` both receive groups).
+     - commit rules, state-kept flag, width and lane-map rules
    * - ``ahb``
      - Register reset values, unmapped and read-only addresses, IDLE and
        BUSY transfers with zero wait states, reads with one wait state,

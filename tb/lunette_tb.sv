@@ -1704,6 +1704,425 @@ module lunette_tb;
     audit_credits("failover");
   endtask
 
+  // commits that change the configuration while the link runs
+
+  logic [1:0] live_width = 2'd0;
+  logic       live_crc16 = 1'b0;
+  int         commit_lag = 6;
+  int         ack_delay = 14;
+  string      commit_part = "";
+  int         acks_seen = 0;
+  int         far_commit_delay = 0;
+  int         ack_seen_cycle = -1;
+
+  // cycle in which the far end last took a RETRY_ACK of the block
+  always @(posedge link_clk) begin
+    if (u_far.peer_acks != acks_seen) begin
+      acks_seen = u_far.peer_acks;
+      ack_seen_cycle = int'(link_cycle);
+    end
+  end
+
+  function automatic int larger_slots(input logic [1:0] first, input logic [1:0] second);
+    return width_slots(first) > width_slots(second) ? width_slots(first) : width_slots(second);
+  endfunction
+
+  // write the new settings, which neither end applies before its commit
+  task automatic stage_commit(input logic [1:0] width, input logic crc16, input bit maps);
+    far_config(1'b1, crc16, width);
+    if (maps) begin
+      write_config(1'b1, crc16, width, 1'b0);
+    end else begin
+      reg_write(REG_CONTROL, {28'b0, width, crc16, 1'b1});
+    end
+    u_sink.slots = larger_slots(live_width, width);
+  endtask
+
+  // The block applies the commit at an unknown cycle between the write and
+  // the fall of phy_tx_valid, so the receive width check keeps the larger
+  // width until two cycles after that fall.
+  task automatic follow_commit(input string what, input int written, output int fall);
+    int t;
+    t = 0;
+    while (phy_tx_valid && t < 300) begin
+      link_wait(1);
+      t++;
+    end
+    fall = int'(link_cycle);
+    if (phy_tx_valid) begin
+      tb_error($sformatf("%s: phy_tx_valid still high %0d cycles after the COMMIT write", what, t));
+    end
+    commit_lag = fall - written;
+    u_source.slots = width_slots(u_far.cfg_width);
+    u_source.fill_beyond = 1'b0;
+    link_wait(2);
+    u_sink.slots = width_slots(u_far.cfg_width);
+  endtask
+
+  // write COMMIT with the link up, and reconfigure the far end once it has seen the link drop
+  task automatic fire_commit(input string what, output int fall);
+    int written;
+    int drops;
+    int t;
+    drops = u_far.link_drops;
+    written = int'(link_cycle);
+    $display("%s: COMMIT at cycle %0d", what, written);
+    commit_dut();
+    follow_commit(what, written, fall);
+    t = 0;
+    while (u_far.link_drops == drops && t < 200) begin
+      link_wait(1);
+      t++;
+    end
+    if (u_far.link_drops == drops) begin
+      tb_error($sformatf("%s: the far end never saw the link drop after the COMMIT", what));
+    end
+    link_wait(far_commit_delay);
+    u_far.commit();
+  endtask
+
+  task automatic finish_commit(input string what);
+    wait_commit_done(what);
+    wait_up(what, 1500);
+    live_width = u_far.cfg_width;
+    live_crc16 = u_far.cfg_crc16;
+  endtask
+
+  task automatic live_commit(input logic [1:0] width, input logic crc16, input bit maps, input string what);
+    int fall;
+    stage_commit(width, crc16, maps);
+    link_wait($urandom_range(7));
+    fire_commit(what, fall);
+    finish_commit(what);
+  endtask
+
+  // move to a configuration with the link idle
+  task automatic idle_commit(input logic [1:0] width, input logic crc16, input string what);
+    if (live_width == width && live_crc16 == crc16) begin
+      return;
+    end
+    stop_traffic();
+    link_wait(40);
+    live_commit(width, crc16, 1'b0, what);
+  endtask
+
+  // every flit delivered, no receive error at the block, no state loss
+  task automatic close_part(input string what, input int losses);
+    drain(what, 3000);
+    settle_status();
+    expect_register(REG_CRC_ERRORS, 0, {what, ": CRC_ERRORS"});
+    if (u_far.state_losses != losses) begin
+      tb_error($sformatf("%s: a commit with state kept on both ends reset the state", what));
+    end
+  endtask
+
+  // lane-map commits with four VNA flits of one class accepted every cycle
+  task automatic commit_lane_map();
+    int lanes [$];
+    $display("commit: lane map while four flits are accepted every cycle");
+    idle_commit(2'd0, 1'b0, "lane map, full width");
+    u_source.classes = 6'h01;
+    source_traffic(100, 0, 0, 100);
+    for (int i = 0; i < 4; i++) begin
+      lanes.delete();
+      for (int l = 0; l < 20; l++) begin
+        lanes.push_back(l);
+      end
+
+      // swap slots 0 and 1, then a random map, then back
+      if (i == 0) begin
+        for (int l = 0; l < 10; l++) begin
+          lanes[l] = (l + 5) % 10;
+        end
+      end else if (i < 3) begin
+        lanes.shuffle();
+      end
+      for (int l = 0; l < 20; l++) begin
+        u_far.cfg_rx_map[l] = 5'(lanes[l]);
+      end
+      link_wait(80);
+      live_commit(2'd0, 1'b0, 1'b1, $sformatf("lane map %0d", i));
+    end
+    link_wait(80);
+    u_source.classes = 6'h3F;
+  endtask
+
+  // width commits of the transmit side with every slot in use, or with the link idle
+  task automatic commit_transmit_width(input bit narrowing, input bit widening);
+    idle_commit(2'd0, 1'b0, "transmit width, full width");
+    for (int i = 0; i < 3; i++) begin
+      if (narrowing) begin
+        $display("commit: full to quarter width with four flits accepted every cycle");
+        source_traffic(100, 0, 0, 100);
+        link_wait(60);
+        live_commit(2'd2, 1'b0, 1'b0, "narrowing");
+        link_wait(60);
+      end else begin
+        idle_commit(2'd2, 1'b0, "quarter width");
+      end
+
+      // valid bits in slots 1 to 3 are protocol errors until the link is down
+      if (widening) begin
+        $display("commit: quarter to full width with valid bits beyond the width");
+        source_traffic(100, 0, 0, 100);
+        u_source.fill_beyond = 1'b1;
+        link_wait(60);
+        live_commit(2'd0, 1'b0, 1'b0, "widening");
+        link_wait(60);
+        settle_status();
+        $display("widening: %0d valid bits beyond the width accepted", u_source.errors_accepted);
+        expect_register(REG_PROTO_ERRORS, u_source.errors_accepted, "widening: PROTO_ERRORS");
+      end else begin
+        idle_commit(2'd0, 1'b0, "full width");
+      end
+    end
+  endtask
+
+  // receive width commits while the far end sends four flits per cycle into held classes
+  task automatic commit_receive_width_up();
+    idle_commit(2'd0, 1'b0, "receive width, full width");
+    for (int i = 0; i < 8; i++) begin
+      $display("commit: receive narrowing %0d with stored flits", i);
+      far_traffic(100, 15, 15, 70);
+      u_sink.ready_percent = i % 4 < 2 ? 100 : 70;
+      u_sink.hold = 6'(6'h1 << (i % 6)) | (i % 2 == 0 ? 6'h0 : 6'(6'h1 << ((i + 3) % 6)));
+      link_wait(60 + $urandom_range(40));
+      live_commit(i % 2 == 0 ? 2'd2 : 2'd1, 1'b0, 1'b0, "receive narrowing");
+      link_wait(60);
+      u_sink.hold = '0;
+      u_sink.ready_percent = 100;
+      live_commit(2'd0, 1'b0, 1'b0, "receive widening");
+      link_wait(40);
+    end
+  endtask
+
+  // Receive narrowing with the link down after a loss of signal, while the
+  // stored flits leave four per cycle. The commit arrives in the block's
+  // quiet time, where no port marks its arrival, so the write is placed
+  // from 8 cycles before to 6 cycles after pl_rx_ready rises and the receive
+  // width check keeps four slots until commit_busy reads clear.
+  task automatic commit_receive_width_down();
+    idle_commit(2'd0, 1'b0, "stored flits, full width");
+    for (int i = 0; i < 15; i++) begin
+      int offset;
+      int rose;
+      int written;
+      int t;
+      logic [1:0] narrow;
+      offset = i - 8;
+      narrow = i % 2 == 0 ? 2'd2 : 2'd1;
+
+      // store flits of every network with every class held
+      $display("stored flits: narrowing %0d", i);
+      far_traffic(100, 20, 20, 60);
+      u_sink.hold = 6'h3F;
+      link_wait(40);
+      stop_traffic();
+
+      // loss of signal, then the block's quiet time
+      u_lanes.cut_to_near = 1'b1;
+      t = 0;
+      while (phy_tx_valid && t < 40) begin
+        link_wait(1);
+        t++;
+      end
+      if (phy_tx_valid) begin
+        tb_error("stored flits: the block kept phy_tx_valid high after the loss of signal");
+      end
+      stage_commit(narrow, 1'b0, 1'b0);
+      link_wait(10);
+
+      // let the stored flits out and write COMMIT offset cycles after pl_rx_ready rises
+      rose = 0;
+      written = 0;
+      fork
+        begin
+          link_wait(offset < 0 ? -offset : 0);
+          u_sink.hold = '0;
+          link_wait(1);
+          rose = int'(link_cycle);
+        end
+        begin
+          link_wait(offset > 0 ? offset : 0);
+          written = int'(link_cycle);
+          commit_dut();
+        end
+      join
+      $display("stored flits: COMMIT to width %0d written %0d cycles after pl_rx_ready rose", narrow, written - rose);
+      wait_commit_done("stored flits");
+      u_sink.slots = width_slots(narrow);
+      u_source.slots = width_slots(narrow);
+      u_far.commit();
+      u_lanes.cut_to_near = 1'b0;
+      wait_up("stored flits", 1500);
+      live_width = narrow;
+      link_wait(20);
+      idle_commit(2'd0, 1'b0, "stored flits, back to full width");
+    end
+  endtask
+
+  // commits of the CRC mode alone, with traffic both ways
+  task automatic commit_crc_mode();
+    idle_commit(2'd0, 1'b0, "CRC mode, full width");
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    for (int i = 0; i < 4; i++) begin
+      $display("commit: CRC mode %0d to %0d", live_crc16, !live_crc16);
+      far_traffic(60, 20, 20, 60);
+      source_traffic(60, 20, 20, 60);
+      u_sink.ready_percent = 80;
+      link_wait(80);
+      live_commit(live_width, !live_crc16, 1'b0, "CRC mode");
+      link_wait(80);
+      settle_status();
+      expect_register(REG_CRC_ERRORS, 0, "CRC mode: CRC_ERRORS");
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h2, "CRC mode: crc cause");
+    end
+  endtask
+
+  // 16-bit mode width commits with only nulls on the link
+  task automatic commit_idle_pairs();
+    idle_commit(2'd2, 1'b1, "nulls only, quarter width");
+    for (int i = 0; i < 8; i++) begin
+      $display("commit: 16-bit mode, quarter to half width and back, nulls only");
+      far_commit_delay = $urandom_range(40);
+      link_wait(30 + $urandom_range(30));
+      if (i % 2 == 0) begin
+        live_commit(2'd1, 1'b1, 1'b0, "nulls only, half width");
+        far_commit_delay = $urandom_range(40);
+        link_wait(30 + $urandom_range(30));
+        live_commit(2'd2, 1'b1, 1'b0, "nulls only, quarter width");
+      end else begin
+        int fall;
+        int t;
+
+        // the way back is committed during the link init at half width
+        stage_commit(2'd1, 1'b1, 1'b0);
+        fire_commit("nulls only, half width", fall);
+        t = 0;
+        while (!phy_tx_valid && t < 300) begin
+          link_wait(1);
+          t++;
+        end
+        link_wait($urandom_range(40));
+        stage_commit(2'd2, 1'b1, 1'b0);
+        $display("nulls only: COMMIT back to quarter width in link init at cycle %0d", link_cycle);
+        commit_dut();
+        follow_commit("nulls only, back in link init", int'(link_cycle), fall);
+        link_wait(far_commit_delay);
+        u_far.commit();
+        finish_commit("nulls only, quarter width");
+      end
+    end
+    far_commit_delay = 0;
+    far_traffic(100, 20, 20, 60);
+    source_traffic(100, 20, 20, 60);
+    link_wait(200);
+  endtask
+
+  // Widening commits during a long replay of the block at quarter width. The
+  // far end loses its first request, so the replay that its retry timer
+  // starts runs for about 130 cycles, and the commit is aimed at each cycle
+  // from just before the RETRY_ACK to 20 cycles after it.
+  task automatic commit_during_replay();
+    idle_commit(2'd2, 1'b0, "replay, quarter width");
+    for (int i = -1; i < 23; i++) begin
+      int target;
+      int first;
+      int requested;
+      int written;
+      int fall;
+      int t;
+      target = i - 2;
+      if (i >= 0) begin
+        stage_commit(i % 2 == 0 ? 2'd1 : 2'd0, 1'b0, 1'b0);
+      end
+      source_traffic(100, 0, 0, 100);
+      link_wait(40);
+      u_far.rx_inject = 1;
+      u_far.tx_inject = 8;
+      wait_injected("replay with its first request lost");
+      first = u_far.req_sent_at;
+      t = 0;
+      while (u_far.req_sent_at == first && t < 300) begin
+        link_wait(1);
+        t++;
+      end
+      requested = int'(link_cycle);
+
+      // the first replay runs without a commit and times the RETRY_ACK
+      if (i < 0) begin
+        t = 0;
+        while (ack_seen_cycle <= requested && t < 300) begin
+          link_wait(1);
+          t++;
+        end
+        ack_delay = ack_seen_cycle - requested;
+        $display("replay: RETRY_ACK of the block %0d cycles after the far end's repeated request", ack_delay);
+        link_wait(200);
+        continue;
+      end
+      link_wait(target + ack_delay - commit_lag > 0 ? target + ack_delay - commit_lag : 0);
+      begin
+        int drops;
+        drops = u_far.link_drops;
+        written = int'(link_cycle);
+        commit_dut();
+        follow_commit("replay", written, fall);
+        t = 0;
+        while (u_far.link_drops == drops && t < 200) begin
+          link_wait(1);
+          t++;
+        end
+        u_far.commit();
+      end
+      if (ack_seen_cycle > requested) begin
+        $display("replay: COMMIT took the link down %0d cycles after the block's RETRY_ACK", fall - ack_seen_cycle);
+      end else begin
+        $display("replay: COMMIT took the link down %0d cycles after the request, before the block's RETRY_ACK",
+                 fall - requested);
+      end
+      finish_commit("replay");
+      idle_commit(2'd2, 1'b0, "replay, back to quarter width");
+    end
+  endtask
+
+  task automatic test_commit();
+    int losses;
+    bring_up(2'd0, 1'b0);
+    u_far.expect_peer_kept = 1;
+    u_far.check_totals = 1'b1;
+    losses = u_far.state_losses;
+    if (!$value$plusargs("part=%s", commit_part)) begin
+      commit_part = "";
+    end
+    if (commit_part == "" || commit_part == "a") begin
+      commit_lane_map();
+      close_part("commit lane map", losses);
+    end
+    if (commit_part == "" || commit_part == "b" || commit_part == "c") begin
+      commit_transmit_width(commit_part != "c", commit_part != "b");
+      close_part("commit transmit width", losses);
+    end
+    if (commit_part == "" || commit_part == "d") begin
+      commit_receive_width_up();
+      close_part("commit receive width", losses);
+      commit_receive_width_down();
+      close_part("commit with stored flits", losses);
+    end
+    if (commit_part == "" || commit_part == "e") begin
+      commit_crc_mode();
+      close_part("commit CRC mode", losses);
+    end
+    if (commit_part == "" || commit_part == "f") begin
+      commit_idle_pairs();
+      close_part("commit with nulls only", losses);
+    end
+    if (commit_part == "" || commit_part == "g") begin
+      commit_during_replay();
+      close_part("commit during a replay", losses);
+    end
+  endtask
+
   // register file
 
   task automatic test_ahb();
@@ -2098,6 +2517,7 @@ module lunette_tb;
       "reset_link": watchdog = 12000;
       "reset_fab": watchdog = 30000;
       "failover": watchdog = 12000;
+      "commit": watchdog = 70000;
       "ahb": watchdog = 20000;
       "bist": watchdog = 60000;
       "mixed": watchdog = 12000;
@@ -2119,6 +2539,7 @@ module lunette_tb;
       "reset_link": test_reset_link();
       "reset_fab": test_reset_fab();
       "failover": test_failover();
+      "commit": test_commit();
       "ahb": test_ahb();
       "bist": test_bist();
       "mixed": test_mixed();

@@ -75,13 +75,16 @@ package lunette_tb_pkg;
   // which scoreboard took each payload, to name the source of a stray flit
   string payload_origin [logic [68:0]];
 
+  // payloads that the protocol layer presented as protocol errors
+  bit refused_payload [logic [68:0]];
+
   // error count shared by every checker
   int error_count = 0;
   int error_limit = 5;
 
   function automatic void tb_error(input string message);
     error_count++;
-    if (error_count <= 20) begin
+    if (error_count <= 20 || error_limit > 20) begin
       $display("ERROR @%0t: %s", $time, message);
     end
   endfunction

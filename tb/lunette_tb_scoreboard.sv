@@ -157,7 +157,9 @@ module lunette_tb_scoreboard
         end
         if (queues[s].size() == 0) begin
           tb_error($sformatf("%s: %s flit %h (VN %0d class %0d)", NAME,
-                             delivered.exists(f[68:0]) ? "repeated" : "unexpected", f, f[68:67], f[66:64]));
+                             delivered.exists(f[68:0]) ? "repeated"
+                             : refused_payload.exists(f[68:0]) ? "protocol-error" : "unexpected",
+                             f, f[68:67], f[66:64]));
           continue;
         end
         if (queues[s][0].payload != f[68:0]) begin
@@ -172,6 +174,7 @@ module lunette_tb_scoreboard
                              f[68:0], queues[s][0].payload,
                              position >= 0 ? $sformatf("%0d places early", position)
                              : delivered.exists(f[68:0]) ? "delivered before"
+                             : refused_payload.exists(f[68:0]) ? "presented as a protocol error"
                              : payload_origin.exists(f[68:0]) ? {"sent on the ", payload_origin[f[68:0]], " side"}
                              : "never sent"));
           void'(queues[s].pop_front());

@@ -33,6 +33,7 @@ module lunette_tb_tx_source
   int         inject_type = -1;
   bit         active = 1'b0;
   int         single_group = 0;
+  bit         fill_beyond = 1'b0;
 
   // results
   int         accepted = 0;
@@ -106,6 +107,7 @@ module lunette_tb_tx_source
         if (pl_tx_valid[k]) begin
           if (error_slots[k]) begin
             errors_accepted++;
+            refused_payload[pl_tx_flit[72*k +: 69]] = 1'b1;
           end else begin
             pv[n] = 1'b1;
             pf[72*n +: 72] = pl_tx_flit[72*k +: 72];
@@ -154,6 +156,15 @@ module lunette_tb_tx_source
       flits[72*k +: 72] = flit_of_type(x);
       valid[k] = 1'b1;
       count++;
+    end
+
+    // valid bits past the width in every full group, each a protocol error
+    if (fill_beyond && count == slots) begin
+      for (int k = slots; k < 4; k++) begin
+        flits[72*k +: 72] = flit_of_type(0);
+        valid[k] = 1'b1;
+        error_slots[k] = 1'b1;
+      end
     end
 
     // protocol errors on request
