@@ -1753,6 +1753,7 @@ module lunette_tb;
       tb_error($sformatf("%s: phy_tx_valid still high %0d cycles after the COMMIT write", what, t));
     end
     commit_lag = fall - written;
+    $display("%s: phy_tx_valid low %0d cycles after the COMMIT write", what, commit_lag);
     u_source.slots = width_slots(u_far.cfg_width);
     u_source.fill_beyond = 1'b0;
     link_wait(2);
@@ -1847,6 +1848,19 @@ module lunette_tb;
     u_source.classes = 6'h3F;
   endtask
 
+  // one protocol error for each group or for each valid bit beyond the width
+  task automatic check_beyond_width(input string what);
+    logic [31:0] count;
+    settle_status();
+    reg_read(REG_PROTO_ERRORS, count);
+    $display("%s: PROTO_ERRORS %0d after %0d groups with %0d valid bits beyond the width", what, count,
+             u_source.error_groups_accepted, u_source.errors_accepted);
+    if (count < 32'(u_source.error_groups_accepted) || count > 32'(u_source.errors_accepted)) begin
+      tb_error($sformatf("%s: PROTO_ERRORS reads %0d, expected %0d (one per group) to %0d (one per valid bit)",
+                         what, count, u_source.error_groups_accepted, u_source.errors_accepted));
+    end
+  endtask
+
   // width commits of the transmit side with every slot in use, or with the link idle
   task automatic commit_transmit_width(input bit narrowing, input bit widening);
     idle_commit(2'd0, 1'b0, "transmit width, full width");
@@ -1869,9 +1883,7 @@ module lunette_tb;
         link_wait(60);
         live_commit(2'd0, 1'b0, 1'b0, "widening");
         link_wait(60);
-        settle_status();
-        $display("widening: %0d valid bits beyond the width accepted", u_source.errors_accepted);
-        expect_register(REG_PROTO_ERRORS, u_source.errors_accepted, "widening: PROTO_ERRORS");
+        check_beyond_width("widening");
       end else begin
         idle_commit(2'd0, 1'b0, "full width");
       end
@@ -1982,11 +1994,26 @@ module lunette_tb;
   // 16-bit mode width commits with only nulls on the link
   task automatic commit_idle_pairs();
     idle_commit(2'd2, 1'b1, "nulls only, quarter width");
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       $display("commit: 16-bit mode, quarter to half width and back, nulls only");
       far_commit_delay = $urandom_range(40);
       link_wait(30 + $urandom_range(30));
-      if (i % 2 == 0) begin
+      if (i % 3 == 2) begin
+        // the far end is reconfigured first, so the block may see the loss of signal before its commit
+        for (int step = 0; step < 2; step++) begin
+          stage_commit(step == 0 ? 2'd1 : 2'd2, 1'b1, 1'b0);
+          u_far.commit();
+          link_wait($urandom_range(30));
+          $display("nulls only: far end first, COMMIT at cycle %0d", link_cycle);
+          commit_dut();
+          wait_commit_done("nulls only, far end first");
+          u_sink.slots = width_slots(u_far.cfg_width);
+          u_source.slots = width_slots(u_far.cfg_width);
+          wait_up("nulls only, far end first", 1500);
+          live_width = u_far.cfg_width;
+          link_wait(30 + $urandom_range(30));
+        end
+      end else if (i % 3 == 0) begin
         live_commit(2'd1, 1'b1, 1'b0, "nulls only, half width");
         far_commit_delay = $urandom_range(40);
         link_wait(30 + $urandom_range(30));

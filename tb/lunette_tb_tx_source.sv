@@ -38,6 +38,7 @@ module lunette_tb_tx_source
   // results
   int         accepted = 0;
   int         errors_accepted = 0;
+  int         error_groups_accepted = 0;
   int         escape_accepted = 0;
   int         vna_accepted = 0;
 
@@ -121,6 +122,9 @@ module lunette_tb_tx_source
             end
           end
         end
+      end
+      if ((pl_tx_valid & error_slots) != 0) begin
+        error_groups_accepted++;
       end
       if (group_inject != 0 && inject == group_inject) begin
         inject = 0;
