@@ -169,19 +169,23 @@ Runs
        and 1 swapped and then random maps, are made while four flits of one
        class are accepted every cycle. Full width changes to quarter width
        with four flits accepted every cycle, and quarter width back to full
-       width with valid bits in slots 1 to 3 of every group, each of which
-       must be counted in ``PROTO_ERRORS``. The receive side narrows with
+       width with valid bits in slots 1 to 3 of every group, which must
+       raise ``PROTO_ERRORS`` by one for each such group or for each such
+       bit, and must never reach the far end. The receive side narrows with
        flits stored in held classes, once with the link up and once during
        the quiet time after a loss of signal, with the ``COMMIT`` write
        placed from 8 cycles before to 6 cycles after ``pl_rx_ready`` rises.
        Commits of the CRC mode alone must leave ``CRC_ERRORS`` at 0 and the
        ``crc`` cause clear. In the 16-bit mode the width changes between
-       quarter and half with only nulls on the link. During a long replay
+       quarter and half with only nulls on the link, also with the way back
+       committed during link init and with the far end reconfigured first.
+       During a long replay
        of the block at quarter width, widening commits are aimed at every
        cycle from two before its ``RETRY_ACK`` to 20 after it. No flit may
        be lost, repeated or sent under settings that the far end was not
        given, and no state may be lost. ``+part=a`` to ``+part=g`` runs one
-       group alone (``b`` and ``c`` together, ``d`` both receive groups).
+       group alone, and ``+part=d2`` the receive group after a loss of
+       signal.
      - commit rules, state-kept flag, width and lane-map rules
    * - ``ahb``
      - Register reset values, unmapped and read-only addresses, IDLE and

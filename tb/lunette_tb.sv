@@ -1715,7 +1715,7 @@ module lunette_tb;
   int         far_commit_delay = 0;
   int         ack_seen_cycle = -1;
 
-  // cycle in which the far end last took a RETRY_ACK of the block
+  // note the cycle in which the far end last took a RETRY_ACK of the block
   always @(posedge link_clk) begin
     if (u_far.peer_acks != acks_seen) begin
       acks_seen = u_far.peer_acks;
@@ -1807,7 +1807,7 @@ module lunette_tb;
     live_commit(width, crc16, 1'b0, what);
   endtask
 
-  // every flit delivered, no receive error at the block, no state loss
+  // check that every flit arrived, with no receive error at the block and no state loss
   task automatic close_part(input string what, input int losses);
     drain(what, 3000);
     settle_status();
@@ -1875,7 +1875,7 @@ module lunette_tb;
         idle_commit(2'd2, 1'b0, "quarter width");
       end
 
-      // valid bits in slots 1 to 3 are protocol errors until the link is down
+      // present valid bits in slots 1 to 3, which are protocol errors until the link is down
       if (widening) begin
         $display("commit: quarter to full width with valid bits beyond the width");
         source_traffic(100, 0, 0, 100);
@@ -1921,17 +1921,17 @@ module lunette_tb;
       int written;
       int t;
       logic [1:0] narrow;
-      offset = i - 8;
+      offset = i - 7;
       narrow = i % 2 == 0 ? 2'd2 : 2'd1;
 
       // store flits of every network with every class held
       $display("stored flits: narrowing %0d", i);
       far_traffic(100, 20, 20, 60);
       u_sink.hold = 6'h3F;
-      link_wait(40);
+      link_wait(20 + 10 * (i % 4));
       stop_traffic();
 
-      // loss of signal, then the block's quiet time
+      // cut the lanes into the block, which then goes quiet
       u_lanes.cut_to_near = 1'b1;
       t = 0;
       while (phy_tx_valid && t < 40) begin
@@ -1950,7 +1950,7 @@ module lunette_tb;
       fork
         begin
           link_wait(offset < 0 ? -offset : 0);
-          u_sink.hold = '0;
+          u_sink.hold = i % 3 == 0 ? 6'h0 : 6'(6'h1 << (i % 6));
           link_wait(1);
           rose = int'(link_cycle);
         end
@@ -1963,6 +1963,7 @@ module lunette_tb;
       $display("stored flits: COMMIT to width %0d written %0d cycles after pl_rx_ready rose", narrow, written - rose);
       wait_commit_done("stored flits");
       u_sink.slots = width_slots(narrow);
+      u_sink.hold = '0;
       u_source.slots = width_slots(narrow);
       u_far.commit();
       u_lanes.cut_to_near = 1'b0;
@@ -1999,7 +2000,7 @@ module lunette_tb;
       far_commit_delay = $urandom_range(40);
       link_wait(30 + $urandom_range(30));
       if (i % 3 == 2) begin
-        // the far end is reconfigured first, so the block may see the loss of signal before its commit
+        // reconfigure the far end first, so the block may see the loss of signal before its commit
         for (int step = 0; step < 2; step++) begin
           stage_commit(step == 0 ? 2'd1 : 2'd2, 1'b1, 1'b0);
           u_far.commit();
@@ -2022,7 +2023,7 @@ module lunette_tb;
         int fall;
         int t;
 
-        // the way back is committed during the link init at half width
+        // commit the way back during the link init at half width
         stage_commit(2'd1, 1'b1, 1'b0);
         fire_commit("nulls only, half width", fall);
         t = 0;
@@ -2076,7 +2077,7 @@ module lunette_tb;
       end
       requested = int'(link_cycle);
 
-      // the first replay runs without a commit and times the RETRY_ACK
+      // time the RETRY_ACK in a first replay without a commit
       if (i < 0) begin
         t = 0;
         while (ack_seen_cycle <= requested && t < 300) begin
@@ -2133,6 +2134,8 @@ module lunette_tb;
     if (commit_part == "" || commit_part == "d") begin
       commit_receive_width_up();
       close_part("commit receive width", losses);
+    end
+    if (commit_part == "" || commit_part == "d" || commit_part == "d2") begin
       commit_receive_width_down();
       close_part("commit with stored flits", losses);
     end
