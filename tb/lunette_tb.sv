@@ -1789,12 +1789,32 @@ module lunette_tb;
     live_crc16 = u_far.cfg_crc16;
   endtask
 
-  task automatic live_commit(input logic [1:0] width, input logic crc16, input bit maps, input string what);
+  // Run every live commit in one process. Verilator inlines tasks at each
+  // call, and inlined at every call site the commit steps made the bench's
+  // C++ half as large again and its build several times slower.
+  logic [1:0] request_width;
+  logic       request_crc16;
+  bit         request_maps;
+  string      request_what;
+  bit         request_pending = 1'b0;
+
+  always begin
     int fall;
-    stage_commit(width, crc16, maps);
+    wait (request_pending);
+    stage_commit(request_width, request_crc16, request_maps);
     link_wait($urandom_range(7));
-    fire_commit(what, fall);
-    finish_commit(what);
+    fire_commit(request_what, fall);
+    finish_commit(request_what);
+    request_pending = 1'b0;
+  end
+
+  task automatic live_commit(input logic [1:0] width, input logic crc16, input bit maps, input string what);
+    request_width = width;
+    request_crc16 = crc16;
+    request_maps = maps;
+    request_what = what;
+    request_pending = 1'b1;
+    wait (!request_pending);
   endtask
 
   // move to a configuration with the link idle
@@ -2116,6 +2136,7 @@ module lunette_tb;
 
   task automatic test_commit();
     int losses;
+    string parts [8];
     bring_up(2'd0, 1'b0);
     u_far.expect_peer_kept = 1;
     u_far.check_totals = 1'b1;
@@ -2123,33 +2144,22 @@ module lunette_tb;
     if (!$value$plusargs("part=%s", commit_part)) begin
       commit_part = "";
     end
-    if (commit_part == "" || commit_part == "a") begin
-      commit_lane_map();
-      close_part("commit lane map", losses);
-    end
-    if (commit_part == "" || commit_part == "b" || commit_part == "c") begin
-      commit_transmit_width(commit_part != "c", commit_part != "b");
-      close_part("commit transmit width", losses);
-    end
-    if (commit_part == "" || commit_part == "d") begin
-      commit_receive_width_up();
-      close_part("commit receive width", losses);
-    end
-    if (commit_part == "" || commit_part == "d" || commit_part == "d2") begin
-      commit_receive_width_down();
-      close_part("commit with stored flits", losses);
-    end
-    if (commit_part == "" || commit_part == "e") begin
-      commit_crc_mode();
-      close_part("commit CRC mode", losses);
-    end
-    if (commit_part == "" || commit_part == "f") begin
-      commit_idle_pairs();
-      close_part("commit with nulls only", losses);
-    end
-    if (commit_part == "" || commit_part == "g") begin
-      commit_during_replay();
-      close_part("commit during a replay", losses);
+    parts = '{"a", "b", "c", "d", "d2", "e", "f", "g"};
+    foreach (parts[i]) begin
+      if (commit_part == "" ? parts[i] == "c" : commit_part != parts[i] && !(commit_part == "d" && parts[i] == "d2")) begin
+        continue;
+      end
+      case (parts[i])
+        "a": commit_lane_map();
+        "b": commit_transmit_width(commit_part != "c", commit_part != "b");
+        "c": commit_transmit_width(1'b0, 1'b1);
+        "d": commit_receive_width_up();
+        "d2": commit_receive_width_down();
+        "e": commit_crc_mode();
+        "f": commit_idle_pairs();
+        default: commit_during_replay();
+      endcase
+      close_part({"commit part ", parts[i]}, losses);
     end
   endtask
 
