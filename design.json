@@ -79,7 +79,6 @@
       "+test=reset_link",
       "+test=reset_fab",
       "+test=failover",
-      "+test=commit",
       "+test=ahb",
       "+test=bist +sram_fault1=3,-1,8,9 +sram_fault2=1,-1,24,0 +sram_fault3=2,5,40,17 +sram_fault6=3,-1,8,9 +sram_fault8=2,255,40,16",
       "+test=mixed"

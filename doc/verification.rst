@@ -114,8 +114,13 @@ Runs
        class in the second flit of a pair whose CRC matches, a flipped
        ``ctl`` bit whose CRC-8 matches, a control flit where a pair's
        second flit is due, lost acknowledges both ways, a long replay after
-       a lost request and repeated errors.
-     - R5, R6, S5, m10
+       a lost request and repeated errors. Then, at quarter, half and full
+       width, retry requests of the far end in two-way traffic that makes
+       the block send credit flits, and requests outside the far end's
+       discard window, each answered by an empty replay. The block's own
+       stream is checked at its ports for a valid CRC-16 on every pair and
+       for no control flit where a pair's second flit is due.
+     - R5, R6, S5, m10, ``RETRY_ACK`` at a pair boundary
    * - ``credit``
      - VNA credit exhaustion at ``pl_tx`` while VN0 and VN1 escape flits
        keep passing, then VN0 class credit exhaustion. Protocol errors: a
@@ -139,12 +144,25 @@ Runs
        end then sends 512 VNA flits into the emptied pool. The far end's
        own reset while the block holds undelivered flits, which must be
        dropped. Three more resets at random moments of random traffic.
-     - R8, S4, link reset rules
+       Then the far end misses flits of the block and goes quiet with a
+       reset 0 to 40 cycles after the block's ``RETRY_ACK`` of a long
+       replay and 1 to 15 cycles after its request reached the block,
+       one link init for each of the 56 cases. After each, the block's
+       first control flit must be ``RETRY_REQ(0)``, and every ``ACK_VNA``
+       and ``CREDIT_VN`` flit after it must carry values of the reset
+       state.
+     - R8, S4, link reset rules, first cycle up
    * - ``reset_fab``
      - ``fab_rst_n`` alone for 4 cycles in mid-traffic, with the link kept
        up and the register file back at its reset values. A write and a
        read in the first cycle after ``fab_rst_n`` rises, with
-       ``ahb_hready`` high from another subordinate. Fabric resets at 16
+       ``ahb_hready`` high from another subordinate. A read of ``RX_MAP0``
+       and a write of ``RX_MAP1`` with the address phase at each
+       ``fab_clk`` edge from E-1 to E5, where E1 is the first edge after
+       ``fab_rst_n`` rises and E3 the first at which the register file is
+       out of reset, on an idle bus and right after another subordinate's
+       transfer. The read must return the reset value, and from E3 on it
+       must have exactly one wait state and the write none. Fabric resets at 16
        offsets across the status copy, fabric and link resets at 14
        offsets across a commit in flight, and both resets together at
        their minimum length, after which the link must stay down until a
@@ -160,18 +178,19 @@ Runs
        ``phy_rx_valid`` low for 7 cycles (link stays up) and 8 cycles
        (link init restarts). Two replays of the block at quarter width in
        the 16-bit mode, where every pair straddles cycles. No flit may be
-       lost or repeated.
-     - R7, m5, lane-map and width rules
-   * - ``commit``
-     - Commits that change the configuration while the link is up. The
-       far end is given the same settings once it has seen the link drop,
+       lost or repeated. Then the 56 cases of ``reset_link``'s quiet far
+       end with state kept, the far end going quiet for 8 cycles. The
+       block's first control flit after link init must be ``RETRY_REQ``,
+       and the values after it must agree with the kept state. Then
+       commits that change the configuration while the link is up. The far
+       end is given the same settings once it has seen the link drop,
        as software reconfigures both ends. Lane-map changes, with slots 0
        and 1 swapped and then random maps, are made while four flits of one
        class are accepted every cycle. Full width changes to quarter width
        with four flits accepted every cycle, and quarter width back to full
        width with valid bits in slots 1 to 3 of every group, which must
-       raise ``PROTO_ERRORS`` by one for each such group or for each such
-       bit, and must never reach the far end. The receive side narrows with
+       raise ``PROTO_ERRORS`` by one for each such group and must never
+       reach the far end. The receive side narrows with
        flits stored in held classes, once with the link up and once during
        the quiet time after a loss of signal, with the ``COMMIT`` write
        placed from 8 cycles before to 6 cycles after ``pl_rx_ready`` rises.
@@ -186,7 +205,8 @@ Runs
        given, and no state may be lost. ``+part=a`` to ``+part=g`` runs one
        group alone, and ``+part=d2`` the receive group after a loss of
        signal.
-     - commit rules, state-kept flag, width and lane-map rules
+     - R7, m5, lane-map and width rules, first cycle up, commit rules,
+       state-kept flag
    * - ``ahb``
      - Register reset values, unmapped and read-only addresses, IDLE and
        BUSY transfers with zero wait states, reads with one wait state,
@@ -215,8 +235,15 @@ Runs
        on both ends. The run is seen to fail when a fault is planted where
        BIST cannot reach it: a stuck bit in row 200 of pool macro 3, a row
        the 128-row macro does not have, left ``BIST_RESULT`` at 0x100
-       against the expected 0x108 (``BENCH FAIL``).
-     - m6, BIST and parity rules
+       against the expected 0x108 (``BENCH FAIL``). BIST is then committed
+       with received flits stored: four times at half width while pool
+       rows are being delivered, each time a cycle later, and once at half
+       and once at full width with VNA, VN0 and VN1 flits held by every
+       class's ready bit, which is raised once BIST has finished. No flit
+       may be shown twice or shown that the far end did not send. Flits
+       stored before BIST may be shown, in order, until BIST has finished,
+       and never after it.
+     - m6, BIST and parity rules, BIST with stored flits
    * - ``mixed``
      - Random soak over VN0, VN1 and VNA and all classes with random rates,
        random ``pl_rx_ready``, random errors both ways and idle cycles, in
@@ -263,7 +290,22 @@ Every run applies these checks all the time.
        block never answers an ``INIT`` answer. A cycle that holds an
        ``INIT`` other than an answer holds one in every used slot. Every ``RETRY_REQ`` of the
        block follows within 300 cycles an error that the testbench made, a
-       link init or a lost request or acknowledge.
+       link init or a lost request or acknowledge. Outside its discard
+       window the far end counts a control flit where a pair's second flit
+       is due as a receive error. Inside the window it checks every flit
+       with ``ctl`` set as a control flit and counts no error.
+   * - port streams
+     - In the phases that enable them, the block's own transmit stream is
+       decoded at ``phy_tx_data`` through its lane map. In the 16-bit mode
+       every pair carries its CRC-16 and no control flit stands where a
+       pair's second flit is due. After link init the first control flit
+       other than an ``INIT`` answer is ``RETRY_REQ``, within the first 4
+       cycles, and ``RETRY_REQ(0)`` when either end sent ``kept`` clear.
+       An ``ACK_VNA`` carries as ``position`` the count of protocol flits
+       sent before it, known from a state reset or the last
+       ``RETRY_ACK``, and, while the far end is up, an ``ack_through``
+       between the far end's ``ack_ptr`` and ``tx_seq``. No running total
+       leads the deliveries on ``pl_rx`` since the last state reset.
    * - returns
      - At the end of each drain every acknowledge and credit is back on
        both sides and ``pl_tx_credit`` shows all 13 types available. The
@@ -387,5 +429,9 @@ What is not covered
 - The AHB write to ``IRQ_STATUS`` in the same cycle as the link sets that
   cause, and a counter read during the status copy, are exercised but not
   forced into the same cycle.
+- The port-stream checks decode ``phy_tx_data`` with the lane maps that
+  the testbench last wrote, which run ahead of the block's during a
+  retrain and differ from them after the ``ahb`` run's map writes. They therefore act only in the phases that enable them, and the
+  other runs do not judge the block's own pairs or its first cycle up.
 - Where the specification left a rule open, the far end follows the
   reading given in the testbench's questions on the specification.

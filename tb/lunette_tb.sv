@@ -1133,6 +1133,7 @@ module lunette_tb;
     repeated_errors(10);
     drain("replay16", 3000);
     audit_credits("replay16");
+    pair_boundary_phases();
   endtask
 
   // credits and receive storage
@@ -1459,6 +1460,8 @@ module lunette_tb;
     drain("reset_link", 2000);
     u_rx_board.forget_droppable();
     u_tx_board.forget_droppable();
+    first_cycle_up(1'b1, "reset_link");
+    drain("reset_link first cycle up", 2000);
   endtask
 
   // fabric-domain reset
@@ -1536,6 +1539,7 @@ module lunette_tb;
     // access in the first cycle after the reset
     first_access(1'b1);
     first_access(1'b0);
+    first_edges_after_fab_reset();
     if (u_far.link_drops != drops) begin
       tb_error("reset_fab: the link dropped in a fabric reset");
     end
@@ -1702,6 +1706,8 @@ module lunette_tb;
     reg_expect(REG_STATUS, 32'h4A, 32'h4F, "STATUS after failover");
     drain("failover", 3000);
     audit_credits("failover");
+    first_cycle_up(1'b0, "failover");
+    drain("failover first cycle up", 2000);
   endtask
 
   // commits that change the configuration while the link runs
@@ -1868,16 +1874,16 @@ module lunette_tb;
     u_source.classes = 6'h3F;
   endtask
 
-  // one protocol error for each group or for each valid bit beyond the width
+  // one protocol error count for each accepted group with valid bits beyond the width
   task automatic check_beyond_width(input string what);
     logic [31:0] count;
     settle_status();
     reg_read(REG_PROTO_ERRORS, count);
     $display("%s: PROTO_ERRORS %0d after %0d groups with %0d valid bits beyond the width", what, count,
              u_source.error_groups_accepted, u_source.errors_accepted);
-    if (count < 32'(u_source.error_groups_accepted) || count > 32'(u_source.errors_accepted)) begin
-      tb_error($sformatf("%s: PROTO_ERRORS reads %0d, expected %0d (one per group) to %0d (one per valid bit)",
-                         what, count, u_source.error_groups_accepted, u_source.errors_accepted));
+    if (count != 32'(u_source.error_groups_accepted)) begin
+      tb_error($sformatf("%s: PROTO_ERRORS reads %0d, expected %0d, one for each accepted group with a protocol error",
+                         what, count, u_source.error_groups_accepted));
     end
   endtask
 
@@ -2487,6 +2493,7 @@ module lunette_tb;
     source_traffic(60, 20, 20, 60);
     link_wait(200);
     drain("bist", 2000);
+    bist_stored_phases();
   endtask
 
   // random soak
@@ -2534,6 +2541,563 @@ module lunette_tb;
     expect_register(REG_PROTO_ERRORS, 0, "PROTO_ERRORS after the soak");
   endtask
 
+  // block's own PHY streams, decoded at its ports
+
+  bit          watch_up = 1'b0;
+  bit          watch_pairs = 1'b0;
+
+  // The first act of an end that comes up is its RETRY_REQ. Cycles up are
+  // counted from the first cycle after link init on phy_tx, and the
+  // testbench allows the request until the fourth.
+  localparam int FIRST_REQUEST_CYCLES = 4;
+
+  int          wire_slots = 4;
+  bit          wire_crc16 = 1'b0;
+  bit          wire_in_init = 1'b0;
+  bit          wire_block_kept = 1'b0;
+  bit          wire_far_kept = 1'b0;
+  bit          wire_state_lost = 1'b0;
+  int          wire_ups = 0;
+  int          wire_up_cycles = 0;
+  bit          wire_request_seen = 1'b0;
+  bit          wire_seq_known = 1'b0;
+  logic [11:0] wire_seq = '0;
+  int          wire_retry_acks = 0;
+  bit          wire_pair_open = 1'b0;
+  int          wire_pairs_checked = 0;
+  int          wire_values_checked = 0;
+  logic [79:0] wire_pair_first;
+  int          wire_vna_base = 0;
+  int          wire_vn_base [2][6];
+  int          far_requests_in = 0;
+
+  function automatic logic [319:0] block_tx_logical();
+    logic [319:0] logical;
+    logical = '0;
+    for (int l = 0; l < 20; l++) begin
+      if (dut_tx_map[l] < 20) begin
+        logical[16*l +: 16] = phy_tx_data[16*dut_tx_map[l] +: 16];
+      end
+    end
+    return logical;
+  endfunction
+
+  function automatic logic [319:0] block_rx_logical();
+    logic [319:0] logical;
+    logical = '0;
+    for (int l = 0; l < 20; l++) begin
+      if (dut_rx_map[l] < 20) begin
+        logical[16*l +: 16] = phy_rx_data[16*dut_rx_map[l] +: 16];
+      end
+    end
+    return logical;
+  endfunction
+
+  // Pick texts here, since the simulator pads the string literals of a conditional to one width
+  function automatic string text_if(input bit condition, input string yes, input string no);
+    return condition ? yes : no;
+  endfunction
+
+  function automatic string width_name(input logic [1:0] width);
+    return width == 2'd1 ? string'("half") : width == 2'd2 ? string'("quarter") : string'("full");
+  endfunction
+
+  function automatic void wire_error(input bit enabled, input string message);
+    if (enabled) begin
+      tb_error(message);
+    end
+  endfunction
+
+  // check that a running total lags the deliveries since the last state reset, never leads them
+  function automatic void check_total(input string what, input int delivered, input int total, input int modulus,
+                                      input int lag_limit);
+    int lag;
+    lag = (delivered - total) % modulus;
+    if (lag < 0) begin
+      lag += modulus;
+    end
+    if (delivered < modulus ? lag > delivered : lag > lag_limit) begin
+      tb_error($sformatf("wire: %s %0d with %0d flits delivered since the last state reset", what, total, delivered));
+    end
+  endfunction
+
+  function automatic void check_control_values(input logic [79:0] f);
+    logic [47:0] x;
+    x = f[47:0];
+    if (f[70:68] == ACK_VNA) begin
+      if (wire_seq_known && x[47:36] != wire_seq) begin
+        tb_error($sformatf("wire: ACK_VNA position %0d, but %0d protocol flits went before it since the %s",
+                           x[47:36], wire_seq, text_if(wire_state_lost, "state reset", "last state reset")));
+      end
+      // compare with the far end's counters only while it is up, since its reset clears them at once
+      if (u_far.state == 2 && 12'(x[35:24] - u_far.ack_ptr) > 12'(u_far.tx_seq - u_far.ack_ptr)) begin
+        tb_error($sformatf("wire: ACK_VNA ack_through %0d outside the far end's %0d to %0d",
+                           x[35:24], u_far.ack_ptr, u_far.tx_seq));
+      end
+      check_total("ACK_VNA vna_total", u_sink.vna_count - wire_vna_base, int'(x[9:0]), 1024, POOL_FLITS);
+    end else begin
+      int v;
+      v = f[70:68] == CREDIT_VN0 ? 0 : 1;
+      for (int c = 0; c < 6; c++) begin
+        check_total($sformatf("CREDIT_VN%0d total of class %0d", v, c), u_sink.vn_count[v][c] - wire_vn_base[v][c],
+                    int'(x[5*c +: 5]), 32, 16);
+      end
+    end
+  endfunction
+
+  // one flit of the block's transmit stream while it is up, in wire order
+  function automatic void wire_flit(input logic [79:0] f, input int slot);
+    if (!f[CTL]) begin
+      if (wire_crc16 && !wire_pair_open) begin
+        wire_pair_first = f;
+        wire_pair_open = 1'b1;
+      end else if (wire_crc16) begin
+        wire_pair_open = 1'b0;
+        wire_pairs_checked++;
+        if ({wire_pair_first[79:72], f[79:72]} != crc16_pair(wire_pair_first[71:0], f[71:0])) begin
+          wire_error(watch_pairs, $sformatf("wire: pair %h_%h, %h_%h of the block fails its CRC-16",
+                                            wire_pair_first[79:72], wire_pair_first[71:0], f[79:72], f[71:0]));
+        end
+      end
+      if (f[68:67] != VN_NULL) begin
+        wire_seq = wire_seq + 1'b1;
+      end
+      return;
+    end
+
+    if (!control_good(f)) begin
+      wire_error(watch_pairs || watch_up, $sformatf("wire: the block sent a control flit that fails its checks, %h_%h",
+                                                    f[79:72], f[71:0]));
+    end
+    if (wire_crc16 && wire_pair_open) begin
+      wire_error(watch_pairs, $sformatf("wire: %s of the block in slot %0d where the second flit of the pair opened by %h_%h is due",
+                                        control_name(f[70:68]), slot, wire_pair_first[79:72],
+                                        wire_pair_first[71:0]));
+    end
+    case (f[70:68])
+      RETRY_REQ: begin
+        if (!wire_request_seen) begin
+          wire_request_seen = 1'b1;
+          if (wire_state_lost && f[11:0] != 12'd0) begin
+            wire_error(watch_up, $sformatf("wire: first RETRY_REQ(%0d) after a state-lost link init, expected RETRY_REQ(0)",
+                                           f[11:0]));
+          end
+        end
+      end
+      ACK_VNA, CREDIT_VN0, CREDIT_VN1, RETRY_ACK: begin
+        if (!wire_request_seen) begin
+          wire_error(watch_up, $sformatf("wire: %s %h in cycle %0d up, slot %0d, before the first RETRY_REQ (state %s)",
+                                         control_name(f[70:68]), f[47:0], wire_up_cycles, slot,
+                                         text_if(wire_state_lost, "lost", "kept")));
+        end
+        if (f[70:68] == RETRY_ACK) begin
+          wire_retry_acks++;
+          wire_seq = f[11:0];
+          wire_seq_known = 1'b1;
+          wire_pair_open = 1'b0;
+        end else if (watch_up) begin
+          check_control_values(f);
+          wire_values_checked++;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic string control_name(input logic [2:0] kind);
+    case (kind)
+      INIT: return "INIT";
+      RETRY_REQ: return "RETRY_REQ";
+      RETRY_ACK: return "RETRY_ACK";
+      ACK_VNA: return "ACK_VNA";
+      CREDIT_VN0: return "CREDIT_VN0";
+      CREDIT_VN1: return "CREDIT_VN1";
+      default: return "reserved control flit";
+    endcase
+  endfunction
+
+  always @(posedge link_clk) begin
+    logic [319:0] logical;
+    logic [79:0] first;
+
+    // watch the far end's INIT kept bits and retry requests
+    if (link_rst_n && phy_rx_valid) begin
+      logical = block_rx_logical();
+      for (int k = 0; k < wire_slots; k++) begin
+        logic [79:0] f;
+        f = logical[80*k +: 80];
+        if (f[CTL] && control_good(f)) begin
+          if (f[70:68] == INIT && wire_in_init) begin
+            wire_far_kept = wire_far_kept & f[46];
+          end
+          if (f[70:68] == RETRY_REQ) begin
+            far_requests_in++;
+          end
+        end
+      end
+    end
+
+    // follow the block's stream through link init and up
+    if (!link_rst_n || !phy_tx_valid) begin
+      wire_in_init = 1'b0;
+      wire_up_cycles = 0;
+    end else begin
+      logical = block_tx_logical();
+      first = logical[79:0];
+      if (first[CTL] && first[70:68] == INIT && !first[42] && control_good(first)) begin
+        if (!wire_in_init) begin
+          wire_far_kept = 1'b1;
+        end
+        wire_in_init = 1'b1;
+        wire_block_kept = first[46];
+        wire_slots = width_slots(first[44:43]);
+        wire_crc16 = first[45];
+        wire_up_cycles = 0;
+        wire_pair_open = 1'b0;
+      end else begin
+        if (wire_in_init) begin
+          wire_in_init = 1'b0;
+          wire_ups++;
+          wire_up_cycles = 0;
+          wire_request_seen = 1'b0;
+          wire_pair_open = 1'b0;
+          wire_state_lost = !(wire_block_kept && wire_far_kept);
+          wire_seq_known = wire_state_lost;
+          if (wire_state_lost) begin
+            wire_seq = '0;
+            wire_vna_base = u_sink.vna_count;
+            for (int v = 0; v < 2; v++) begin
+              for (int c = 0; c < 6; c++) begin
+                wire_vn_base[v][c] = u_sink.vn_count[v][c];
+              end
+            end
+          end
+        end
+        wire_up_cycles++;
+        for (int k = 0; k < wire_slots; k++) begin
+          wire_flit(logical[80*k +: 80], k);
+        end
+        if (wire_up_cycles == FIRST_REQUEST_CYCLES && !wire_request_seen) begin
+          wire_error(watch_up, $sformatf("wire: no RETRY_REQ from the block in its first %0d cycles up", FIRST_REQUEST_CYCLES));
+        end
+      end
+    end
+  end
+
+  function automatic string phase_result(input int errors_before);
+    if (error_count == errors_before) begin
+      return "pass";
+    end
+    return $sformatf("FAIL with %0d errors", error_count - errors_before);
+  endfunction
+
+  // far end quiet in a replay of the block, then the block's first cycle up
+
+  task automatic quiet_in_replay(input bit lose_state, input bit after_request, input int delay);
+    int acks;
+    int requests;
+    int losses;
+    int ups;
+    int t;
+    string what;
+    what = $sformatf("quiet %0d cycles after the %s, state %s", delay,
+                     text_if(after_request, "request reached the block", "block's RETRY_ACK"),
+                     text_if(lose_state, "lost", "kept"));
+    far_traffic(60, 20, 20, 60);
+    source_traffic(100, 10, 10, 80);
+    link_wait(30);
+
+    // Make the far end miss a block flit. In the 8-bit mode its lost request
+    // becomes a good null, so the block replays only when the far end's
+    // timer repeats it, and that replay is long.
+    acks = wire_retry_acks;
+    requests = far_requests_in;
+    u_far.expect_errors = 1'b1;
+    u_far.rx_inject = 1;
+    if (!after_request) begin
+      u_far.tx_inject = 8;
+    end
+    t = 0;
+    while ((after_request ? far_requests_in == requests : wire_retry_acks == acks) && t < 400) begin
+      link_wait(1);
+      t++;
+    end
+    if (t >= 400) begin
+      tb_error($sformatf("%s: no %s within 400 cycles", what, text_if(after_request, "request", "replay")));
+      u_far.tx_inject = 0;
+      u_far.rx_inject = 0;
+      u_far.expect_errors = 1'b0;
+      return;
+    end
+    link_wait(delay);
+
+    // go quiet, by a reset of the far end or by 8 idle cycles
+    losses = u_far.state_losses;
+    ups = wire_ups;
+    if (lose_state) begin
+      open_loss();
+      far_rst_n = 1'b0;
+      link_wait(4);
+      far_rst_n = 1'b1;
+    end else begin
+      u_far.idle_cycles = 8;
+    end
+    u_far.tx_inject = 0;
+    u_far.rx_inject = 0;
+
+    t = 0;
+    while ((wire_ups == ups || u_far.state != 2 || u_far.discard
+            || (lose_state && u_far.state_losses == losses)) && t < 1500) begin
+      link_wait(1);
+      t++;
+    end
+    if (t >= 1500) begin
+      tb_error($sformatf("%s: link not up again after 1500 cycles", what));
+    end
+    if (!lose_state && u_far.state_losses != losses) begin
+      tb_error($sformatf("%s: the link init lost its state", what));
+    end
+    link_wait(60);
+    u_far.expect_errors = 1'b0;
+    if (lose_state) begin
+      u_rx_board.forget_droppable();
+      u_tx_board.forget_droppable();
+    end
+  endtask
+
+  task automatic first_cycle_up(input bit lose_state, input string prefix);
+    int errors_before;
+    int checked;
+    int inits;
+    errors_before = error_count;
+    checked = wire_values_checked;
+    inits = 0;
+    $display("%s: far end quiet in a replay, state %s", prefix, text_if(lose_state, "lost", "kept"));
+    watch_up = 1'b1;
+
+    // sweep the quiet over the start of a long replay, then over the request's way to the RETRY_ACK
+    for (int delay = 0; delay <= 40; delay++) begin
+      quiet_in_replay(lose_state, 1'b0, delay);
+      inits++;
+    end
+    for (int delay = 1; delay <= 15; delay++) begin
+      quiet_in_replay(lose_state, 1'b1, delay);
+      inits++;
+    end
+    watch_up = 1'b0;
+    $display("%s: first cycle up after %0d link inits with state %s, %0d ACK_VNA and CREDIT_VN flits checked: %s",
+             prefix, inits, text_if(lose_state, "lost", "kept"), wire_values_checked - checked,
+             phase_result(errors_before));
+  endtask
+
+  // memory BIST committed while received flits are stored
+
+  task automatic bist_with_stored_flits(input logic [1:0] width, input bit delivering, input int offset);
+    logic [31:0] status;
+    int errors_before;
+    int losses;
+    int shown;
+    int t;
+    string what;
+    errors_before = error_count;
+    what = $sformatf("bist: %s width, rows %s, commit offset %0d", width_name(width),
+                     text_if(delivering, "being delivered", "held"), offset);
+    $display("%s", what);
+
+    // store pool rows with every class held off
+    u_sink.hold = 6'h3F;
+    if (delivering) begin
+      far_traffic(100, 0, 0, 100);
+    end else begin
+      far_traffic(100, 15, 15, 70);
+    end
+    link_wait(150);
+    stop_traffic();
+    link_wait(30);
+    reg_write(REG_IRQ_STATUS, 32'h20);
+    write_config(1'b0, 1'b0, width, 1'b1);
+
+    // commit BIST, with the rows being delivered or still held
+    if (delivering) begin
+      u_sink.hold = '0;
+      link_wait(20 + offset);
+    end
+    open_loss();
+    commit_dut();
+    wait_commit_done(what);
+    t = 0;
+    do begin
+      fab_wait(100);
+      reg_read(REG_IRQ_STATUS, status);
+      t++;
+    end while (!status[5] && t < 200);
+    if (!status[5]) begin
+      tb_error($sformatf("%s: BIST not done", what));
+    end
+
+    // allow every class, and expect nothing shown once BIST has run
+    u_rx_board.forget_droppable();
+    u_tx_board.forget_droppable();
+    shown = u_sink.delivered;
+    u_sink.hold = '0;
+    link_wait(200);
+    if (u_sink.delivered != shown) begin
+      tb_error($sformatf("%s: %0d flits shown after BIST with the link down", what, u_sink.delivered - shown));
+    end
+
+    // bring the link up again, with state reset on both ends
+    losses = u_far.state_losses;
+    u_far.expect_peer_kept = 0;
+    write_config(1'b1, 1'b0, width, 1'b0);
+    commit_dut();
+    wait_state_loss(losses, {what, ", link init after BIST"});
+    u_far.expect_peer_kept = 1;
+    far_traffic(60, 20, 20, 60);
+    source_traffic(60, 20, 20, 60);
+    link_wait(100);
+    drain(what, 2000);
+    $display("%s: %s", what, phase_result(errors_before));
+  endtask
+
+  task automatic bist_stored_phases();
+    $display("bist: BIST with received flits stored");
+    reg_write(REG_IRQ_ENABLE, 32'h00);
+    u_far.expect_peer_kept = 1;
+    bring_up(2'd1, 1'b0);
+    for (int offset = 0; offset < 4; offset++) begin
+      bist_with_stored_flits(2'd1, 1'b1, offset);
+    end
+    bist_with_stored_flits(2'd1, 1'b0, 0);
+    bring_up(2'd0, 1'b0);
+    bist_with_stored_flits(2'd0, 1'b0, 0);
+  endtask
+
+  // 16-bit mode: control flits of the block only where a new pair may start
+
+  task automatic pair_boundary_replays(input logic [1:0] width, input int requests);
+    int errors_before;
+    int acks;
+    int replays;
+    int pairs;
+    int t;
+    string prefix;
+    errors_before = error_count;
+    replays = wire_retry_acks;
+    pairs = wire_pairs_checked;
+    prefix = $sformatf("replay16: %s width", width_name(width));
+    $display("%s: replays of the block at pair boundaries", prefix);
+    retrain(width, 1'b1, 1'b0, 0, '0);
+    watch_pairs = 1'b1;
+
+    // request replays in two-way traffic that makes the block send credit flits
+    far_traffic(50, 30, 30, 40);
+    source_traffic(40, 20, 20, 60);
+    link_wait(60);
+    for (int i = 0; i < requests; i++) begin
+      u_far.request_retry = 1'b1;
+      wait_injected({prefix, " request"});
+      link_wait(30 + $urandom_range(40));
+    end
+
+    // request empty replays outside the far end's window
+    source_traffic(0, 0, 0, 100);
+    link_wait(60);
+    for (int i = 0; i < requests / 2; i++) begin
+      acks = wire_retry_acks;
+      u_far.repeat_request = 1'b1;
+      t = 0;
+      while (wire_retry_acks == acks && t < 200) begin
+        link_wait(1);
+        t++;
+      end
+      if (t >= 200) begin
+        tb_error($sformatf("%s: no RETRY_ACK for a request outside the window", prefix));
+      end
+      link_wait(20 + $urandom_range(30));
+    end
+    drain(prefix, 2000);
+    watch_pairs = 1'b0;
+    $display("%s: %0d requests in traffic and %0d outside the window, %0d RETRY_ACK and %0d pairs checked: %s",
+             prefix, requests, requests / 2, wire_retry_acks - replays, wire_pairs_checked - pairs,
+             phase_result(errors_before));
+  endtask
+
+  task automatic pair_boundary_phases();
+    pair_boundary_replays(2'd2, 16);
+    pair_boundary_replays(2'd1, 24);
+    pair_boundary_replays(2'd0, 24);
+  endtask
+
+  // fabric reset: an access with its address phase at each edge around the release
+
+  task automatic access_at_edge(input bit is_write, input int address_edge, input bit other_first);
+    int lead;
+    int other;
+    int access;
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    string what;
+    lead = other_first ? 1 : 0;
+    addr = is_write ? REG_RX_MAP0 + 12'h4 : REG_RX_MAP0;
+    value = is_write ? $urandom() & 32'h3FFF_FFFF : identity_word(0);
+    what = $sformatf("%s of %s with its address phase at E%0d after fab_rst_n rises%s",
+                     text_if(is_write, "write", "read"), text_if(is_write, "RX_MAP1", "RX_MAP0"), address_edge,
+                     text_if(other_first, ", after another subordinate's transfer", ""));
+
+    // leave values that only the reset or the access itself can change
+    reg_write(REG_RX_MAP0, 32'h1555_5555);
+    reg_write(REG_RX_MAP0 + 12'h4, ~value & 32'h3FFF_FFFF);
+
+    // Issue the access so that the block samples its address phase at edge
+    // address_edge, counted from the first fab_clk edge after the release.
+    // Through E2 the register file is still in reset, so those waits are not
+    // counted. From E3 on a read has exactly one wait state and a write none.
+    u_ahb.check_waits = address_edge >= 3;
+    fab_rst_n = 1'b0;
+    fab_wait(6);
+    if (address_edge >= 2 + lead) begin
+      #0.1;
+      fab_rst_n = 1'b1;
+      fab_wait(address_edge - 2 - lead);
+    end
+    if (other_first) begin
+      u_ahb.issue(AHB_OTHER, 12'h100, 32'h0, other);
+    end
+    u_ahb.issue(is_write ? AHB_WRITE : AHB_READ, addr, value, access);
+    if (address_edge < 2 + lead) begin
+      fab_wait(2 + lead - address_edge);
+      #0.1;
+      fab_rst_n = 1'b1;
+    end
+    u_ahb.wait_for(access);
+    #0.05;
+    u_ahb.check_waits = 1'b1;
+
+    if (is_write) begin
+      reg_expect(addr, value, 32'h3FFF_FFFF, what);
+    end else begin
+      data = u_ahb.result(access);
+      if (data !== value) begin
+        tb_error($sformatf("%s returned %h, expected the reset value %h", what, data, value));
+      end
+    end
+  endtask
+
+  task automatic first_edges_after_fab_reset();
+    int errors_before;
+    errors_before = error_count;
+    $display("reset_fab: accesses at the first edges after the release");
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int address_edge = -1; address_edge <= 5; address_edge++) begin
+        access_at_edge(1'b0, address_edge, lead == 1);
+        access_at_edge(1'b1, address_edge, lead == 1);
+      end
+    end
+    reg_write(REG_RX_MAP0, identity_word(0));
+    reg_write(REG_RX_MAP0 + 12'h4, identity_word(1));
+    $display("reset_fab: reads and writes at E-1 to E5: %s", phase_result(errors_before));
+  endtask
 
   initial begin
     int seed;
@@ -2552,14 +3116,14 @@ module lunette_tb;
     case (test_name)
       "workload": watchdog = 6000;
       "half", "quarter": watchdog = 8000;
-      "replay8", "replay16": watchdog = 12000;
+      "replay8": watchdog = 12000;
+      "replay16": watchdog = 40000;
       "credit": watchdog = 12000;
-      "reset_link": watchdog = 12000;
+      "reset_link": watchdog = 60000;
       "reset_fab": watchdog = 30000;
-      "failover": watchdog = 12000;
-      "commit": watchdog = 70000;
+      "failover": watchdog = 130000;
       "ahb": watchdog = 20000;
-      "bist": watchdog = 60000;
+      "bist": watchdog = 150000;
       "mixed": watchdog = 12000;
       default: begin
         tb_error($sformatf("unknown test %s", test_name));
@@ -2578,8 +3142,10 @@ module lunette_tb;
       "credit": test_credit();
       "reset_link": test_reset_link();
       "reset_fab": test_reset_fab();
-      "failover": test_failover();
-      "commit": test_commit();
+      "failover": begin
+        test_failover();
+        test_commit();
+      end
       "ahb": test_ahb();
       "bist": test_bist();
       "mixed": test_mixed();

@@ -92,6 +92,7 @@ module lunette_tb_far_end
   bit         check_totals = 1'b0;
   int         expect_peer_kept = -1;
   bit         request_retry = 1'b0;
+  bit         repeat_request = 1'b0;
   int         answer_slot = 0;
   int         inject_slot = 0;
   bit         bad_init_crc8 = 1'b0;
@@ -1340,6 +1341,11 @@ module lunette_tb_far_end
         discard = 1'b1;
         retry_req_pending = 1'b1;
         rx_pair_open = 1'b0;
+      end
+      // send a second request, as a retry timer does that fires while the first answer is on its way
+      if (repeat_request && state == S_UP && !retry_req_pending) begin
+        repeat_request = 1'b0;
+        retry_req_pending = 1'b1;
       end
       if (tx_inject == TX_BAD_RETRY_REQ && state == S_UP && !discard) begin
         bad_req_pending = 1'b1;
