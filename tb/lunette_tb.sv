@@ -225,6 +225,9 @@ module lunette_tb;
 
   // run state
   string test_name;
+  int    test_number = -1;
+  string test_names [12] = '{"workload", "half", "quarter", "replay8", "replay16", "credit", "reset_link",
+                             "reset_fab", "failover", "ahb", "bist", "mixed"};
   int    watchdog = 20000;
   bit    finishing = 1'b0;
   int    dut_rx_map [20];
@@ -3133,25 +3136,31 @@ module lunette_tb;
     $display("run %s, watchdog %0d link cycles", test_name, watchdog);
 
     reset_all();
-    case (test_name)
-      "workload": test_workload();
-      "half": test_narrow(2'd1, "half");
-      "quarter": test_narrow(2'd2, "quarter");
-      "replay8": test_replay8();
-      "replay16": test_replay16();
-      "credit": test_credit();
-      "reset_link": test_reset_link();
-      "reset_fab": test_reset_fab();
-      "failover": begin
-        test_failover();
-        test_commit();
+    foreach (test_names[i]) begin
+      if (test_names[i] == test_name) begin
+        test_number = i;
       end
-      "ahb": test_ahb();
-      "bist": test_bist();
-      "mixed": test_mixed();
-      default: ;
-    endcase
-    finish_run();
+    end
+    if (test_number < 0) begin
+      finish_run();
+    end
   end
+
+  // Run each test in a process of its own
+  // The bench's build inlines every task at its call, and one process that
+  // called every test became a single C++ function of about 28 MB, which
+  // took about an hour to compile.
+  initial begin wait (test_number == 0); test_workload(); finish_run(); end
+  initial begin wait (test_number == 1); test_narrow(2'd1, "half"); finish_run(); end
+  initial begin wait (test_number == 2); test_narrow(2'd2, "quarter"); finish_run(); end
+  initial begin wait (test_number == 3); test_replay8(); finish_run(); end
+  initial begin wait (test_number == 4); test_replay16(); finish_run(); end
+  initial begin wait (test_number == 5); test_credit(); finish_run(); end
+  initial begin wait (test_number == 6); test_reset_link(); finish_run(); end
+  initial begin wait (test_number == 7); test_reset_fab(); finish_run(); end
+  initial begin wait (test_number == 8); test_failover(); test_commit(); finish_run(); end
+  initial begin wait (test_number == 9); test_ahb(); finish_run(); end
+  initial begin wait (test_number == 10); test_bist(); finish_run(); end
+  initial begin wait (test_number == 11); test_mixed(); finish_run(); end
 
 endmodule
