@@ -183,6 +183,11 @@ module lunette_tb_far_end
   bit          peer_timer_armed;
   int          peer_timer_from;
   int          cause_at;
+  // The other end sends its own RETRY_REQ only after a replay that it is
+  // giving, and each new request restarts that replay, so its request can
+  // follow the cause by several replays. The flits dropped in the discard
+  // window are replayed, and each one taken counts as a fresh cause.
+  int          replay_left = 0;
 
   // observations for the testbench
   int          state_losses = 0;
@@ -327,6 +332,7 @@ module lunette_tb_far_end
     retry_req_pending = 1'b0;
     req_in_flight = 1'b0;
     discard = 1'b0;
+    replay_left = 0;
     rx_pair_open = 1'b0;
     tx_pair_open = 1'b0;
     init_answer_pending = 1'b0;
@@ -367,6 +373,7 @@ module lunette_tb_far_end
     kept_flag = 1'b1;
     state = S_UP;
     discard = 1'b1;
+    replay_left = 0;
     retry_req_pending = 1'b1;
     req_in_flight = 1'b0;
     rx_pair_open = 1'b0;
@@ -384,6 +391,7 @@ module lunette_tb_far_end
     end
     if (!discard) begin
       discard = 1'b1;
+      replay_left = 0;
       retry_req_pending = 1'b1;
       rx_pair_open = 1'b0;
     end
@@ -417,6 +425,10 @@ module lunette_tb_far_end
     end
     rx_exp = rx_exp + 1'b1;
     owed_ack++;
+    if (replay_left > 0) begin
+      replay_left--;
+      cause_at = int'(cycle);
+    end
 
     // apply the piggybacked increments
     if (f[ACK]) begin
@@ -656,6 +668,8 @@ module lunette_tb_far_end
     if (discard) begin
       if (f[CTL] && control_good(f) && f[70:68] <= RETRY_ACK) begin
         handle_control(f, slot);
+      end else if (!f[CTL] && f[68:67] != VN_NULL) begin
+        replay_left++;
       end
       return;
     end
@@ -1339,6 +1353,7 @@ module lunette_tb_far_end
       if (request_retry && state == S_UP && !discard) begin
         request_retry = 1'b0;
         discard = 1'b1;
+        replay_left = 0;
         retry_req_pending = 1'b1;
         rx_pair_open = 1'b0;
       end
