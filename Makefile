@@ -37,7 +37,7 @@ SIGNOFF_CONFIG := signoff/lunette_ll.toml
 SIGNOFF_ARGS ?= -j $(NUM_CORES) --record
 EARLY_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
-CHECK_ARGS ?= --starting
+CHECK_ARGS ?= --starting --floorplan-db $(RESULTS)/2_1_floorplan.odb
 
 .PHONY: synth floorplan global-place place cts route eco finish
 .PHONY: clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish

@@ -650,7 +650,9 @@ The flow stops when the design breaks one of these rules.
      - the same, and both rails reach every placed cell
 
 ``scripts/check_floorplan.py`` then holds the placed database to the
-floorplan: the 2:1 die and the starting utilization, macro rows, orientation
+floorplan: the 2:1 die, the starting utilization (read on the first
+floorplan, within 2 points of 54%, and at global placement within 2 points
+below and 10 above), macro rows, orientation
 and channels, the keep-outs, the edge of every interface's pins, the routing
 and supply layers, the bump feed points, every scan chain from
 ``scan_in`` to ``scan_out`` within one clock domain, and the SLVT share.

@@ -128,6 +128,7 @@ def next_hop(net, out_port):
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets")
     parser.add_argument("--db", required=True, help="placed database")
+    parser.add_argument("--floorplan-db", help="first floorplan, for the starting utilization")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
     parser.add_argument("--signoff", default="signoff/lunette_ll.toml", help="sign-off configuration")
     stage = parser.add_mutually_exclusive_group()
@@ -171,7 +172,18 @@ def main():
     target = 100.0 * float(settings["LUNETTE_UTILIZATION"])
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu / dbu
     utilization = 100.0 * used / core_area
-    if args.starting:
+    # The die is sized at the first floorplan, before placement buffers and
+    # sizes cells, so the starting utilization is read there when that
+    # database is given, and the placed one is held to the growth window.
+    if args.floorplan_db:
+        first = odb.dbDatabase.create()
+        odb.read_db(first, args.floorplan_db)
+        first_insts = list(first.getChip().getBlock().getInsts())
+        first_used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in first_insts) / dbu / dbu
+        first_utilization = 100.0 * first_used / core_area
+        check.expect(abs(first_utilization - target) <= 2.0,
+                     f"starting utilization {first_utilization:.1f}% at the first floorplan within 2 points of {target:.0f}%")
+    if args.starting and not args.floorplan_db:
         check.expect(abs(utilization - target) <= 2.0, f"starting utilization {utilization:.1f}% within 2 points of {target:.0f}%")
     else:
         check.expect(target - 2.0 <= utilization <= target + 10.0, f"utilization {utilization:.1f}% from a start of {target:.0f}%")
