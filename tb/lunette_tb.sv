@@ -933,6 +933,14 @@ module lunette_tb;
     dut_error(11, "corrupted control flit", crc_errors);
     expect_irq(1'b1, "crc cause");
 
+    // corrupt a protocol flit and a null in each later slot
+    for (int slot = 1; slot < 4; slot++) begin
+      u_far.inject_slot = slot;
+      dut_error(1, $sformatf("corrupted protocol flit in slot %0d", slot), crc_errors);
+      dut_error(2, $sformatf("corrupted null in slot %0d", slot), crc_errors);
+    end
+    u_far.inject_slot = 0;
+
     // corrupt flits that the far end receives
     for (int i = 0; i < 3; i++) begin
       u_far.rx_inject = i == 2 ? 5 : 1 + i;

@@ -1147,7 +1147,7 @@ module lunette_tb_far_end
         end
       end
     end
-    for (int k = 0; k < slots && tx_inject != 0; k++) begin
+    for (int k = inject_slot; k < slots && tx_inject != 0; k++) begin
       logic [79:0] f;
       bit hit;
       f = cur_group[k].flit;
