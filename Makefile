@@ -39,7 +39,7 @@ EARLY_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_ARGS ?= --starting --floorplan-db $(RESULTS)/2_1_floorplan.odb
 
-.PHONY: synth floorplan global-place place cts route eco finish
+.PHONY: synth floorplan global-place place cts global-route route eco finish
 .PHONY: clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 .PHONY: redo-synth redo-floorplan redo-place
 .PHONY: bench model signoff early check-floorplan ci clean
@@ -88,6 +88,14 @@ route:
 	$(STAMPS) restore
 	$(ORFS) cts
 	$(ORFS) route $(ROUTE_ORFS_ARGS)
+	for stage in synth floorplan place cts route; do $(STAMPS) record --stage $$stage; done
+
+# Global route alone, to judge a change before detailed routing; its
+# results keep their stamp, so that a later make route goes on from them.
+global-route:
+	$(STAMPS) restore
+	$(ORFS) cts
+	$(ORFS) grt $(ROUTE_ORFS_ARGS)
 	for stage in synth floorplan place cts route; do $(STAMPS) record --stage $$stage; done
 
 # The ECO reads the routed database and writes the eco variant, whose
