@@ -368,9 +368,8 @@ Sign-off figures
 ----------------
 
 The figures below come from one run of ``signoff run
-signoff/lunette_ll.toml --only lock,design,bench,mutants,coverage`` on
-commit ``bf5296d``, confined to three cores. That run passed every check
-that it ran.
+signoff/lunette_ll.toml --only lock,design,bench,mutants,coverage -j 4`` on
+commit ``beb7e6f``. That run passed every check that it ran.
 
 .. list-table::
    :header-rows: 1
@@ -382,27 +381,27 @@ that it ran.
    * - ``bench``
      - 12 of 12 runs pass
      - every run
-     - 173 s
+     - 184 s
    * - ``mutants``, all modules
-     - 29 of 30 caught
+     - 29 of 30 caught, 1 more proved equivalent
      - 26
-     - 391 s
+     - 558 s
    * - ``mutants``, control logic
      - 20 of 20 caught
      - 14
      -
    * - ``coverage``, lines
-     - 99.9% (1,544 of 1,546)
+     - 100% (1,615 of 1,615)
      - 90%
-     - 177 s
+     - 188 s
    * - ``coverage``, branches
-     - 99.6% (491 of 493)
+     - 99.8% (518 of 519)
      - 90%
      -
 
-The three checks run side by side, and the whole run took 393 s. Most of
+The three checks run side by side, and the whole run took 586 s. Most of
 the bench time is the Verilator build, and the twelve runs simulate for
-2.6 s together. The landing checks run the same command.
+about 14 s together. The landing checks run the same command.
 
 What is not covered
 -------------------

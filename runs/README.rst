@@ -57,6 +57,8 @@ decided something has a record:
      - the release run of the global-route hold repair and eight detailed passes: the route converges to 15 violations, all M5 rectangle-only markers on the two trunk nets with the double-width rule, and routed FF hold is -3.5 ps; routed setup at SS is -198.9 ps and -8.2 ps after the threshold swaps; LVS finds no short; SIGNOFF FAIL with 21 groups passed (release 1.0.2)
    * - ``22_leaves_margins_eco_calls.rst``
      - a closure run from run 21's placement: leaf buffers put back beside their registers, the trunk rule at the default width, slew repaired with ``scan_mode`` free, a 20 ps hold margin (4,383 buffers for +1.1 ps at FF over run 21, not worth its 42 minutes as set) and repeated threshold-swap calls in the ECO; the detailed route converges to no violation after eight passes, the first that did; no sign-off in its session
+   * - ``23_mended_rtl.rst``
+     - the first RTL after the freeze, from an empty build folder through the tree stage: the tree stage's hold buffers on pins that a failing setup path shares take setup at SS to -275.0 ps, since the credit check and slot assembly stand 114 ps apart on the tree, so it is not routed; the floorplan check reads the starting utilization on the first floorplan
 
 ``signoff.csv`` holds the figures of the whole sign-off run on run 21
 (written by ``signoff run --record``; earlier runs' figures are in their

@@ -11,6 +11,31 @@ back through its own lane map. It is one flat ASAP7 block, `lunette_ll`,
 with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
+**The RTL at the head of the tree is not the RTL of any layout or
+sign-off figure in this file.** After run 22 six defects found at the
+block's ports were mended: a commit while the link was up applied the new
+configuration to flits already in the pipelines (the configuration in use
+is now a register of its own, loaded only while the link is down); memory
+BIST left receive storage to go on delivering, so that a flit was shown
+twice and test patterns were shown as flits (BIST now empties receive
+storage); the
+first cycle up sent other control flits before the first `RETRY_REQ`,
+with stale values after a state-lost link init; in the 16-bit mode the
+`RETRY_ACK` stood where an open pair's second flit was due; a read at the
+first fabric edge after reset got no wait state and wrong data; and the
+synthesis stamp missed the cell list. Each has a bench phase that fails
+on the RTL before the mend (the commit messages give the failing lines),
+and all twelve bench runs pass. Run 23 (`runs/23_mended_rtl.rst`, commit
+`31e340c`) lays out the mended RTL and had not reached detailed routing
+when this was written, so no layout of it is signed off; every layout,
+timing and sign-off figure below is of the RTL before the mends.
+
+![Run 23, tree stage](runs/layout_23_tree.png)
+
+The picture above is run 23's database after the tree stage (`4_cts.odb`
+of commit `31e340c`, drawn by `scripts/layout_picture.py --mesh` in the
+colours given below).
+
 **Release 1.0.2 is commit `6b9b9dd`, version 1.0.2, and it is not
 signed off.** Its GDS, views and figures come from run 21, `make signoff
 NUM_CORES=10` in a fresh clone with an empty build folder
@@ -136,8 +161,8 @@ measured again.
 | Half, quarter width | 2 and 1 flits/cycle | 2.000 / 2.000, 1.000 / 1.000 | bench `half`, `quarter` |
 | Receive latency | at most 8 cycles | 6 | bench `workload` |
 | Transmit latency | at most 8 cycles | 6 full, 6 half, 6 quarter | bench |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off, run 21 |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | bench |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the mended RTL; run 21: the same) | `signoff run --only lock,design,bench,mutants,coverage` on commit `beb7e6f` |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches (the mended RTL) | the same run |
 | Equivalence | final netlist equals the RTL | passes, against the RTL and the synthesised netlist (200 of 52,794 compare points by 20,000 random cycles) | sign-off, run 21 |
 | Gate-level runs | bench passes on the netlists | 24 of 24, synthesised and final netlists, memory BIST among them | sign-off, run 21 |
 | Instances | about 50,000 (the requirement's estimate) | 131,252 in the final netlist, taps and fillers aside (116,379 after synthesis; the corrected size in the architecture is the frozen die below) | run 21 |
@@ -196,6 +221,15 @@ Exit criteria, run on release 1.0.2's final netlist (run 21):
 - Static drop at 1.25 times the workload's power, per rail: 2.18% on VDD (15.27 mV) and 2.02% on VSS (14.12 mV) against 3% (`make ir`, `runs/ir_run21.tsv`; an estimate that rests on the SRAM power figure of 3.5 mW a macro).
 
 Open, each with its figure and cause:
+
+- The mended RTL has no layout past the tree stage. Run 23
+  (`runs/23_mended_rtl.rst`) built it from an empty folder on a new
+  machine: setup at SS after the tree's repair is -275.0 ps (run 22:
+  -99.7 ps), since the tree puts the credit check's `checked_flit` 114 ps
+  ahead of slot assembly's `assembled_flit` at FF and the hold repair pads
+  D pins that the failing control paths share (11,239 hold buffers). It
+  was not routed; the tree stage is the next work, and then a whole
+  `make signoff` of the mended RTL.
 
 - Routing and DRC. Release 1.0.2's route (run 21) ran the build's eight
   detailed passes at 10 threads in 3 hours 31 minutes: 61,696, 12,038,
@@ -312,8 +346,17 @@ Open, each with its figure and cause:
   (`runs/21_release_1_0_2.rst`).
 
 RTL freeze is declared at commit `1da3de0` (the D12 gate enables): the RTL
-of every run since run 11. Later RTL changes need a reason from a report,
-a review or a failing test, recorded in `runs/` or the review table.
+of runs 11 to 22. Later RTL changes need a reason from a report, a review
+or a failing test, recorded in `runs/` or the review table; the six mends
+after run 22 each come with a bench phase that fails without them (their
+commit messages give the failing lines).
+
+Scripts that no build, sign-off or landing run uses stay in the tree as
+the trials that decided something: `scripts/grid_trial.tcl` and
+`scripts/clock_trial.tcl` ran on run 11's databases (RTL of commit
+`1da3de0`, scripts of commit `40ee377`, `runs/12_grid_and_tree_trials.rst`)
+and `scripts/route_eco_trial.tcl` on release 1.0.1's routed database
+(commit `ae722fa`, `runs/20_eco_route_trial.rst`).
 
 ## Using the repository
 
@@ -329,6 +372,7 @@ project's sign-off and the only source of a SIGNOFF PASS.
 | `make bench` | the testbench, all twelve runs, with Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan and placement |
+| `make global-route` | the tree and the global route with its repair, to judge a change before detailed routing |
 | `make signoff` | every stage to the GDS, the whole sign-off run, the own checks, the views and the scaled IR |
 | `make own-checks` | scan shift, four-state reset check, SLVT share, clock insertion and skew, floorplan targets on the final database |
 | `make views`, `make ir` | hand-off views under `build/views`, IR drop at 1.25 times power |
