@@ -430,7 +430,18 @@ What is not covered
   forced into the same cycle.
 - The port-stream checks decode ``phy_tx_data`` with the lane maps that
   the testbench last wrote, which run ahead of the block's during a
-  retrain and differ from them after the ``ahb`` run's map writes. They therefore act only in the phases that enable them, and the
-  other runs do not judge the block's own pairs or its first cycle up.
+  retrain and differ from them after the ``ahb`` run's map writes. They
+  therefore act only in the phases that enable them, and the other runs
+  do not judge the block's own pairs or its first cycle up.
+- The receive latency check fails a flit only above 7 cycles (8 where
+  pairs straddle cycles), though the interface document gives 6.
+- The bench cannot override parameters, so only ``VN_QUEUE_DEPTH`` = 8 is
+  simulated.
+- In the first-cycle-up sweep only a stale ``ACK_VNA`` ever showed on the
+  RTL before the mend; the checks for a stale ``RETRY_REQ`` or
+  ``CREDIT_VN`` never fired there.
+- The commit tests aim the commit's arrival from measured delays
+  (``phy_tx_valid`` falling, the ``RETRY_ACK`` at the far end), since no
+  port shows it, and the replay sweep skips a few offsets.
 - Where the specification left a rule open, the far end follows the
   reading given in the testbench's questions on the specification.
