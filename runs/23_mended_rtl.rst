@@ -78,7 +78,21 @@ repair (``4_1_cts_tree.odb``, clock wires as on M5): its launch clock
 arrives at 211.6 ps at FF and the capture clock at 325.6 ps, so two
 consecutive pipeline stages stand 114 ps apart on the tree and the path
 misses hold by 72.0 ps. The hold repair then pads the D pin, which the
-long control path shares. ``make clock-skew`` on ``4_cts.odb`` (clock
+long control path shares. The launch flop hangs on the credit check's own
+gated tree and the capture flop on the register tree, which the builder
+delays to balance the gated trees, and two of its stages are slow
+(``report_checks -format full_clock_expanded`` at FF)::
+
+    clkbuf_leaf_21_link_clk/Y                  25.14  151.16
+    u_tx_credit.u_checked_gate.u_icg/GCLK      14.17  165.33
+    clkbuf_leaf_6_u_tx_credit.checked_clk/Y    14.74  211.12
+    u_tx_credit.checked_flit[183]$_DFF_P_/CLK          211.61
+
+    delaybuf_22_link_clk/Y                     30.86   89.66
+    delaybuf_23_link_clk/Y                     20.49  110.14
+    clkbuf_3_7_0_link_clk_regs/Y               85.26  229.39
+    clkbuf_leaf_56_link_clk_regs/Y             71.40  324.11
+    u_tx_assemble.assembled_flit[183]$_DFF_P_/CLK      325.56 ``make clock-skew`` on ``4_cts.odb`` (clock
 wires as on M5) reads link_clk from 337.5 to 424.9 ps at SS (skew 87.4
 ps, run 21: 92.9 ps), with ``u_tx_assemble.assembled_flit[110]`` the
 latest sink. Of the 2,412 endpoints that missed hold at FF before the
