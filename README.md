@@ -18,17 +18,18 @@ configuration to flits already in the pipelines (the configuration in use
 is now a register of its own, loaded only while the link is down); memory
 BIST left receive storage to go on delivering, so that a flit was shown
 twice and test patterns were shown as flits (BIST now empties receive
-storage); the
-first cycle up sent other control flits before the first `RETRY_REQ`,
-with stale values after a state-lost link init; in the 16-bit mode the
-`RETRY_ACK` stood where an open pair's second flit was due; a read at the
-first fabric edge after reset got no wait state and wrong data; and the
-synthesis stamp missed the cell list. Each has a bench phase that fails
-on the RTL before the mend (the commit messages give the failing lines),
-and all twelve bench runs pass. Run 23 (`runs/23_mended_rtl.rst`, commit
-`31e340c`) lays out the mended RTL and had not reached detailed routing
-when this was written, so no layout of it is signed off; every layout,
-timing and sign-off figure below is of the RTL before the mends.
+storage); the first cycle up sent other control flits before the first
+`RETRY_REQ`, with stale values after a state-lost link init; in the
+16-bit mode the `RETRY_ACK` stood where an open pair's second flit was
+due; a read at the first fabric edge after reset got no wait state and
+wrong data; and the synthesis stamp missed the cell list. Each of the
+first five has a bench phase that fails on the RTL before the mend (the
+commit messages give the failing lines), and all twelve bench runs pass;
+the stamp was tried by hand on a build folder (its commit message). Run
+23 (`runs/23_mended_rtl.rst`, commit `31e340c`) lays out the mended RTL
+and stopped after the tree stage, whose setup at SS after repair is
+-275.0 ps (see Open), so no layout of it is routed or signed off; every
+layout, timing and sign-off figure below is of the RTL before the mends.
 
 ![Run 23, tree stage](runs/layout_23_tree.png)
 
