@@ -16,6 +16,20 @@ NUM_CORES=10`` in the clone, then ``make cts NUM_CORES=8``.
 The run stopped after the tree stage: setup at SS after the tree's repair
 is -275.0 ps, against -99.7 ps in run 22, so a detailed route of it is not
 worth its four hours. It is not a release, and nothing of it is signed off.
+A global route of the tree stage's database (``make global-route
+NUM_CORES=10``, beside a landing run) was started for its congestion
+figures: after 29 of its 30 extra iterations to remove overflow (about 70
+minutes) it still had overflow, took the non-default rule off a clock net
+and started its extra iterations again, and it was still there when the
+session ended::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 29/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_retry_buffer.g_staging\[3\].entry_clk
+    [INFO GRT-0102] Start extra iteration 1/30
+
+Run 15 and later runs reached no overflow within their extra iterations,
+so the tree stage's 11,239 hold buffers are the first suspect here too.
 
 Stage figures
 -------------

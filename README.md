@@ -229,8 +229,10 @@ Open, each with its figure and cause:
   -99.7 ps), since the tree puts the credit check's `checked_flit` 114 ps
   ahead of slot assembly's `assembled_flit` at FF and the hold repair pads
   D pins that the failing control paths share (11,239 hold buffers). It
-  was not routed; the tree stage is the next work, and then a whole
-  `make signoff` of the mended RTL.
+  was not routed, and a global route of it still had overflow after 29
+  extra iterations (about 70 minutes), when the session ended. The tree
+  stage is the next work, and then a whole `make signoff` of the mended
+  RTL.
 
 - Routing and DRC. Release 1.0.2's route (run 21) ran the build's eight
   detailed passes at 10 threads in 3 hours 31 minutes: 61,696, 12,038,
