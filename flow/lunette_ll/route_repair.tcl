@@ -61,6 +61,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # buffers and 66 minutes. The routed ECO puts cells on missed hold paths
 # back on LVT for the last few picoseconds.
 set hold_margin 12
+# Endpoints with little setup at SS get their delay on the short branch of
+# the hold path first (flow/lunette_ll/clock_hold.tcl).
+source $::env(LUNETTE_FLOW)/lunette_ll/clock_hold.tcl
+lunette_hold_branches $hold_margin 4 -global_routing
 set hold_buffer_percent 0.8
 set hold_rounds 3
 set hold_buffer [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
