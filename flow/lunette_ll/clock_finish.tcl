@@ -28,14 +28,6 @@ foreach corner {slow fast} {
 # gate enables that lose the gate's early clock, which sizing recovers only
 # a picosecond at a time, and an open-ended pass over them ran past an hour.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -verbose
-estimate_parasitics -placement
-puts [format "After setup repair, corner slow: setup WNS %.1f ps, TNS %.1f ps" \
-  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
-# Hold on paths whose endpoint has little setup at SS goes on the short
-# branch of the path, and the flow's repair takes the rest
-# (flow/lunette_ll/clock_hold.tcl).
-source $::env(LUNETTE_FLOW)/lunette_ll/clock_hold.tcl
-lunette_hold_branches $::env(HOLD_SLACK_MARGIN) 4 -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Legalize the repair's cells
 # With a site of padding on each side, run 13 found no legal place for 152

@@ -12,12 +12,17 @@
 # 60 um apart (run 24's trials), 123 of the 2,621 endpoints under 5 ps of
 # hold at FF had less than 60 ps of setup at SS, and on every one of them
 # the hold path passed an input pin with at least 317 ps of setup at SS:
-# the data branch of the selecting gate ahead of the D pin.
+# the data branch of the selecting gate ahead of the D pin. There, four
+# rounds of this step added 2,271 buffers, the flow's repair 5,660 more,
+# and setup TNS at SS stayed at -61.2 ns. The tree stage itself does not
+# call it: with run 24's tree settings the flow's repair there cost 0.1 ps
+# of setup at SS.
 #
-# So, ahead of the flow's repair, each endpoint under the hold margin at FF
-# whose setup at SS is below lunette_hold_setup_guard gets its delay at the
-# input pin on its hold path that has the most setup slack (the slack of a
-# pin counts every path through it), if that slack covers the delay at SS
+# So, ahead of the flow's hold repair on the global route's wires
+# (route_repair.tcl), each endpoint under the hold margin at FF whose setup
+# at SS is below lunette_hold_setup_guard gets its delay at the input pin
+# on its hold path that has the most setup slack (the slack of a pin counts
+# every path through it), if that slack covers the delay at SS
 # with lunette_hold_setup_keep to spare. Endpoints with more setup are left
 # to the flow's repair, whose D-pin buffers then have at least that much
 # setup at SS to take from. Each round times the design again. The delay
