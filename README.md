@@ -11,31 +11,40 @@ back through its own lane map. It is one flat ASAP7 block, `lunette_ll`,
 with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
-**The RTL at the head of the tree is not the RTL of any layout or
-sign-off figure in this file.** After run 22 six defects found at the
-block's ports were mended: a commit while the link was up applied the new
-configuration to flits already in the pipelines (the configuration in use
-is now a register of its own, loaded only while the link is down); memory
-BIST left receive storage to go on delivering, so that a flit was shown
-twice and test patterns were shown as flits (BIST now empties receive
-storage); the first cycle up sent other control flits before the first
-`RETRY_REQ`, with stale values after a state-lost link init; in the
-16-bit mode the `RETRY_ACK` stood where an open pair's second flit was
-due; a read at the first fabric edge after reset got no wait state and
-wrong data; and the synthesis stamp missed the cell list. Each of the
-first five has a bench phase that fails on the RTL before the mend (the
-commit messages give the failing lines), and all twelve bench runs pass;
-the stamp was tried by hand on a build folder (its commit message). Run
-23 (`runs/23_mended_rtl.rst`, commit `31e340c`) lays out the mended RTL
-and stopped after the tree stage, whose setup at SS after repair is
--275.0 ps (see Open), so no layout of it is routed or signed off; every
-layout, timing and sign-off figure below is of the RTL before the mends.
+**The RTL at the head of the tree is not the RTL of any signed-off
+layout or of any sign-off figure in this file.** After run 22 six defects
+found at the block's ports were mended: a commit while the link was up
+applied the new configuration to flits already in the pipelines (the
+configuration in use is now a register of its own, loaded only while the
+link is down); memory BIST left receive storage to go on delivering, so
+that a flit was shown twice and test patterns were shown as flits (BIST
+now empties receive storage); the first cycle up sent other control flits
+before the first `RETRY_REQ`, with stale values after a state-lost link
+init; in the 16-bit mode the `RETRY_ACK` stood where an open pair's
+second flit was due; a read at the first fabric edge after reset got no
+wait state and wrong data; and the synthesis stamp missed the cell list.
+Each of the first five has a bench phase that fails on the RTL before the
+mend (the commit messages give the failing lines), and all twelve bench
+runs pass; the stamp was tried by hand on a build folder (its commit
+message). Run 23 (`runs/23_mended_rtl.rst`, commit `31e340c`) laid out
+the mended RTL and stopped after the tree stage at -275.0 ps of setup at
+SS. Run 24 (`runs/24_tree_and_hold_branches.rst`, commit `70d5ab7`)
+builds the tree again on run 23's placement with the builder's own leaf
+clusters and buffers at most 60 um apart: the tree stage ends at -27.5 ps
+setup at SS and +3.9 ps hold at FF (6,737 hold buffers against 11,239),
+and the global route leaves no overflow and ends its repair at -68.3 ps
+at SS and +7.3 ps at FF, with hold delay for endpoints short of setup put
+on the short branch of their hold path (`flow/lunette_ll/clock_hold.tcl`).
+Its detailed route was still running when this file was written; no
+routed figure, ECO or sign-off of the mended RTL is in this file, and
+every routed, timing-after-routing and sign-off figure below is of the
+RTL before the mends.
 
-![Run 23, tree stage](runs/layout_23_tree.png)
+![Run 24, global route](runs/layout_24_grt.png)
 
-The picture above is run 23's database after the tree stage (`4_cts.odb`
-of commit `31e340c`, drawn by `scripts/layout_picture.py --mesh` in the
-colours given below).
+The picture above is run 24's database after the global route and its
+repair (`5_1_grt.odb` of commit `70d5ab7`, drawn by
+`scripts/layout_picture.py --mesh` in the colours given below).
 
 **Release 1.0.2 is commit `6b9b9dd`, version 1.0.2, and it is not
 signed off.** Its GDS, views and figures come from run 21, `make signoff
@@ -223,16 +232,21 @@ Exit criteria, run on release 1.0.2's final netlist (run 21):
 
 Open, each with its figure and cause:
 
-- The mended RTL has no layout past the tree stage. Run 23
-  (`runs/23_mended_rtl.rst`) built it from an empty folder on a new
-  machine: setup at SS after the tree's repair is -275.0 ps (run 22:
-  -99.7 ps), since the tree puts the credit check's `checked_flit` 114 ps
-  ahead of slot assembly's `assembled_flit` at FF and the hold repair pads
-  D pins that the failing control paths share (11,239 hold buffers). It
-  was not routed, and a global route of it still had overflow after 29
-  extra iterations (about 70 minutes), when the session ended. The tree
-  stage is the next work, and then a whole `make signoff` of the mended
-  RTL.
+- The mended RTL has no routed layout or sign-off yet. Run 23
+  (`runs/23_mended_rtl.rst`) stopped after the tree stage at -275.0 ps
+  of setup at SS: the tree put the credit check's `checked_flit` 114 ps
+  ahead of slot assembly's `assembled_flit` at FF, and the flow's hold
+  repair, which judges setup at FF, padded D pins that failing SS paths
+  share (11,239 hold buffers). Run 24
+  (`runs/24_tree_and_hold_branches.rst`) changes the tree builder's
+  settings, puts the global route's hold delay for endpoints short of
+  setup on the short branch of their hold path, and reached a global
+  route without overflow at -68.3 ps; its detailed
+  route, ECO and a whole `make signoff` are the next work. The tree
+  builder's settings now stand in `flow/lunette_ll/clock_prepare.tcl`;
+  `CTS_ARGS` and its comment in `flow/config.mk` still describe run 23's
+  settings, since that file is an input of synthesis and is left as it
+  is until synthesis changes for another reason.
 
 - Routing and DRC. Release 1.0.2's route (run 21) ran the build's eight
   detailed passes at 10 threads in 3 hours 31 minutes: 61,696, 12,038,
@@ -359,7 +373,9 @@ the trials that decided something: `scripts/grid_trial.tcl` and
 `scripts/clock_trial.tcl` ran on run 11's databases (RTL of commit
 `1da3de0`, scripts of commit `40ee377`, `runs/12_grid_and_tree_trials.rst`)
 and `scripts/route_eco_trial.tcl` on release 1.0.1's routed database
-(commit `ae722fa`, `runs/20_eco_route_trial.rst`).
+(commit `ae722fa`, `runs/20_eco_route_trial.rst`); `scripts/tree_trial.tcl`,
+`scripts/clock_groups.tcl` and `scripts/hold_trial.tcl` ran on run 23's
+placement (commit `70d5ab7`, `runs/24_tree_and_hold_branches.rst`).
 
 ## Using the repository
 
