@@ -90,6 +90,12 @@ tree stage's hooks of commit ``e163e78``), side by side:
   buffers), the hold repair added 6,737 buffers, and the stage ended at
   -27.5 ps (TNS -1,237.7 ps) at SS and +3.9 ps hold at FF.
 
+``scripts/clock_groups.tcl`` on I's tree before repair (its
+``4_1_cts_tree.odb``, loaded and timed as ``scripts/hold_trial.tcl`` does):
+setup at SS -139.7 ps, TNS -19.7 ns; hold at FF -74.9 ps, TNS -43.5 ns;
+register clock pins of ``link_clk`` from 207.1 to 256.4 ps at FF (mean
+226.1), the credit check's two gated stages at 224.5 to 230.4 ps.
+
 I is the setting of commit ``70d5ab7`` (``flow/lunette_ll/clock_prepare.tcl``,
 which replaces ``CTS_ARGS`` of ``flow/config.mk``; that file is an input of
 synthesis and is left as it is until synthesis changes for another reason,
