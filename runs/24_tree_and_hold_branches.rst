@@ -168,4 +168,30 @@ any)::
 
     M2  63.72%   M3  59.91%   M4  48.44%   M5  30.11%   M6  30.10%   M7  8.60%
 
-Detailed routing started at 05:34 UTC with eight passes at 12 threads.
+Detailed routing
+----------------
+
+Detailed routing started at 05:34 UTC with the build's eight passes at 12
+threads. The first pass took 88 minutes and left 61,294 violations
+(run 22: 62,387 in 50.6 minutes at 10 threads; run 11: 59,944 in 32
+minutes at 12 threads, on earlier machines), 16 h 52 min of CPU time,
+peak 47.5 GB. Its violations lie where earlier runs' did, most of them M2
+end-of-line keep-outs beside cell pins::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    998      0   1329      0    109      0     48      0
+    EOL                  0   3422      0    636      0    639      0    130      0     14      0      5
+    Metal Spacing       30   1286      0   1268      0   2071      0    943      0     75      0     18
+    Recheck             31   6534      0   4333      0   1631      0    563      0    134      0     15
+    Short                0   3708    145   1938     72   1996    165   1052     36    246     14     42
+    eolKeepOut           0  19281      0   2130      0   3460      0    651      0     80      0     15
+
+So this machine routes a pass in 1.7 times run 22's time with 1.2 times
+its threads. At run 22's pass times (4 h 15 min at 10 threads) the eight
+passes would take about 7 hours here at 12 threads, so the route cannot
+end within the session that started it at 05:34, and the router cannot
+resume a stopped route (run 19). The global route's results and a stamp
+of the route stage's inputs (``stage_stamps.py record --stage route``,
+taken by hand, since ``make finish`` was still running) stay in the build
+folder, so that a later ``make finish`` starts at the detailed route.

@@ -59,6 +59,8 @@ decided something has a record:
      - a closure run from run 21's placement: leaf buffers put back beside their registers, the trunk rule at the default width, slew repaired with ``scan_mode`` free, a 20 ps hold margin (4,383 buffers for +1.1 ps at FF over run 21, not worth its 42 minutes as set) and repeated threshold-swap calls in the ECO; the detailed route converges to no violation after eight passes, the first that did; no sign-off in its session
    * - ``23_mended_rtl.rst``
      - the first RTL after the freeze, from an empty build folder through the tree stage: the tree stage's hold buffers on pins that a failing setup path shares take setup at SS to -275.0 ps, since the credit check and slot assembly stand 114 ps apart on the tree, so it is not routed; the floorplan check reads the starting utilization on the first floorplan
+   * - ``24_tree_and_hold_branches.rst``
+     - tree trials on run 23's placement: the builder's own leaf clusters and buffers at most 60 um apart take the tree stage to -27.5 ps at SS (run 23: -275.0) with fewer hold buffers; hold delay for endpoints short of setup goes on the short branch of the hold path at global route; the global route has no overflow and ends at -68.3 ps; on this machine eight detailed passes take about 7 hours, so the route did not end in its session
 
 ``signoff.csv`` holds the figures of the whole sign-off run on run 21
 (written by ``signoff run --record``; earlier runs' figures are in their

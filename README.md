@@ -35,7 +35,9 @@ setup at SS and +3.9 ps hold at FF (6,737 hold buffers against 11,239),
 and the global route leaves no overflow and ends its repair at -68.3 ps
 at SS and +7.3 ps at FF, with hold delay for endpoints short of setup put
 on the short branch of their hold path (`flow/lunette_ll/clock_hold.tcl`).
-Its detailed route was still running when this file was written; no
+Its first detailed pass took 88 minutes at 12 threads (run 22's: 51
+minutes at 10, on an earlier machine), so its eight passes, about 7 hours
+on this machine, could not end in the session that started them. No
 routed figure, ECO or sign-off of the mended RTL is in this file, and
 every routed, timing-after-routing and sign-off figure below is of the
 RTL before the mends.
@@ -241,8 +243,13 @@ Open, each with its figure and cause:
   (`runs/24_tree_and_hold_branches.rst`) changes the tree builder's
   settings, puts the global route's hold delay for endpoints short of
   setup on the short branch of their hold path, and reached a global
-  route without overflow at -68.3 ps; its detailed
-  route, ECO and a whole `make signoff` are the next work. The tree
+  route without overflow at -68.3 ps. Its detailed route, ECO and a
+  whole `make signoff` are the next work: on this machine a detailed pass
+  takes about 1.7 times run 22's, the eight passes about 7 hours, so the
+  route has to start at the beginning of a session from the kept global
+  route (whose route-stage stamp is recorded in the build folder), and
+  sign-off follows in a later session; `make signoff` from an empty folder
+  no longer fits one session here. The tree
   builder's settings now stand in `flow/lunette_ll/clock_prepare.tcl`;
   `CTS_ARGS` and its comment in `flow/config.mk` still describe run 23's
   settings, since that file is an input of synthesis and is left as it
