@@ -102,8 +102,12 @@ synthesis and is left as it is until synthesis changes for another reason,
 so its comment and ``CTS_ARGS`` now describe run 23's settings). Run 24's
 tree stage is trial I's result, copied into the build folder and stamped
 with the commit's tree-stage inputs, which are the hooks that I ran with
-plus the setting; the stage was not run again through ``make cts``, and
-whether ``make cts NUM_CORES=4`` gives the same database was not checked.
+plus the setting. The ORFS tree step was then run again with the
+commit's own configuration (``clock_prepare.tcl`` giving the arguments),
+4 threads, on the same placement in a folder of its own, from 07:12 UTC:
+its ``4_cts.odb`` and ``4_cts.sdc`` are byte for byte trial I's (``cmp``),
+with the same figures in its log. ``make cts`` itself, which runs that
+step after the stamps, was not run, and no other thread count was tried.
 
 ``make clock-skew`` on its ``4_cts.odb`` (clock wires as on M5)::
 
