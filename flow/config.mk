@@ -86,18 +86,22 @@ export IO_PLACER_V = M5
 export PRE_CTS_TCL = $(LUNETTE_FLOW)/lunette_ll/clock_prepare.tcl
 export POST_CTS_TCL = $(LUNETTE_FLOW)/lunette_ll/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Leaf clusters of up to 30 registers within 60 um, and buffers at most
-# 120 um apart on the upper levels: on run 11's placement this gave 2,892
-# tree cells for 3,321, and 491 ps insertion and 118 ps skew at SS for 554
-# and 165 (placement estimate, scripts/clock_trial.tcl, runs/12).
+# The builder sizes its leaf clusters itself, and buffers on the upper
+# levels stand at most 60 um apart. With 120 um (run 23) the root buffer of
+# the register tree drove its eight level-3 buffers over wires of 40 to
+# 120 um, whose inputs saw 100 to 190 ps of slew at SS, and register clock
+# pins spread from 214 to 282 ps at FF. Run 24's trials on run 23's
+# placement (runs/24_tree_and_hold_branches.rst): with these settings the
+# tree stage left 766 endpoints under setup at SS before repair against
+# 4,318, and -27.5 ps at SS and +3.9 ps at FF after it, with 6,737 hold
+# buffers, where run 23's settings gave -275.0 ps with 11,239.
 # The tree's buffers are SLVT: at SS the SLVT BUFx12f, BUFx16f and BUFx24
 # are 13 to 15% faster than the LVT ones at the same load (Liberty tables),
 # and run 13's LVT tree reached 477 ps against 350. A shorter tree also
 # shortens the branches that launch and capture clocks do not share, on
 # which the 5% derates act, and so the skew that hold repair must cover.
 # About 3,000 tree cells are 2% of the instances, within the SLVT limit.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-sink_clustering_size 30 -sink_clustering_max_diameter 60 -distance_between_buffers 120 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 
 # Routing and finishing

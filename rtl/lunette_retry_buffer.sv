@@ -205,6 +205,11 @@ module lunette_retry_buffer
   logic [7:0]  issue_row;
   logic        issue_has_entry;
   logic        entries_span;
+  logic        lead_only;
+  logic [1:0]  next_lead;
+  logic [1:0]  next_offset;
+  logic        next_has_entry;
+  logic        next_span;
   logic        issue_prime;
   logic        issue_read;
   logic        issue_group;
@@ -216,9 +221,12 @@ module lunette_retry_buffer
 
   // Each group needs the row of its last entry in the wrappers and the row
   // before it in previous_row. Rows are read in order, each once, and the
-  // first group with entries reads its first row a cycle early when its
-  // entries span two rows. A partly filled staging row is flushed to the
-  // RAM before the reads, and written again in full once it fills.
+  // first row of the first group with entries is read a cycle early when
+  // its entries span two rows: in the cycle of the lead group before it
+  // where there is one (at half width with two lead slots), else in a
+  // cycle of its own before the first group. A partly filled staging row is
+  // flushed to the RAM before the reads, and written again in full once it
+  // fills.
   // The lead slots come before the entry at replay_start: the RETRY_ACK,
   // and in the 16-bit mode a null ahead of it when a pair is open, so that
   // the RETRY_ACK goes where a pair starts. At quarter width each lead slot
@@ -229,10 +237,17 @@ module lunette_retry_buffer
     issue_has_entry = 3'(issue_lead) < slots_per_cycle && 11'(issue_lead) < issue_remaining;
     entries_span = 3'(issue_base[1:0]) + 3'(issue_lead) < 3'd4
                 && 3'(issue_base[1:0]) + slots_per_cycle > 3'd4;
-    issue_prime = issue_has_entry && !row_loaded && entries_span;
-    issue_read = replay_state == REPLAY_READ && issue_has_entry
-              && (!row_loaded || row_last_read != issue_row);
-    issue_group = replay_state == REPLAY_READ && !issue_prime;
+    lead_only = !issue_has_entry && 11'(issue_lead) < issue_remaining;
+    next_lead = 3'(issue_lead) > slots_per_cycle ? issue_lead - 2'(slots_per_cycle) : 2'd0;
+    next_offset = issue_base[1:0] + 2'(slots_per_cycle);
+    next_has_entry = 3'(next_lead) < slots_per_cycle
+                  && 11'(next_lead) + 11'(slots_per_cycle) < issue_remaining;
+    next_span = 3'(next_offset) + 3'(next_lead) < 3'd4 && 3'(next_offset) + slots_per_cycle > 3'd4;
+    issue_prime = !row_loaded && ((issue_has_entry && entries_span)
+                                  || (lead_only && next_has_entry && next_span));
+    issue_read = replay_state == REPLAY_READ
+              && (issue_prime || (issue_has_entry && (!row_loaded || row_last_read != issue_row)));
+    issue_group = replay_state == REPLAY_READ && !(issue_prime && issue_has_entry);
     issue_done = issue_group && issue_remaining <= 11'(slots_per_cycle);
     if (issue_lead == 2'd0) begin
       issue_end_position = issue_position ^ (slots_per_cycle == 3'd1);

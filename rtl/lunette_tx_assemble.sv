@@ -79,7 +79,6 @@ module lunette_tx_assemble
   logic                 credit_turn;
   logic                 vn_turn;
   logic                 answer_pending;
-  logic                 request_guard;
   logic [5:0]           control_wait;
   logic [2:0]           stall_holdoff;
 
@@ -134,7 +133,12 @@ module lunette_tx_assemble
 
   assign hold_control = !link_up || !link_up_before || replay_busy || replay_next;
   assign due_answer = answer_pending;
-  assign due_request = retry_req_needed && !request_guard;
+  // A RETRY_REQ placed in one cycle reaches the receive check as
+  // retry_req_sent in the next, and retry_req_needed answers it one cycle
+  // later. Only in that cycle does the old request still show as needed; a
+  // request needed after it is a new one (an error in that same cycle keeps
+  // retry_req_needed high) and is due.
+  assign due_request = retry_req_needed && !retry_req_sent;
   assign urgent_ack_vna = ack_forced || ack_owed >= 11'(ACK_VNA_URGENT) || vna_owed >= 10'(ACK_VNA_URGENT);
   assign due_ack_vna = urgent_ack_vna || ack_owed > 11'(protocol_count) || vna_owed > 10'(protocol_count);
   assign due_credit = |vn_changed;
@@ -325,7 +329,6 @@ module lunette_tx_assemble
       init_seen_sent <= 1'b0;
       control_stall <= 1'b0;
       answer_pending <= 1'b0;
-      request_guard <= 1'b0;
       control_wait <= '0;
       stall_holdoff <= '0;
       pair_position <= 1'b0;
@@ -341,11 +344,6 @@ module lunette_tx_assemble
         answer_pending <= 1'b1;
       end else if (!link_up) begin
         answer_pending <= 1'b0;
-      end
-      if (place && choice == CHOICE_RETRY_REQ) begin
-        request_guard <= 1'b1;
-      end else if (!retry_req_needed) begin
-        request_guard <= 1'b0;
       end
       if (place || !waiting || hold_control) begin
         control_wait <= '0;

@@ -2,22 +2,6 @@
 
 source $::env(LUNETTE_FLOW)/lunette_ll/setup.tcl
 
-# Tree builder settings
-# These replace CTS_ARGS of flow/config.mk, which stays as it is until the
-# next change of synthesis inputs, since that file's content is an input of
-# synthesis and a change to it would lay the whole flow out again. The
-# builder sizes its leaf clusters itself, and buffers on the upper levels
-# stand at most 60 um apart instead of 120 um. On run 23's tree the root
-# buffer of the register tree drove its eight level-3 buffers over wires of
-# 40 to 120 um, whose inputs saw 100 to 190 ps of slew at SS, and register
-# clock pins spread from 214 to 282 ps at FF. Run 24's trials on run 23's
-# placement (runs/24_tree_and_hold_branches.rst): with these settings the
-# tree stage left 766 endpoints under setup at SS before repair against
-# 4,318, and -27.5 ps at SS and +3.9 ps at FF after it, with 6,737 hold
-# buffers, where run 23's settings gave -275.0 ps with 11,239.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
-  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL]
-
 # Estimate clock wires on M5
 # The trunk and upper levels route on M5 to M7. The platform's default
 # clock wire (51 ohm/um) would make the builder insert too many buffers.
