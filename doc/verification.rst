@@ -98,7 +98,11 @@ Runs
        own flits, the block's ``RETRY_REQ`` lost (its timer must repeat it
        after 128 cycles), a request that the far end answers only when the
        timer repeats it, and then answers twice, so that the second
-       ``RETRY_ACK`` is an error outside the discard window, the far
+       ``RETRY_ACK`` is an error outside the discard window, a request
+       that the far end answers 112 to 128 cycles late while the timer's
+       repeat is lost, with a corrupted flit right behind its
+       ``RETRY_ACK`` (the block must send a request for that error, so
+       that two requests are answered and flits are delivered again), the far
        end's ``RETRY_ACK`` lost, the far end's own request lost, the block's ``RETRY_ACK`` lost, replays of exactly
        1, 2, 3 and 5 entries, an ``INIT`` with a broken CRC-16 and one with a
        broken CRC-8 in each slot (which must not take the link down) and an invalid ``RETRY_REQ``. Empty replays
@@ -118,8 +122,13 @@ Runs
        width, retry requests of the far end in two-way traffic that makes
        the block send credit flits, and requests outside the far end's
        discard window, each answered by an empty replay. The block's own
-       stream is checked at its ports for a valid CRC-16 on every pair and
-       for no control flit where a pair's second flit is due.
+       stream is checked at its ports for a valid CRC-16 on every pair,
+       for no control flit where a pair's second flit is due, and, once
+       the block's sequence number is known from the wire, for the first
+       entry in the slot right after a ``RETRY_ACK`` whose replay has
+       entries. The run reports how many replays at half width had a lead
+       null and the ``RETRY_ACK`` alone in a group before a row's last
+       entry.
      - R5, R6, S5, m10, ``RETRY_ACK`` at a pair boundary
    * - ``credit``
      - VNA credit exhaustion at ``pl_tx`` while VN0 and VN1 escape flits

@@ -909,6 +909,51 @@ module lunette_tb;
     u_far.expect_errors = 1'b0;
   endtask
 
+  // A RETRY_ACK from the far end that ends the block's window in the cycle
+  // in which the block's timer repeat leaves, with a bad flit right behind
+  // it: the far end answers the first request late and the repeat is lost.
+  // The error behind the RETRY_ACK opens the window again and needs a
+  // request of its own, which the far end answers at once.
+  localparam int LATE_FIRST = 112;
+  localparam int LATE_LAST = 128;
+
+  task automatic late_ack_error(input int delay, inout int expected);
+    int replays;
+    int delivered;
+    int t;
+    string what;
+    what = $sformatf("replay8: error behind a RETRY_ACK answered after %0d cycles", delay);
+    replays = u_far.replays_sent;
+    u_far.tx_inject = 1;
+    wait_injected(what);
+    expected++;
+    u_far.answer_delay = delay;
+    t = 0;
+    while (u_far.late_answer_at < 0 && t < 100) begin
+      link_wait(1);
+      t++;
+    end
+    if (t >= 100) begin
+      tb_error({what, ": no RETRY_REQ from the block"});
+      u_far.answer_delay = 0;
+      return;
+    end
+    u_far.rx_inject = 3;
+    u_far.tx_inject = 13;
+    wait_injected(what);
+    expected++;
+    link_wait(350);
+    if (u_far.replays_sent - replays < 2) begin
+      tb_error($sformatf("%s: the far end answered %0d requests, the late one and none for the error behind its RETRY_ACK",
+                         what, u_far.replays_sent - replays));
+    end
+    delivered = u_sink.delivered;
+    link_wait(50);
+    if (u_sink.delivered == delivered) begin
+      tb_error({what, ": the block delivers no flit"});
+    end
+  endtask
+
   task automatic test_replay8();
     int crc_errors;
     int requests;
@@ -977,6 +1022,11 @@ module lunette_tb;
     link_wait(350);
     if (u_far.slow_answer) begin
       tb_error("replay8: the block never repeated the request that the far end held");
+    end
+
+    $display("replay8: an error behind a late RETRY_ACK, answers after %0d to %0d cycles", LATE_FIRST, LATE_LAST);
+    for (int delay = LATE_FIRST; delay <= LATE_LAST; delay++) begin
+      late_ack_error(delay, crc_errors);
     end
 
     // lose the far end's retry request
@@ -2574,6 +2624,16 @@ module lunette_tb;
   bit          wire_seq_known = 1'b0;
   logic [11:0] wire_seq = '0;
   int          wire_retry_acks = 0;
+  // The block's tx_seq as the wire shows it, known from a state-lost link
+  // init or, after a kept one, from the first RETRY_ACK on: a replay that
+  // has entries starts them in the slot after its RETRY_ACK.
+  logic [11:0] wire_top = '0;
+  bit          wire_top_known = 1'b0;
+  bit          wire_entry_due = 1'b0;
+  logic [11:0] wire_ack_seq = '0;
+  bit          wire_last_closing = 1'b0;
+  int          wire_replays_checked = 0;
+  int          wire_row_end_leads = 0;
   bit          wire_pair_open = 1'b0;
   int          wire_pairs_checked = 0;
   int          wire_values_checked = 0;
@@ -2658,6 +2718,13 @@ module lunette_tb;
 
   // one flit of the block's transmit stream while it is up, in wire order
   function automatic void wire_flit(input logic [79:0] f, input int slot);
+    bit closing;
+    closing = 1'b0;
+    if (wire_entry_due && (f[CTL] || f[68:67] == VN_NULL)) begin
+      wire_error(watch_pairs || watch_up, $sformatf("wire: %s of the block in slot %0d between RETRY_ACK(%0d) and the replay's first entry",
+                                                    text_if(f[CTL], control_name(f[70:68]), "null"), slot, wire_ack_seq));
+    end
+    wire_entry_due = 1'b0;
     if (!f[CTL]) begin
       if (wire_crc16 && !wire_pair_open) begin
         wire_pair_first = f;
@@ -2665,6 +2732,7 @@ module lunette_tb;
       end else if (wire_crc16) begin
         wire_pair_open = 1'b0;
         wire_pairs_checked++;
+        closing = f[68:67] == VN_NULL;
         if ({wire_pair_first[79:72], f[79:72]} != crc16_pair(wire_pair_first[71:0], f[71:0])) begin
           wire_error(watch_pairs, $sformatf("wire: pair %h_%h, %h_%h of the block fails its CRC-16",
                                             wire_pair_first[79:72], wire_pair_first[71:0], f[79:72], f[71:0]));
@@ -2672,7 +2740,11 @@ module lunette_tb;
       end
       if (f[68:67] != VN_NULL) begin
         wire_seq = wire_seq + 1'b1;
+        if (12'(wire_seq - wire_top) < 12'd2048) begin
+          wire_top = wire_seq;
+        end
       end
+      wire_last_closing = closing;
       return;
     end
 
@@ -2703,6 +2775,18 @@ module lunette_tb;
         end
         if (f[70:68] == RETRY_ACK) begin
           wire_retry_acks++;
+          if (wire_top_known && f[11:0] != wire_top) begin
+            wire_entry_due = 1'b1;
+            wire_ack_seq = f[11:0];
+            wire_replays_checked++;
+            // at half width in the 16-bit mode, a lead null and the RETRY_ACK fill a group alone
+            if (wire_last_closing && slot == 1 && wire_slots == 2 && f[1:0] == 2'd3) begin
+              wire_row_end_leads++;
+            end
+          end else if (!wire_top_known) begin
+            wire_top = f[11:0];
+            wire_top_known = 1'b1;
+          end
           wire_seq = f[11:0];
           wire_seq_known = 1'b1;
           wire_pair_open = 1'b0;
@@ -2713,6 +2797,7 @@ module lunette_tb;
       end
       default: ;
     endcase
+    wire_last_closing = 1'b0;
   endfunction
 
   function automatic string control_name(input logic [2:0] kind);
@@ -2774,8 +2859,11 @@ module lunette_tb;
           wire_pair_open = 1'b0;
           wire_state_lost = !(wire_block_kept && wire_far_kept);
           wire_seq_known = wire_state_lost;
+          wire_top_known = wire_state_lost;
+          wire_entry_due = 1'b0;
           if (wire_state_lost) begin
             wire_seq = '0;
+            wire_top = '0;
             wire_vna_base = u_sink.vna_count;
             for (int v = 0; v < 2; v++) begin
               for (int c = 0; c < 6; c++) begin
@@ -2990,9 +3078,11 @@ module lunette_tb;
     int acks;
     int replays;
     int pairs;
+    int row_end_leads;
     int t;
     string prefix;
     errors_before = error_count;
+    row_end_leads = wire_row_end_leads;
     replays = wire_retry_acks;
     pairs = wire_pairs_checked;
     prefix = $sformatf("replay16: %s width", width_name(width));
@@ -3028,9 +3118,12 @@ module lunette_tb;
     end
     drain(prefix, 2000);
     watch_pairs = 1'b0;
-    $display("%s: %0d requests in traffic and %0d outside the window, %0d RETRY_ACK and %0d pairs checked: %s",
+    if (width == 2'd1 && wire_row_end_leads == row_end_leads) begin
+      tb_error($sformatf("%s: no replay had a lead null and the RETRY_ACK alone before a row's last entry", prefix));
+    end
+    $display("%s: %0d requests in traffic and %0d outside the window, %0d RETRY_ACK and %0d pairs checked, %0d replays with a lead null and the RETRY_ACK alone before a row's last entry: %s",
              prefix, requests, requests / 2, wire_retry_acks - replays, wire_pairs_checked - pairs,
-             phase_result(errors_before));
+             wire_row_end_leads - row_end_leads, phase_result(errors_before));
   endtask
 
   task automatic pair_boundary_phases();
@@ -3127,7 +3220,7 @@ module lunette_tb;
     case (test_name)
       "workload": watchdog = 6000;
       "half", "quarter": watchdog = 8000;
-      "replay8": watchdog = 12000;
+      "replay8": watchdog = 24000;
       "replay16": watchdog = 40000;
       "credit": watchdog = 12000;
       "reset_link": watchdog = 60000;

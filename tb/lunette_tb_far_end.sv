@@ -46,6 +46,7 @@ module lunette_tb_far_end
   localparam int TX_BAD_RETRY_REQ = 10;
   localparam int TX_FLIP_CONTROL = 11;
   localparam int TX_BAD_INIT = 12;
+  localparam int TX_FLIP_AFTER_ACK = 13;
 
   // receive injections, applied to flits as they arrive
   localparam int RX_FLIP_FRESH = 1;
@@ -99,6 +100,7 @@ module lunette_tb_far_end
   bit         lose_seen_init = 1'b0;
   int         sprinkle_period = 0;
   bit         slow_answer = 1'b0;
+  int         answer_delay = 0;
   int         sprinkle_types [$];
 
   // applied configuration
@@ -144,6 +146,8 @@ module lunette_tb_far_end
   logic [11:0] held_from;
   int          second_answer_at;
   logic [11:0] second_from;
+  int          late_answer_at = -1;
+  logic [11:0] late_from;
 
   // returns owed to the other end
   int          owed_ack;
@@ -183,6 +187,7 @@ module lunette_tb_far_end
   bit          peer_timer_armed;
   int          peer_timer_from;
   int          cause_at;
+  int          reopened_at = -1;
   // The other end sends its own RETRY_REQ only after a replay that it is
   // giving, and each new request restarts that replay, so its request can
   // follow the cause by several replays. The flits dropped in the discard
@@ -284,6 +289,7 @@ module lunette_tb_far_end
     bad_req_pending = 1'b0;
     held_request = 1'b0;
     second_answer_at = -1;
+    late_answer_at = -1;
   endfunction
 
   function automatic void push_sent(input logic [71:0] payload);
@@ -321,6 +327,7 @@ module lunette_tb_far_end
     flush_pipeline();
     held_request = 1'b0;
     second_answer_at = -1;
+    late_answer_at = -1;
     state = S_INIT;
     own_seen = 1'b0;
     sent_seen = 1'b0;
@@ -345,6 +352,7 @@ module lunette_tb_far_end
     flush_pipeline();
     held_request = 1'b0;
     second_answer_at = -1;
+    late_answer_at = -1;
     state = S_DOWN;
     quiet_left = QUIET_CYCLES;
     replay_pending = 1'b0;
@@ -525,17 +533,27 @@ module lunette_tb_far_end
         if (strict && !expect_errors && !peer_timer_armed && int'(cycle) - cause_at > 300) begin
           tb_error($sformatf("far end: retry request RETRY_REQ(%0d) with no error or link init before it", x[11:0]));
         end
-        if (peer_timer_armed) begin
+        // An error sent right after a RETRY_ACK opens the other end's window
+        // again, and its request for that error may come at once.
+        if (peer_timer_armed && !(reopened_at >= 0 && int'(cycle) - reopened_at <= RETRY_TIMEOUT)) begin
           int gap;
           gap = int'(cycle) - peer_timer_from;
           if (gap < RETRY_TIMEOUT - 4 || gap > RETRY_TIMEOUT + 24) begin
             tb_error($sformatf("far end: retry request repeated after %0d cycles, expected about %0d", gap, RETRY_TIMEOUT));
           end
-          peer_timer_armed = 1'b0;
         end
+        peer_timer_armed = 1'b0;
+        // A late answer holds one request for answer_delay cycles, as a long
+        // wire would, and answers it then.
         // A slow answer holds the first request until the retry timer repeats
         // it, then answers both, two cycles apart.
-        if (12'(x[11:0] - ack_ptr) <= 12'(tx_seq - ack_ptr) && slow_answer && !held_request) begin
+        if (12'(x[11:0] - ack_ptr) <= 12'(tx_seq - ack_ptr) && answer_delay > 0 && late_answer_at < 0) begin
+          late_answer_at = int'(cycle) + answer_delay;
+          late_from = x[11:0];
+          answer_delay = 0;
+          peer_timer_from = int'(cycle);
+          $display("far end: answering RETRY_REQ(%0d) in %0d cycles @%0t", x[11:0], late_answer_at - int'(cycle), $time);
+        end else if (12'(x[11:0] - ack_ptr) <= 12'(tx_seq - ack_ptr) && slow_answer && !held_request) begin
           held_request = 1'b1;
           held_from = x[11:0];
           $display("far end: holding RETRY_REQ(%0d) @%0t", x[11:0], $time);
@@ -1160,6 +1178,7 @@ module lunette_tb_far_end
         TX_LOSE_RETRY_REQ: hit = f[CTL] && f[70:68] == RETRY_REQ;
         TX_LOSE_RETRY_ACK: hit = f[CTL] && f[70:68] == RETRY_ACK;
         TX_FLIP_CONTROL: hit = f[CTL] && f[70:68] >= ACK_VNA;
+        TX_FLIP_AFTER_ACK: hit = k > 0 && cur_group[k - 1].flit[CTL] && cur_group[k - 1].flit[70:68] == RETRY_ACK;
         default: hit = 1'b0;
       endcase
       if (!hit) begin
@@ -1204,6 +1223,9 @@ module lunette_tb_far_end
           f[position] = ~f[position];
         end
       endcase
+      if (tx_inject == TX_FLIP_AFTER_ACK) begin
+        reopened_at = int'(cycle);
+      end
       $display("far end: injected kind %0d in slot %0d @%0t", tx_inject, k, $time);
       cause_at = int'(cycle);
       cur_group[k].flit = f;
@@ -1341,6 +1363,15 @@ module lunette_tb_far_end
         if (state == S_UP) begin
           replay_pending = 1'b1;
           replay_from = second_from;
+        end
+      end
+
+      // answer a late request
+      if (late_answer_at >= 0 && int'(cycle) >= late_answer_at) begin
+        late_answer_at = -1;
+        if (state == S_UP) begin
+          replay_pending = 1'b1;
+          replay_from = late_from;
         end
       end
 
