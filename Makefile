@@ -80,6 +80,9 @@ cts:
 	$(ORFS) cts
 	for stage in synth floorplan place cts; do $(STAMPS) record --stage $$stage; done
 
+# The stages up to the tree are stamped before routing starts, so that a
+# route stopped part way keeps them: without stamps the flow's make
+# follows dates alone and misses a changed hook script (run 25).
 # The tree is built by a call of its own, so that the route stage's
 # override of the detailed-placement padding (flow/route.mk) reaches the
 # routing steps only: in one call it would also reach detailed placement and
@@ -87,6 +90,7 @@ cts:
 route:
 	$(STAMPS) restore
 	$(ORFS) cts
+	for stage in synth floorplan place cts; do $(STAMPS) record --stage $$stage; done
 	$(ORFS) route $(ROUTE_ORFS_ARGS)
 	for stage in synth floorplan place cts route; do $(STAMPS) record --stage $$stage; done
 
@@ -95,6 +99,7 @@ route:
 global-route:
 	$(STAMPS) restore
 	$(ORFS) cts
+	for stage in synth floorplan place cts; do $(STAMPS) record --stage $$stage; done
 	$(ORFS) grt $(ROUTE_ORFS_ARGS)
 	for stage in synth floorplan place cts route; do $(STAMPS) record --stage $$stage; done
 

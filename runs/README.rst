@@ -61,6 +61,8 @@ decided something has a record:
      - the first RTL after the freeze, from an empty build folder through the tree stage: the tree stage's hold buffers on pins that a failing setup path shares take setup at SS to -275.0 ps, since the credit check and slot assembly stand 114 ps apart on the tree, so it is not routed; the floorplan check reads the starting utilization on the first floorplan
    * - ``24_tree_and_hold_branches.rst``
      - tree trials on run 23's placement: the builder's own leaf clusters and buffers at most 60 um apart take the tree stage to -27.5 ps at SS (run 23: -275.0) with fewer hold buffers; hold delay for endpoints short of setup goes on the short branch of the hold path at global route; the global route has no overflow and ends at -68.3 ps; on this machine eight detailed passes take about 7 hours, so the route did not end in its session
+   * - ``25_retry_mends_laid_out.rst``
+     - the RTL with the two retry mends from an empty build folder: the first attempt's tree stage missed the reset input's bound by 68.4 ps, since the scan-mode reset bypass on the same port stood 262 um from the pin and the port's buffers fed the synchronizer from there, so every cell on the port's net now goes beside the pin; the second placement's tree stage ends at -35.2 ps at SS, the global route has no overflow and ends its repair at -61.8 ps at SS and +7.2 ps at FF
 
 ``signoff.csv`` holds the figures of the whole sign-off run on run 21
 (written by ``signoff run --record``; earlier runs' figures are in their
@@ -72,5 +74,6 @@ of ``ir_summary.tsv``, written by ``scripts/ir_drop.py``), ``layout_routed.png``
 ``scripts/gds_picture.py``) and ``layout_placed.png`` the placement of run
 05, ``layout_13_tree.png`` and ``layout_14_tree.png`` runs 13 and 14 after
 the tree and ``layout_15_final.png``, ``layout_16_release.png``, ``layout_17_release.png`` and ``layout_21_release.png`` the final databases of runs 15, 16, 17 and 21
-(``scripts/layout_picture.py --mesh``). Figures of runs 11 and later that come from sign-off are at the corner
+(``scripts/layout_picture.py --mesh``); ``layout_22_closure.png``, ``layout_23_tree.png``, ``layout_24_grt.png``
+and ``layout_25_grt.png`` are drawn the same way from the databases that their records name. Figures of runs 11 and later that come from sign-off are at the corner
 that sign-off names, with extracted parasitics.

@@ -12,7 +12,7 @@ with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
 **The RTL at the head of the tree is not the RTL of any signed-off
-layout or of any sign-off figure in this file.** After run 22 six defects
+layout or of any sign-off figure in this file.** After run 22 eight defects
 found at the block's ports were mended: a commit while the link was up
 applied the new configuration to flits already in the pipelines (the
 configuration in use is now a register of its own, loaded only while the
@@ -22,30 +22,42 @@ now empties receive storage); the first cycle up sent other control flits
 before the first `RETRY_REQ`, with stale values after a state-lost link
 init; in the 16-bit mode the `RETRY_ACK` stood where an open pair's
 second flit was due; a read at the first fabric edge after reset got no
-wait state and wrong data; and the synthesis stamp missed the cell list.
-Each of the first five has a bench phase that fails on the RTL before the
-mend (the commit messages give the failing lines), and all twelve bench
-runs pass; the stamp was tried by hand on a build folder (its commit
-message). Run 23 (`runs/23_mended_rtl.rst`, commit `31e340c`) laid out
-the mended RTL and stopped after the tree stage at -275.0 ps of setup at
-SS. Run 24 (`runs/24_tree_and_hold_branches.rst`, commit `70d5ab7`)
-builds the tree again on run 23's placement with the builder's own leaf
-clusters and buffers at most 60 um apart: the tree stage ends at -27.5 ps
-setup at SS and +3.9 ps hold at FF (6,737 hold buffers against 11,239),
-and the global route leaves no overflow and ends its repair at -68.3 ps
-at SS and +7.3 ps at FF, with hold delay for endpoints short of setup put
-on the short branch of their hold path (`flow/lunette_ll/clock_hold.tcl`).
-Its first detailed pass took 88 minutes at 12 threads (run 22's: 51
-minutes at 10, on an earlier machine), so its eight passes, about 7 hours
-on this machine, could not end in the session that started them. No
-routed figure, ECO or sign-off of the mended RTL is in this file, and
+wait state and wrong data; the synthesis stamp missed the cell list; an
+error found in the cycle in which a `RETRY_REQ` reached the receive check
+got no request of its own and stopped the retry timer, so that the
+discard window could stay open until the link went down (a request is now
+held off only in that one cycle); and at half width in the 16-bit mode a
+replay whose lead null and `RETRY_ACK` filled a group alone left a group
+of nulls before its first entry (the first row is now read in the lead
+group's cycle). Each RTL mend has a bench phase that fails on the RTL
+before it (the commit messages give the failing lines), and all twelve
+bench runs pass; the stamp was tried by hand on a build folder (its
+commit message). Runs 23 and 24 (`runs/23_mended_rtl.rst`,
+`runs/24_tree_and_hold_branches.rst`) laid out the first five RTL mends and
+changed the tree builder's settings and the global route's hold step;
+run 24 reached a global route without overflow at -68.3 ps at SS, and
+its detailed route could not end in the session that started it. Run 25
+(`runs/25_retry_mends_laid_out.rst`, RTL of commit `8e39a42`, flow of
+commit `78c42aa`) lays out all seven RTL mends from an empty build folder:
+the first attempt's tree stage missed the reset input's bound by 68.4 ps
+at SS, because the scan-mode reset bypass that the same port drives
+stood 262 um from the pin, so placement now puts every cell on the
+port's net beside it (`flow/lunette_ll/place_sync.tcl`); with that, the
+tree stage ends at -35.2 ps at SS and +3.6 ps at FF, and the global
+route leaves no overflow and ends its repair at -61.8 ps at SS and
++7.2 ps at FF, with no slew or capacitance violation. Its detailed
+route started at 19:11 UTC, about four hours before the session's end,
+and cannot end in that session (about 7 hours on this machine); the
+global route's results and the stamps of all five stages stay in the
+build folder for a route started at the beginning of the next one.
+No routed figure, ECO or sign-off of the mended RTL is in this file, and
 every routed, timing-after-routing and sign-off figure below is of the
 RTL before the mends.
 
-![Run 24, global route](runs/layout_24_grt.png)
+![Run 25, global route](runs/layout_25_grt.png)
 
-The picture above is run 24's database after the global route and its
-repair (`5_1_grt.odb` of commit `70d5ab7`, drawn by
+The picture above is run 25's database after the global route and its
+repair (`5_1_grt.odb` of commit `78c42aa`, drawn by
 `scripts/layout_picture.py --mesh` in the colours given below).
 
 **Release 1.0.2 is commit `6b9b9dd`, version 1.0.2, and it is not
@@ -240,20 +252,17 @@ Open, each with its figure and cause:
   ahead of slot assembly's `assembled_flit` at FF, and the flow's hold
   repair, which judges setup at FF, padded D pins that failing SS paths
   share (11,239 hold buffers). Run 24
-  (`runs/24_tree_and_hold_branches.rst`) changes the tree builder's
-  settings, puts the global route's hold delay for endpoints short of
-  setup on the short branch of their hold path, and reached a global
-  route without overflow at -68.3 ps. Its detailed route, ECO and a
-  whole `make signoff` are the next work: on this machine a detailed pass
-  takes about 1.7 times run 22's, the eight passes about 7 hours, so the
-  route has to start at the beginning of a session from the kept global
-  route (whose route-stage stamp is recorded in the build folder), and
-  sign-off follows in a later session; `make signoff` from an empty folder
-  no longer fits one session here. The tree
-  builder's settings now stand in `flow/lunette_ll/clock_prepare.tcl`;
-  `CTS_ARGS` and its comment in `flow/config.mk` still describe run 23's
-  settings, since that file is an input of synthesis and is left as it
-  is until synthesis changes for another reason.
+  (`runs/24_tree_and_hold_branches.rst`) changed the tree builder's
+  settings and put the global route's hold delay for endpoints short of
+  setup on the short branch of their hold path. Run 25
+  (`runs/25_retry_mends_laid_out.rst`) lays out the RTL with the two
+  retry mends as well, from synthesis on, and reached a global route
+  without overflow at -61.8 ps at SS and +7.2 ps at FF. On this machine a
+  detailed pass takes about 1.7 times run 22's and the eight passes about
+  7 hours, so the route has to start at the beginning of a session from
+  the kept global route (whose stage stamps are recorded in the build
+  folder), and the ECO, finishing and sign-off follow; `make signoff`
+  from an empty folder no longer fits one session here.
 
 - Routing and DRC. Release 1.0.2's route (run 21) ran the build's eight
   detailed passes at 10 threads in 3 hours 31 minutes: 61,696, 12,038,
@@ -371,9 +380,9 @@ Open, each with its figure and cause:
 
 RTL freeze is declared at commit `1da3de0` (the D12 gate enables): the RTL
 of runs 11 to 22. Later RTL changes need a reason from a report, a review
-or a failing test, recorded in `runs/` or the review table; the six mends
-after run 22 each come with a bench phase that fails without them (their
-commit messages give the failing lines).
+or a failing test, recorded in `runs/` or the review table; the seven RTL
+mends after run 22 each come with a bench phase that fails without them
+(their commit messages give the failing lines).
 
 Scripts that no build, sign-off or landing run uses stay in the tree as
 the trials that decided something: `scripts/grid_trial.tcl` and
