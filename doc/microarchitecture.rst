@@ -148,7 +148,9 @@ Receive
      - rx_check
      - tx_assemble
      - level: send ``RETRY_REQ(rx_exp)``; falls the cycle after
-       ``retry_req_sent``
+       ``retry_req_sent`` unless an error found in that cycle asks for a
+       new request, which slot assembly then places (it holds a request
+       off only while ``retry_req_sent`` is high)
    * - ``retry_req_sent``
      - ``logic``
      - tx_assemble
@@ -353,7 +355,10 @@ as the replay start in the next cycle and is copied into the start register
 at the end of it, so the window check reaches only a data input. The row of
 each issued group's last entry is registered together with the group's
 base, and whether the first group with entries spans two rows is decided
-from the issue registers.
+from the issue registers. Such a group's first row is read a cycle ahead:
+in the cycle of a lead group that holds no entry (at half width in the
+16-bit mode, the null and the ``RETRY_ACK``), or else in a cycle of its
+own before the first group.
 
 Port conventions
 ----------------
