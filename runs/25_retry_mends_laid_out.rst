@@ -118,9 +118,25 @@ Detailed routing
 ``make finish NUM_CORES=14`` in the same clone, from 19:11 UTC, found
 every stage up to the global route unchanged by its stamps and started
 the detailed route (``5_2_route``) with the build's eight passes at 14
-threads. The router cannot resume a stopped route (run 19), and its eight
-passes need about 7 hours on this machine (run 24), so this route ends
-with the session at the latest. The global route's results and the
+threads. The first pass took 67.7 minutes (14 h 54 min of CPU time, peak
+47.8 GB, no swap used) and left 63,383 violations (run 24: 61,294 in 88
+minutes at 12 threads, with another job beside it), most of them M2
+end-of-line keep-outs as before::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      1      0      1      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0   1031      0   1303      0    138      0     77      0
+    EOL                  0   3422      0    761      0    647      0    137      0     30      0      8
+    Metal Spacing       34   1309      0   1379      0   2256      0   1006      0    149      0     17
+    Recheck             33   6824      0   4552      0   1713      0    534      0    163      0     17
+    Short                0   3767    149   1972     61   2128    172   1064     38    349     23     52
+    eolKeepOut           0  19209      0   2414      0   3600      0    726      0     93      0     24
+
+At run 22's ratio of the whole route to its first pass (4 h 15 min to
+50.6 minutes), the eight passes take about 5.7 hours here at 14 threads.
+The router cannot resume a stopped route (run 19), and this route
+started four hours before the session's end, so it ends with the
+session. The global route's results and the
 stamps of all five stages stay in the build folder, so that
 ``make finish NUM_CORES=14`` started at the beginning of the next session
 goes on from the detailed route; the ECO, finishing and sign-off follow.

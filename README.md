@@ -46,8 +46,9 @@ port's net beside it (`flow/lunette_ll/place_sync.tcl`); with that, the
 tree stage ends at -35.2 ps at SS and +3.6 ps at FF, and the global
 route leaves no overflow and ends its repair at -61.8 ps at SS and
 +7.2 ps at FF, with no slew or capacitance violation. Its detailed
-route started at 19:11 UTC, about four hours before the session's end,
-and cannot end in that session (about 7 hours on this machine); the
+route started at 19:11 UTC, about four hours before the session's end;
+its first pass took 68 minutes at 14 threads (63,383 violations), so the
+eight passes need about 5.7 hours and cannot end in that session; the
 global route's results and the stamps of all five stages stay in the
 build folder for a route started at the beginning of the next one.
 No routed figure, ECO or sign-off of the mended RTL is in this file, and
@@ -257,9 +258,10 @@ Open, each with its figure and cause:
   setup on the short branch of their hold path. Run 25
   (`runs/25_retry_mends_laid_out.rst`) lays out the RTL with the two
   retry mends as well, from synthesis on, and reached a global route
-  without overflow at -61.8 ps at SS and +7.2 ps at FF. On this machine a
-  detailed pass takes about 1.7 times run 22's and the eight passes about
-  7 hours, so the route has to start at the beginning of a session from
+  without overflow at -61.8 ps at SS and +7.2 ps at FF. On this machine
+  the first detailed pass took 68 minutes at 14 threads (run 22: 51 at
+  10) and the eight passes need about 5.7 hours, so the route has to
+  start at the beginning of a session from
   the kept global route (whose stage stamps are recorded in the build
   folder), and the ECO, finishing and sign-off follow; `make signoff`
   from an empty folder no longer fits one session here.
