@@ -174,8 +174,9 @@ skipped, also within a straddling pair. While the link is up,
 ``phy_rx_valid`` low for 8 cycles running takes the link down, and link
 init starts again after 128 quiet cycles.
 
-``phy_tx_valid`` is low in reset and while the link is down, and high in
-link init and while the link is up.
+``phy_tx_valid`` is low in reset and while the link is down, except in up
+to three cycles after it goes down, which carry the transmit pipeline's
+last groups, and high in link init and while the link is up.
 
 AHB-Lite
 --------
@@ -268,7 +269,8 @@ Registers
      - R
      - 0
      - replays started, counted when the replay starts, also if the link
-       then goes down before its ``RETRY_ACK`` is sent, 16 bits, saturating
+       then goes down, or a new ``RETRY_REQ`` restarts it, before its
+       ``RETRY_ACK`` is sent, 16 bits, saturating
    * - 0x048
      - ``PROTO_ERRORS``
      - R
