@@ -148,9 +148,10 @@ Receive
      - rx_check
      - tx_assemble
      - level: send ``RETRY_REQ(rx_exp)``; falls the cycle after
-       ``retry_req_sent`` unless an error found in that cycle asks for a
-       new request, which slot assembly then places (it holds a request
-       off only while ``retry_req_sent`` is high)
+       ``retry_req_sent`` unless an error found in that cycle, or in the
+       cycle before it while ``rx_exp`` moved, asks for a new request,
+       which slot assembly then places (it holds a request off only while
+       ``retry_req_sent`` is high)
    * - ``retry_req_sent``
      - ``logic``
      - tx_assemble

@@ -101,8 +101,11 @@ Runs
        ``RETRY_ACK`` is an error outside the discard window, a request
        that the far end answers 112 to 128 cycles late while the timer's
        repeat is lost, with a corrupted flit right behind its
-       ``RETRY_ACK`` (the block must send a request for that error, so
-       that two requests are answered and flits are delivered again), the far
+       ``RETRY_ACK`` and, in a second sweep, behind the first entry after
+       it (the block must send a request carrying the bad flit's number
+       within 48 cycles of it, counted at the far end and also when the
+       wire loses that request, so that two requests are answered and
+       flits are delivered again), the far
        end's ``RETRY_ACK`` lost, the far end's own request lost, the block's ``RETRY_ACK`` lost, replays of exactly
        1, 2, 3 and 5 entries, an ``INIT`` with a broken CRC-16 and one with a
        broken CRC-8 in each slot (which must not take the link down) and an invalid ``RETRY_REQ``. Empty replays

@@ -447,6 +447,7 @@ module lunette_rx_check
   logic [TIMER_BITS-1:0]     retry_timer;
   logic                      timer_expired;
   logic [2:0]                invalid_run;
+  logic                      exp_moved;
 
   logic [11:0]               exp_next;
 
@@ -463,9 +464,12 @@ module lunette_rx_check
   // new flits.
   assign discard_next = enter_up || (taking ? window : discard);
   assign timer_expired = link_up && discard && !retry_req_needed && retry_timer == TIMER_LAST;
+  // A RETRY_REQ placed in a cycle in which rx_exp moved carries the number
+  // from before the move, so an error found in that cycle still needs a
+  // request of its own after retry_req_sent.
   assign request_next = discard_next
                         && (enter_up || (taking && error_found) || timer_expired
-                            || (retry_req_needed && !retry_req_sent));
+                            || (retry_req_needed && (!retry_req_sent || exp_moved)));
 
   // receive state
   always_ff @(posedge clk) begin
@@ -474,8 +478,10 @@ module lunette_rx_check
       pair_open <= 1'b0;
       rx_exp <= 12'd0;
       retry_req_needed <= 1'b0;
+      exp_moved <= 1'b0;
     end else begin
       discard <= discard_next;
+      exp_moved <= state_reset ? rx_exp != 12'd0 : taking && exp_next != rx_exp;
       pair_open <= taking && !state_reset && open;
       if (state_reset) begin
         rx_exp <= 12'd0;

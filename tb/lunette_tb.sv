@@ -909,20 +909,26 @@ module lunette_tb;
     u_far.expect_errors = 1'b0;
   endtask
 
-  // A RETRY_ACK from the far end that ends the block's window in the cycle
-  // in which the block's timer repeat leaves, with a bad flit right behind
-  // it: the far end answers the first request late and the repeat is lost.
-  // The error behind the RETRY_ACK opens the window again and needs a
-  // request of its own, which the far end answers at once.
+  // A RETRY_ACK from the far end that ends the block's window about the
+  // cycle in which the block's timer repeat leaves, with a bad flit right
+  // behind it, or behind the first entry after it: the far end answers the
+  // first request late and the repeat is lost. The error behind the
+  // RETRY_ACK opens the window again and needs a request of its own,
+  // carrying the bad flit's number, which the far end answers at once.
   localparam int LATE_FIRST = 112;
   localparam int LATE_LAST = 128;
+  // cycles from the far end's bad flit to the block's request for it at
+  // the far end: the two pipelines and the wait for a slot, well short of
+  // the retry timer's 128
+  localparam int REOPEN_BOUND = 48;
 
-  task automatic late_ack_error(input int delay, inout int expected);
+  task automatic late_ack_error(input int delay, input int kind, inout int expected);
     int replays;
     int delivered;
     int t;
     string what;
-    what = $sformatf("replay8: error behind a RETRY_ACK answered after %0d cycles", delay);
+    what = $sformatf("replay8: error %0s a RETRY_ACK answered after %0d cycles",
+                     kind == 13 ? "behind" : "behind the first entry after", delay);
     replays = u_far.replays_sent;
     u_far.tx_inject = 1;
     wait_injected(what);
@@ -939,10 +945,16 @@ module lunette_tb;
       return;
     end
     u_far.rx_inject = 3;
-    u_far.tx_inject = 13;
+    u_far.tx_inject = kind;
     wait_injected(what);
     expected++;
     link_wait(350);
+    if (u_far.reopen_request_at < 0) begin
+      tb_error($sformatf("%s: no RETRY_REQ(%0d) for the error in 350 cycles", what, u_far.reopen_seq));
+    end else if (u_far.reopen_request_at - u_far.reopened_at > REOPEN_BOUND) begin
+      tb_error($sformatf("%s: RETRY_REQ(%0d) for the error came %0d cycles after it, bound %0d",
+                         what, u_far.reopen_seq, u_far.reopen_request_at - u_far.reopened_at, REOPEN_BOUND));
+    end
     if (u_far.replays_sent - replays < 2) begin
       tb_error($sformatf("%s: the far end answered %0d requests, the late one and none for the error behind its RETRY_ACK",
                          what, u_far.replays_sent - replays));
@@ -1026,7 +1038,12 @@ module lunette_tb;
 
     $display("replay8: an error behind a late RETRY_ACK, answers after %0d to %0d cycles", LATE_FIRST, LATE_LAST);
     for (int delay = LATE_FIRST; delay <= LATE_LAST; delay++) begin
-      late_ack_error(delay, crc_errors);
+      late_ack_error(delay, 13, crc_errors);
+    end
+    $display("replay8: an error behind the first entry after a late RETRY_ACK, answers after %0d to %0d cycles",
+             LATE_FIRST, LATE_LAST);
+    for (int delay = LATE_FIRST; delay <= LATE_LAST; delay++) begin
+      late_ack_error(delay, 14, crc_errors);
     end
 
     // lose the far end's retry request
@@ -3220,7 +3237,7 @@ module lunette_tb;
     case (test_name)
       "workload": watchdog = 6000;
       "half", "quarter": watchdog = 8000;
-      "replay8": watchdog = 24000;
+      "replay8": watchdog = 34000;
       "replay16": watchdog = 40000;
       "credit": watchdog = 12000;
       "reset_link": watchdog = 60000;

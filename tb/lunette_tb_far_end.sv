@@ -47,6 +47,7 @@ module lunette_tb_far_end
   localparam int TX_FLIP_CONTROL = 11;
   localparam int TX_BAD_INIT = 12;
   localparam int TX_FLIP_AFTER_ACK = 13;
+  localparam int TX_FLIP_SECOND_AFTER_ACK = 14;
 
   // receive injections, applied to flits as they arrive
   localparam int RX_FLIP_FRESH = 1;
@@ -188,6 +189,10 @@ module lunette_tb_far_end
   int          peer_timer_from;
   int          cause_at;
   int          reopened_at = -1;
+  // the number that the other end's request for an error right behind a
+  // RETRY_ACK carries, and the cycle in which that request arrived
+  logic [11:0] reopen_seq;
+  int          reopen_request_at = -1;
   // The other end sends its own RETRY_REQ only after a replay that it is
   // giving, and each new request restarts that replay, so its request can
   // follow the cause by several replays. The flits dropped in the discard
@@ -530,6 +535,9 @@ module lunette_tb_far_end
       INIT: handle_init(f);
       RETRY_REQ: begin
         peer_requests++;
+        if (reopened_at >= 0 && reopen_request_at < 0 && x[11:0] == reopen_seq) begin
+          reopen_request_at = int'(cycle);
+        end
         if (strict && !expect_errors && !peer_timer_armed && int'(cycle) - cause_at > 300) begin
           tb_error($sformatf("far end: retry request RETRY_REQ(%0d) with no error or link init before it", x[11:0]));
         end
@@ -642,6 +650,10 @@ module lunette_tb_far_end
     end
     if (rx_inject == RX_LOSE_RETRY_REQ) begin
       requests_lost++;
+      // the other end asked in time; the wire lost the request
+      if (reopened_at >= 0 && reopen_request_at < 0 && f[11:0] == reopen_seq) begin
+        reopen_request_at = int'(cycle);
+      end
       peer_timer_armed = 1'b1;
       peer_timer_from = int'(cycle);
     end
@@ -1179,6 +1191,8 @@ module lunette_tb_far_end
         TX_LOSE_RETRY_ACK: hit = f[CTL] && f[70:68] == RETRY_ACK;
         TX_FLIP_CONTROL: hit = f[CTL] && f[70:68] >= ACK_VNA;
         TX_FLIP_AFTER_ACK: hit = k > 0 && cur_group[k - 1].flit[CTL] && cur_group[k - 1].flit[70:68] == RETRY_ACK;
+        TX_FLIP_SECOND_AFTER_ACK: hit = k > 1 && cur_group[k - 2].flit[CTL] && cur_group[k - 2].flit[70:68] == RETRY_ACK
+                                        && !cur_group[k - 1].flit[CTL] && cur_group[k - 1].flit[68:67] != VN_NULL;
         default: hit = 1'b0;
       endcase
       if (!hit) begin
@@ -1225,6 +1239,13 @@ module lunette_tb_far_end
       endcase
       if (tx_inject == TX_FLIP_AFTER_ACK) begin
         reopened_at = int'(cycle);
+        reopen_seq = cur_group[k - 1].flit[11:0];
+        reopen_request_at = -1;
+      end
+      if (tx_inject == TX_FLIP_SECOND_AFTER_ACK) begin
+        reopened_at = int'(cycle);
+        reopen_seq = cur_group[k - 2].flit[11:0] + 12'd1;
+        reopen_request_at = -1;
       end
       $display("far end: injected kind %0d in slot %0d @%0t", tx_inject, k, $time);
       cause_at = int'(cycle);
