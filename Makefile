@@ -87,12 +87,24 @@ cts:
 # override of the detailed-placement padding (flow/route.mk) reaches the
 # routing steps only: in one call it would also reach detailed placement and
 # the tree's legalization (runs 15 to 17 were built so from empty folders).
+# The detailed route is the project's own step (flow/lunette_ll/detail_route.tcl),
+# which writes a checkpoint and stops after pass ROUTE_UNTIL when that is
+# given, and goes on from the latest checkpoint of the same global route
+# when run again; the flow's route target then adds the fill cells.
 route:
 	$(STAMPS) restore
 	$(ORFS) cts
 	for stage in synth floorplan place cts; do $(STAMPS) record --stage $$stage; done
-	$(ORFS) route $(ROUTE_ORFS_ARGS)
+	$(ORFS) grt $(ROUTE_ORFS_ARGS)
 	for stage in synth floorplan place cts route; do $(STAMPS) record --stage $$stage; done
+	if [ ! $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_1_grt.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lunette_ll/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route \
+	    $(ROUTE_ORFS_ARGS) $(if $(ROUTE_UNTIL),LUNETTE_ROUTE_UNTIL=$(ROUTE_UNTIL)); \
+	fi
+	test $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_1_grt.odb || \
+	  { echo "route: no detailed route written, see $(LOGS)/5_2_route.log"; exit 1; }
+	$(ORFS) route $(ROUTE_ORFS_ARGS)
+	for stage in synth floorplan place cts route detail; do $(STAMPS) record --stage $$stage; done
 
 # Global route alone, to judge a change before detailed routing; its
 # results keep their stamp, so that a later make route goes on from them.

@@ -23,7 +23,9 @@ STAGES = [
     ("cts", ["flow/lunette_ll/clock_*.tcl"],
      ["4_*"]),
     ("route", ["flow/route.mk", "flow/lunette_ll/route_*.tcl"],
-     ["5_*", "route.guide"]),
+     ["5_1_*", "route.guide"]),
+    ("detail", ["flow/lunette_ll/detail_*.tcl"],
+     ["5_2_*", "5_3_*", "5_route*"]),
 ]
 
 
