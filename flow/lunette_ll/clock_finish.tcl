@@ -28,7 +28,17 @@ foreach corner {slow fast} {
 # gate enables that lose the gate's early clock, which sizing recovers only
 # a picosecond at a time, and an open-ended pass over them ran past an hour.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -verbose
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $::env(REPORTS_DIR)/4_tree_setup_after_setup_repair.rpt
+# Endpoints with little setup at SS get their hold delay on the short branch
+# of the hold path first (flow/lunette_ll/clock_hold.tcl). Run 26 left this
+# to the flow's repair, whose 8,041 buffers in front of D pins took setup at
+# SS from -24.5 to -195.2 ps after the setup repair.
+source $::env(LUNETTE_FLOW)/lunette_ll/clock_hold.tcl
+lunette_hold_branches $::env(HOLD_SLACK_MARGIN) 4 -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $::env(REPORTS_DIR)/4_tree_setup_after_hold_repair.rpt
 # Legalize the repair's cells
 # With a site of padding on each side, run 13 found no legal place for 152
 # of the new hold buffers and the flops beside them, near the PHY and

@@ -14,12 +14,12 @@
 # the hold path passed an input pin with at least 317 ps of setup at SS:
 # the data branch of the selecting gate ahead of the D pin. There, four
 # rounds of this step added 2,271 buffers, the flow's repair 5,660 more,
-# and setup TNS at SS stayed at -61.2 ns. The tree stage itself does not
-# call it: with run 24's tree settings the flow's repair there cost 0.1 ps
-# of setup at SS.
+# and setup TNS at SS stayed at -61.2 ns. With run 24's tree settings the
+# flow's repair at the tree stage cost 0.1 ps of setup at SS, and 170.7 ps
+# in run 26 (8,041 buffers, -24.5 to -195.2 ps).
 #
-# So, ahead of the flow's hold repair on the global route's wires
-# (route_repair.tcl), each endpoint under the hold margin at FF whose setup
+# So, ahead of the flow's hold repair after the tree (clock_finish.tcl) and
+# on the global route's wires (route_repair.tcl), each endpoint under the hold margin at FF whose setup
 # at SS is below lunette_hold_setup_guard gets its delay at the input pin
 # on its hold path that has the most setup slack (the slack of a pin counts
 # every path through it), if that slack covers the delay at SS
