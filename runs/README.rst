@@ -63,6 +63,8 @@ decided something has a record:
      - tree trials on run 23's placement: the builder's own leaf clusters and buffers at most 60 um apart take the tree stage to -27.5 ps at SS (run 23: -275.0) with fewer hold buffers; hold delay for endpoints short of setup goes on the short branch of the hold path at global route; the global route has no overflow and ends at -68.3 ps; on this machine eight detailed passes take about 7 hours, so the route did not end in its session
    * - ``25_retry_mends_laid_out.rst``
      - the RTL with the two retry mends from an empty build folder: the first attempt's tree stage missed the reset input's bound by 68.4 ps, since the scan-mode reset bypass on the same port stood 262 um from the pin and the port's buffers fed the synchronizer from there, so every cell on the port's net now goes beside the pin; the second placement's tree stage ends at -35.2 ps at SS, the global route has no overflow and ends its repair at -61.8 ps at SS and +7.2 ps at FF
+   * - ``26_retry_request_mend.rst``
+     - the RTL with the third retry-request mend from an empty build folder: the tree stage's hold repair (8,041 buffers in front of D pins) takes setup at SS from -24.5 to -195.2 ps after its setup repair, so the tree stage now puts the hold delay of endpoints short of setup on the short branch of the hold path first; the machine was replaced during the global route
 
 ``signoff.csv`` holds the figures of the whole sign-off run on run 21
 (written by ``signoff run --record``; earlier runs' figures are in their
