@@ -81,10 +81,21 @@ def main():
         return
     now = time.time()
     step = 0
-    for (name, value), (_, _, outputs) in zip(stage_digests(args.settings), STAGES):
+    stages = list(zip(stage_digests(args.settings), STAGES))
+    for index, ((name, value), (_, _, outputs)) in enumerate(stages):
         stamp = stamps / f"{name}.sha256"
-        if not stamp.is_file() or stamp.read_text().strip() != value:
+        if not stamp.is_file():
             print(f"stage_stamps: {name} and later stages follow their dates")
+            return
+        # A stage whose inputs changed is run again: the flow's make does
+        # not follow the hook scripts, so its results and those of later
+        # stages are dated before every source.
+        if stamp.read_text().strip() != value:
+            stale = [path for _, (_, _, later) in stages[index:]
+                     for pattern in later for path in args.results.glob(pattern)]
+            for path in stale:
+                os.utime(path, (1, 1))
+            print(f"stage_stamps: {name} changed, {len(stale)} results of it and later stages dated stale")
             return
         # In step order, which the names give (3_1, 3_2, ..., 3_place), so
         # that a result written again by a stopped run does not date a

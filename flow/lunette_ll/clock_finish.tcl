@@ -31,9 +31,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -verbose
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 \
   > $::env(REPORTS_DIR)/4_tree_setup_after_setup_repair.rpt
 # Endpoints with little setup at SS get their hold delay on the short branch
-# of the hold path first (flow/lunette_ll/clock_hold.tcl). Run 26 left this
-# to the flow's repair, whose 8,041 buffers in front of D pins took setup at
-# SS from -24.5 to -195.2 ps after the setup repair.
+# of the hold path first (flow/lunette_ll/clock_hold.tcl). With it, run 27's
+# hold repair (3,750 branch and 4,794 D-pin buffers) left setup at SS at
+# -28.6 ps, from -29.6 ps after the setup repair.
 source $::env(LUNETTE_FLOW)/lunette_ll/clock_hold.tcl
 lunette_hold_branches $::env(HOLD_SLACK_MARGIN) 4 -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -43,18 +43,10 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 # With a site of padding on each side, run 13 found no legal place for 152
 # of the new hold buffers and the flops beside them, near the PHY and
 # protocol pins where the hold buffers crowd. The cells left over are then
-# legalized without padding, which moves nothing that already has a place.
-if { [catch { detailed_placement } message] } {
-  puts "Legalization with padding failed: $message"
-  set_placement_padding -global -left 0 -right 0
-  detailed_placement
-  check_placement -verbose
-  set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  set_placement_padding -global -left $pad -right $pad
-  puts "Legalized without padding"
-} else {
-  check_placement -verbose
-}
+# legalized without padding, after the failed attempt's moves are undone
+# (flow/lunette_ll/clock_legalize.tcl).
+source $::env(LUNETTE_FLOW)/lunette_ll/clock_legalize.tcl
+lunette_legalize "Tree stage"
 # The legalization above can carry a leaf buffer away from its registers
 # (run 21: the credit-check leaf buffer that the builder had put beside its
 # registers ended 51 um away after the padded attempt failed), so the leaf

@@ -15,8 +15,10 @@
 # the data branch of the selecting gate ahead of the D pin. There, four
 # rounds of this step added 2,271 buffers, the flow's repair 5,660 more,
 # and setup TNS at SS stayed at -61.2 ns. With run 24's tree settings the
-# flow's repair at the tree stage cost 0.1 ps of setup at SS, and 170.7 ps
-# in run 26 (8,041 buffers, -24.5 to -195.2 ps).
+# flow's repair at the tree stage cost 0.1 ps of setup at SS; run 26's
+# stage went from -24.5 ps after its setup repair to -195.2 ps after its
+# hold repair (8,041 buffers) and legalization, a loss not split between
+# the two before its database was lost.
 #
 # So, ahead of the flow's hold repair after the tree (clock_finish.tcl) and
 # on the global route's wires (route_repair.tcl), each endpoint under the hold margin at FF whose setup

@@ -89,15 +89,9 @@ for { set round 1 } { $round <= $hold_rounds } { incr round } {
     break
   }
 }
-# Legalize the new cells as the tree stage does, without padding for those
-# that find no padded place
-if { [catch { detailed_placement } message] } {
-  puts "Legalization with padding failed: $message"
-  set_placement_padding -global -left 0 -right 0
-  detailed_placement
-  puts "Legalized without padding"
-}
-check_placement -verbose
+# Legalize the new cells as the tree stage does
+source $::env(LUNETTE_FLOW)/lunette_ll/clock_legalize.tcl
+lunette_legalize "Global-route repair"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
 lunette_route_state "After global-route repair"
 lunette_report_vt
