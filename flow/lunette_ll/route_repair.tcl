@@ -90,8 +90,20 @@ for { set round 1 } { $round <= $hold_rounds } { incr round } {
   }
 }
 # Legalize the new cells as the tree stage does
+# Run 27's repair crowded the north-east corner of the core (95% of the row
+# area in its last 10 x 5 um after the tree stage), and both attempts found
+# no place for u_tx_assemble.control_wait[3] within the legalizer's default
+# reach of 27 um. The cells that the unpadded attempt leaves are then placed
+# with a reach of 60 um; that attempt moves only them and the cells that it
+# rips up for them.
 source $::env(LUNETTE_FLOW)/lunette_ll/clock_legalize.tcl
-lunette_legalize "Global-route repair"
+if { [catch { lunette_legalize "Global-route repair" } message] } {
+  puts "Global-route repair: unpadded legalization failed: $message"
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -max_displacement {60 60}
+  check_placement -verbose
+  puts "Global-route repair: legalized with a reach of 60 um"
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
 lunette_route_state "After global-route repair"
 lunette_report_vt
