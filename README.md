@@ -12,7 +12,7 @@ with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
 **The RTL at the head of the tree is not the RTL of any signed-off
-layout or of any sign-off figure in this file.** After run 22 eight defects
+layout or of any sign-off figure in this file.** After run 22 nine defects
 found at the block's ports were mended: a commit while the link was up
 applied the new configuration to flits already in the pipelines (the
 configuration in use is now a register of its own, loaded only while the
@@ -26,7 +26,11 @@ wait state and wrong data; the synthesis stamp missed the cell list; an
 error found in the cycle in which a `RETRY_REQ` reached the receive check
 got no request of its own and stopped the retry timer, so that the
 discard window could stay open until the link went down (a request is now
-held off only in that one cycle); and at half width in the 16-bit mode a
+held off only in that one cycle); an error found in the cycle in which
+a `RETRY_REQ` was placed, after a `RETRY_ACK` and a good flit in the same
+group had moved `rx_exp`, was taken as served by that request, which
+carried the old number (the request now stays needed when `rx_exp` moved
+in that cycle); and at half width in the 16-bit mode a
 replay whose lead null and `RETRY_ACK` filled a group alone left a group
 of nulls before its first entry (the first row is now read in the lead
 group's cycle). Each RTL mend has a bench phase that fails on the RTL
@@ -35,30 +39,38 @@ bench runs pass; the stamp was tried by hand on a build folder (its
 commit message). Runs 23 and 24 (`runs/23_mended_rtl.rst`,
 `runs/24_tree_and_hold_branches.rst`) laid out the first five RTL mends and
 changed the tree builder's settings and the global route's hold step;
-run 24 reached a global route without overflow at -68.3 ps at SS, and
-its detailed route could not end in the session that started it. Run 25
-(`runs/25_retry_mends_laid_out.rst`, RTL of commit `8e39a42`, flow of
-commit `78c42aa`) lays out all seven RTL mends from an empty build folder:
-the first attempt's tree stage missed the reset input's bound by 68.4 ps
-at SS, because the scan-mode reset bypass that the same port drives
-stood 262 um from the pin, so placement now puts every cell on the
-port's net beside it (`flow/lunette_ll/place_sync.tcl`); with that, the
-tree stage ends at -35.2 ps at SS and +3.6 ps at FF, and the global
-route leaves no overflow and ends its repair at -61.8 ps at SS and
-+7.2 ps at FF, with no slew or capacitance violation. Its detailed
-route started at 19:11 UTC, about four hours before the session's end;
-its first pass took 68 minutes at 14 threads (63,383 violations), so the
-eight passes need about 5.7 hours and cannot end in that session; the
-global route's results and the stamps of all five stages stay in the
-build folder for a route started at the beginning of the next one.
+run 25 (`runs/25_retry_mends_laid_out.rst`) laid out seven and reached a
+global route without overflow at -61.8 ps at SS, and its detailed route
+could not end in its session. Run 26 (`runs/26_retry_request_mend.rst`)
+laid out all eight RTL mends (commit `f94eaf9`) and ended its tree stage
+at -195.2 ps at SS; the machine and its build folder were replaced
+during its global route. Run 27 (`runs/27_legalization_undo.rst`) laid
+out the same RTL from an empty build folder and traced the same kind of
+loss in its own tree stage (run 26's paths were never read): the
+tree stage's padded legalization failed next to the protocol-layer
+transmit pins and left the cells that it had already moved where it put
+them (232 cells more than 20 um away, a placement buffer on the worst
+path 53.7 um), which took setup at SS from -28.6 ps after the hold
+repair to -146.7 ps. The flow now undoes a failed padded attempt's moves
+before the unpadded pass (`flow/lunette_ll/clock_legalize.tcl`), puts
+the tree stage's hold delay for endpoints short of setup on the short
+branch of the hold path, and places a cell that the unpadded pass at the
+global route leaves with a reach of 60 um. With that, run 27's tree
+stage ends at -28.7 ps at SS and +4.6 ps at FF (run 25: -35.2 and +3.6),
+and its global route (commit `d6a6124`) leaves no overflow and ends its
+repair at -85.6 ps at SS and +4.9 ps at FF, with no slew or capacitance
+violation. Its detailed route started at 04:36 UTC, to stop with a
+checkpoint after its first pass (`make route ROUTE_UNTIL=0`,
+`flow/lunette_ll/detail_route.tcl`), from which a later `make route`
+goes on while the build folder stays.
 No routed figure, ECO or sign-off of the mended RTL is in this file, and
 every routed, timing-after-routing and sign-off figure below is of the
 RTL before the mends.
 
-![Run 25, global route](runs/layout_25_grt.png)
+![Run 27, global route](runs/layout_27_grt.png)
 
-The picture above is run 25's database after the global route and its
-repair (`5_1_grt.odb` of commit `78c42aa`, drawn by
+The picture above is run 27's database after the global route and its
+repair (`5_1_grt.odb` of commit `d6a6124`, drawn by
 `scripts/layout_picture.py --mesh` in the colours given below).
 
 **Release 1.0.2 is commit `6b9b9dd`, version 1.0.2, and it is not
@@ -255,16 +267,17 @@ Open, each with its figure and cause:
   share (11,239 hold buffers). Run 24
   (`runs/24_tree_and_hold_branches.rst`) changed the tree builder's
   settings and put the global route's hold delay for endpoints short of
-  setup on the short branch of their hold path. Run 25
-  (`runs/25_retry_mends_laid_out.rst`) lays out the RTL with the two
-  retry mends as well, from synthesis on, and reached a global route
-  without overflow at -61.8 ps at SS and +7.2 ps at FF. On this machine
-  the first detailed pass took 68 minutes at 14 threads (run 22: 51 at
-  10) and the eight passes need about 5.7 hours, so the route has to
-  start at the beginning of a session from
-  the kept global route (whose stage stamps are recorded in the build
-  folder), and the ECO, finishing and sign-off follow; `make signoff`
-  from an empty folder no longer fits one session here.
+  setup on the short branch of their hold path; the tree stage does the
+  same since run 27. Run 27 (`runs/27_legalization_undo.rst`) undoes a
+  failed padded legalization's moves, which had taken its tree stage
+  from -28.6 to -146.7 ps at SS, and reached a global route without
+  overflow at -85.6 ps at SS and +4.9 ps at FF (run 25: -61.8 ps and
+  +7.2 ps). On these machines the eight detailed passes take 4 to 6
+  hours at 14 threads, so the detailed route stops with a checkpoint
+  after a chosen pass (`make route ROUTE_UNTIL=N`) and a later `make
+  route` goes on from it while the build folder stays; the ECO,
+  finishing and sign-off follow. `make signoff` from an empty folder
+  does not fit one session here.
 
 - Routing and DRC. Release 1.0.2's route (run 21) ran the build's eight
   detailed passes at 10 threads in 3 hours 31 minutes: 61,696, 12,038,
@@ -382,7 +395,7 @@ Open, each with its figure and cause:
 
 RTL freeze is declared at commit `1da3de0` (the D12 gate enables): the RTL
 of runs 11 to 22. Later RTL changes need a reason from a report, a review
-or a failing test, recorded in `runs/` or the review table; the seven RTL
+or a failing test, recorded in `runs/` or the review table; the eight RTL
 mends after run 22 each come with a bench phase that fails without them
 (their commit messages give the failing lines).
 
@@ -410,6 +423,7 @@ project's sign-off and the only source of a SIGNOFF PASS.
 | `make model` | the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan and placement |
 | `make global-route` | the tree and the global route with its repair, to judge a change before detailed routing |
+| `make route [ROUTE_UNTIL=N]` | the tree, the global route and the detailed route; with `ROUTE_UNTIL`, the detailed route stops after pass N with a checkpoint, and the next `make route` goes on from the latest checkpoint of the same global route |
 | `make signoff` | every stage to the GDS, the whole sign-off run, the own checks, the views and the scaled IR |
 | `make own-checks` | scan shift, four-state reset check, SLVT share, clock insertion and skew, floorplan targets on the final database |
 | `make views`, `make ir` | hand-off views under `build/views`, IR drop at 1.25 times power |
