@@ -144,3 +144,24 @@ Detailed route
 The same ``make route`` call started the detailed route
 (``flow/lunette_ll/detail_route.tcl``) at 04:36 UTC, at 14 threads, to
 stop after pass 0 with a checkpoint (``ROUTE_UNTIL=0``).
+Pin access took a minute; pass 0 ended with 67,557 violations, 44 minutes
+51 seconds after the detailed route started (9 h 44 min of CPU time,
+peak 47.8 GB; run 25's first pass: 63,383 in 67.7 minutes on the
+machine of that session), most of them M2 end-of-line keep-outs as
+before::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      1      0      1      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0   1180      0   1441      0    153      0     63      0
+    EOL                  0      0   3621      0    779      0    739      0    147      0     20      0      3
+    Metal Spacing       46      0   1421      0   1435      0   2450      0   1051      0    133      0     12
+    Recheck             34      0   7036      0   4744      0   1788      0    587      0    155      0     21
+    Short                0      2   4073    151   2107     55   2337    183   1136     52    370     21     48
+    eolKeepOut           0      0  20367      0   2626      0   4117      0    761      0     84      0      6
+
+The step wrote ``route_passes/pass_0.odb`` (250 MB) and its digest file
+at 05:23 UTC and stopped, as ``ROUTE_UNTIL=0`` asks. ``make route
+NUM_CORES=14 ROUTE_UNTIL=1`` from 05:49 UTC found all five stages up to
+the global route unchanged by their stamps and resumed from that
+checkpoint: a new router, its pin access, an incremental step over the
+checkpoint's wires, and then pass 1 of the schedule.
