@@ -165,3 +165,39 @@ NUM_CORES=14 ROUTE_UNTIL=1`` from 05:49 UTC found all five stages up to
 the global route unchanged by their stamps and resumed from that
 checkpoint: a new router, its pin access, an incremental step over the
 checkpoint's wires, and then pass 1 of the schedule.
+
+The new router's pin access took a minute and its track assignment
+under a minute. Its incremental step (``drt::step_dr 7 0 8 8 32 16 0.95
+3 0``) walked the whole die at about a full pass's pace (20% after 8.5
+minutes) and its memory reached 41.7 GB; at 06:01 UTC it stopped the
+step and the run::
+
+    [ERROR DRT-1231] Pin u_rx_steer.u_staging.g_entry\[18\].body_q\[63\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_tx_assemble.assembled_flit\[77\]$_DFF_P_/SI does not have access point
+    Error: detail_route.tcl, 97 DRT-1231
+
+Both pins belong to nets that pass 0 had routed (``_021260_`` and
+``_016555_``); on the gcd design the same resume had run through. The
+first route's own pin access had found access points for every pin, so
+the new router's pin access, which runs with the checkpoint's wires in
+place, is the likely cause; that was not looked into further.
+``scripts/checkpoint_unroute.tcl`` (commit ``ba92d08``, a trial, not
+part of the build) took the wires of those two nets out of the
+checkpoint, keeping their guides, with a copy of the checkpoint kept
+outside it, and ``make route NUM_CORES=14 ROUTE_UNTIL=1`` resumed again
+from 06:23 UTC. Its incremental step read 30,282
+violations at 30% and at 40%, and at 50%, after 18 minutes 57 seconds
+and at 46.6 GB, it stopped the same way on two other pins of nets that
+pass 0 had routed::
+
+    [ERROR DRT-1231] Pin u_rx_steer.g_queue\[1\].u_queue.g_bank\[3\].g_row\[0\].body_q\[14\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_tx_assemble.vna_total\[8\]$_SDFF_PP0_/D does not have access point
+    Error: detail_route.tcl, 97 DRT-1231
+
+Taking the named nets' wires out moves the failure to other pins, so a
+resume from a checkpoint does not run through on this design, and each
+try costs a whole-die step of 10 to 20 minutes. The checkpoint path
+stays in ``detail_route.tcl`` (it ran through on gcd), and run 27
+routes all eight passes from its global route in one call, with the
+checkpoint folder ``route_passes/`` moved out of the results first,
+since ``make route`` otherwise resumes from it.

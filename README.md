@@ -59,10 +59,17 @@ global route leaves with a reach of 60 um. With that, run 27's tree
 stage ends at -28.7 ps at SS and +4.6 ps at FF (run 25: -35.2 and +3.6),
 and its global route (commit `d6a6124`) leaves no overflow and ends its
 repair at -85.6 ps at SS and +4.9 ps at FF, with no slew or capacitance
-violation. Its detailed route started at 04:36 UTC, to stop with a
-checkpoint after its first pass (`make route ROUTE_UNTIL=0`,
-`flow/lunette_ll/detail_route.tcl`), from which a later `make route`
-goes on while the build folder stays.
+violation. Its first detailed pass left 67,557 violations in 45 minutes
+at 14 threads and wrote a checkpoint (`make route ROUTE_UNTIL=0`,
+`flow/lunette_ll/detail_route.tcl`). The first resume from that
+checkpoint stopped ten minutes into the new router's incremental step
+with DRT-1231, a pin without an access point, on two nets that the
+checkpoint had routed; a trial resume with those nets' wires taken out
+of the checkpoint (`scripts/checkpoint_unroute.tcl`) stopped the same
+way 19 minutes in, on two other pins. So the resume does not run through
+on this design, and run 27 routes all eight passes from the global route
+in one call, about four hours here (run 22's ratio of the whole route to
+its first pass).
 No routed figure, ECO or sign-off of the mended RTL is in this file, and
 every routed, timing-after-routing and sign-off figure below is of the
 RTL before the mends.
@@ -273,11 +280,13 @@ Open, each with its figure and cause:
   from -28.6 to -146.7 ps at SS, and reached a global route without
   overflow at -85.6 ps at SS and +4.9 ps at FF (run 25: -61.8 ps and
   +7.2 ps). On these machines the eight detailed passes take 4 to 6
-  hours at 14 threads, so the detailed route stops with a checkpoint
-  after a chosen pass (`make route ROUTE_UNTIL=N`) and a later `make
-  route` goes on from it while the build folder stays; the ECO,
-  finishing and sign-off follow. `make signoff` from an empty folder
-  does not fit one session here.
+  hours at 14 threads. The detailed route can stop with a checkpoint
+  after a chosen pass (`make route ROUTE_UNTIL=N`), but on run 27's
+  checkpoint after pass 0 the resumed router stopped with DRT-1231 (a
+  pin without an access point) in its incremental step, so a resume has
+  not yet run through on this design; the ECO, finishing and sign-off
+  follow the route. `make signoff` from an empty folder does not fit one
+  session here.
 
 - Routing and DRC. Release 1.0.2's route (run 21) ran the build's eight
   detailed passes at 10 threads in 3 hours 31 minutes: 61,696, 12,038,
@@ -406,7 +415,8 @@ the trials that decided something: `scripts/grid_trial.tcl` and
 and `scripts/route_eco_trial.tcl` on release 1.0.1's routed database
 (commit `ae722fa`, `runs/20_eco_route_trial.rst`); `scripts/tree_trial.tcl`,
 `scripts/clock_groups.tcl` and `scripts/hold_trial.tcl` ran on run 23's
-placement (commit `70d5ab7`, `runs/24_tree_and_hold_branches.rst`).
+placement (commit `70d5ab7`, `runs/24_tree_and_hold_branches.rst`); `scripts/checkpoint_unroute.tcl` ran on run 27's checkpoint after
+detailed pass 0 (commit `ba92d08`, `runs/27_legalization_undo.rst`).
 
 ## Using the repository
 
@@ -423,7 +433,7 @@ project's sign-off and the only source of a SIGNOFF PASS.
 | `make model` | the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan and placement |
 | `make global-route` | the tree and the global route with its repair, to judge a change before detailed routing |
-| `make route [ROUTE_UNTIL=N]` | the tree, the global route and the detailed route; with `ROUTE_UNTIL`, the detailed route stops after pass N with a checkpoint, and the next `make route` goes on from the latest checkpoint of the same global route |
+| `make route [ROUTE_UNTIL=N]` | the tree, the global route and the detailed route; with `ROUTE_UNTIL`, the detailed route stops after pass N with a checkpoint, and the next `make route` goes on from the latest checkpoint of the same global route (on this design that resume has stopped with DRT-1231; remove `route_passes/` from the results to route from the global route) |
 | `make signoff` | every stage to the GDS, the whole sign-off run, the own checks, the views and the scaled IR |
 | `make own-checks` | scan shift, four-state reset check, SLVT share, clock insertion and skew, floorplan targets on the final database |
 | `make views`, `make ir` | hand-off views under `build/views`, IR drop at 1.25 times power |
