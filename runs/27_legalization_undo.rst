@@ -127,10 +127,21 @@ left no overflow; the stage's repair
 
 Run 25 read -139.0 ps before its repair and -61.8 ps and +7.2 ps after
 it, with 139,066 cells. The hold rounds reached the 12 ps margin at FF,
-and legalization of their buffers left +4.9 ps. The paths of the
--85.6 ps at SS were not read in this session; the ECO's threshold swaps
-on the routed database come next, as in runs 21 and 22 (-198.9 to
--8.2 ps and -221.1 to -50.0 ps). Congestion of the first global route
+and legalization of their buffers left +4.9 ps. A timing session on
+``5_1_grt.odb`` with the global route's parasitics (``report_checks`` at
+SS, run beside the detailed route) read -85.6 ps and TNS -25,915.2 ps; all 400 of
+the worst endpoints of ``link_clk`` that it listed fail, 283 of them in
+the receive steering (pool ``head`` and ``free_rows``, staging entries,
+queue read rows), 56 at the lane outputs, 49 in slot assembly and 10 in
+the CRC. The worst path runs from ``u_link_ctrl.init_tx[1]``, behind the
+configuration clock gate and 33 ps later on the tree than its capture
+flop, through 957 ps of logic (a BUFx5 with a fanout of 41, then XOR,
+OR3, NOR2, NAND2, AOI21, AO21, XNOR2, NOR2, OR4 and AO22, all LVT) to
+``u_tx_assemble.assembled_flit[120]``. Its largest wire delay is
+34.5 ps (a wire buffer's 106 ps slew into ``place34400``); the rest is
+logic depth on LVT cells, which the ECO's threshold swaps
+on the routed database take on, as in runs 21 and 22 (-198.9 to -8.2 ps
+and -221.1 to -50.0 ps). Congestion of the first global route
 (usage of each layer's resource, no overflow on any)::
 
     M2  64.61%   M3  61.23%   M4  49.26%   M5  31.47%   M6  31.93%   M7  9.90%
