@@ -212,3 +212,165 @@ stays in ``detail_route.tcl`` (it ran through on gcd), and run 27
 routes all eight passes from its global route in one call, with the
 checkpoint folder ``route_passes/`` moved out of the results first,
 since ``make route`` otherwise resumes from it.
+
+Detailed route, all eight passes
+--------------------------------
+
+In the next session the build folder was still there (the checkout was
+laid anew, and a new clone was pointed at the same build folder).
+``route_passes/`` was moved out of the results, and ``make route
+NUM_CORES=14`` from 14:33 UTC found the stages up to the global route
+unchanged by their stamps and routed all eight passes from the global
+route in one call, 3 hours 28 minutes of the router (12,600 s, 40 h 26 min
+of CPU time, peak 47.9 GB; swap reached 15 GB, and a third 16 GB swap
+file was added during pass 1). Pass 0 ended with the same 67,557
+violations as in the first session, 8.5 minutes sooner. By the router's
+lines (``DRT-0199``, ``DRT-0267``), with run 22's passes beside them
+(10 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+     - Run 22
+   * - 1
+     - 67,557
+     - 36.3
+     - 62,387 in 50.6
+   * - 2
+     - 14,574
+     - 57.8
+     - 12,643 in 76.8
+   * - 3
+     - 12,658
+     - 49.2
+     - 10,436 in 63.2
+   * - 4
+     - 917
+     - 31.0
+     - 589 in 40.3
+   * - 5
+     - 121
+     - 10.3
+     - 32 in 9.5
+   * - 6
+     - 30
+     - 5.7
+     - 4 in 3.5
+   * - 7
+     - 9
+     - 13.7
+     - 4 in 1.5
+   * - 8
+     - 5
+     - 3.9
+     - 0 in 9.6
+
+The five left after the eighth pass (``5_route_drc.rpt``) are all
+between ``VDD`` and the root net of a gated queue-row clock in the
+receive steering, whose tree net has the doubled spacing of the tree's
+non-default rule: two shorts and three spacing markers::
+
+    Short          M4  (99.803, 101.238)  clknet_0_u_rx_steer.g_queue[4].u_queue.g_bank[1].g_row[1].entry_clock
+    Short          M3  (105.299, 99.073)  clknet_3_0__leaf_u_rx_steer.g_queue[10].u_queue.g_bank[1].g_row[0].entry_clock
+    Metal Spacing  M4  (175.403, 126.102) clknet_0_u_rx_steer.g_queue[6].u_queue.g_bank[2].g_row[1].entry_clock
+    Metal Spacing  M4  (78.203, 134.136)  clknet_0_u_rx_steer.g_queue[6].u_queue.g_bank[0].g_row[0].entry_clock
+    Metal Spacing  M4  (180.803, 100.182) clknet_0_u_rx_steer.g_queue[6].u_queue.g_bank[3].g_row[0].entry_clock
+
+The grid's only VDD shapes on M3 and M4 in the core are the landing
+pads of its M2 to M5 via stacks (``flow/lunette_ll/pdn.tcl``), so these
+are clock wires against via stacks; the shapes themselves were not drawn
+or read further. No metal ECO was tried on them in this session.
+
+The ECO
+-------
+
+``make finish NUM_CORES=14`` from 18:07 UTC. On the routed wires (the
+ECO's own extraction at both corners), before any swap::
+
+    Routed, corner slow: setup WNS -143.2 ps, TNS -46108.1 ps, hold WNS 16.6 ps, TNS 0.0 ps
+    Routed, corner fast: setup WNS 241.8 ps, TNS 0.0 ps, hold WNS -1.0 ps, TNS -1.0 ps
+    [INFO RSZ-0094] Found 1995 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 3471 instances: 0 up, 0 up match, 0 down, 3471 VT
+    ECO: threshold swap call 1: setup WNS -29.5 ps
+    [INFO RSZ-0094] Found 84 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 78 instances: 4 up, 0 up match, 0 down, 74 VT
+    ECO: threshold swap call 2: setup WNS -11.6 ps
+    [INFO RSZ-0094] Found 5 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 25 instances: 8 up, 0 up match, 0 down, 17 VT
+    ECO: threshold swap call 3: setup WNS -11.6 ps
+    ECO: hold round 1: no SLVT cell with setup to spare on a missed path
+    ECO: 3560 cells to swap to another threshold, in /work/integ/build/orfs/results/asap7/lunette_ll/eco/vt_swaps.tsv; 8 resized cells kept on their outline, 0 put on LVT for hold
+    After the swaps (routed parasitics), corner slow: setup WNS -11.6 ps, TNS -35.7 ps, hold WNS 16.6 ps, TNS 0.0 ps
+    After the swaps (routed parasitics), corner fast: setup WNS 241.8 ps, TNS 0.0 ps, hold WNS -1.0 ps, TNS -1.0 ps
+    ECO: 3560 cells swapped to their twin of another threshold; nets without wires: 0 before and after
+
+Routed setup at SS was 78 ps better than run 22's (-221.1 ps) and 58 ps
+worse than this run's global route read (-85.6 ps). The swaps recovered
+131.6 ps; the third call gained nothing, since the last five endpoints'
+paths wanted cells sized up (8 of them set back on their outline), which
+would need routing. Hold at FF missed by 1.0 ps on one endpoint, whose
+path had no SLVT cell with setup to spare. The ECO took about 22 minutes and
+the finishing steps and GDS about 12 minutes; ``6_final.gds`` was written at
+18:41 UTC.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/lunette_ll.toml -j 14 --record`` in the same clone
+(commit ``ba92d08``, whose flow is that of ``d6a6124``) on the final
+database, from 18:41 UTC, 68 minutes::
+
+    SIGNOFF FAIL lunette_ll (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- routing: ``rules/Short/M3`` 1 (``VDD`` and
+  ``clknet_3_0__leaf_u_rx_steer.g_queue[10].u_queue.g_bank[1].g_row[0].entry_clock``
+  at 105.300, 99.090 um), ``rules/Short/M4`` 1 (``VDD`` and
+  ``clknet_0_u_rx_steer.g_queue[4].u_queue.g_bank[1].g_row[1].entry_clock``
+  at 99.855, 101.247 um), and ``shorts`` for the same two: the router's
+  two shorts above; its three spacing markers are not reported.
+- drc: ``M4.AUX.3`` ('M4 may not bend') 2, at (99.91, 101.26) and
+  (99.80, 101.26) um, at the M4 short.
+- lvs: 6 of 7 items; one short joins ``VDD`` and those two clock nets.
+- slack: setup -18.3 ps at SS in ``func`` (7 of 35,360 endpoints, TNS
+  -0.058 ns; ``u_rx_steer.u_staging.head_tag[5]`` to
+  ``u_rx_steer.u_output.g_slot[0].flit_q[14]``), against the ECO's own
+  -11.6 ps; hold -1.0 ps at FF in both modes, one endpoint
+  (``u_config_handshake.dst_data[138]`` to the scan input of
+  ``u_link_ctrl.link_config[138]``).
+- clocks: clock pins' slew at TT, 2 of 17,212 pins over 60 ps, worst
+  73.45 ps at ``u_rx_steer.u_output.g_slot[1].flit_q[28]/CLK`` (run 21:
+  30 pins, 103.35 ps).
+- electrical: slew, 74 pins over 0.32 ns at SS, 81 at TT and 122 at FF,
+  worst 0.365 ns at SS and 0.391 ns at FF, at the scan enable inputs of
+  ``u_rx_steer.g_queue[2]`` rows; capacitance passes.
+
+Passed: lock, size, placement, structure, design, grid, bench,
+coverage, crossings, equiv, mutants (the same survivor, the inverted
+clock into one queue row's gate), gatesim (24 of 24), power (149.2 mW
+at the workload, an estimate), macros, parasitics, corners, ir (1.89%
+VDD, 13.2 mV at pool macro 3, and 2.17% VSS, 15.2 mV at
+``clkbuf_5_10__f_link_clk_regs``, against 2.4%), rtl, exceptions,
+constrained and sdc. The figures are in ``runs/signoff.csv``. The rows
+of ``signoff/pending`` were brought to these figures after the run, and
+rows for the routing, DRC and LVS misses were added.
+
+Own checks
+----------
+
+``make own-checks`` in the same clone, beside the sign-off run: scan
+shift passes on 32 of 32 chains (17,212 flops), the four-state reset
+check passes (no unknown control output in 532 link cycles), the SLVT
+share is 7.5% of 137,370 instances, the floorplan targets pass
+(utilization 61.9% from a start of 54%), and ``make clock-skew`` fails::
+
+    corner clock       pins    min ps   mean ps    max ps   skew ps
+    slow   link_clk   16655     330.9     369.6     414.1      83.2
+    slow   fab_clk      572     253.7     267.5     278.3      24.6
+    fast   link_clk   16655     234.4     265.1     312.2      77.9
+    fast   fab_clk      572     168.9     182.6     192.7      23.8
+
+``runs/layout_27_final.png`` is ``6_final.odb`` drawn by
+``scripts/layout_picture.py --mesh`` from its DEF.

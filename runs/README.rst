@@ -66,9 +66,9 @@ decided something has a record:
    * - ``26_retry_request_mend.rst``
      - the RTL with the third retry-request mend from an empty build folder: the tree stage's hold repair (8,041 buffers in front of D pins) takes setup at SS from -24.5 to -195.2 ps after its setup repair, so the tree stage now puts the hold delay of endpoints short of setup on the short branch of the hold path first; the machine was replaced during the global route
    * - ``27_legalization_undo.rst``
-     - the same RTL again from an empty build folder: the tree stage's hold repair now costs no setup, but a failed padded legalization left the cells it had moved where it put them and took setup at SS from -28.6 to -146.7 ps; with those moves undone the tree stage ends at -28.7 ps, and the global route has no overflow and ends its repair at -85.6 ps at SS and +4.9 ps at FF; the detailed route is checkpointed after its first pass
+     - the same RTL again from an empty build folder: the tree stage's hold repair now costs no setup, but a failed padded legalization left the cells it had moved where it put them and took setup at SS from -28.6 to -146.7 ps; with those moves undone the tree stage ends at -28.7 ps, and the global route has no overflow and ends its repair at -85.6 ps at SS and +4.9 ps at FF; a resume from a detailed-route checkpoint stops with DRT-1231, so all eight passes run in one call (3 h 28 min, 5 markers left, two of them shorts between VDD and gated clock nets); after the ECO's threshold swaps the whole sign-off run is SIGNOFF FAIL with setup -18.3 ps at SS and hold -1.0 ps at FF
 
-``signoff.csv`` holds the figures of the whole sign-off run on run 21
+``signoff.csv`` holds the figures of the whole sign-off run on run 27 (run 21's are in the history of the file)
 (written by ``signoff run --record``; earlier runs' figures are in their
 records and in the history of the file), ``ir_run11.tsv``, ``ir_run15.tsv``,
 ``ir_run16.tsv``, ``ir_run17.tsv`` and ``ir_run21.tsv`` the static drop of ``make ir`` on runs 11, 15, 16, 17 and 21, and
@@ -79,5 +79,5 @@ of ``ir_summary.tsv``, written by ``scripts/ir_drop.py``), ``layout_routed.png``
 05, ``layout_13_tree.png`` and ``layout_14_tree.png`` runs 13 and 14 after
 the tree and ``layout_15_final.png``, ``layout_16_release.png``, ``layout_17_release.png`` and ``layout_21_release.png`` the final databases of runs 15, 16, 17 and 21
 (``scripts/layout_picture.py --mesh``); ``layout_22_closure.png``, ``layout_23_tree.png``, ``layout_24_grt.png``,
-``layout_25_grt.png`` and ``layout_27_grt.png`` are drawn the same way from the databases that their records name. Figures of runs 11 and later that come from sign-off are at the corner
+``layout_25_grt.png``, ``layout_27_grt.png`` and ``layout_27_final.png`` are drawn the same way from the databases that their records name. Figures of runs 11 and later that come from sign-off are at the corner
 that sign-off names, with extracted parasitics.

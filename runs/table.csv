@@ -25,4 +25,4 @@ run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gp_overflow,drc_count,ar
 24,"global route (mended RTL of commit 31e340c with the tree settings and global-route hold step of commit 70d5ab7, on run 23's placement; the detailed route did not end in the session)",-68.3,,7.3,,,,"tree builder's own leaf clusters and buffers at most 60 um apart: the tree stage (trial I, 64 min at 4 threads) ended at -27.5 ps setup at SS (run 23: -275.0) and +3.9 ps hold at FF with 6,737 hold buffers (run 23: 11,239), 766 endpoints under setup before repair (run 23: 4,318); link_clk 325.6 to 402.8 ps at SS (skew 77.2 ps); global route with two extra iterations and no overflow; before its repair -60.2 ps at SS and -11.7 ps at FF; 412 slew buffers, 786 hold buffers on short branches, 2,400 in three hold rounds; after it -68.3 ps at SS, +7.3 ps hold at FF, 0 slew and capacitance violations, 138,425 cells, LVT 95.5%; first detailed pass 61,294 violations in 88 min at 12 threads (run 22: 62,387 in 50.6 min at 10)"
 25,"global route (RTL of commit 8e39a42 with the flow of commit 78c42aa, from an empty build folder; the detailed route did not end in the session)",-61.8,,7.2,,,,"synthesis 117,152 cells and 20,575 um2, utilization 54.8% at the floorplan; first attempt (flow of e6eb4b5): tree stage -68.4 ps at SS on link_rst_n to its synchronizer, whose port also drove the scan-mode reset bypass 262 um from the pin, so place_sync.tcl moves every cell on the port's net beside it; placement repair +0.05 ps (ideal clocks); tree stage 27 min at 14 threads, 4,212 endpoints under setup before repair, -35.2 ps at SS (TNS -6,705.4 ps) and +3.6 ps hold at FF after it, 7,217 hold buffers; global route 61 min, three extra iterations, no overflow; before its repair -139.0 ps at SS, 225 slew violations; 459 slew buffers, 547 branch hold buffers, 1,092 + 594 in two hold rounds; after it -61.8 ps at SS, +7.2 ps at FF, 0 slew and capacitance violations, 139,066 cells, LVT 95.1%; first detailed pass 63,383 violations in 67.7 min at 14 threads, peak 47.8 GB"
 26,"tree stage (RTL and flow of commit f94eaf9 from an empty build folder; the machine was replaced during its global route)",-195.2,-25443,2.6,,,,"third retry-request mend; synthesis 118,323 cells and 20,675 um2; utilization 55.1% at the floorplan and 56.5% at global placement; placement repair +0.25 ps (ideal clocks); tree stage 34 min at 14 threads, -208.8 ps at SS before repair, -24.5 ps after its setup repair (5,092 endpoints), -195.2 ps after 8,041 hold buffers in front of D pins, +2.6 ps hold at FF; paths not read before the build folder was lost"
-27,"global route (RTL of commit f94eaf9 with the flow of commit d6a6124, from an empty build folder; detailed route started)",-85.6,,4.9,,,,"tree stage with the short-branch hold step: -29.6 ps at SS after the setup repair and -28.6 ps after 3,750 branch and 4,794 D-pin hold buffers; the failed padded legalization then left 232 cells more than 20 um from their places and -146.7 ps; with its moves undone (commit 00e300d) -28.7 ps at SS (TNS -3,230.2 ps) and +4.6 ps at FF, 137,251 cells; global route 81 min, three extra iterations, no overflow; before its repair -69.9 ps at SS and -18.5 ps at FF, 183 slew violations; 472 slew buffers, 1,861 branch hold buffers, three hold rounds; the unpadded legalization left u_tx_assemble.control_wait[3] unplaced in the 95%-full north-east corner, placed with a reach of 60 um (commit d6a6124); after the repair -85.6 ps at SS, +4.9 ps at FF, 0 slew and capacitance violations, 142,747 cells"
+27,"final database and sign-off (RTL of commit f94eaf9 with the flow of commit d6a6124, from an empty build folder)",-18.3,-58.3,-1.0,,5,19726.2,"tree stage with the short-branch hold step: -29.6 ps at SS after the setup repair and -28.6 ps after 3,750 branch and 4,794 D-pin hold buffers; the failed padded legalization then left 232 cells more than 20 um from their places and -146.7 ps; with its moves undone (commit 00e300d) -28.7 ps at SS (TNS -3,230.2 ps) and +4.6 ps at FF, 137,251 cells; global route 81 min, three extra iterations, no overflow; before its repair -69.9 ps at SS and -18.5 ps at FF, 183 slew violations; 472 slew buffers, 1,861 branch hold buffers, three hold rounds; the unpadded legalization left u_tx_assemble.control_wait[3] unplaced in the 95%-full north-east corner, placed with a reach of 60 um (commit d6a6124); after the repair -85.6 ps at SS, +4.9 ps at FF, 0 slew and capacitance violations, 142,747 cells; detailed route, all eight passes in one call after two checkpoint resumes stopped with DRT-1231: 67,557 / 14,574 / 12,658 / 917 / 121 / 30 / 9 / 5 violations, 3 h 28 min at 14 threads; routed -143.2 ps at SS and -1.0 ps at FF; ECO 3,560 threshold swaps to -11.6 ps (ECO extraction); sign-off: SIGNOFF FAIL, 22 passed; failed routing, drc, lvs (two shorts VDD to gated queue-row clock nets); open slack (-18.3 ps SS, 7 endpoints; -1.0 ps FF, 1 endpoint), clocks (2 pins, 73.45 ps at TT), electrical (74 slew pins at SS); own checks: scan shift 32 of 32, reset check passes, SLVT 7.5%, clock insertion 414.1 ps and skew 83.2 ps at SS fail"

@@ -11,8 +11,7 @@ back through its own lane map. It is one flat ASAP7 block, `lunette_ll`,
 with ten SRAM macros, built for a 1.0625 GHz link clock at SS (0.63 V,
 100 C).
 
-**The RTL at the head of the tree is not the RTL of any signed-off
-layout or of any sign-off figure in this file.** After run 22 nine defects
+**The RTL at the head of the tree has no signed-off layout.** After run 22 nine defects
 found at the block's ports were mended: a commit while the link was up
 applied the new configuration to flits already in the pipelines (the
 configuration in use is now a register of its own, loaded only while the
@@ -59,26 +58,28 @@ global route leaves with a reach of 60 um. With that, run 27's tree
 stage ends at -28.7 ps at SS and +4.6 ps at FF (run 25: -35.2 and +3.6),
 and its global route (commit `d6a6124`) leaves no overflow and ends its
 repair at -85.6 ps at SS and +4.9 ps at FF, with no slew or capacitance
-violation. Its first detailed pass left 67,557 violations in 45 minutes
-at 14 threads and wrote a checkpoint (`make route ROUTE_UNTIL=0`,
-`flow/lunette_ll/detail_route.tcl`). The first resume from that
-checkpoint stopped ten minutes into the new router's incremental step
-with DRT-1231, a pin without an access point, on two nets that the
-checkpoint had routed; a trial resume with those nets' wires taken out
-of the checkpoint (`scripts/checkpoint_unroute.tcl`) stopped the same
-way 19 minutes in, on two other pins. So the resume does not run through
-on this design, and run 27 routes all eight passes from the global route
-in one call, about four hours here (run 22's ratio of the whole route to
-its first pass).
-No routed figure, ECO or sign-off of the mended RTL is in this file, and
-every routed, timing-after-routing and sign-off figure below is of the
-RTL before the mends.
+violation. A resume from a detailed-route checkpoint
+(`make route ROUTE_UNTIL=N`, `flow/lunette_ll/detail_route.tcl`)
+stopped twice with DRT-1231 (a pin without an access point), so run 27
+routed all eight passes from the global route in one call: 3 hours
+28 minutes at 14 threads, 67,557 violations after the first pass and 5
+after the eighth, all five between `VDD` and the root nets of gated
+queue-row clocks. The ECO's 3,560 threshold swaps took routed setup at
+SS from -143.2 to -11.6 ps. Run 27's whole sign-off run on its final
+database (commit `ba92d08`, whose flow is that of `d6a6124`;
+`runs/27_legalization_undo.rst`) is
+SIGNOFF FAIL: 22 groups passed; failed routing, drc and lvs (two
+shorts between `VDD` and gated queue-row clock nets); open slack (-18.3
+ps at SS, -1.0 ps at FF), clocks and electrical. It is the first sign-off of the RTL at
+the head of the tree; the table below still gives run 21's figures,
+which are of the RTL before the mends, with run 27's beside them where
+it has them.
 
-![Run 27, global route](runs/layout_27_grt.png)
+![Run 27, final](runs/layout_27_final.png)
 
-The picture above is run 27's database after the global route and its
-repair (`5_1_grt.odb` of commit `d6a6124`, drawn by
-`scripts/layout_picture.py --mesh` in the colours given below).
+The picture above is run 27's final database (`6_final.odb` of commit
+`d6a6124`, drawn by `scripts/layout_picture.py --mesh` in the colours
+given below; run 27's global route is `runs/layout_27_grt.png`).
 
 **Release 1.0.2 is commit `6b9b9dd`, version 1.0.2, and it is not
 signed off.** Its GDS, views and figures come from run 21, `make signoff
@@ -191,34 +192,39 @@ beside the sign-off run. "bench" is `signoff run
 signoff/lunette_ll.toml --only lock,design,bench,mutants,coverage` in the
 landing run (`bash .ci/run`) of commit `35fc79f`; run 21's sign-off gave
 the same bench and mutant figures. Rows that still name run 17 were not
-measured again.
+measured again. The last column is run 27's (commit `ba92d08`, whose
+flow is that of commit `d6a6124`, in a clone whose build folder held the
+run's stages): its ECO stage, its whole `signoff run
+signoff/lunette_ll.toml -j 14 --record` (`runs/signoff.csv` now holds
+that run's figures) and `make own-checks` run beside it, all on its
+final database.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Link clock, SS | 0.941 ns | -8.2 ps, 51 of 34,889 endpoints, TNS -0.176 ns, after the ECO's 3,180 threshold swaps (routed, before them: -198.9 ps) | sign-off, run 21 |
-| Fast corner setup | met | +224.6 ps | run 21, ECO stage |
-| Hold | met | passes at SS; -3.5 ps at FF (25 endpoints in each mode, worst into the scan input of `u_rx_check.held_payload[39]`), after hold repair on the global route's wires | sign-off, run 21 |
-| Link-clock insertion | at most 350 ps | 409.9 ps max, 363.8 ps mean at SS; 319.4 ps max, 264.9 ps mean at FF | run 21, `make clock-skew` |
-| Link-clock skew | within 80 ps | 92.9 ps at SS, 92.6 ps at FF; `fab_clk` 29.2 ps at SS | run 21, `make clock-skew` |
-| Clock pin slew | 60 ps at TT | 30 of 16,977 clock pins over, worst 103.35 ps at `u_tx_credit.checked_flit[277]` (release 1.0.1 passed) | sign-off, run 21 |
-| Full-width throughput | 4 flits/cycle each way | 4.000 rx, 4.000 tx | bench `workload`; sign-off, run 21 |
-| Half, quarter width | 2 and 1 flits/cycle | 2.000 / 2.000, 1.000 / 1.000 | bench `half`, `quarter` |
-| Receive latency | at most 8 cycles | 6 | bench `workload` |
-| Transmit latency | at most 8 cycles | 6 full, 6 half, 6 quarter | bench |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the mended RTL; run 21: the same) | `signoff run --only lock,design,bench,mutants,coverage` on commit `beb7e6f` |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches (the mended RTL) | the same run |
-| Equivalence | final netlist equals the RTL | passes, against the RTL and the synthesised netlist (200 of 52,794 compare points by 20,000 random cycles) | sign-off, run 21 |
-| Gate-level runs | bench passes on the netlists | 24 of 24, synthesised and final netlists, memory BIST among them | sign-off, run 21 |
-| Instances | about 50,000 (the requirement's estimate) | 131,252 in the final netlist, taps and fillers aside (116,379 after synthesis; the corrected size in the architecture is the frozen die below) | run 21 |
-| Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900); 60.3% at the end | runs 13 to 21 |
-| SLVT share | at most 25% | 7.0% of 131,252 instances | run 21, `make slvt` |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.84% VDD, 1.76% VSS (sign-off); at 1.25 times: 2.18% VDD (15.3 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.02% VSS (14.1 mV at pool macro 1, 83.7, 72.0 um) (`make ir`, `runs/ir_run21.tsv`), with each SRAM at its Liberty power plus 3.5 mW as the sign-off limits count it; with 3.5 mW as each SRAM's whole power, as the specification states it, run 17's database read 1.82% VDD, 2.00% VSS at 1.25 times (`make ir IR_MACRO_BASIS=total`, `runs/ir_run17_sram_total.tsv`); estimates, SRAM power assumed | sign-off, run 21; run 17 |
-| Power | | 146.2 mW at the workload (estimate) | sign-off, run 21 |
-| Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 21, `make scan-shift` |
-| Routing | no overflow, no DRC violation | global route without overflow; 61,696 / 12,038 / 10,073 / 424 / 37 / 16 / 16 / 15 violations after detailed passes 1 to 8 (3 h 31 min at 10 threads, router peak 47.8 GB), the 15 all M5 rectangle-only markers on the trunk nets `link_clk` and `net38967`; sign-off's check: those 15 and two M4 markers between VDD and one signal net; DRC: 6 markers (M5.AUX.3, M5.W.3) on `net38967`, the same cause; LVS: no short | sign-off, run 21 |
-| Electrical | slew 0.32 ns, capacitance | 30 pins over slew at SS (worst 0.487 ns at `_107431_/A`), 25 at TT, 114 at FF (worst 0.344 ns, scan enable inputs of queue rows); capacitance passes | sign-off, run 21 |
-| Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked with 131,252 instances); 9 of 8,280 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (102 to 355 ps), and `ahb_hreadyout` hold in `shift` at SS, 10.65 ps | run 21, `make views-check` |
-| Sign-off | SIGNOFF PASS at SS and FF, both modes | SIGNOFF FAIL; misses in `signoff/pending` | sign-off, run 21 |
+| Target | Specification | Measured | Source | Run 27, the RTL at the head |
+|---|---|---|---|---|
+| Link clock, SS | 0.941 ns | -8.2 ps, 51 of 34,889 endpoints, TNS -0.176 ns, after the ECO's 3,180 threshold swaps (routed, before them: -198.9 ps) | sign-off, run 21 | -18.3 ps, 7 of 35,360 endpoints, TNS -0.058 ns, after 3,560 threshold swaps (routed, before them: -143.2 ps) |
+| Fast corner setup | met | +224.6 ps | run 21, ECO stage | +241.8 ps (ECO stage) |
+| Hold | met | passes at SS; -3.5 ps at FF (25 endpoints in each mode, worst into the scan input of `u_rx_check.held_payload[39]`), after hold repair on the global route's wires | sign-off, run 21 | passes at SS; -1.0 ps at FF, one endpoint in each mode (`u_config_handshake.dst_data[138]` to the scan input of `u_link_ctrl.link_config[138]`) |
+| Link-clock insertion | at most 350 ps | 409.9 ps max, 363.8 ps mean at SS; 319.4 ps max, 264.9 ps mean at FF | run 21, `make clock-skew` | 414.1 ps max, 369.6 ps mean at SS; 312.2 ps max, 265.1 ps mean at FF (`make clock-skew`) |
+| Link-clock skew | within 80 ps | 92.9 ps at SS, 92.6 ps at FF; `fab_clk` 29.2 ps at SS | run 21, `make clock-skew` | 83.2 ps at SS, 77.9 ps at FF; `fab_clk` 24.6 ps at SS (`make clock-skew`) |
+| Clock pin slew | 60 ps at TT | 30 of 16,977 clock pins over, worst 103.35 ps at `u_tx_credit.checked_flit[277]` (release 1.0.1 passed) | sign-off, run 21 | 2 of 17,212 clock pins over, worst 73.45 ps at `u_rx_steer.u_output.g_slot[1].flit_q[28]` |
+| Full-width throughput | 4 flits/cycle each way | 4.000 rx, 4.000 tx | bench `workload`; sign-off, run 21 | 4 rx, 4 tx (sign-off's bench) |
+| Half, quarter width | 2 and 1 flits/cycle | 2.000 / 2.000, 1.000 / 1.000 | bench `half`, `quarter` | 2 and 1 each way (sign-off's bench) |
+| Receive latency | at most 8 cycles | 6 | bench `workload` | 6 (sign-off's bench) |
+| Transmit latency | at most 8 cycles | 6 full, 6 half, 6 quarter | bench | 6 (sign-off's bench) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the mended RTL; run 21: the same) | `signoff run --only lock,design,bench,mutants,coverage` on commit `beb7e6f` | passes; the same survivor (sign-off) |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches (the mended RTL) | the same run | passes (sign-off) |
+| Equivalence | final netlist equals the RTL | passes, against the RTL and the synthesised netlist (200 of 52,794 compare points by 20,000 random cycles) | sign-off, run 21 | passes (sign-off) |
+| Gate-level runs | bench passes on the netlists | 24 of 24, synthesised and final netlists, memory BIST among them | sign-off, run 21 | 24 of 24 (sign-off) |
+| Instances | about 50,000 (the requirement's estimate) | 131,252 in the final netlist, taps and fillers aside (116,379 after synthesis; the corrected size in the architecture is the frozen die below) | run 21 | 137,370, taps, fillers and decaps aside (`make slvt`); 118,313 after synthesis |
+| Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900); 60.3% at the end | runs 13 to 21 | the same die; 61.9% at the end (`make check-floorplan-final`) |
+| SLVT share | at most 25% | 7.0% of 131,252 instances | run 21, `make slvt` | 7.5% of 137,370 instances (`make slvt`) |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.84% VDD, 1.76% VSS (sign-off); at 1.25 times: 2.18% VDD (15.3 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.02% VSS (14.1 mV at pool macro 1, 83.7, 72.0 um) (`make ir`, `runs/ir_run21.tsv`), with each SRAM at its Liberty power plus 3.5 mW as the sign-off limits count it; with 3.5 mW as each SRAM's whole power, as the specification states it, run 17's database read 1.82% VDD, 2.00% VSS at 1.25 times (`make ir IR_MACRO_BASIS=total`, `runs/ir_run17_sram_total.tsv`); estimates, SRAM power assumed | sign-off, run 21; run 17 | at the workload: 1.89% VDD (13.2 mV at pool macro 3), 2.17% VSS (15.2 mV at `clkbuf_5_10__f_link_clk_regs`) (sign-off); `make ir` at 1.25 times: see Status |
+| Power | | 146.2 mW at the workload (estimate) | sign-off, run 21 | 149.2 mW at the workload (estimate) |
+| Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 21, `make scan-shift` | 32 of 32 chains, 17,212 flops (`make scan-shift`) |
+| Routing | no overflow, no DRC violation | global route without overflow; 61,696 / 12,038 / 10,073 / 424 / 37 / 16 / 16 / 15 violations after detailed passes 1 to 8 (3 h 31 min at 10 threads, router peak 47.8 GB), the 15 all M5 rectangle-only markers on the trunk nets `link_clk` and `net38967`; sign-off's check: those 15 and two M4 markers between VDD and one signal net; DRC: 6 markers (M5.AUX.3, M5.W.3) on `net38967`, the same cause; LVS: no short | sign-off, run 21 | no overflow; 67,557 / 14,574 / 12,658 / 917 / 121 / 30 / 9 / 5 violations after passes 1 to 8 (3 h 28 min at 14 threads, peak 47.9 GB); the 5 and sign-off's check: VDD against gated queue-row clock nets, two shorts (M3, M4); DRC: 2 M4.AUX.3 at the M4 short; LVS: that short |
+| Electrical | slew 0.32 ns, capacitance | 30 pins over slew at SS (worst 0.487 ns at `_107431_/A`), 25 at TT, 114 at FF (worst 0.344 ns, scan enable inputs of queue rows); capacitance passes | sign-off, run 21 | 74 pins over slew at SS (worst 0.365 ns), 81 at TT, 122 at FF (worst 0.391 ns), all at queue-row scan enables; capacitance passes |
+| Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked with 131,252 instances); 9 of 8,280 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (102 to 355 ps), and `ahb_hreadyout` hold in `shift` at SS, 10.65 ps | run 21, `make views-check` | see Status |
+| Sign-off | SIGNOFF PASS at SS and FF, both modes | SIGNOFF FAIL; misses in `signoff/pending` | sign-off, run 21 | SIGNOFF FAIL: 22 passed; failed routing, drc, lvs; open slack, clocks, electrical |
 
 ## Status
 
@@ -266,27 +272,38 @@ Exit criteria, run on release 1.0.2's final netlist (run 21):
 
 Open, each with its figure and cause:
 
-- The mended RTL has no routed layout or sign-off yet. Run 23
-  (`runs/23_mended_rtl.rst`) stopped after the tree stage at -275.0 ps
-  of setup at SS: the tree put the credit check's `checked_flit` 114 ps
-  ahead of slot assembly's `assembled_flit` at FF, and the flow's hold
-  repair, which judges setup at FF, padded D pins that failing SS paths
-  share (11,239 hold buffers). Run 24
-  (`runs/24_tree_and_hold_branches.rst`) changed the tree builder's
-  settings and put the global route's hold delay for endpoints short of
-  setup on the short branch of their hold path; the tree stage does the
-  same since run 27. Run 27 (`runs/27_legalization_undo.rst`) undoes a
-  failed padded legalization's moves, which had taken its tree stage
-  from -28.6 to -146.7 ps at SS, and reached a global route without
-  overflow at -85.6 ps at SS and +4.9 ps at FF (run 25: -61.8 ps and
-  +7.2 ps). On these machines the eight detailed passes take 4 to 6
-  hours at 14 threads. The detailed route can stop with a checkpoint
-  after a chosen pass (`make route ROUTE_UNTIL=N`), but on run 27's
-  checkpoint after pass 0 the resumed router stopped with DRT-1231 (a
-  pin without an access point) in its incremental step, so a resume has
-  not yet run through on this design; the ECO, finishing and sign-off
-  follow the route. `make signoff` from an empty folder does not fit one
-  session here.
+- The mended RTL is laid out (run 27, `runs/27_legalization_undo.rst`)
+  but not signed off: SIGNOFF FAIL, 22 groups passed; failed routing,
+  drc and lvs; open slack, clocks and electrical (pending rows in
+  `signoff/pending`). Each miss, with its cause:
+  - Routing, DRC and LVS: the eighth detailed pass left 5 markers, all
+    between `VDD` and root or leaf nets of gated queue-row clocks in the
+    receive steering, next to the grid's M2 to M5 via stacks: two shorts
+    (M4 at 99.80, 101.24 um; M3 at 105.30, 99.07 um), which sign-off's
+    router check and LVS report, and three M4 spacing markers, which it
+    does not; the deck adds two M4.AUX.3 at the M4 short. No metal ECO
+    was tried on them.
+  - Setup at SS: -18.3 ps, 7 endpoints, TNS -0.058 ns, after the ECO's
+    3,560 threshold swaps (-143.2 ps routed; the ECO's own extraction
+    read -11.6 ps). The last paths want cells sized up, which needs
+    routing.
+  - Hold at FF: -1.0 ps on one endpoint in each mode; the path has no
+    SLVT cell for the ECO to put back on LVT.
+  - Electrical: 74 pins over the 0.32 ns slew limit at SS, 122 at FF,
+    all queue-row scan enables (worst 0.365 ns at SS); the global
+    route's repair had left none on its own wires.
+  - Clock pins' slew at TT: 2 of 17,212 over 60 ps, worst 73.45 ps.
+  - Clock tree: insertion 414.1 ps and skew 83.2 ps at SS (`make
+    own-checks` fails on `make clock-skew` only).
+
+  The route of all eight passes took 3 hours 28 minutes at 14 threads;
+  a resume from a detailed-route checkpoint (`make route
+  ROUTE_UNTIL=N`) stopped with DRT-1231 (a pin without an access point)
+  twice on run 27's checkpoint after pass 0, so it has not run through on
+  this design. `make signoff` from an empty folder takes about 8 hours
+  here (run 27: about 3.5 hours to the global route, 3.5 of detailed
+  route, 35 minutes of ECO and finishing, 68 minutes of sign-off) and
+  does not fit one session.
 
 - Routing and DRC. Release 1.0.2's route (run 21) ran the build's eight
   detailed passes at 10 threads in 3 hours 31 minutes: 61,696, 12,038,
