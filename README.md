@@ -63,8 +63,8 @@ violation. A resume from a detailed-route checkpoint
 stopped twice with DRT-1231 (a pin without an access point), so run 27
 routed all eight passes from the global route in one call: 3 hours
 28 minutes at 14 threads, 67,557 violations after the first pass and 5
-after the eighth, all five between `VDD` and the root nets of gated
-queue-row clocks. The ECO's 3,560 threshold swaps took routed setup at
+after the eighth, all five between `VDD` and root or leaf nets of
+gated queue-row clocks. The ECO's 3,560 threshold swaps took routed setup at
 SS from -143.2 to -11.6 ps. Run 27's whole sign-off run on its final
 database (commit `ba92d08`, whose flow is that of `d6a6124`;
 `runs/27_legalization_undo.rst`) is
@@ -78,7 +78,7 @@ it has them.
 ![Run 27, final](runs/layout_27_final.png)
 
 The picture above is run 27's final database (`6_final.odb` of commit
-`d6a6124`, drawn by `scripts/layout_picture.py --mesh` in the colours
+`ba92d08`, drawn by `scripts/layout_picture.py --mesh` in the colours
 given below; run 27's global route is `runs/layout_27_grt.png`).
 
 **Release 1.0.2 is commit `6b9b9dd`, version 1.0.2, and it is not
@@ -185,7 +185,8 @@ violet.
 
 Every figure names its source. "sign-off" is the whole `signoff run
 signoff/lunette_ll.toml -j 10 --record` of run 21's `make signoff`
-(`runs/signoff.csv`, recorded by that run); "run 21" figures come from
+(recorded by that run in `runs/signoff.csv`, which now holds run 27's
+figures); "run 21" figures come from
 the same clone and commit `6b9b9dd`: its ECO stage, and `make
 own-checks`, `make views`, `make ir` and `make views-check` run there
 beside the sign-off run. "bench" is `signoff run
