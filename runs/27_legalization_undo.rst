@@ -374,3 +374,15 @@ share is 7.5% of 137,370 instances, the floorplan targets pass
 
 ``runs/layout_27_final.png`` is ``6_final.odb`` drawn by
 ``scripts/layout_picture.py --mesh`` from its DEF.
+
+Scaled drop and views
+---------------------
+
+``make ir`` after the sign-off run, on the final database, at 1.25
+times the workload's power (186.5 mW, an estimate that rests on the SRAM
+figure): worst 15.16 mV (2.17%) on VDD at ``clkbuf_sram_5`` (91.2,
+87.2) um and 17.76 mV (2.54%) on VSS at ``clkbuf_5_10__f_link_clk_regs``
+(76.2, 70.7) um, against 3% (``runs/ir_run27.tsv``; run 21: 2.18% and
+2.02%). ``make views`` was started beside it and had not ended when
+this record was written, and ``make views-check`` was not run, so run
+27 has no hand-off view figure.

@@ -71,7 +71,7 @@ decided something has a record:
 ``signoff.csv`` holds the figures of the whole sign-off run on run 27 (run 21's are in the history of the file)
 (written by ``signoff run --record``; earlier runs' figures are in their
 records and in the history of the file), ``ir_run11.tsv``, ``ir_run15.tsv``,
-``ir_run16.tsv``, ``ir_run17.tsv`` and ``ir_run21.tsv`` the static drop of ``make ir`` on runs 11, 15, 16, 17 and 21, and
+``ir_run16.tsv``, ``ir_run17.tsv``, ``ir_run21.tsv`` and ``ir_run27.tsv`` the static drop of ``make ir`` on runs 11, 15, 16, 17, 21 and 27, and
 ``ir_run17_sram_total.tsv`` that of ``make ir IR_MACRO_BASIS=total`` on run 17's final database
 with each SRAM at the specification's 3.5 mW in all, run at commit ``3badd09`` with the basis option of the next commit (copies
 of ``ir_summary.tsv``, written by ``scripts/ir_drop.py``), ``layout_routed.png`` its GDS (drawn by

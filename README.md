@@ -219,12 +219,12 @@ final database.
 | Instances | about 50,000 (the requirement's estimate) | 131,252 in the final netlist, taps and fillers aside (116,379 after synthesis; the corrected size in the architecture is the frozen die below) | run 21 | 137,370, taps, fillers and decaps aside (`make slvt`); 118,313 after synthesis |
 | Starting utilization | 54%, 2:1 die | 54.4% in the frozen 289.44 x 144.72 um die (41,887.8 um2, goal at most 41,900); 60.3% at the end | runs 13 to 21 | the same die; 61.9% at the end (`make check-floorplan-final`) |
 | SLVT share | at most 25% | 7.0% of 131,252 instances | run 21, `make slvt` | 7.5% of 137,370 instances (`make slvt`) |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.84% VDD, 1.76% VSS (sign-off); at 1.25 times: 2.18% VDD (15.3 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.02% VSS (14.1 mV at pool macro 1, 83.7, 72.0 um) (`make ir`, `runs/ir_run21.tsv`), with each SRAM at its Liberty power plus 3.5 mW as the sign-off limits count it; with 3.5 mW as each SRAM's whole power, as the specification states it, run 17's database read 1.82% VDD, 2.00% VSS at 1.25 times (`make ir IR_MACRO_BASIS=total`, `runs/ir_run17_sram_total.tsv`); estimates, SRAM power assumed | sign-off, run 21; run 17 | at the workload: 1.89% VDD (13.2 mV at pool macro 3), 2.17% VSS (15.2 mV at `clkbuf_5_10__f_link_clk_regs`) (sign-off); `make ir` at 1.25 times: see Status |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at the workload) | at the workload: 1.84% VDD, 1.76% VSS (sign-off); at 1.25 times: 2.18% VDD (15.3 mV at `clkbuf_sram_5`, 91.2, 87.2 um), 2.02% VSS (14.1 mV at pool macro 1, 83.7, 72.0 um) (`make ir`, `runs/ir_run21.tsv`), with each SRAM at its Liberty power plus 3.5 mW as the sign-off limits count it; with 3.5 mW as each SRAM's whole power, as the specification states it, run 17's database read 1.82% VDD, 2.00% VSS at 1.25 times (`make ir IR_MACRO_BASIS=total`, `runs/ir_run17_sram_total.tsv`); estimates, SRAM power assumed | sign-off, run 21; run 17 | at the workload: 1.89% VDD (13.2 mV at pool macro 3), 2.17% VSS (15.2 mV at `clkbuf_5_10__f_link_clk_regs`) (sign-off); at 1.25 times: 2.17% VDD (15.2 mV at `clkbuf_sram_5`), 2.54% VSS (17.8 mV at `clkbuf_5_10__f_link_clk_regs`) (`make ir`, `runs/ir_run27.tsv`); estimates |
 | Power | | 146.2 mW at the workload (estimate) | sign-off, run 21 | 149.2 mW at the workload (estimate) |
 | Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 21, `make scan-shift` | 32 of 32 chains, 17,212 flops (`make scan-shift`) |
 | Routing | no overflow, no DRC violation | global route without overflow; 61,696 / 12,038 / 10,073 / 424 / 37 / 16 / 16 / 15 violations after detailed passes 1 to 8 (3 h 31 min at 10 threads, router peak 47.8 GB), the 15 all M5 rectangle-only markers on the trunk nets `link_clk` and `net38967`; sign-off's check: those 15 and two M4 markers between VDD and one signal net; DRC: 6 markers (M5.AUX.3, M5.W.3) on `net38967`, the same cause; LVS: no short | sign-off, run 21 | no overflow; 67,557 / 14,574 / 12,658 / 917 / 121 / 30 / 9 / 5 violations after passes 1 to 8 (3 h 28 min at 14 threads, peak 47.9 GB); the 5 and sign-off's check: VDD against gated queue-row clock nets, two shorts (M3, M4); DRC: 2 M4.AUX.3 at the M4 short; LVS: that short |
 | Electrical | slew 0.32 ns, capacitance | 30 pins over slew at SS (worst 0.487 ns at `_107431_/A`), 25 at TT, 114 at FF (worst 0.344 ns, scan enable inputs of queue rows); capacitance passes | sign-off, run 21 | 74 pins over slew at SS (worst 0.365 ns), 81 at TT, 122 at FF (worst 0.391 ns), all at queue-row scan enables; capacitance passes |
-| Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked with 131,252 instances); 9 of 8,280 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (102 to 355 ps), and `ahb_hreadyout` hold in `shift` at SS, 10.65 ps | run 21, `make views-check` | see Status |
+| Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked with 131,252 instances); 9 of 8,280 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (102 to 355 ps), and `ahb_hreadyout` hold in `shift` at SS, 10.65 ps | run 21, `make views-check` | not run on run 27 (`make views` had not ended at landing) |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | SIGNOFF FAIL; misses in `signoff/pending` | sign-off, run 21 | SIGNOFF FAIL: 22 passed; failed routing, drc, lvs; open slack, clocks, electrical |
 
 ## Status
