@@ -224,7 +224,7 @@ final database.
 | Scan shift | every chain | 32 of 32 chains (16,977 flops) return the pattern after exactly their length on the final netlist | run 21, `make scan-shift` | 32 of 32 chains, 17,212 flops (`make scan-shift`) |
 | Routing | no overflow, no DRC violation | global route without overflow; 61,696 / 12,038 / 10,073 / 424 / 37 / 16 / 16 / 15 violations after detailed passes 1 to 8 (3 h 31 min at 10 threads, router peak 47.8 GB), the 15 all M5 rectangle-only markers on the trunk nets `link_clk` and `net38967`; sign-off's check: those 15 and two M4 markers between VDD and one signal net; DRC: 6 markers (M5.AUX.3, M5.W.3) on `net38967`, the same cause; LVS: no short | sign-off, run 21 | no overflow; 67,557 / 14,574 / 12,658 / 917 / 121 / 30 / 9 / 5 violations after passes 1 to 8 (3 h 28 min at 14 threads, peak 47.9 GB); the 5 and sign-off's check: VDD against gated queue-row clock nets, two shorts (M3, M4); DRC: 2 M4.AUX.3 at the M4 short; LVS: that short |
 | Electrical | slew 0.32 ns, capacitance | 30 pins over slew at SS (worst 0.487 ns at `_107431_/A`), 25 at TT, 114 at FF (worst 0.344 ns, scan enable inputs of queue rows); capacitance passes | sign-off, run 21 | 74 pins over slew at SS (worst 0.365 ns), 81 at TT, 122 at FF (worst 0.391 ns), all at queue-row scan enables; capacitance passes |
-| Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked with 131,252 instances); 9 of 8,280 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (102 to 355 ps), and `ahb_hreadyout` hold in `shift` at SS, 10.65 ps | run 21, `make views-check` | not run on run 27 (`make views` had not ended at landing) |
+| Hand-off views | read back within 10 ps a port | every view written and read back (1,403 pins joined, the netlist linked with 131,252 instances); 9 of 8,280 port slacks over 10 ps: the two reset inputs, which the models cannot time as the block does (102 to 355 ps), and `ahb_hreadyout` hold in `shift` at SS, 10.65 ps | run 21, `make views-check` | every view written from the final database (`make views`), with the same pin rows as `doc/pin_order.rst`; `make views-check` not run |
 | Sign-off | SIGNOFF PASS at SS and FF, both modes | SIGNOFF FAIL; misses in `signoff/pending` | sign-off, run 21 | SIGNOFF FAIL: 22 passed; failed routing, drc, lvs; open slack, clocks, electrical |
 
 ## Status
