@@ -384,7 +384,7 @@ figure): worst 15.16 mV (2.17%) on VDD at ``clkbuf_sram_5`` (91.2,
 87.2) um and 17.76 mV (2.54%) on VSS at ``clkbuf_5_10__f_link_clk_regs``
 (76.2, 70.7) um, against 3% (``runs/ir_run27.tsv``; run 21: 2.18% and
 2.02%). ``make views``, started beside it, wrote every view from the final
-database in 38 minutes; ``make pin-table`` on its pin list changed only
+database in about 35 minutes; ``make pin-table`` on its pin list changed only
 the source line of ``doc/pin_order.rst`` (1,403 pins in 30 rows), so the
 pin positions are those of the committed table. ``make views-check`` was
 not run, so run 27 has no read-back figure for its views.
