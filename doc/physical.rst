@@ -687,8 +687,10 @@ generated files go to ``build/checks/``.
      - ``SCAN_DB``
    * - ``make xcheck``
      - A four-state Icarus simulation of the RTL through reset, a commit and
-       traffic at the ports.
-     - no control output unknown after reset
+       traffic at the ports, then a read of every register word from
+       ``0x000`` to ``0x050``.
+     - no control output unknown after reset, and no unknown bit in the
+       read data
      - none (RTL)
    * - ``make slvt``
      - Instances counted by Vt flavour, with taps, fillers and decaps left

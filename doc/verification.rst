@@ -415,6 +415,38 @@ The three checks run side by side, and the whole run took 586 s. Most of
 the bench time is the Verilator build, and the twelve runs simulate for
 about 14 s together. The landing checks run the same command.
 
+Checks outside the testbench
+----------------------------
+
+Verilator simulates two states, so a bit that no statement drives reads as
+0 in every run. A fault that leaves a bit undriven where the design drives
+it to a constant 0, such as the loss of the line that sets the
+``crc_error`` bit of the top level's ``unit_events`` to 0, changes no
+output of any run. Two checks find such faults, and the landing checks run
+both:
+
+- ``make lint`` runs Verilator's lint over the sources of ``design.json``
+  with every warning on and fails on any ``UNDRIVEN`` warning, or when
+  Verilator stops with an error. On the RTL at the head it reports no
+  undriven bit and 9 other warnings (8 unused signals, 1 empty pin).
+- ``make xcheck`` elaborates the RTL with Yosys and simulates it in Icarus
+  with four states: reset, a commit with the link enabled and 100 cycles
+  of traffic. It fails on an unknown control output after reset, and then
+  reads every register word from ``0x000`` to ``0x050`` and fails on an
+  unknown bit in the read data. On the RTL at the head it passes, with no
+  unknown control output in 667 link cycles and no unknown bit in 21
+  register reads.
+
+Both were run on a copy of the RTL with that ``crc_error`` line removed,
+and both failed: the lint named ``unit_events`` bit 7, and ``xcheck`` read
+``0000000X`` at ``IRQ_STATUS`` (``0x030``), whose bit 1 is the ``crc`` cause. It read
+the other 20 words as known values, ``CRC_ERRORS`` among them, which read
+``0x025B`` against ``0x0000`` on the RTL at the head: in Icarus the
+counter's clock gate passes clock edges while its enable is unknown, so
+the counter counts each cycle rather than turning unknown. ``xcheck``
+compares no read value with an expected one, so it catches such a fault
+only where the unknown value reaches a register bit.
+
 What is not covered
 -------------------
 

@@ -1,6 +1,6 @@
 # Lunette-LL own checks
 
-.PHONY: scan-shift xcheck slvt clock-skew check-floorplan-final own-checks scan-order-test
+.PHONY: lint scan-shift xcheck slvt clock-skew check-floorplan-final own-checks scan-order-test
 
 FINAL_DB ?= $(or $(FINAL),$(RESULTS))/6_final.odb
 SCAN_DB ?= $(FINAL_DB)
@@ -15,6 +15,10 @@ CHECK_FAST_LIBS = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FIL
 
 scan-shift:
 	@SLOW_LIB_FILES="$(CHECK_SLOW_LIBS)" SCAN_WORK=$(CHECKS_WORK)/scan_shift scripts/scan_shift.sh $(SCAN_DB)
+
+# Undriven bits in the RTL (Verilator lint, all warnings on)
+lint:
+	@LINT_WORK=$(CHECKS_WORK)/lint scripts/lint_undriven.sh
 
 xcheck:
 	@XCHECK_WORK=$(CHECKS_WORK)/xcheck scripts/run_xcheck.sh

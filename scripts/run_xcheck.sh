@@ -1,5 +1,6 @@
 #!/bin/bash
-# Four-state check of the control outputs after reset
+# Four-state check of the RTL: the control outputs after reset, and every
+# register read after traffic
 
 set -euo pipefail
 
@@ -158,20 +159,52 @@ module xcheck_tb;
     sample("fab_clk");
   end
 
-  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
+  // the address phase of one transfer, ended by the first rising edge with
+  // hready high; the bus is idle in the data phase
+  task automatic ahb_address(input logic [11:0] addr, input logic write);
     @(negedge fab_clk);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
-    ahb_hwrite = 1'b1;
+    ahb_hwrite = write;
     ahb_haddr = addr;
     @(posedge fab_clk);
     while (ahb_hready !== 1'b1) @(posedge fab_clk);
     @(negedge fab_clk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
+    ahb_address(addr, 1'b1);
     ahb_hwdata = data;
     @(posedge fab_clk);
     while (ahb_hready !== 1'b1) @(posedge fab_clk);
+  endtask
+
+  // A read returns the data that hrdata holds when hready is high in its
+  // data phase, before the edge that ends it.
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data);
+    ahb_address(addr, 1'b0);
+    while (ahb_hready !== 1'b1) @(negedge fab_clk);
+    data = ahb_hrdata;
+    @(posedge fab_clk);
+  endtask
+
+  // every register of the map, read word by word: an unknown bit in a
+  // register shows at ahb_hrdata, which the control outputs do not carry
+  localparam int REGISTER_WORDS = 21;
+  int reads = 0;
+
+  task automatic read_registers();
+    logic [31:0] data;
+    for (int word = 0; word < REGISTER_WORDS; word++) begin
+      ahb_read(12'(word * 4), data);
+      reads++;
+      if (^data === 1'bx) begin
+        errors++;
+        $display("xcheck: unknown read data at byte address 0x%03h: %h", 12'(word * 4), data);
+      end
+    end
   endtask
 
   initial begin
@@ -202,10 +235,14 @@ module xcheck_tb;
     pl_tx_valid = 4'b1111;
     repeat (100) @(posedge link_clk);
 
+    $display("xcheck: reading every register");
+    read_registers();
+
     if (errors == 0) begin
-      $display("xcheck: PASS, no unknown control output in %0d link cycles", cycles);
+      $display("xcheck: PASS, no unknown control output in %0d link cycles and no unknown bit in %0d register reads",
+               cycles, reads);
     end else begin
-      $display("xcheck: FAIL, %0d samples with an unknown control output", errors);
+      $display("xcheck: FAIL, %0d samples with an unknown control output or read data", errors);
     end
     $finish;
   end

@@ -446,14 +446,16 @@ project's sign-off and the only source of a SIGNOFF PASS.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: sign-off of lock, design, bench, mutants and coverage beside the flow through global placement, then the early sign-off checks, the floorplan check and the scan-order test on the global placement |
+| `bash .ci/run` | the landing checks: sign-off of lock, design, bench, mutants and coverage beside the flow through global placement, then the undriven-bit lint and the four-state check of the RTL, then the early sign-off checks, the floorplan check and the scan-order test on the global placement |
 | `make bench` | the testbench, all twelve runs, with Verilator |
+| `make lint` | Verilator's lint of the RTL with every warning on; fails on any bit that nothing drives |
+| `make xcheck` | four-state Icarus simulation of the RTL through reset, a commit and traffic; fails on an unknown control output, or an unknown bit when every register is read afterwards |
 | `make model` | the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan and placement |
 | `make global-route` | the tree and the global route with its repair, to judge a change before detailed routing |
 | `make route [ROUTE_UNTIL=N]` | the tree, the global route and the detailed route; with `ROUTE_UNTIL`, the detailed route stops after pass N with a checkpoint, and the next `make route` goes on from the latest checkpoint of the same global route (on this design that resume has stopped with DRT-1231; remove `route_passes/` from the results to route from the global route) |
 | `make signoff` | every stage to the GDS, the whole sign-off run, the own checks, the views and the scaled IR |
-| `make own-checks` | scan shift, four-state reset check, SLVT share, clock insertion and skew, floorplan targets on the final database |
+| `make own-checks` | scan shift, four-state check, SLVT share, clock insertion and skew, floorplan targets on the final database |
 | `make views`, `make ir` | hand-off views under `build/views`, IR drop at 1.25 times power |
 | `make views-check` | reads the views back: the abstract under a top and the netlist in OpenROAD, each timing model against the block, port by port, in OpenSTA |
 | `make pin-table` | writes `doc/pin_order.rst` from the views' pin list |
